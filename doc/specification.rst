@@ -1,0 +1,309 @@
+Dragonfish-MUD specification
+============================
+
+The block is a 32-user parallel-interference-cancellation (PIC) multiuser
+detector for GMSK bursts of the AIS band, built on IHP SG13G2 with a core
+clock of 115.2 MHz. It sits in the ground-station receiver between the
+channelizer, which delivers one collided slot record at a time, and the HDLC
+deframer. A record is 3,072 complex samples of 10-bit I/Q, or 256 symbol
+periods at 12 samples per symbol. We run three cancellation stages over each
+record and send 8-bit soft decisions for the 256 symbols of each of the 32
+users. Software describes every user by four parameters (amplitude, phase,
+frequency, timing) over AXI4-Lite before the record starts.
+
+The ports, registers and transfer rules are in the interface document
+(Dragonfish-MUD interface). This document gives the arithmetic, the schedule,
+the clocks and resets, and the physical plan. The reference model in
+``model/`` computes exactly what is written here, bit for bit.
+
+Organization
+------------
+
+The top ``mud`` holds the record store, the residual buffer, the cross-lane
+adder tree, the residual broadcast, the stage sequencer, the AXI4-Lite
+registers and the decision read-out. Four copies of the hardened partition
+``mud_lane`` sit at the corners of the block. A lane holds ``ENGINES`` = 2
+engines, the parameter registers of eight users, the engine combiner and one
+soft-symbol bank per engine.
+
+User ``u`` (0 to 31) is served by lane ``u div 8``, engine ``(u div 4) mod 2``
+and slot ``u mod 4`` of that engine. An engine interleaves its four users
+sample by sample: in cycle ``c`` of a pass it works on slot ``c mod 4`` at
+sample ``c div 4``.
+
+Processing schedule
+-------------------
+
+Every stage takes two passes over the record.
+
+* Regeneration pass. Every engine regenerates its users from the previous
+  stage's soft pseudo-symbols and rotates them into the common frame. Each
+  lane adds its two engines, the top adds the four lanes and accumulates the
+  four slots, and the top writes residual = record - sum of all 32 users into
+  the residual buffer.
+* Detection pass. The top reads the residual and broadcasts it to all lanes.
+  Every engine adds its own regenerated user back, derotates, matched-filters
+  on the principal Laurent pulse and writes new soft pseudo-symbols.
+
+Stage 1 regenerates from zero symbols, so its residual is the record itself.
+A pass covers samples 0 to 3,122 (``PASS_SAMPLES`` = 3,123). The samples past
+3,071 complete the pulses of the last symbols of every user at the largest
+timing offset. A pass therefore takes 4 x 3,123 = 12,492 cycles. The
+sequencer leaves at least ``PASS_TURNAROUND`` = 96 cycles between the last
+sample of a pass and the start of the next, so a record takes about
+6 x (12,492 + 96) = 75,528 cycles against the limit of 90,000.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``rshift(x, k)`` is
+``floor((x + 2**(k-1)) / 2**k)``, a rounding arithmetic shift.
+``clip(x, lo, hi)`` saturates.
+
+Pulse
+~~~~~
+
+The principal Laurent pulse of GMSK with BT = 0.4 and a Gaussian frequency
+pulse three symbols long is four symbols long, 48 taps at 12 samples per
+symbol, scaled to a peak of 255. The taps ``C[0]`` to ``C[47]`` are:
+
+.. code-block:: text
+
+   0 0 0 0 1 1 3 5 10 16 25 38 54 73 94 118 142 166 188 208 225 238 248 253
+   255 253 248 238 225 208 188 166 142 118 94 73 54 38 25 16 10 5 3 1 1 0 0 0
+
+Their energy ``E = sum(C[t]**2)`` is 850,177.
+
+User parameters
+~~~~~~~~~~~~~~~
+
+=========== ======= ============================================================
+field       bits    meaning
+=========== ======= ============================================================
+amplitude   8       ``A``, unsigned, in units of the sample LSB; 0 disables the user
+phase       16      ``P``, unsigned, initial carrier phase, a full turn is 2**16
+frequency   16      ``F``, signed, phase step per sample, a full turn is 2**20
+timing      4       ``T``, unsigned, 0 to 15 samples, the position of symbol 0
+=========== ======= ============================================================
+
+The pulse of symbol ``k`` of a user starts at sample ``12k + T`` and covers
+samples ``12k + T`` to ``12k + T + 47``. The largest offset is 15, so the
+pulse of symbol 255 ends at sample 3,122 at most.
+
+Carrier
+~~~~~~~
+
+The phase of user ``u`` at sample ``n`` is
+``theta(n) = (P * 16 + F * n) mod 2**20``. The sine and cosine come from a
+table indexed by ``p = theta div 2**10`` (10 bits). With the quarter table
+``Q[i] = floor(2047 * sin(2 pi i / 1024) + 0.5)`` for ``i`` = 0 to 256, the
+quadrant ``q = p div 256`` and ``i = p mod 256``:
+
+===== =============== ===============
+q     sin             cos
+===== =============== ===============
+0     ``Q[i]``        ``Q[256-i]``
+1     ``Q[256-i]``    ``-Q[i]``
+2     ``-Q[i]``       ``-Q[256-i]``
+3     ``-Q[256-i]``   ``Q[i]``
+===== =============== ===============
+
+Regeneration
+~~~~~~~~~~~~
+
+A stage regenerates from the soft pseudo-symbols ``s[k]`` (k = 0 to 255) that
+the previous stage wrote. Stage 1 uses ``s[k] = 0``. Outside 0 to 255,
+``s[k] = 0``. For user ``u`` at sample ``n``, with ``m = n - T``:
+
+* ``j = floor(m / 12)``, and for ``i`` = 0 to 3, ``k_i = j - i`` and
+  ``t_i = m - 12 k_i``, which runs from 0 to 47.
+* The pseudo-symbol of symbol ``k`` is ``j**k * s[k]``, so even symbols fall
+  on the in-phase axis and odd ones on the quadrature axis::
+
+    bI = sum over even k_i of (-1)**(k_i/2)     * s[k_i] * C[t_i]
+    bQ = sum over odd  k_i of (-1)**((k_i-1)/2) * s[k_i] * C[t_i]
+
+* Scaling and amplitude::
+
+    gI = rshift(A * rshift(bI, 10), 8)
+    gQ = rshift(A * rshift(bQ, 10), 8)
+
+* Rotation into the common frame with ``c = cos(theta(n))`` and
+  ``s = sin(theta(n))`` from the table::
+
+    rI = clip(rshift(gI * c - gQ * s, 15), -2048, 2047)
+    rQ = clip(rshift(gI * s + gQ * c, 15), -2048, 2047)
+
+``r(n)`` (12 bits a component) is the regenerated user. The same value is
+used in both passes of a stage.
+
+Residual
+~~~~~~~~
+
+For samples ``n`` below 3,072, with the record sample ``x(n)`` (10 bits a
+component)::
+
+    e(n) = clip(x(n) - sum over all 32 users of r_u(n), -8192, 8191)
+
+a component at a time. The residual buffer holds ``e`` for samples 0 to
+3,071. For the detection of samples from 3,072 on, ``e(n) = 0``.
+
+Detection
+~~~~~~~~~
+
+For user ``u`` at sample ``n``:
+
+* Add-back: ``v(n) = e(n) + r_u(n)``, 15 bits a component.
+* Derotation::
+
+    zI = rshift(vI * c + vQ * s, 11)
+    zQ = rshift(vQ * c - vI * s, 11)
+
+* Matched filter over the pulse of symbol ``k``, taking the axis of its
+  pseudo-symbol (``k mod 4`` = 0: ``zI``, 1: ``zQ``, 2: ``-zI``, 3: ``-zQ``)::
+
+    y[k] = sum for t = 0 to 47 of C[t] * axis_k(z(12k + T + t))
+
+* Normalization by the amplitude with the gain
+  ``G(A) = floor((2 * 2**27 * 255 + A * E) / (2 * A * E))`` for A of 1 to
+  255, and ``G(0) = 0``::
+
+    s_new[k] = clip(rshift(y[k] * G(A), 13), -16384, 16384)
+
+``s_new`` is the soft pseudo-symbol (16 bits, 16,384 stands for +1) that the
+next stage regenerates from. A clean user of amplitude ``A`` gives values
+near +-16,384, and the clip bounds every symbol's weight in the next
+regeneration to one.
+
+Soft decisions
+~~~~~~~~~~~~~~
+
+The deframer needs the data symbols, and the sign of a pseudo-symbol follows
+the running product of the data. The read-out therefore sends, for each user
+after stage 3, ::
+
+    d[k] = clip(rshift(s[k] * s[k-1], 21), -128, 127)
+
+with ``s[-1] = 16384``, so symbol 0 is referred to +1. ``d`` is 8 bits.
+
+Widths at a glance
+~~~~~~~~~~~~~~~~~~
+
+========================= ====== ==========================================
+value                     bits   note
+========================= ====== ==========================================
+record sample             10     per component
+regenerated user ``r``    12     saturated
+lane sum                  13     two users
+adder tree sum            17     32 users
+residual ``e``            14     saturated
+detection input ``v``     15
+derotated ``z``           17
+matched filter ``y``      32
+soft pseudo-symbol ``s``  16     +-16,384
+soft decision ``d``       8      saturated
+========================= ====== ==========================================
+
+Memories
+--------
+
+All 15 SRAMs are RM_IHPSG13_1P_512x64_c2_bm_bist behind ``mud_sram_512x64``.
+Every write is a whole word, so the bit mask is tied high. The BIST pins are
+tied inactive and ``A_DLY`` is tied high. Read data is held by the macro
+until the next read.
+
+================= ===== ==================================================== ==================================
+store             banks word                                                 address
+================= ===== ==================================================== ==================================
+record store      4     samples ``3w+i`` at bits ``20i+19:20i``, each        buffer ``b`` uses banks ``2b`` and
+                        ``{Q[9:0], I[9:0]}``, bits 63:60 zero                ``2b+1``, word ``w`` of 1,024 in bank
+                                                                             ``2b + w div 512`` at ``w mod 512``
+residual buffer   3     samples ``2w`` at bits 27:0 and ``2w+1`` at 55:28,   word ``w`` of 1,536 in bank
+                        each ``{Q[13:0], I[13:0]}``, bits 63:56 zero         ``w div 512`` at ``w mod 512``
+soft-symbol bank  8     ``s[4w+i]`` at bits ``16i+15:16i``                   ``{half, slot[1:0], w[5:0]}``
+================= ===== ==================================================== ==================================
+
+A stage reads the bank half that the previous stage wrote and writes the
+other. Stage 1 writes the half that does not hold the previous record's final
+decisions, so the final half alternates between records. The read-out of a
+record runs during the next record's stage 1 and must end before that
+record's stage 2 detection pass, which the sequencer holds back until it has.
+
+The SRAM clock-to-output at the slow corner is about 6.5 ns of the 8.68 ns
+period, so every read data bit goes straight into a register placed at the
+macro's pin edge.
+
+Clocks
+------
+
+========= ========================================= ========== ==========================================
+clock     source                                    period     notes
+========= ========================================= ========== ==========================================
+clk       port ``clk``                              8.6806 ns  core, 115.2 MHz
+axil_clk  clock gate on ``clk``, enabled by the     17.3611 ns AXI4-Lite, synchronous to ``clk``
+          phase toggle
+stream_clk port ``stream_clk``                      10.4167 ns 96 MHz, asynchronous to ``clk``
+========= ========================================= ========== ==========================================
+
+Each lane gets ``clk`` through its own whole-lane clock gate in the top,
+placed near the root. The gate is open while a record runs, while decisions
+remain in the lane's banks, and for 8 cycles before and after each
+configuration access. The parameter registers sit directly on the lane's
+clock with no further gate, while the engines have their own enable gates.
+Each SRAM clock is gated on the SRAM's own accesses. All gates are
+``sg13g2_slgcp_1`` behind ``mud_clock_gate`` and ``test_mode`` opens them.
+
+``axil_phase`` is high in the core cycle that ends on a rising edge of the
+chip's 57.6 MHz AXI4-Lite clock. The enable of the ``axil_clk`` gate is a
+toggle flop ``t`` with ``t_next = not (t or axil_phase)``. It passes every
+second core edge when ``axil_phase`` alternates, aligns itself within three
+cycles after any disturbance, and never passes two consecutive edges. With
+``axil_phase`` stuck high it stops ``axil_clk``. A sticky status bit records
+any cycle in which ``axil_phase`` differs from ``t``. The toggle has no
+reset, so ``rst_n`` never stops ``axil_clk``.
+
+Resets
+------
+
+``rst_n`` (core), ``axil_rst_n`` (AXI4-Lite) and ``stream_rst_n`` (stream)
+are active low. Each clears its own domain asynchronously and is released
+through ``mud_reset_sync``. Where a reset also clears logic of another
+domain, that logic sees it through a synchronizer in both edges, so the clear
+happens on a clock edge of the live domain, after the crossing into it has
+been blocked. A request that crosses between domains is taken only after it
+was seen stable on two consecutive edges of the receiving clock, so an
+asynchronous clear in the sending domain can abort a transfer and never
+corrupts one.
+
+============== =========================================================== =================
+reset          effect                                                      least length
+============== =========================================================== =================
+rst_n          clears the sequencer, lanes, adder tree, read-out, ready    32 ``clk`` cycles
+               bits and both sides of the stream FIFO and packer. Drops a
+               partial or queued record and any decisions not yet sent.
+               Sets the core-reset status bit.
+axil_rst_n     clears the AXI4-Lite slave. A transfer in flight is         32 ``clk`` cycles
+               dropped with no response. Parameters and ready bits keep
+               their values.
+stream_rst_n   clears both sides of the stream FIFO and the packer. A      32 ``clk`` cycles
+               partial record is dropped and sets the drop status bit.
+               Records already complete are kept.
+============== =========================================================== =================
+
+``s_axis_tready`` is low while either ``rst_n`` or ``stream_rst_n`` is
+asserted or being released. ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are low while ``axil_rst_n`` is. ``m_axis_tvalid`` is low
+while ``rst_n`` is. The 32-cycle length covers the two-stage synchronizers
+of every clock, at least three edges of ``stream_clk`` and ``axil_clk``, and
+the four-cycle transfer of a FIFO pointer.
+
+Modes and test
+--------------
+
+Modes are ``func`` and ``shift`` (scan shift at 25 MHz on ``clk`` and
+``stream_clk``). Every flop is a scan flop. ``test_mode`` opens every clock
+gate and bypasses the reset synchronizers. There are 19 chains, each inside
+one clock domain: four in each lane (``scan_in[4l+3:4l]`` for lane ``l``),
+two in the top's core domain (``scan_in[17:16]``) and one in the stream
+domain (``scan_in[18]``). No chain ends on the first stage of a
+synchronizer.

@@ -307,3 +307,74 @@ one clock domain: four in each lane (``scan_in[4l+3:4l]`` for lane ``l``),
 two in the top's core domain (``scan_in[17:16]``) and one in the stream
 domain (``scan_in[18]``). No chain ends on the first stage of a
 synchronizer.
+
+Floorplan
+---------
+
+The floorplan follows the data flow: samples enter on the west, sums and
+broadcasts meet at the centre, and decisions leave on the east.
+
+Lane
+~~~~
+
+The lane is a rectangle of 1,600 x 1,000 um (1.6:1) until RTL freeze. The
+two soft-symbol banks lie end to end along the outer long edge, with pins
+facing inward, and each engine is placed under its own bank. The combiner
+and every exchange, configuration and clock pin sit at the inner corner that
+faces the centre of the block. The lane is drawn with its outer long edge to
+the south and its inner corner at the north-east, and the top places the
+four copies as R0 (south-west), MY (south-east), MX (north-west) and R180
+(north-east).
+
+The outline is derived from the utilization target of 52% at RTL freeze:
+
+* Two banks take 2 x 784.48 x 191.34 um, or 0.300 mm2.
+* We estimate 0.53 mm2 of placed cells, scan flops, clock tree and repair
+  buffers included.
+* (0.53 + 0.30) / 0.52 = 1.60 mm2, which at 1.6:1 gives 1,600 x 1,000 um.
+* The long edge must stay at least 1,590 um for the two banks (1,569 um
+  end to end), so a smaller lane keeps 52% by growing towards 1.8:1. Below
+  about 0.43 mm2 of cells the second bank moves to the outer short edge.
+
+The final outline is set from the routed lane's cell area at RTL freeze.
+
+Block
+~~~~~
+
+The block is about 3,790 x 2,520 um (1.5:1).
+
+* Width: two lanes of 1,600 um and an arm of 590 um between them.
+* Height: two lanes of 1,000 um and a band of 520 um between the upper
+  and lower pairs.
+* The band holds the record store as a strip of four banks along its north
+  side (pins south), the residual buffer as a strip of three along its south
+  side (pins north), and a spine of standard cells about 120 um high between
+  them (2 x 191.34 + 120 = 503 um, with the rest as halo).
+* The strips leave a gap of about 620 um at the centre, the hub, which holds
+  the adder tree and the broadcast registers. Four banks and the gap take
+  4 x 784.48 + 620 = 3,758 um of the 3,790 um width.
+* The upper arm holds the AXI4-Lite slave, the sequencer, the reset logic
+  and the lane clock gates beside the ``clk`` pin. The lower arm holds the
+  decision read-out. Stream input and the record write path sit at the west
+  end of the spine and the decision output at the east end.
+* A channel between a lane and its neighbour that holds no top cells is at
+  most 30 um.
+
+Pins are placed by interface: the sample stream, ``stream_clk`` and
+``stream_rst_n`` on the west edge, the decision stream on the east edge,
+and AXI4-Lite, ``clk``, the other resets and scan on the north edge.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with power pins on TopMetal1. The top routes signals up to
+TopMetal1 and owns TopMetal2 for power, joining the lanes' TopMetal1 pins
+from TopMetal2. SRAM supply pins run upright on Metal4 and are crossed by
+Metal5 stripes at both levels. The 2% static IR-drop limit per rail is
+shared between the levels because their drops add: 1.2% inside a lane and
+0.8% in the top, from the block's TopMetal2 pins to the lane pins.
+
+The sum and broadcast buses cross channels flanked by SRAM strips, where
+only Metal5 and TopMetal1 pass over the macros. We keep those buses in the
+hub gap and the arms, on Metal3 to Metal5 with repeaters.

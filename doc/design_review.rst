@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and a second set of cases was read against the plan later. Each row below is
+a failing case that held for the plan, the fix now in the specification, and
+the test or run that shows it. The status column says what has been run.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - R1
+     - high
+     - With no record queued the lane gates and SRAM clocks were off, so
+       parameter writes after reset were lost, a streaming record was never
+       stored and the last record's 2,048 decision words stayed in the banks.
+     - A lane gate is open while a record runs, while decisions remain and
+       around each configuration access. Parameter registers have no gate of
+       their own. Each SRAM is gated on its own accesses.
+     - Bench run ``test=idle_config``: both sets written while idle, one
+       record, all 2,048 words compared, then ``STATUS`` idle.
+     - bench written, see runs
+   * - R2
+     - high
+     - ``stream_rst_n`` alone cleared only the FIFO write pointer, so the
+       core read stale entries and joined two records. ``rst_n`` alone was
+       the mirror case, and ``s_axis_tready`` stayed high with the core in
+       reset.
+     - Either reset clears both FIFO sides, the packer and the partial
+       record. ``s_axis_tready`` is low until both domains are out of reset.
+       A cut record is dropped.
+     - Bench runs ``test=stream_reset`` and ``test=core_reset``: each reset
+       alone at 32 cycles, swept over a pointer transfer, then two records.
+     - bench written, see runs
+   * - R3
+     - medium
+     - Ready bits under ``axil_rst_n`` outlived a core reset, so a record ran
+       with cleared parameters and no error.
+     - Ready bits sit in the core domain and are cleared by ``rst_n``. A
+       status bit reports the core reset. A write whose target enters reset
+       before it lands gets SLVERR.
+     - Bench runs ``test=core_reset`` and ``test=write_reset``.
+     - bench written, see runs
+   * - R4
+     - medium
+     - ``axil_phase`` stuck high let the gate pass every core edge, so the
+       AXI4-Lite slave ran at 115.2 MHz and could take a write twice.
+     - The gate enable is a core toggle that ``axil_phase`` only aligns,
+       so two consecutive edges are never passed. A sticky status bit
+       records a disagreeing phase.
+     - Bench run ``test=phase``: ``axil_phase`` high for 20 cycles in mid
+       traffic, protocol assertions hold, ``PHASE_ERROR`` sets.
+     - bench written, see runs
+   * - R5
+     - high
+     - The lane outline was drawn from post-repair area while 52% is
+       measured at RTL freeze. 0.40 mm2 of cells at 1.6:1 gives a 1,468 um
+       edge, short of the 1,569 um pair of banks.
+     - The outline is set from the routed lane at RTL freeze, with the long
+       edge kept at 1,590 um or more, growing towards 1.8:1 for a smaller
+       lane.
+     - First lane synthesis and first full pass, floorplan check report.
+     - open, needs the first full pass
+   * - R6
+     - medium
+     - A 660 um band made 790 um arms and a top region at 11% density.
+     - Band about 520 um, arms about 590 um, block about 3,790 x 2,520 um.
+     - First top placement: top-region density and lane gaps.
+     - see runs
+   * - R7
+     - medium
+     - SRAM input hold is 1.05 to 1.38 ns at the slow corner with real
+       slews, about 150 delay cells a bank beside the read registers.
+     - Hold from the Liberty, SRAMs clocked up to 0.6 ns early, rows kept
+       along every pin edge, bit mask tied high.
+     - Post-CTS hold report at the slow corner to every SRAM input, with the
+       count of hold cells.
+     - open, needs clock tree synthesis
+   * - R8
+     - high
+     - Symbol 255's pulse ends up to 36 samples plus the offset after sample
+       3,071, so the last symbols never completed and word 63 kept the
+       previous record.
+     - Every pass runs to sample 3,122 with zero residual past the record,
+       and the last partial word is written. The largest offset is 15.
+     - Bench run ``test=offsets``: two records, users at offset 15, every
+       symbol compared with the model.
+     - bench written, see runs
+   * - R9
+     - medium
+     - The read-out sent soft pseudo-symbols, whose signs follow the running
+       product of the data.
+     - The read-out sends ``d[k]`` from consecutive pseudo-symbols, with
+       symbol 0 referred to +1.
+     - Model test on a clean single user (signs against the data bits) and
+       the bench's bit-exact comparison of every output word.
+     - model test written, see runs
+   * - R10
+     - medium
+     - With one read per word the odd sample reached the engine 9 cycles
+       after its read, against the limit of 6.
+     - Each residual word is read once for each sample, 5 cycles to the
+       engine input register for both.
+     - RTL assertions on the broadcast timing and on the add-back alignment,
+       and the bit-exact comparison, which fails on either sample.
+     - see runs
+   * - R11
+     - medium
+     - A 3-engine lane needs 3 banks and 19 SRAMs, which neither the outline
+       nor the SRAM count allows.
+     - ``ENGINES`` = 3 needs a new floorplan and review, and is taken only
+       if a 2-engine lane synthesizes under about 14,000 cells.
+     - First synthesis cell counts, lane and block.
+     - see runs
+
+Cases read against the plan
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - S1
+     - high
+     - A stream reset dropped a partial record whose set was ready, and the
+       next record in that buffer started at once with the old parameters.
+       Nothing cleared a ready bit after use.
+     - A ready bit clears when its record's stage 3 ends. A dropped record
+       sets ``DROP``, clears every unstarted ready bit and holds new starts
+       until software clears ``DROP``.
+     - Bench runs ``test=stream_reset`` and ``test=framing``: ``DROP`` set,
+       no start until cleared, then records compared.
+     - bench written, see runs
+   * - S2
+     - high
+     - An asynchronous assertion of one reset cleared the flops that drive a
+       crossing one by one, so live logic of another domain could take a
+       partial configuration write or a partial FIFO state.
+     - A crossing request is committed only after it is seen stable on two
+       consecutive edges of the receiving clock. A reset that clears logic
+       of another domain reaches it through a synchronizer in both edges.
+     - Bench runs ``test=axil_reset`` and ``test=write_reset`` with resets
+       at every cycle offset around a write, and ``test=stream_reset``.
+       The partial-clear window itself is not modelled by RTL simulation.
+     - bench written, see runs
+   * - S3
+     - high
+     - ``rst_n`` reset the ``axil_clk`` toggle, so a core reset stopped
+       ``axil_clk`` with the ready outputs high and hung the bus.
+     - The toggle has no reset and aligns from ``axil_phase`` alone, so
+       ``axil_clk`` runs through a core reset and the slave answers SLVERR.
+     - Bench run ``test=write_reset``: writes during ``rst_n`` get SLVERR,
+       never a hang.
+     - bench written, see runs

@@ -50,4 +50,10 @@ package mud_pkg;
   // RESETS
   localparam int RESET_MIN_CYCLES = 32;  // least reset length in clk cycles, for every reset
 
+  // TOP
+  localparam int GATE_MARGIN = 8;        // lane clock edges before and after a cfg access, and before a record's first pass
+  localparam int STREAM_FIFO_DEPTH = 16; // covers the pointer round trip at full stream rate
+  localparam int STREAM_FIFO_ADDR_BITS = 4;
+  localparam logic [31:0] BLOCK_ID = 32'h4D55_4401;
+
 endpackage

@@ -79,16 +79,34 @@ def write_case(name, outdir):
           f"{clipped} components at the 10-bit limit")
 
 
+def report_bit_error_rates(name):
+    for index, record in enumerate(build_case(name)):
+        if not record["valid"]:
+            continue
+        trace = model.run_record(record["record_i"], record["record_q"], record["registers"])
+        amplitude = record["registers"][:, model.FIELD_AMPLITUDE]
+        rates = [errors / symbols for errors, symbols in model.stage_bit_errors(trace, record["bits"], amplitude)]
+        print(f"{name:10} {index:6} " + " ".join(f"{rate:9.4f}" for rate in rates))
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
     parser.add_argument("--out", default=str(model.DATA_PATH), help="folder that receives one folder per case")
+    parser.add_argument("--ber", action="store_true", help="print bit error rates per stage, write nothing")
     parser.add_argument("cases", nargs="*", default=list(CASES), help="case names (default: all)")
     args = parser.parse_args()
 
+    unknown = [name for name in args.cases if name not in CASES]
+    if unknown:
+        sys.exit(f"unknown case {', '.join(unknown)}, expected one of {', '.join(CASES)}")
+
+    if args.ber:
+        print(f"{'case':10} {'record':>6} {'stage 1':>9} {'stage 2':>9} {'stage 3':>9}")
     for name in args.cases:
-        if name not in CASES:
-            sys.exit(f"unknown case {name}, expected one of {', '.join(CASES)}")
-        write_case(name, args.out)
+        if args.ber:
+            report_bit_error_rates(name)
+        else:
+            write_case(name, args.out)
 
 
 if __name__ == "__main__":

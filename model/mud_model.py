@@ -308,24 +308,6 @@ def dump(case, record, outdir):
         write_hex(outdir / f"theta_u{user}.hex", trace["theta"][user], 5)
 
 
-# BIT ERROR RATES
-def measure(seed, count, noise):
-    rng = np.random.RandomState(seed)
-    totals = np.zeros(STAGES, dtype=np.int64)
-    symbols = 0
-    print(f"{'record':>6} " + " ".join(f"{'stage ' + str(s + 1):>9}" for s in range(STAGES)))
-    for record in range(count):
-        registers = random_users(rng)
-        bits = random_bits(rng)
-        record_i, record_q = transmit(registers, bits, RECORD_SAMPLES, rng, noise)
-        trace = run_record(record_i, record_q, registers)
-        errors = stage_bit_errors(trace, bits, registers[:, FIELD_AMPLITUDE])
-        print(f"{record:>6} " + " ".join(f"{e / n:>9.4f}" for e, n in errors))
-        totals += [e for e, _ in errors]
-        symbols += errors[0][1]
-    print(f"{'all':>6} " + " ".join(f"{e / symbols:>9.4f}" for e in totals))
-
-
 def main():
     parser = argparse.ArgumentParser(description="Dragonfish-MUD reference model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -335,16 +317,8 @@ def main():
     dump_parser.add_argument("record", type=int, help="record index in stream order")
     dump_parser.add_argument("outdir")
 
-    ber_parser = commands.add_parser("ber", help="bit error rate per stage on seeded records")
-    ber_parser.add_argument("--seed", type=int, default=7)
-    ber_parser.add_argument("--records", type=int, default=8)
-    ber_parser.add_argument("--noise", type=float, default=2.0)
-
     args = parser.parse_args()
-    if args.command == "dump":
-        dump(args.case, args.record, args.outdir)
-    else:
-        measure(args.seed, args.records, args.noise)
+    dump(args.case, args.record, args.outdir)
 
 
 if __name__ == "__main__":

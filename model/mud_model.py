@@ -19,9 +19,6 @@ WORDS_PER_USER = SYMBOLS // 4
 
 # WORD FORMATS
 SAMPLE_BITS = 10
-REGEN_BITS = 12
-RESIDUAL_BITS = 14
-SOFT_BITS = 16
 SOFT_ONE = 16384
 PHASE_BITS = 20
 
@@ -251,23 +248,29 @@ def case_folder(name):
 
 def read_case(folder):
     folder = case_folder(folder)
-    records = read_hex(folder / "records.hex")
+    meta = read_hex(folder / "meta.hex")
+    entries = read_hex(folder / "records.hex")
     stream = np.array(read_hex(folder / "stream.hex"), dtype=np.int64)
-    params = np.array(read_hex(folder / "params.hex"), dtype=np.int64).reshape(len(records), USERS, FIELDS)
+    params = np.array(read_hex(folder / "params.hex"), dtype=np.int64)
+    beats = [entry & 0xFFFF for entry in entries]
+    if len(meta) != 3 or meta[0] != len(entries) or meta[1] != len(stream) or sum(beats) != len(stream):
+        raise ValueError(f"{folder}: meta.hex, records.hex and stream.hex disagree")
+    if len(params) != len(entries) * USERS * FIELDS:
+        raise ValueError(f"{folder}: params.hex has {len(params)} lines for {len(entries)} records")
+    params = params.reshape(len(entries), USERS, FIELDS)
 
-    cases = []
+    records = []
     start = 0
-    for index, entry in enumerate(records):
-        beats = entry & 0xFFFF
-        beat = stream[start:start + beats]
-        cases.append({
+    for index, entry in enumerate(entries):
+        beat = stream[start:start + beats[index]]
+        records.append({
             "valid": bool(entry >> 16 & 1),
             "record_i": signed(beat, SAMPLE_BITS),
             "record_q": signed(beat >> 16, SAMPLE_BITS),
             "registers": params[index],
         })
-        start += beats
-    return cases
+        start += beats[index]
+    return records
 
 
 def case_words(folder):

@@ -115,10 +115,11 @@ A stage regenerates from the soft pseudo-symbols ``s[k]`` (k = 0 to 255) that
 the previous stage wrote. Stage 1 uses ``s[k] = 0``. Outside 0 to 255,
 ``s[k] = 0``. For user ``u`` at sample ``n``, with ``m = n - T``:
 
-* ``j = floor(m / 12)``, and for ``i`` = 0 to 3, ``k_i = j - i`` and
+* ``h = floor(m / 12)``, and for ``i`` = 0 to 3, ``k_i = h - i`` and
   ``t_i = m - 12 k_i``, which runs from 0 to 47.
-* The pseudo-symbol of symbol ``k`` is ``j**k * s[k]``, so even symbols fall
-  on the in-phase axis and odd ones on the quadrature axis::
+* The pseudo-symbol of symbol ``k`` is ``j**k * s[k]``, with ``j`` the
+  imaginary unit, so even symbols fall on the in-phase axis and odd ones on
+  the quadrature axis::
 
     bI = sum over even k_i of (-1)**(k_i/2)     * s[k_i] * C[t_i]
     bQ = sum over odd  k_i of (-1)**((k_i-1)/2) * s[k_i] * C[t_i]
@@ -171,7 +172,10 @@ For user ``u`` at sample ``n``:
     s_new[k] = clip(rshift(y[k] * G(A), 13), -16384, 16384)
 
 ``s_new`` is the soft pseudo-symbol (16 bits, 16,384 stands for +1) that the
-next stage regenerates from. A clean user of amplitude ``A`` gives values
+next stage regenerates from. Note that the pulse peaks of symbols 254 and 255
+(samples 3,072 + T and 3,084 + T) lie past the record, so their estimates
+rest on a truncated pulse and, from stage 2 on, partly on the user's own
+regeneration. They are computed and sent like every other symbol. A clean user of amplitude ``A`` gives values
 near +-16,384, and the clip bounds every symbol's weight in the next
 regeneration to one.
 

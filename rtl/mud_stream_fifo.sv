@@ -46,11 +46,14 @@ module mud_stream_fifo
   logic [A:0]       write_gray;
 
   for (genvar e = 0; e < STREAM_FIFO_DEPTH; e++) begin : gen_entry
+    logic entry_select;
     logic entry_clk;
+
+    assign entry_select = write_enable && write_pointer[A-1:0] == A'(e);
 
     mud_clock_gate u_entry_gate (
       .clk       (write_clk),
-      .enable    (write_enable && write_pointer[A-1:0] == e),
+      .enable    (entry_select),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );

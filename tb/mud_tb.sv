@@ -129,14 +129,20 @@ module mud_tb;
     if (total == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d errors in test %s", total, test_name);
+      $display("BENCH FAIL: %0d errors (%0d word mismatches) in test %s", total, word_errors, test_name);
     $finish;
   endtask
 
-  task automatic fail(string text);
+  // A run ends at max_errors. Only the first 20 word mismatches are printed, to keep the log short.
+  int max_errors = 20;
+  int word_errors = 0;
+
+  task automatic fail(string text, bit word_mismatch = 0);
     errors++;
-    $display("%0.3f ns ERROR %s", $realtime, text);
-    if (errors + axil_violations >= 20)
+    word_errors += int'(word_mismatch);
+    if (!word_mismatch || word_errors <= 20)
+      $display("%0.3f ns ERROR %s", $realtime, text);
+    if (errors + axil_violations >= max_errors)
       finish_run();
   endtask
 
@@ -535,7 +541,7 @@ module mud_tb;
         if (m_axis_tdata !== expected_words[index] || m_axis_tlast !== last)
           fail($sformatf("record %0d user %0d word %0d: seen %h last %0d, expected %h last %0d",
                          sink_queue[0], sink_word / BANK_WORDS_PER_USER, sink_word % BANK_WORDS_PER_USER,
-                         m_axis_tdata, m_axis_tlast, expected_words[index], last));
+                         m_axis_tdata, m_axis_tlast, expected_words[index], last), 1);
         sink_word++;
         if (sink_word == WORDS_PER_RECORD) begin
           void'(sink_queue.pop_front());
@@ -565,6 +571,7 @@ module mud_tb;
   endtask
 
   // RECORD CYCLES
+  int records_expected = 0;
   int records_finished = 0;
   int record_cycles_largest = 0;
 
@@ -602,6 +609,7 @@ module mud_tb;
         if (traffic_stopped)
           return;
         sink_queue.push_back(record_valid_index[record]);
+        records_expected++;
         if (ready_while_streaming)
           fork
             stream_record(record, record_beats(record), sent);
@@ -627,7 +635,24 @@ module mud_tb;
     end
   endtask
 
+  // RECORD_COUNT is polled often enough that every RECORD_CYCLES value is read before the next record ends.
+  task automatic wait_finished(string what);
+    int waited = 0;
+    forever begin
+      note_finished();
+      if (records_finished >= records_expected || traffic_stopped)
+        return;
+      if (waited > 2 * RECORD_TIMEOUT) begin
+        fail($sformatf("%s: %0d of %0d records finished", what, records_finished, records_expected));
+        return;
+      end
+      cycles(64);
+      waited += 70;
+    end
+  endtask
+
   task automatic wait_idle(string what);
+    wait_finished(what);
     wait_sink_empty(2 * RECORD_TIMEOUT, what);
     wait_status(BUSY, 0, RECORD_TIMEOUT, what);
     wait_status(READOUT, 0, RECORD_TIMEOUT, what);
@@ -653,6 +678,7 @@ module mud_tb;
     expect_read(ADDR_STATUS, 32'hFF, 0, "STATUS after reset and clear");
     expect_read(ADDR_READY, 32'h3, 0, "READY after reset");
     next_buffer = 0;
+    records_expected = 0;
     records_finished = 0;
   endtask
 
@@ -666,6 +692,7 @@ module mud_tb;
 
   // After rst_n every ready bit and parameter is clear, CORE_RESET is set and nothing is queued.
   task automatic check_after_core_reset(string what);
+    logic [31:0] count;
     cycles(16);
     expect_read(ADDR_STATUS, 32'hFF & ~32'(1 << DROP) & ~32'(1 << PHASE_ERROR), 32'(1 << CORE_RESET), what);
     expect_read(ADDR_READY, 32'h3, 0, what);
@@ -675,8 +702,10 @@ module mud_tb;
         expect_read(param_address(1, user, field), 32'hFFFF_FFFF, 0, what);
       end
     reg_write(ADDR_STATUS, 32'h7);
+    reg_read(ADDR_RECORD_COUNT, count);
+    records_finished = int'(count[15:0]);
+    records_expected = records_finished;
     next_buffer = 0;
-    records_finished = 0;
   endtask
 
   // TEST: WORKLOAD
@@ -708,6 +737,7 @@ module mud_tb;
     check_params(0, 1, "set 1 written while idle");
     reg_write(ADDR_READY, 32'h1);
     sink_queue.push_back(0);
+    records_expected++;
     stream_record(0, record_beats(0), sent);
     wait_idle("single record");
     expect_read(ADDR_STATUS, 32'hFF, 32'(1 << NEXT_BUFFER), "STATUS after one record");
@@ -756,6 +786,7 @@ module mud_tb;
     cycles(2000);
     expect_read(ADDR_STATUS, 32'((1 << BUSY) | (1 << DROP)), 32'(1 << DROP), "record held while DROP is set");
     sink_queue.push_back(record_valid_index[0]);
+    records_expected++;
     reg_write(ADDR_STATUS, 32'(1 << DROP));
     wait_status(BUSY, 1, 2000, "record start after DROP cleared");
 
@@ -834,6 +865,7 @@ module mud_tb;
       fail("decisions sent for a record that was never started");
     write_params(2, 0);
     sink_queue.push_back(record_valid_index[2]);
+    records_expected++;
     reg_write(ADDR_READY, 32'h1);
     wait_idle("record after the core resets");
   endtask
@@ -909,9 +941,9 @@ module mud_tb;
     realtime issue_time;
     load_case("single");
     startup();
-    for (int offset = -4; offset <= 16; offset++) begin
+    for (int offset = -4; offset <= 40; offset++) begin
       value = 32'h1000 + 32'(offset + 4) * 32'h111;
-      address = param_address(offset & 1, offset + 4, FIELD_FREQUENCY);
+      address = param_address(offset & 1, (offset + 4) % USERS, FIELD_FREQUENCY);
       drive_point();
       issue_time = $realtime + 4 * clk_period;
       fork
@@ -939,6 +971,8 @@ module mud_tb;
         fail($sformatf("offset %0d: write issued in reset answered %0d", offset, response));
       cycles(16);
       reg_read(address, data);
+      $display("offset %0d: answered %0d response %0d after %0.1f cycles, reads %h", offset, answered, response,
+               (response_time - issue_time) / clk_period, data);
       if (response == SLVERR && data == value)
         fail($sformatf("offset %0d: write answered SLVERR but landed", offset));
       if (response == OKAY && data != value && data != 0)
@@ -1128,6 +1162,7 @@ module mud_tb;
     write_params(0, 0);
     reg_write(ADDR_READY, 32'h1);
     sink_queue.push_back(0);
+    records_expected++;
     stream_record(0, record_beats(0), sent);
     wait_status(BUSY, 1, 5000, "record start");
     axil_write(param_address(0, 0, FIELD_AMPLITUDE), 32'h00, 4'hF, response, answered);
@@ -1164,6 +1199,7 @@ module mud_tb;
   initial begin
     int seed = 1;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("max_errors=%d", max_errors));
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'h9E37_79B9 * 32'(seed) + 32'h2545_F491;
     $display("test %s, clk %0.4f ns, stream_clk %0.4f ns", test_name, clk_period, stream_period);

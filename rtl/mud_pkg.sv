@@ -50,6 +50,29 @@ package mud_pkg;
   // RESETS
   localparam int RESET_MIN_CYCLES = 32;  // least reset length in clk cycles, for every reset
 
+  // LANE PIPELINE
+  // Pass cycle k of the lane counter falls k + 2 cycles after seq_start at the lane port.
+  // The regeneration runs one sample ahead of the residual, so its sample 0 is never computed and
+  // is zero, because every user's first nonzero tap comes at sample 4 or later.
+  localparam int REGEN_LEAD = 4;         // pass cycles between a sample's regeneration and its pass cycle
+  localparam int REGEN_LATENCY = 5;      // regeneration first stage to the r register
+  localparam int REGEN_CYCLES = PASS_CYCLES - REGEN_LEAD;
+  localparam int ADDBACK_DELAY = RES_PORT_OFFSET + REGEN_LEAD - REGEN_LATENCY; // 3, r register to add-back
+  localparam int SUM_FIRST_CYCLE = REGEN_LATENCY - REGEN_LEAD;                // lane sum register loads sample 0
+  localparam int ADDBACK_FIRST_CYCLE = RES_PORT_OFFSET;                       // add-back of sample 0
+  localparam int DETECT_FIRST_CYCLE = ADDBACK_FIRST_CYCLE + 1;                // derotation products of sample 0
+  localparam int DEROTATE_DELAY = DETECT_FIRST_CYCLE + REGEN_LEAD - 3;         // 6, NCO output to derotation
+  localparam int FILTER_FIRST_CYCLE = DETECT_FIRST_CYCLE + 2;                 // matched-filter taps of sample 0
+  localparam int LANE_DRAIN = 32;        // pass cycles after the last sample until the engines stop
+
+  // Pulse taps C[0] to C[47] with C[48] to C[51] zero, tap t at bits 8t+7:8t.
+  localparam logic [52*8-1:0] PULSE_COEFFICIENTS = {
+    8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd1, 8'd1, 8'd3, 8'd5, 8'd10, 8'd16,
+    8'd25, 8'd38, 8'd54, 8'd73, 8'd94, 8'd118, 8'd142, 8'd166, 8'd188, 8'd208, 8'd225, 8'd238, 8'd248,
+    8'd253, 8'd255, 8'd253, 8'd248, 8'd238, 8'd225, 8'd208, 8'd188, 8'd166, 8'd142, 8'd118, 8'd94, 8'd73,
+    8'd54, 8'd38, 8'd25, 8'd16, 8'd10, 8'd5, 8'd3, 8'd1, 8'd1, 8'd0, 8'd0, 8'd0, 8'd0
+  };
+
   // TOP
   localparam int GATE_MARGIN = 8;        // lane clock edges before and after a cfg access, and before a record's first pass
   localparam int STREAM_FIFO_DEPTH = 16; // covers the pointer round trip at full stream rate

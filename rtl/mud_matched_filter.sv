@@ -1,0 +1,207 @@
+// Matched filter on the principal pulse, with soft decisions gathered into bank words.
+module mud_matched_filter
+  import mud_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               advance,         // derotated sample of one user this cycle
+  input  logic               restart,         // sample 0 of the user
+  input  logic [1:0]         slot,
+  input  logic signed [16:0] derotated_i,
+  input  logic signed [16:0] derotated_q,
+  input  logic [3:0][3:0]    timing,          // T of every slot
+  input  logic [3:0][15:0]   gain,            // G(A) of every slot
+  input  logic               write_half,
+
+  output logic               write_valid,
+  output logic [8:0]         write_address,
+  output logic [63:0]        write_data
+);
+
+  // POSITION
+  // Position m' = n - T - 4 as symbol * 12 + phase, with the same tap layout as the regeneration.
+  logic [3:0][9:0] symbol_ring;
+  logic [3:0][3:0] phase_ring;
+
+  logic signed [9:0] symbol_now;
+  logic [3:0]        phase_now;
+
+  always_comb begin
+    if (!restart) begin
+      symbol_now = symbol_ring[0];
+      phase_now = phase_ring[0];
+    end else if (timing[slot] <= 4'd8) begin
+      symbol_now = -10'sd1;
+      phase_now = 4'd8 - timing[slot];
+    end else begin
+      symbol_now = -10'sd2;
+      phase_now = 4'(5'd20 - 5'(timing[slot]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      symbol_ring <= {(phase_now == 4'd11) ? symbol_now + 10'sd1 : symbol_now, symbol_ring[3:1]};
+      phase_ring <= {(phase_now == 4'd11) ? 4'd0 : phase_now + 4'd1, phase_ring[3:1]};
+    end
+  end
+
+  // TAP PRODUCTS
+  // Entries 0 and 2 carry symbols of the parity of symbol_now, entries 1 and 3 the other one.
+  logic signed [16:0]      even_axis;
+  logic signed [16:0]      odd_axis;
+  logic [3:0][7:0]         tap;
+  logic [3:0][24:0]        product;
+  logic [3:0]              product_negative;
+  logic [3:0]              product_phase;
+  logic signed [9:0]       product_symbol;
+  logic [1:0]              product_slot;
+  logic                    product_valid;
+
+  assign even_axis = symbol_now[0] ? derotated_q : derotated_i;
+  assign odd_axis = symbol_now[0] ? derotated_i : derotated_q;
+
+  logic [3:0][1:0] symbol_quarter;         // k mod 4 of each entry
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      tap[i] = PULSE_COEFFICIENTS[8*(int'(phase_now) + 4 + 12*i) +: 8];
+      symbol_quarter[i] = symbol_now[1:0] - 2'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product[0] <= even_axis * $signed({1'b0, tap[0]});
+    product[1] <= odd_axis * $signed({1'b0, tap[1]});
+    product[2] <= even_axis * $signed({1'b0, tap[2]});
+    product[3] <= odd_axis * $signed({1'b0, tap[3]});
+    for (int i = 0; i < 4; i++) begin
+      product_negative[i] <= symbol_quarter[i][1];
+    end
+    product_phase <= phase_now;
+    product_symbol <= symbol_now;
+    product_slot <= slot;
+  end
+
+  // ACCUMULATION
+  // Entry i sums symbol - i. On phase 0 a new symbol starts in entry 0 and the others move up,
+  // and on phase 4 entry 3 has taken its last nonzero tap C[44].
+  logic [3:0][3:0][31:0] sum_ring;
+  logic [3:0][31:0]      sum_base;
+  logic [3:0][31:0]      sum_next;
+  logic signed [9:0]     finished_symbol;
+
+  always_comb begin
+    if (product_phase == 4'd0) begin
+      sum_base = {sum_ring[0][2:0], 32'd0};
+    end else begin
+      sum_base = sum_ring[0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (product_negative[i]) begin
+        sum_next[i] = sum_base[i] - 32'($signed(product[i]));
+      end else begin
+        sum_next[i] = sum_base[i] + 32'($signed(product[i]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      sum_ring <= {sum_next, sum_ring[3:1]};
+    end
+  end
+
+  assign finished_symbol = product_symbol - 10'sd3;
+
+  logic signed [31:0] filtered;
+  logic [7:0]         filtered_symbol;
+  logic [1:0]         filtered_slot;
+  logic               filtered_valid;
+
+  always_ff @(posedge clk) begin
+    filtered <= sum_next[3];
+    filtered_symbol <= finished_symbol[7:0];
+    filtered_slot <= product_slot;
+  end
+
+  // GAIN
+  // y * G is split at bit 16 of y so that each stage holds one 16 x 16 product.
+  logic signed [32:0] product_high;
+  logic [31:0]        product_low;
+  logic [7:0]         weighted_symbol;
+  logic [1:0]         weighted_slot;
+  logic               weighted_valid;
+
+  always_ff @(posedge clk) begin
+    product_high <= $signed(filtered[31:16]) * $signed({1'b0, gain[filtered_slot]});
+    product_low <= filtered[15:0] * gain[filtered_slot];
+    weighted_symbol <= filtered_symbol;
+    weighted_slot <= filtered_slot;
+  end
+
+  logic signed [49:0] weighted;
+  logic [7:0]         total_symbol;
+  logic [1:0]         total_slot;
+  logic               total_valid;
+
+  always_ff @(posedge clk) begin
+    weighted <= (50'(product_high) <<< 16) + 50'(product_low) + 50'sd4096;
+    total_symbol <= weighted_symbol;
+    total_slot <= weighted_slot;
+  end
+
+  // ROUNDING AND CLIP
+  logic signed [36:0] rounded;
+  logic signed [15:0] soft_symbol_value;
+  logic [7:0]         soft_symbol;
+  logic [1:0]         soft_slot;
+  logic               soft_valid;
+
+  assign rounded = 37'(weighted >>> 13);
+
+  always_ff @(posedge clk) begin
+    if (rounded > 37'sd16384) begin
+      soft_symbol_value <= 16'sd16384;
+    end else if (rounded < -37'sd16384) begin
+      soft_symbol_value <= -16'sd16384;
+    end else begin
+      soft_symbol_value <= 16'(rounded);
+    end
+    soft_symbol <= total_symbol;
+    soft_slot <= total_slot;
+  end
+
+  // GATHER
+  logic [3:0][2:0][15:0] gathered;
+
+  always_ff @(posedge clk) begin
+    if (soft_valid && soft_symbol[1:0] != 2'd3) begin
+      gathered[soft_slot][soft_symbol[1:0]] <= soft_symbol_value;
+    end
+    write_data <= {soft_symbol_value, gathered[soft_slot]};
+    write_address <= {write_half, soft_slot, soft_symbol[7:2]};
+  end
+
+  // VALID
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      filtered_valid <= 1'b0;
+      weighted_valid <= 1'b0;
+      total_valid <= 1'b0;
+      soft_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      product_valid <= advance;
+      filtered_valid <= product_valid && (product_phase == 4'd4)
+                        && (finished_symbol >= 10'sd0) && (finished_symbol < 10'sd256);
+      weighted_valid <= filtered_valid;
+      total_valid <= weighted_valid;
+      soft_valid <= total_valid;
+      write_valid <= soft_valid && (soft_symbol[1:0] == 2'd3);
+    end
+  end
+
+endmodule

@@ -55,24 +55,6 @@ module mud_combiner
   // ADD-BACK
   // r reaches the add-back ADDBACK_DELAY cycles after its register, when the distribution
   // register holds the same sample of the residual.
-  logic [ENGINES-1:0][ADDBACK_DELAY-1:0][11:0] delayed_i;
-  logic [ENGINES-1:0][ADDBACK_DELAY-1:0][11:0] delayed_q;
-  logic [ENGINES-1:0][ADDBACK_DELAY-1:0]       delayed_valid;
-  logic [ENGINES-1:0][ADDBACK_DELAY-1:0][1:0]  delayed_slot;
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      delayed_i[e] <= {delayed_i[e][ADDBACK_DELAY-2:0], regen_i[e]};
-      delayed_q[e] <= {delayed_q[e][ADDBACK_DELAY-2:0], regen_q[e]};
-      delayed_valid[e] <= {delayed_valid[e][ADDBACK_DELAY-2:0], regen_valid[e]};
-      delayed_slot[e] <= {delayed_slot[e][ADDBACK_DELAY-2:0], regen_slot[e]};
-      addback_i[e] <= 15'(distributed_i) + 15'($signed(delayed_i[e][ADDBACK_DELAY-1]));
-      addback_q[e] <= 15'(distributed_q) + 15'($signed(delayed_q[e][ADDBACK_DELAY-1]));
-    end
-  end
-
-  // ALIGNMENT CHECK
-  // Sample 0 has no regenerated value, and every later sample must meet its own slot.
   logic [13:0] addback_cycle;
   logic        addback_window;
 
@@ -80,12 +62,32 @@ module mud_combiner
   assign addback_window = pass_running && detection && (pass_cycle >= 14'(ADDBACK_FIRST_CYCLE))
                           && (addback_cycle < 14'(PASS_CYCLES));
 
-  always_ff @(posedge clk) begin
-    if (addback_window) begin
-      for (int e = 0; e < ENGINES; e++) begin
-        assert (delayed_valid[e][ADDBACK_DELAY-1] == (addback_cycle >= 14'(SLOTS)))
+  for (genvar e = 0; e < ENGINES; e++) begin : g_addback
+    logic [ADDBACK_DELAY-1:0][11:0] delayed_i;
+    logic [ADDBACK_DELAY-1:0][11:0] delayed_q;
+    logic [ADDBACK_DELAY-1:0]       delayed_valid;
+    logic [ADDBACK_DELAY-1:0][1:0]  delayed_slot;
+    logic signed [11:0]             own_i;
+    logic signed [11:0]             own_q;
+
+    assign own_i = delayed_i[ADDBACK_DELAY-1];
+    assign own_q = delayed_q[ADDBACK_DELAY-1];
+
+    always_ff @(posedge clk) begin
+      delayed_i <= {delayed_i[ADDBACK_DELAY-2:0], regen_i[e]};
+      delayed_q <= {delayed_q[ADDBACK_DELAY-2:0], regen_q[e]};
+      delayed_valid <= {delayed_valid[ADDBACK_DELAY-2:0], regen_valid[e]};
+      delayed_slot <= {delayed_slot[ADDBACK_DELAY-2:0], regen_slot[e]};
+      addback_i[e] <= 15'(distributed_i) + 15'(own_i);
+      addback_q[e] <= 15'(distributed_q) + 15'(own_q);
+    end
+
+    // Sample 0 has no regenerated value, and every later sample must meet its own slot.
+    always @(posedge clk) begin
+      if (addback_window) begin
+        assert (delayed_valid[ADDBACK_DELAY-1] == (addback_cycle >= 14'(SLOTS)))
           else $error("engine %0d regeneration is not aligned with residual cycle %0d", e, addback_cycle);
-        assert (!delayed_valid[e][ADDBACK_DELAY-1] || delayed_slot[e][ADDBACK_DELAY-1] == addback_cycle[1:0])
+        assert (!delayed_valid[ADDBACK_DELAY-1] || delayed_slot[ADDBACK_DELAY-1] == addback_cycle[1:0])
           else $error("engine %0d regeneration slot differs from residual cycle %0d", e, addback_cycle);
       end
     end

@@ -71,8 +71,8 @@ module mud_engine
   logic [63:0]        read_data;
   logic               scaled_valid;
   logic [1:0]         scaled_slot;
-  logic signed [14:0] scaled_i;
-  logic signed [14:0] scaled_q;
+  logic signed [12:0] scaled_i;
+  logic signed [12:0] scaled_q;
 
   mud_regen u_regen (
     .clk           (clk),
@@ -102,7 +102,7 @@ module mud_engine
   logic [1:0][1:0]    rotated_slot;
 
   mud_rotator #(
-    .IN_BITS   (15),
+    .IN_BITS   (13),
     .OUT_BITS  (12),
     .SHIFT     (15),
     .CONJUGATE (1'b0),
@@ -144,12 +144,12 @@ module mud_engine
     cosine_delay <= {cosine_delay[DEROTATE_DELAY-2:0], cosine};
   end
 
-  logic signed [16:0] derotated_i;
-  logic signed [16:0] derotated_q;
+  logic signed [15:0] derotated_i;
+  logic signed [15:0] derotated_q;
 
   mud_rotator #(
     .IN_BITS   (15),
-    .OUT_BITS  (17),
+    .OUT_BITS  (16),
     .SHIFT     (11),
     .CONJUGATE (1'b1),
     .SATURATE  (1'b0)

@@ -8,8 +8,8 @@ module mud_matched_filter
   input  logic               advance,         // derotated sample of one user this cycle
   input  logic               restart,         // sample 0 of the user
   input  logic [1:0]         slot,
-  input  logic signed [16:0] derotated_i,
-  input  logic signed [16:0] derotated_q,
+  input  logic signed [15:0] derotated_i,
+  input  logic signed [15:0] derotated_q,
   input  logic [3:0][3:0]    timing,          // T of every slot
   input  logic [3:0][15:0]   gain,            // G(A) of every slot
   input  logic               write_half,
@@ -49,25 +49,26 @@ module mud_matched_filter
 
   // TAP PRODUCTS
   // Entries 0 and 2 carry symbols of the parity of symbol_now, entries 1 and 3 the other one.
-  logic signed [16:0]      even_axis;
-  logic signed [16:0]      odd_axis;
+  logic signed [15:0]      even_axis;
+  logic signed [15:0]      odd_axis;
   logic [3:0][7:0]         tap;
-  logic [3:0][24:0]        product;
+  logic [3:0][23:0]        product;
   logic [3:0]              product_negative;
   logic [3:0]              product_phase;
   logic signed [9:0]       product_symbol;
   logic [1:0]              product_slot;
   logic                    product_valid;
 
+  // Entry i carries symbol k = symbol - i, which is subtracted when k mod 4 is 2 or 3.
+  logic [3:0] negative_now;
+
+  assign negative_now = {symbol_now[1] ^ symbol_now[0], ~symbol_now[1], ~(symbol_now[1] ^ symbol_now[0]), symbol_now[1]};
   assign even_axis = symbol_now[0] ? derotated_q : derotated_i;
   assign odd_axis = symbol_now[0] ? derotated_i : derotated_q;
-
-  logic [3:0][1:0] symbol_quarter;         // k mod 4 of each entry
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       tap[i] = PULSE_COEFFICIENTS[8*(int'(phase_now) + 4 + 12*i) +: 8];
-      symbol_quarter[i] = symbol_now[1:0] - 2'(i);
     end
   end
 
@@ -76,33 +77,32 @@ module mud_matched_filter
     product[1] <= odd_axis * $signed({1'b0, tap[1]});
     product[2] <= even_axis * $signed({1'b0, tap[2]});
     product[3] <= odd_axis * $signed({1'b0, tap[3]});
-    for (int i = 0; i < 4; i++) begin
-      product_negative[i] <= symbol_quarter[i][1];
-    end
+    product_negative <= negative_now;
     product_phase <= phase_now;
     product_symbol <= symbol_now;
     product_slot <= slot;
   end
 
   // ACCUMULATION
-  // Entry i sums symbol - i. On phase 0 a new symbol starts in entry 0 and the others move up,
-  // and on phase 4 entry 3 has taken its last nonzero tap C[44].
-  logic [3:0][3:0][31:0] sum_ring;
-  logic [3:0][31:0]      sum_base;
-  logic [3:0][31:0]      sum_next;
+  // |z| stays below 14,500 because |v| is below 10,241 on both axes, and the taps add up to 4,467,
+  // so y fits in 28 bits. Entry i sums symbol - i. On phase 0 a new symbol starts in entry 0
+  // and the others move up, and on phase 4 entry 3 has taken its last nonzero tap C[44].
+  logic [3:0][3:0][27:0] sum_ring;
+  logic [3:0][27:0]      sum_base;
+  logic [3:0][27:0]      sum_next;
   logic signed [9:0]     finished_symbol;
 
   always_comb begin
     if (product_phase == 4'd0) begin
-      sum_base = {sum_ring[0][2:0], 32'd0};
+      sum_base = {sum_ring[0][2:0], 28'd0};
     end else begin
       sum_base = sum_ring[0];
     end
     for (int i = 0; i < 4; i++) begin
       if (product_negative[i]) begin
-        sum_next[i] = sum_base[i] - 32'($signed(product[i]));
+        sum_next[i] = sum_base[i] - 28'($signed(product[i]));
       end else begin
-        sum_next[i] = sum_base[i] + 32'($signed(product[i]));
+        sum_next[i] = sum_base[i] + 28'($signed(product[i]));
       end
     end
   end
@@ -115,7 +115,7 @@ module mud_matched_filter
 
   assign finished_symbol = product_symbol - 10'sd3;
 
-  logic signed [31:0] filtered;
+  logic signed [27:0] filtered;
   logic [7:0]         filtered_symbol;
   logic [1:0]         filtered_slot;
   logic               filtered_valid;
@@ -127,60 +127,59 @@ module mud_matched_filter
   end
 
   // GAIN
-  // y * G is split at bit 16 of y so that each stage holds one 16 x 16 product.
-  logic signed [32:0] product_high;
-  logic [31:0]        product_low;
+  // y is limited to 21 bits before the product. Any larger y saturates the soft symbol for every
+  // nonzero gain (G >= 158), and a zero gain gives zero either way, so the limit changes no result.
+  logic signed [20:0] limited;
+  logic signed [37:0] weighted;
   logic [7:0]         weighted_symbol;
   logic [1:0]         weighted_slot;
   logic               weighted_valid;
 
+  always_comb begin
+    if (filtered > 28'sd1048575) begin
+      limited = 21'sd1048575;
+    end else if (filtered < -28'sd1048576) begin
+      limited = -21'sd1048576;
+    end else begin
+      limited = 21'(filtered);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    product_high <= $signed(filtered[31:16]) * $signed({1'b0, gain[filtered_slot]});
-    product_low <= filtered[15:0] * gain[filtered_slot];
+    weighted <= limited * $signed({1'b0, gain[filtered_slot]});
     weighted_symbol <= filtered_symbol;
     weighted_slot <= filtered_slot;
   end
 
-  logic signed [49:0] weighted;
-  logic [7:0]         total_symbol;
-  logic [1:0]         total_slot;
-  logic               total_valid;
-
-  always_ff @(posedge clk) begin
-    weighted <= (50'(product_high) <<< 16) + 50'(product_low) + 50'sd4096;
-    total_symbol <= weighted_symbol;
-    total_slot <= weighted_slot;
-  end
-
   // ROUNDING AND CLIP
-  logic signed [36:0] rounded;
+  logic signed [37:0] rounded;
   logic signed [15:0] soft_symbol_value;
   logic [7:0]         soft_symbol;
   logic [1:0]         soft_slot;
   logic               soft_valid;
 
-  assign rounded = 37'(weighted >>> 13);
+  assign rounded = (weighted + 38'sd4096) >>> 13;
 
   always_ff @(posedge clk) begin
-    if (rounded > 37'sd16384) begin
+    if (rounded > 38'sd16384) begin
       soft_symbol_value <= 16'sd16384;
-    end else if (rounded < -37'sd16384) begin
+    end else if (rounded < -38'sd16384) begin
       soft_symbol_value <= -16'sd16384;
     end else begin
       soft_symbol_value <= 16'(rounded);
     end
-    soft_symbol <= total_symbol;
-    soft_slot <= total_slot;
+    soft_symbol <= weighted_symbol;
+    soft_slot <= weighted_slot;
   end
 
   // GATHER
-  logic [3:0][2:0][15:0] gathered;
+  logic [15:0] gathered [4][3];
 
   always_ff @(posedge clk) begin
     if (soft_valid && soft_symbol[1:0] != 2'd3) begin
       gathered[soft_slot][soft_symbol[1:0]] <= soft_symbol_value;
     end
-    write_data <= {soft_symbol_value, gathered[soft_slot]};
+    write_data <= {soft_symbol_value, gathered[soft_slot][2], gathered[soft_slot][1], gathered[soft_slot][0]};
     write_address <= {write_half, soft_slot, soft_symbol[7:2]};
   end
 
@@ -190,7 +189,6 @@ module mud_matched_filter
       product_valid <= 1'b0;
       filtered_valid <= 1'b0;
       weighted_valid <= 1'b0;
-      total_valid <= 1'b0;
       soft_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
@@ -198,8 +196,7 @@ module mud_matched_filter
       filtered_valid <= product_valid && (product_phase == 4'd4)
                         && (finished_symbol >= 10'sd0) && (finished_symbol < 10'sd256);
       weighted_valid <= filtered_valid;
-      total_valid <= weighted_valid;
-      soft_valid <= total_valid;
+      soft_valid <= weighted_valid;
       write_valid <= soft_valid && (soft_symbol[1:0] == 2'd3);
     end
   end

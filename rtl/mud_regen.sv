@@ -22,8 +22,8 @@ module mud_regen
 
   output logic                   scaled_valid,    // three cycles after the sample entered
   output logic [1:0]             scaled_slot,
-  output logic signed [14:0]     scaled_i,
-  output logic signed [14:0]     scaled_q
+  output logic signed [12:0]     scaled_i,
+  output logic signed [12:0]     scaled_q
 );
 
   // USER STATE
@@ -32,7 +32,7 @@ module mud_regen
   logic [3:0][9:0]       symbol_ring;
   logic [3:0][3:0]       phase_ring;
   logic [3:0][3:0][15:0] window_ring;
-  logic [3:0][63:0]      next_word;
+  logic [63:0]           next_word [4];
 
   logic signed [9:0] symbol_now;
   logic [3:0]        phase_now;
@@ -61,13 +61,15 @@ module mud_regen
   logic [3:0]        phase_next;
   logic [3:0][15:0]  window_next;
   logic [15:0]       symbol_in;
+  logic [63:0]       word_now;
   logic              symbol_inside;
   logic              word_end;
 
   assign symbol_next = (phase_now == 4'd11) ? symbol_now + 10'sd1 : symbol_now;
   assign phase_next = (phase_now == 4'd11) ? 4'd0 : phase_now + 4'd1;
   assign symbol_inside = (symbol_next >= 10'sd0) && (symbol_next < 10'sd256);
-  assign symbol_in = (symbol_inside && !zero_symbols) ? next_word[slot][16*symbol_next[1:0] +: 16] : 16'd0;
+  assign word_now = next_word[slot];
+  assign symbol_in = (symbol_inside && !zero_symbols) ? word_now[16*symbol_next[1:0] +: 16] : 16'd0;
   assign window_next = (phase_now == 4'd11) ? {window_now[2:0], symbol_in} : window_now;
 
   always_ff @(posedge clk) begin
@@ -115,15 +117,17 @@ module mud_regen
 
   // AXIS SUMS
   // Entry i carries symbol k = symbol - i on axis j**k, so the two even symbols form bI and the
-  // two odd ones bQ, each as one difference selected by k mod 4 of entry 0.
+  // two odd ones bQ, each as one difference selected by k mod 4 of entry 0. Two symbols of one
+  // axis are 24 taps apart and their taps add up to at most 255, so bI / 1024 and the scaled
+  // value both fit in 13 bits.
   logic signed [23:0] minuend_i;
   logic signed [23:0] subtrahend_i;
   logic signed [23:0] minuend_q;
   logic signed [23:0] subtrahend_q;
   logic signed [25:0] difference_i;
   logic signed [25:0] difference_q;
-  logic signed [14:0] axis_i;
-  logic signed [14:0] axis_q;
+  logic signed [12:0] axis_i;
+  logic signed [12:0] axis_q;
   logic               axis_valid;
   logic [1:0]         axis_slot;
 
@@ -159,23 +163,23 @@ module mud_regen
   end
 
   always_ff @(posedge clk) begin
-    axis_i <= 15'(difference_i >>> 10);
-    axis_q <= 15'(difference_q >>> 10);
+    axis_i <= 13'(difference_i >>> 10);
+    axis_q <= 13'(difference_q >>> 10);
     axis_slot <= product_slot;
   end
 
   // AMPLITUDE
   logic signed [8:0]  gain_now;
-  logic signed [24:0] amplified_i;
-  logic signed [24:0] amplified_q;
+  logic signed [22:0] amplified_i;
+  logic signed [22:0] amplified_q;
 
   assign gain_now = {1'b0, amplitude[axis_slot]};
-  assign amplified_i = axis_i * gain_now + 25'sd128;
-  assign amplified_q = axis_q * gain_now + 25'sd128;
+  assign amplified_i = axis_i * gain_now + 23'sd128;
+  assign amplified_q = axis_q * gain_now + 23'sd128;
 
   always_ff @(posedge clk) begin
-    scaled_i <= 15'(amplified_i >>> 8);
-    scaled_q <= 15'(amplified_q >>> 8);
+    scaled_i <= 13'(amplified_i >>> 8);
+    scaled_q <= 13'(amplified_q >>> 8);
     scaled_slot <= axis_slot;
   end
 

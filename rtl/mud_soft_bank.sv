@@ -35,13 +35,9 @@ module mud_soft_bank (
   logic [1:0] fetch_pick;
   logic [8:0] address_pick;
 
+  assign fetch_pick = fetch_pending[0] ? 2'd0 : fetch_pending[1] ? 2'd1 : fetch_pending[2] ? 2'd2 : 2'd3;
+
   always_comb begin
-    fetch_pick = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (fetch_pending[i]) begin
-        fetch_pick = 2'(i);
-      end
-    end
     grant_fetch = !write_valid && (fetch_pending != 4'd0);
     grant_dec = !write_valid && (fetch_pending == 4'd0) && dec_pending;
     if (write_valid) begin

@@ -18,12 +18,16 @@ module mud_user_params (
   output logic [7:0][15:0]     gain
 );
 
-  logic [1:0][7:0][7:0]  amplitude_set;
-  logic [1:0][7:0][15:0] phase_set;
-  logic [1:0][7:0][15:0] frequency_set;
-  logic [1:0][7:0][3:0]  timing_set;
-  logic [1:0][7:0][15:0] gain_set;
-  logic [15:0]           written_gain;
+  // Entries are addressed by {set, user}.
+  logic [7:0]  amplitude_store [16];
+  logic [15:0] phase_store [16];
+  logic [15:0] frequency_store [16];
+  logic [3:0]  timing_store [16];
+  logic [15:0] gain_store [16];
+  logic [15:0] written_gain;
+  logic [3:0]  entry;
+
+  assign entry = {cfg_set, cfg_user};
 
   // WRITE
   mud_gain_table u_gain_table (
@@ -33,20 +37,22 @@ module mud_user_params (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      amplitude_set <= '0;
-      phase_set <= '0;
-      frequency_set <= '0;
-      timing_set <= '0;
-      gain_set <= '0;
+      for (int i = 0; i < 16; i++) begin
+        amplitude_store[i] <= 8'd0;
+        phase_store[i] <= 16'd0;
+        frequency_store[i] <= 16'd0;
+        timing_store[i] <= 4'd0;
+        gain_store[i] <= 16'd0;
+      end
     end else if (cfg_write) begin
       case (cfg_field)
         2'd0: begin
-          amplitude_set[cfg_set][cfg_user] <= cfg_wdata[7:0];
-          gain_set[cfg_set][cfg_user] <= written_gain;
+          amplitude_store[entry] <= cfg_wdata[7:0];
+          gain_store[entry] <= written_gain;
         end
-        2'd1: phase_set[cfg_set][cfg_user] <= cfg_wdata;
-        2'd2: frequency_set[cfg_set][cfg_user] <= cfg_wdata;
-        default: timing_set[cfg_set][cfg_user] <= cfg_wdata[3:0];
+        2'd1: phase_store[entry] <= cfg_wdata;
+        2'd2: frequency_store[entry] <= cfg_wdata;
+        default: timing_store[entry] <= cfg_wdata[3:0];
       endcase
     end
   end
@@ -57,19 +63,23 @@ module mud_user_params (
       cfg_rdata <= 16'd0;
     end else begin
       case (cfg_field)
-        2'd0: cfg_rdata <= {8'd0, amplitude_set[cfg_set][cfg_user]};
-        2'd1: cfg_rdata <= phase_set[cfg_set][cfg_user];
-        2'd2: cfg_rdata <= frequency_set[cfg_set][cfg_user];
-        default: cfg_rdata <= {12'd0, timing_set[cfg_set][cfg_user]};
+        2'd0: cfg_rdata <= {8'd0, amplitude_store[entry]};
+        2'd1: cfg_rdata <= phase_store[entry];
+        2'd2: cfg_rdata <= frequency_store[entry];
+        default: cfg_rdata <= {12'd0, timing_store[entry]};
       endcase
     end
   end
 
   // ACTIVE SET
-  assign amplitude = amplitude_set[active_set];
-  assign phase = phase_set[active_set];
-  assign frequency = frequency_set[active_set];
-  assign timing = timing_set[active_set];
-  assign gain = gain_set[active_set];
+  always_comb begin
+    for (int user = 0; user < 8; user++) begin
+      amplitude[user] = amplitude_store[{active_set, 3'(user)}];
+      phase[user] = phase_store[{active_set, 3'(user)}];
+      frequency[user] = frequency_store[{active_set, 3'(user)}];
+      timing[user] = timing_store[{active_set, 3'(user)}];
+      gain[user] = gain_store[{active_set, 3'(user)}];
+    end
+  end
 
 endmodule

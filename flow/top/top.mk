@@ -1,0 +1,60 @@
+TOP := build/mud
+TOP_OPENROAD := openroad -no_init -threads 4 -exit
+
+.PHONY: top-views top-floorplan top-pdn top-place check-floorplan check-floorplan-top check-floorplan-fault early-lane early-top
+
+# LANE VIEWS
+# The top is built on the lane's abstract once the lane flow writes one.
+# Until then it uses an outline LEF with the lane's RTL ports at the inner
+# corner and Liberty views that time each port by the lane SDC's budget.
+LANE_VIEWS ?= $(if $(wildcard flow/lane/abstract_lef.tcl),$(LANE)/abstract,$(TOP)/provisional)
+LANE_VIEW_FILES := $(LANE_VIEWS)/mud_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/mud_lane_$(corner).lib)
+
+top-views: $(LANE_VIEW_FILES)
+
+$(TOP)/provisional/mud_lane.lef $(foreach corner,$(CORNERS),$(TOP)/provisional/mud_lane_$(corner).lib) &: rtl/mud_lane.sv flow/top/lane_outline.py
+	@mkdir -p $(TOP)/provisional
+	$(PYTHON) flow/top/lane_outline.py rtl/mud_lane.sv $(TOP)/provisional
+
+# TOP STAGES
+top-floorplan: $(TOP)/floorplan/mud.odb
+top-pdn: $(TOP)/pdn/mud.odb
+top-place: $(TOP)/place/mud.odb
+
+$(TOP)/floorplan/inputs.sha: build/mud/synth/mud.v $(LANE_VIEW_FILES) FORCE
+	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/floorplan.tcl flow/scan/replace.tcl $(LANE_COMMON))
+
+$(TOP)/pdn/inputs.sha: $(TOP)/floorplan/mud.odb FORCE
+	$(call hash_inputs,$< flow/top/pdn.tcl $(LANE_COMMON))
+
+$(TOP)/place/inputs.sha: $(TOP)/pdn/mud.odb FORCE
+	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/place.tcl flow/scan/stitch.tcl constraints/mud.func.sdc $(LANE_COMMON))
+
+$(TOP)/%/mud.odb: $(TOP)/%/inputs.sha
+	LANE_VIEWS=$(LANE_VIEWS) $(TOP_OPENROAD) -log $(@D)/$*.log flow/top/$*.tcl
+
+# FLOORPLAN CHECKS
+check-floorplan: $(LANE)/place/mud_lane.odb
+	$(PYTHON) scripts/check_floorplan.py mud_lane $< --report $(LANE)/place/reports/floorplan_check.rpt
+
+check-floorplan-top: $(TOP)/place/mud.odb $(LANE_VIEW_FILES)
+	$(PYTHON) scripts/check_floorplan.py mud $< --report $(TOP)/place/reports/floorplan_check.rpt
+
+# The check must fail on a lane whose sum_valid pin was moved to the west
+# edge, and for that reason alone.
+FAULT := build/floorplan-fault
+check-floorplan-fault: $(LANE)/place/mud_lane.odb
+	@mkdir -p $(FAULT)
+	$(PYTHON) scripts/floorplan_fault.py $(LANE)/place/mud_lane.def $(FAULT)/mud_lane.def sum_valid
+	@if $(PYTHON) scripts/check_floorplan.py mud_lane $(FAULT)/mud_lane.def > $(FAULT)/check.log 2>&1; then \
+	  cat $(FAULT)/check.log; echo "check-floorplan-fault: the moved pin was not caught"; exit 1; fi
+	@grep -q "^FAIL pins/sum_valid: west edge" $(FAULT)/check.log || { \
+	  cat $(FAULT)/check.log; echo "check-floorplan-fault: the check failed for another reason"; exit 1; }
+	@echo "check-floorplan-fault: moved pin caught"
+
+# EARLY SIGN-OFF
+early-lane: $(LANE)/place/mud_lane.odb
+	signoff run signoff/mud_lane.toml --early $< --out build/signoff-early/mud_lane
+
+early-top: build/mud/synth/mud.v $(LANE_VIEW_FILES)
+	signoff run signoff/mud.toml --early $< --out build/signoff-early/mud -D lane_views=$(LANE_VIEWS)

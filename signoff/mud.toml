@@ -17,3 +17,65 @@ sdc = ["constraints/mud.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[vars]
+lane_views = "build/mud_lane/abstract"
+
+[[macro]]
+name = "mud_lane"
+lef = "$lane_views/mud_lane.lef"
+gds = "build/mud_lane/final/mud_lane.gds"
+lib = { slow_1p08V_125C = "$lane_views/mud_lane_slow_1p08V_125C.lib", typ_1p20V_25C = "$lane_views/mud_lane_typ_1p20V_25C.lib", fast_1p32V_m40C = "$lane_views/mud_lane_fast_1p32V_m40C.lib" }
+
+[[timing.port]]
+name = "axil_phase"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n", "stream_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, released through mud_reset_sync in every domain that they clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n", "stream_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds the resets inactive while shifting"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, and the RTL ties scan_out low"

@@ -60,7 +60,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mud_model.py",
-  "macros": [{"name": "RM_IHPSG13_1P_512x64_c2_bm_bist"}],
+  "macros": [{"name": "RM_IHPSG13_1P_512x64_c2_bm_bist"}, {"name": "mud_lane"}],
   "platform": "ihp-sg13g2",
   "flow": {"config": "Makefile", "sdc": ["constraints/mud.func.sdc"]},
   "goal": {"figure": "bench_record_cycles", "claimed": null},

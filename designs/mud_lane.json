@@ -46,7 +46,8 @@
       "+test=workload",
       "+test=offsets",
       "+test=core_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=write_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,7 @@ module mud_record_store (
   input  logic        read_valid,
   input  logic        read_buffer,
   input  logic [9:0]  read_word,
-  output logic [59:0] read_data       // two cycles after read_valid, held until the next read
+  output logic [59:0] read_data       // from two cycles after read_valid to two cycles after the next
 );
 
   // BANK SELECTS
@@ -86,8 +86,10 @@ module mud_record_store (
       last_bank <= '0;
     end else begin
       reading <= select & ~write;
-      if (read_valid) begin
-        last_bank <= read_bank;
+      for (int b = 0; b < 4; b++) begin
+        if (reading[b]) begin
+          last_bank <= 2'(b);
+        end
       end
     end
   end

@@ -12,7 +12,7 @@ module mud_residual_buffer (
   // READ FOR THE BROADCAST
   input  logic        read_valid,
   input  logic [10:0] read_word,
-  output logic [55:0] read_data      // two cycles after read_valid, held until the next read
+  output logic [55:0] read_data      // from two cycles after read_valid to two cycles after the next
 );
 
   // BANK SELECTS
@@ -69,8 +69,10 @@ module mud_residual_buffer (
       last_bank <= '0;
     end else begin
       reading <= select & ~write;
-      if (read_valid) begin
-        last_bank <= read_word[10:9];
+      for (int b = 0; b < 3; b++) begin
+        if (reading[b]) begin
+          last_bank <= 2'(b);
+        end
       end
     end
   end

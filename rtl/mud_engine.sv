@@ -6,9 +6,12 @@ module mud_engine
   input  logic               rst_n,
   input  logic               test_mode,
 
-  input  logic               pass_running,
-  input  logic [13:0]        pass_cycle,
-  input  logic               detection,
+  input  logic               regen_advance,   // schedule from the lane counter
+  input  logic               regen_restart,
+  input  logic [1:0]         regen_entry_slot,
+  input  logic               filter_advance,
+  input  logic               filter_restart,
+  input  logic [1:0]         filter_slot,
   input  logic               zero_symbols,
   input  logic               write_half,
 
@@ -31,22 +34,6 @@ module mud_engine
   output logic [63:0]        dec_data,
   output logic               busy
 );
-
-  // SCHEDULE
-  logic       regen_advance;
-  logic       regen_restart;
-  logic [1:0] regen_entry_slot;
-  logic       filter_advance;
-  logic       filter_restart;
-  logic [1:0] filter_slot;
-
-  assign regen_advance = pass_running && (pass_cycle < 14'(REGEN_CYCLES));
-  assign regen_restart = pass_cycle < 14'd4;
-  assign regen_entry_slot = pass_cycle[1:0];
-  assign filter_advance = pass_running && detection && (pass_cycle >= 14'(FILTER_FIRST_CYCLE))
-                          && (pass_cycle < 14'(FILTER_FIRST_CYCLE + PASS_CYCLES));
-  assign filter_restart = pass_cycle < 14'(FILTER_FIRST_CYCLE + 4);
-  assign filter_slot = pass_cycle[1:0] - 2'(FILTER_FIRST_CYCLE);
 
   // CARRIER
   logic signed [11:0] sine;

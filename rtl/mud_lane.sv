@@ -96,19 +96,57 @@ module mud_lane
   // PASS COUNTER
   logic        pass_running;
   logic [13:0] pass_cycle;
+  logic        running_next;
+  logic [13:0] cycle_next;
+
+  always_comb begin
+    running_next = pass_running;
+    cycle_next = pass_cycle;
+    if (start) begin
+      running_next = 1'b1;
+      cycle_next = 14'd0;
+    end else if (pass_running) begin
+      cycle_next = pass_cycle + 14'd1;
+      running_next = pass_cycle != 14'(PASS_CYCLES + LANE_DRAIN - 1);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_running <= 1'b0;
       pass_cycle <= 14'd0;
-    end else if (start) begin
-      pass_running <= 1'b1;
-      pass_cycle <= 14'd0;
-    end else if (pass_running) begin
-      pass_cycle <= pass_cycle + 14'd1;
-      if (pass_cycle == 14'(PASS_CYCLES + LANE_DRAIN - 1)) begin
-        pass_running <= 1'b0;
-      end
+    end else begin
+      pass_running <= running_next;
+      pass_cycle <= cycle_next;
+    end
+  end
+
+  // ENGINE SCHEDULE
+  // Decoded from the next counter value and registered, because every flag fans out to hundreds
+  // of per-user flops in both engines.
+  logic       regen_advance;
+  logic       regen_restart;
+  logic [1:0] regen_entry_slot;
+  logic       filter_advance;
+  logic       filter_restart;
+  logic [1:0] filter_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regen_advance <= 1'b0;
+      regen_restart <= 1'b0;
+      regen_entry_slot <= 2'd0;
+      filter_advance <= 1'b0;
+      filter_restart <= 1'b0;
+      filter_slot <= 2'd0;
+    end else begin
+      regen_advance <= running_next && (cycle_next < 14'(REGEN_CYCLES));
+      regen_restart <= cycle_next < 14'(SLOTS);
+      regen_entry_slot <= cycle_next[1:0];
+      filter_advance <= running_next && detection && (cycle_next >= 14'(FILTER_FIRST_CYCLE))
+                        && (cycle_next < 14'(FILTER_FIRST_CYCLE + PASS_CYCLES));
+      filter_restart <= cycle_next < 14'(FILTER_FIRST_CYCLE + SLOTS);
+      filter_slot <= cycle_next[1:0] - 2'(FILTER_FIRST_CYCLE);
     end
   end
 
@@ -165,9 +203,12 @@ module mud_lane
       .clk          (engine_clk),
       .rst_n        (rst_n),
       .test_mode    (test_mode),
-      .pass_running (pass_running),
-      .pass_cycle   (pass_cycle),
-      .detection    (detection),
+      .regen_advance    (regen_advance),
+      .regen_restart    (regen_restart),
+      .regen_entry_slot (regen_entry_slot),
+      .filter_advance   (filter_advance),
+      .filter_restart   (filter_restart),
+      .filter_slot      (filter_slot),
       .zero_symbols (zero_symbols),
       .write_half   (write_half),
       .amplitude    (amplitude[4*e +: 4]),

@@ -62,13 +62,20 @@ module mud_matched_filter
   // Entry i carries symbol k = symbol - i, which is subtracted when k mod 4 is 2 or 3.
   logic [3:0] negative_now;
 
-  assign negative_now = {symbol_now[1] ^ symbol_now[0], ~symbol_now[1], ~(symbol_now[1] ^ symbol_now[0]), symbol_now[1]};
-  assign even_axis = symbol_now[0] ? derotated_q : derotated_i;
-  assign odd_axis = symbol_now[0] ? derotated_i : derotated_q;
+  // The products take the position straight from the flops. On sample 0 they are wrong, but that
+  // sample only reaches symbols below 0, which are never written.
+  logic [1:0]        symbol_held;
+  logic [3:0]        phase_held;
+
+  assign symbol_held = symbol_ring[0][1:0];
+  assign phase_held = phase_ring[0];
+  assign negative_now = {symbol_held[1] ^ symbol_held[0], ~symbol_held[1], ~(symbol_held[1] ^ symbol_held[0]), symbol_held[1]};
+  assign even_axis = symbol_held[0] ? derotated_q : derotated_i;
+  assign odd_axis = symbol_held[0] ? derotated_i : derotated_q;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      tap[i] = PULSE_COEFFICIENTS[8*(int'(phase_now) + 4 + 12*i) +: 8];
+      tap[i] = PULSE_COEFFICIENTS[8*(int'(phase_held) + 4 + 12*i) +: 8];
     end
   end
 
@@ -130,40 +137,62 @@ module mud_matched_filter
   // y is limited to 21 bits before the product. Any larger y saturates the soft symbol for every
   // nonzero gain (G >= 158), and a zero gain gives zero either way, so the limit changes no result.
   logic signed [20:0] limited;
+  logic [15:0]        limited_gain;
+  logic [7:0]         limited_symbol;
+  logic [1:0]         limited_slot;
+  logic               limited_valid;
+
+  always_ff @(posedge clk) begin
+    if (filtered > 28'sd1048575) begin
+      limited <= 21'sd1048575;
+    end else if (filtered < -28'sd1048576) begin
+      limited <= -21'sd1048576;
+    end else begin
+      limited <= 21'(filtered);
+    end
+    limited_gain <= gain[filtered_slot];
+    limited_symbol <= filtered_symbol;
+    limited_slot <= filtered_slot;
+  end
+
+  // The product is split at bit 8 of G so that each stage holds one short multiplier.
+  logic signed [29:0] product_high;
+  logic signed [29:0] product_low;
+  logic [7:0]         split_symbol;
+  logic [1:0]         split_slot;
+  logic               split_valid;
+
+  always_ff @(posedge clk) begin
+    product_high <= limited * $signed({1'b0, limited_gain[15:8]});
+    product_low <= limited * $signed({1'b0, limited_gain[7:0]});
+    split_symbol <= limited_symbol;
+    split_slot <= limited_slot;
+  end
+
   logic signed [37:0] weighted;
   logic [7:0]         weighted_symbol;
   logic [1:0]         weighted_slot;
   logic               weighted_valid;
 
-  always_comb begin
-    if (filtered > 28'sd1048575) begin
-      limited = 21'sd1048575;
-    end else if (filtered < -28'sd1048576) begin
-      limited = -21'sd1048576;
-    end else begin
-      limited = 21'(filtered);
-    end
-  end
-
   always_ff @(posedge clk) begin
-    weighted <= limited * $signed({1'b0, gain[filtered_slot]});
-    weighted_symbol <= filtered_symbol;
-    weighted_slot <= filtered_slot;
+    weighted <= (38'(product_high) <<< 8) + 38'(product_low) + 38'sd4096;
+    weighted_symbol <= split_symbol;
+    weighted_slot <= split_slot;
   end
 
   // ROUNDING AND CLIP
-  logic signed [37:0] rounded;
+  logic signed [24:0] rounded;
   logic signed [15:0] soft_symbol_value;
   logic [7:0]         soft_symbol;
   logic [1:0]         soft_slot;
   logic               soft_valid;
 
-  assign rounded = (weighted + 38'sd4096) >>> 13;
+  assign rounded = 25'(weighted >>> 13);
 
   always_ff @(posedge clk) begin
-    if (rounded > 38'sd16384) begin
+    if (rounded > 25'sd16384) begin
       soft_symbol_value <= 16'sd16384;
-    end else if (rounded < -38'sd16384) begin
+    end else if (rounded < -25'sd16384) begin
       soft_symbol_value <= -16'sd16384;
     end else begin
       soft_symbol_value <= 16'(rounded);
@@ -188,6 +217,8 @@ module mud_matched_filter
     if (!rst_n) begin
       product_valid <= 1'b0;
       filtered_valid <= 1'b0;
+      limited_valid <= 1'b0;
+      split_valid <= 1'b0;
       weighted_valid <= 1'b0;
       soft_valid <= 1'b0;
       write_valid <= 1'b0;
@@ -195,7 +226,9 @@ module mud_matched_filter
       product_valid <= advance;
       filtered_valid <= product_valid && (product_phase == 4'd4)
                         && (finished_symbol >= 10'sd0) && (finished_symbol < 10'sd256);
-      weighted_valid <= filtered_valid;
+      limited_valid <= filtered_valid;
+      split_valid <= limited_valid;
+      weighted_valid <= split_valid;
       soft_valid <= weighted_valid;
       write_valid <= soft_valid && (soft_symbol[1:0] == 2'd3);
     end

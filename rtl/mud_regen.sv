@@ -38,7 +38,7 @@ module mud_regen
   logic [3:0]        phase_now;
   logic [3:0][15:0]  window_now;
 
-  // The first visit is sample 1, at m' = -(T + 3).
+  // The first visit is sample 1, at m' = -(T + 3), with an empty window.
   always_comb begin
     if (restart) begin
       window_now = '0;
@@ -101,15 +101,17 @@ module mud_regen
   logic                    product_valid;
   logic [1:0]              product_slot;
 
+  // The products read the window flops directly and an empty window on the first visit is
+  // made by clearing the taps, to keep the restart select out of the multipliers.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      tap[i] = PULSE_COEFFICIENTS[8*(int'(phase_now) + 4 + 12*i) +: 8];
+      tap[i] = restart ? 8'd0 : PULSE_COEFFICIENTS[8*(int'(phase_ring[0]) + 4 + 12*i) +: 8];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      product[i] <= $signed(window_now[i]) * $signed({1'b0, tap[i]});
+      product[i] <= $signed(window_ring[0][i]) * $signed({1'b0, tap[i]});
     end
     product_symbol <= symbol_now[1:0];
     product_slot <= slot;
@@ -130,6 +132,7 @@ module mud_regen
   logic signed [12:0] axis_q;
   logic               axis_valid;
   logic [1:0]         axis_slot;
+  logic [7:0]         axis_amplitude;
 
   always_comb begin
     case (product_symbol)
@@ -166,6 +169,7 @@ module mud_regen
     axis_i <= 13'(difference_i >>> 10);
     axis_q <= 13'(difference_q >>> 10);
     axis_slot <= product_slot;
+    axis_amplitude <= amplitude[product_slot];
   end
 
   // AMPLITUDE
@@ -173,7 +177,7 @@ module mud_regen
   logic signed [22:0] amplified_i;
   logic signed [22:0] amplified_q;
 
-  assign gain_now = {1'b0, amplitude[axis_slot]};
+  assign gain_now = {1'b0, axis_amplitude};
   assign amplified_i = axis_i * gain_now + 23'sd128;
   assign amplified_q = axis_q * gain_now + 23'sd128;
 

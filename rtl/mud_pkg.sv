@@ -75,7 +75,7 @@ package mud_pkg;
 
   // TOP
   localparam int GATE_MARGIN = 8;        // lane clock edges before and after a cfg access, and before a record's first pass
-  localparam int STREAM_FIFO_DEPTH = 16; // covers the pointer round trip at full stream rate
+  localparam int STREAM_FIFO_DEPTH = 16; // entries between stream_clk and clk
   localparam int STREAM_FIFO_ADDR_BITS = 4;
   localparam logic [31:0] BLOCK_ID = 32'h4D55_4401;
 

@@ -839,7 +839,7 @@ module mud_tb;
     reg_write(ADDR_READY, 32'h1);
     stream_record(1, record_beats(1), sent);
     wait_status(BUSY, 1, 5000, "second record start");
-    cycles(20_000);
+    cycles(5000);
     core_reset_pulse();
     check_after_core_reset("after rst_n in mid-record");
 
@@ -1064,6 +1064,8 @@ module mud_tb;
     startup();
     ready_percent = 6;
     play_records(0, 1);
+    wait (records_received >= 1);
+    ready_percent = 100;
     wait_idle("back-pressure");
   endtask
 

@@ -28,6 +28,41 @@ gds = "build/mud_lane/final/mud_lane.gds"
 lib = { slow_1p08V_125C = "$lane_views/mud_lane_slow_1p08V_125C.lib", typ_1p20V_25C = "$lane_views/mud_lane_typ_1p20V_25C.lib", fast_1p32V_m40C = "$lane_views/mud_lane_fast_1p32V_m40C.lib" }
 
 [[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "stream_clk"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "axil_rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "stream_rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
 name = "axil_phase"
 modes = ["func"]
 input_ns = [0.0, 4.3]
@@ -45,6 +80,37 @@ load_ff = 20
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axis_t*"
+modes = ["shift"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "m_axis_t*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "axil_phase"
+modes = ["shift"]
+input_ns = [0.0, 8.7]
 driver = "sg13g2_buf_2"
 load_ff = 20
 

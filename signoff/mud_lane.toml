@@ -18,29 +18,40 @@ sdc = ["constraints/mud_lane.shift.sdc"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
 name = "seq_*"
-modes = ["func"]
 input_ns = [0.0, 5.9]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "res_*"
-modes = ["func"]
 input_ns = [0.0, 5.9]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "sum_*"
-modes = ["func"]
 output_ns = [0.0, 5.9]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
 input_ns = [0.0, 5.9]
 output_ns = [0.0, 5.9]
 driver = "sg13g2_buf_2"
@@ -48,7 +59,6 @@ load_ff = 20
 
 [[timing.port]]
 name = "dec_*"
-modes = ["func"]
 input_ns = [0.0, 5.9]
 output_ns = [0.0, 5.9]
 driver = "sg13g2_buf_2"
@@ -56,8 +66,35 @@ load_ff = 20
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 15.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 

@@ -11,7 +11,7 @@ NORTH_SPAN = (WIDTH - 320, WIDTH - 20)
 EAST_SPAN = (HEIGHT - 220, HEIGHT - 20)
 STRAP_WIDTH = 2.2
 STRAP_PITCH = 75.6
-CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+CORNERS = {"slow_1p08V_125C": (1.08, 125), "typ_1p20V_25C": (1.20, 25), "fast_1p32V_m40C": (1.32, -40)}
 
 # PORT BUDGETS
 # The Liberty view times each port by the share of the period that the lane
@@ -63,7 +63,8 @@ def liberty(path, corner, lane_ports):
              "  slew_lower_threshold_pct_rise : 20 ;", "  slew_upper_threshold_pct_fall : 80 ;",
              "  slew_lower_threshold_pct_fall : 20 ;", "  input_threshold_pct_rise : 50 ;",
              "  input_threshold_pct_fall : 50 ;", "  output_threshold_pct_rise : 50 ;",
-             "  output_threshold_pct_fall : 50 ;"]
+             "  output_threshold_pct_fall : 50 ;", "  nom_process : 1.0 ;",
+             f"  nom_voltage : {CORNERS[corner][0]} ;", f"  nom_temperature : {CORNERS[corner][1]} ;"]
     for width in sorted({width for width in widths.values() if width}):
         lines += [f"  type (bus_{width}) {{", "    base_type : array ;", "    data_type : bit ;",
                   f"    bit_width : {width} ;", f"    bit_from : {width - 1} ;", "    bit_to : 0 ;",

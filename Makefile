@@ -90,4 +90,4 @@ ci-flow: lane-place
 ci:
 	scripts/ci.sh
 
--include flow/top/top.mk
+include flow/top/top.mk

@@ -26,6 +26,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# The lane's views hold its port budgets and do not follow the corner, so
+# they are derated as a view that is typical only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */mud_lane]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */mud_lane]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -4,10 +4,12 @@ TOP_OPENROAD := openroad -no_init -threads 4 -exit
 .PHONY: top-views top-floorplan top-pdn top-place check-floorplan check-floorplan-top check-floorplan-fault early-lane early-top
 
 # LANE VIEWS
-# The top is built on the lane's abstract once the lane flow writes one.
-# Until then it uses an outline LEF with the lane's RTL ports at the inner
-# corner and Liberty views that time each port by the lane SDC's budget.
-LANE_VIEWS ?= $(if $(wildcard flow/lane/abstract_lef.tcl),$(LANE)/abstract,$(TOP)/provisional)
+# The provisional views are an outline LEF with the lane's RTL ports at the
+# inner corner and Liberty views that time each port by the lane SDC's
+# budget. The lane abstract (LANE_VIEWS=$(LANE)/abstract) replaces them once
+# its Liberty names bus bits as the LEF and the netlist do, since OpenROAD
+# stops in the first timing command when they differ.
+LANE_VIEWS ?= $(TOP)/provisional
 LANE_VIEW_FILES := $(LANE_VIEWS)/mud_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/mud_lane_$(corner).lib)
 
 top-views: $(LANE_VIEW_FILES)

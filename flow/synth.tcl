@@ -63,7 +63,9 @@ close $channel
 abc -script $abc_script -liberty $cell_lib {*}$dont_use_args -constr $abc_constraints -D $period_ps
 
 # NAMES AND TIES
-splitnets -ports
+# Ports stay buses, because the top and the testbench connect to them as
+# vectors. Only inner nets are split.
+splitnets
 opt_clean -purge
 yosys rename -wire -suffix _reg t:sg13g2_dfrbp*
 hilomap -singleton -hicell {*}$tech(tie_high) -locell {*}$tech(tie_low)

@@ -75,6 +75,15 @@ regenerators, then purple for the lane's own registers, cyan and magenta for
 the engines' own registers. Each engine sits above its own bank, and the
 parameter registers lie between the engines.
 
+Bus ports
+---------
+
+The abstract of this run named its pins ``sum_q\[9\]`` and so on, because
+``splitnets -ports`` in synthesis had split every bus into escaped scalar
+ports, which neither the top nor the testbench would match. Synthesis now
+splits only inner nets (8ba3976). The rerun (``mud_lane_place_3``) gave the
+same slack, TNS and area, and a LEF with pins ``scan_in[0]`` and so on.
+
 Not run or not checked
 ----------------------
 

@@ -1,3 +1,4 @@
 run,date,commit,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 mud_lane_place_1,2026-12-22,19ffe1b,mud_lane,place,-2.46,-336.14,-0.65,not run,not run,1309757
 mud_lane_place_2,2026-12-22,19ffe1b,mud_lane,place,-0.44,-5.40,-0.67,not run,not run,1269706
+mud_lane_place_3,2026-12-22,8ba3976,mud_lane,abstract,-0.44,-5.40,-0.67,not run,not run,1269706

@@ -514,12 +514,18 @@ module mud_tb;
   int          sink_word = 0;
   int          records_received = 0;
   int          ready_percent = 100;
+  longint      core_cycle = 0;
+  longint      record_first_word_cycle [$];
+  longint      record_last_word_cycle [$];
   logic        sink_held = 0;
   logic [31:0] sink_held_data;
   logic        sink_held_last;
 
   always @(negedge clk)
     m_axis_tready <= random_percent(ready_percent);
+
+  always @(posedge clk)
+    core_cycle <= core_cycle + 1;
 
   always @(posedge clk) begin : sink
     int index;
@@ -542,8 +548,11 @@ module mud_tb;
           fail($sformatf("record %0d user %0d word %0d: seen %h last %0d, expected %h last %0d",
                          sink_queue[0], sink_word / BANK_WORDS_PER_USER, sink_word % BANK_WORDS_PER_USER,
                          m_axis_tdata, m_axis_tlast, expected_words[index], last), 1);
+        if (sink_word == 0)
+          record_first_word_cycle.push_back(core_cycle);
         sink_word++;
         if (sink_word == WORDS_PER_RECORD) begin
+          record_last_word_cycle.push_back(core_cycle);
           void'(sink_queue.pop_front());
           sink_word = 0;
           records_received++;
@@ -1059,7 +1068,12 @@ module mud_tb;
 
   // TEST: DECISION BACK-PRESSURE
   // At 6% ready the read-out of a record outlasts the next record's stage 1, so its stage 2 must wait.
+  // Once the last word is taken, the held record has three passes left (stage 2 detection and stage 3),
+  // so its first word must follow within that time. A hold placed on stage 1 would leave five.
+  localparam int HELD_RECORD_CYCLES = 3 * (PASS_CYCLES + PASS_TURNAROUND) + 256;
+
   task automatic test_backpressure();
+    longint gap;
     load_case("workload");
     startup();
     ready_percent = 6;
@@ -1067,6 +1081,15 @@ module mud_tb;
     wait (records_received >= 1);
     ready_percent = 100;
     wait_idle("back-pressure");
+    if (record_first_word_cycle.size() < 2) begin
+      fail("back-pressure: the second record sent no decisions");
+      return;
+    end
+    gap = record_first_word_cycle[1] - record_last_word_cycle[0];
+    $display("held record: first word %0d cycles after the last word of the first record", gap);
+    if (gap > HELD_RECORD_CYCLES)
+      fail($sformatf("the held record sent its first word %0d cycles after the read-out ended, more than %0d",
+                     gap, HELD_RECORD_CYCLES));
   endtask
 
   // TEST: ALL RESETS TOGETHER
@@ -1114,6 +1137,9 @@ module mud_tb;
     load_case("single");
     startup();
 
+    // Responses are stalled at random, and bresp and rresp must hold with bvalid and rvalid until taken.
+    response_stall_percent = 50;
+
     // Read-only and unmapped addresses
     reg_write(ADDR_ID, 32'h0);
     expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
@@ -1144,10 +1170,12 @@ module mud_tb;
     expect_read(ADDR_READY, 32'h3, 32'h2, "READY1 set");
     reg_write(ADDR_READY, 32'h0);
     expect_read(ADDR_READY, 32'h3, 32'h2, "READY after writing 0");
-    axil_write(param_address(1, 5, FIELD_PHASE), 32'h4321, 4'hF, response, answered);
-    if (response != SLVERR)
-      fail($sformatf("write to the ready set 1 answered %0d", response));
-    expect_read(param_address(1, 5, FIELD_PHASE), 32'hFFFF_FFFF, 0, "set 1 after a refused write");
+    for (int field = 0; field < 4; field++) begin
+      axil_write(param_address(1, 5, field), 32'h4321, 4'hF, response, answered);
+      if (response != SLVERR)
+        fail($sformatf("write to the ready set 1 answered %0d", response));
+      expect_read(param_address(1, 5, field), 32'hFFFF_FFFF, 0, "set 1 after a refused write");
+    end
 
     // A write and a read in the same cycle
     fork

@@ -31,3 +31,30 @@ if {$stage ne "place"} {
 estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_$corner -cell_name $level build/$level/abstract/${level}_$corner.lib
+
+# PIN NAMES
+# The top reads this view beside the LEF and the netlist, and OpenROAD crashed
+# in FindRegClkPins when the Liberty escaped bus brackets (cfg_field\[0\]).
+# Every bit pin must carry exactly the name of a port of the block.
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set channel [open build/$level/abstract/${level}_$corner.lib]
+set text [read $channel]
+close $channel
+set pins {}
+foreach {match name} [regexp -all -inline {pin\s*\(\s*"?([^")]+?)"?\s*\)} $text] {
+  if {$name ni {VDD VSS}} {
+    lappend pins $name
+  }
+}
+set missing [lmap port $ports {expr {$port in $pins ? [continue] : $port}}]
+set extra [lmap pin $pins {expr {$pin in $ports ? [continue] : $pin}}]
+if {[llength $missing] > 0 || [llength $extra] > 0} {
+  file delete build/$level/abstract/${level}_$corner.lib
+  fail "view pins differ from the block's ports: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
+}
+puts "abstract_lib: [llength $pins] pins match the block's ports"

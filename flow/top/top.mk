@@ -4,12 +4,11 @@ TOP_OPENROAD := openroad -no_init -threads 4 -exit
 .PHONY: top-views top-floorplan top-pdn top-place check-floorplan check-floorplan-top check-floorplan-fault early-lane early-top
 
 # LANE VIEWS
-# The provisional views are an outline LEF with the lane's RTL ports at the
-# inner corner and Liberty views that time each port by the lane SDC's
-# budget. The lane abstract (LANE_VIEWS=$(LANE)/abstract) replaces them once
-# its Liberty names bus bits as the LEF and the netlist do, since OpenROAD
-# stops in the first timing command when they differ.
-LANE_VIEWS ?= $(TOP)/provisional
+# The top reads the lane abstract. The provisional views (an outline LEF with
+# the lane's RTL ports at the inner corner, and Liberty views that time each
+# port by the lane SDC's budget) remain for a top run ahead of the lane flow,
+# with LANE_VIEWS=$(TOP)/provisional.
+LANE_VIEWS ?= $(LANE)/abstract
 LANE_VIEW_FILES := $(LANE_VIEWS)/mud_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/mud_lane_$(corner).lib)
 
 top-views: $(LANE_VIEW_FILES)

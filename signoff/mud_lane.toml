@@ -14,8 +14,12 @@ sdc = ["constraints/mud_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/mud_lane.shift.sdc"]
 
+# The platform's copy of the SRAM Liberty gives A_DOUT a max_capacitance in
+# farads within a pF library, so the kit's own views are named. The kit has
+# no -40 C view, and its -55 C view serves the fast corner.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[timing.port]]
 name = "clk"

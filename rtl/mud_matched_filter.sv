@@ -65,19 +65,28 @@ module mud_matched_filter
   // The products take the position straight from the flops. On sample 0 they are wrong, but that
   // sample only reaches symbols below 0, which are never written.
   logic [1:0]        symbol_held;
-  logic [3:0]        phase_held;
 
   assign symbol_held = symbol_ring[0][1:0];
-  assign phase_held = phase_ring[0];
   assign negative_now = {symbol_held[1] ^ symbol_held[0], ~symbol_held[1], ~(symbol_held[1] ^ symbol_held[0]), symbol_held[1]};
-  assign even_axis = symbol_held[0] ? derotated_q : derotated_i;
-  assign odd_axis = symbol_held[0] ? derotated_i : derotated_q;
 
-  always_comb begin
+  // The axis select and the taps are registered from the entry that moves into ring slot 0, so
+  // they always match the held position and no decode sits in front of the multipliers.
+  logic       parity_coming;
+  logic [3:0] phase_coming;
+  logic       axis_swap;
+
+  assign parity_coming = advance ? symbol_ring[1][0] : symbol_ring[0][0];
+  assign phase_coming = advance ? phase_ring[1] : phase_ring[0];
+
+  always_ff @(posedge clk) begin
+    axis_swap <= parity_coming;
     for (int i = 0; i < 4; i++) begin
-      tap[i] = PULSE_COEFFICIENTS[8*(int'(phase_held) + 4 + 12*i) +: 8];
+      tap[i] <= PULSE_COEFFICIENTS[8*(int'(phase_coming) + 4 + 12*i) +: 8];
     end
   end
+
+  assign even_axis = axis_swap ? derotated_q : derotated_i;
+  assign odd_axis = axis_swap ? derotated_i : derotated_q;
 
   always_ff @(posedge clk) begin
     product[0] <= even_axis * $signed({1'b0, tap[0]});

@@ -101,17 +101,26 @@ module mud_regen
   logic                    product_valid;
   logic [1:0]              product_slot;
 
-  // The products read the window flops directly and an empty window on the first visit is
-  // made by clearing the taps, to keep the restart select out of the multipliers.
-  always_comb begin
+  // The taps are registered from the phase that moves into ring slot 0, so they always match
+  // phase_ring[0]. On the first visit the window must read as empty, and the products are
+  // cleared after the multipliers to keep the restart select off their inputs.
+  logic [3:0] phase_coming;
+
+  assign phase_coming = advance ? phase_ring[1] : phase_ring[0];
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      tap[i] = restart ? 8'd0 : PULSE_COEFFICIENTS[8*(int'(phase_ring[0]) + 4 + 12*i) +: 8];
+      tap[i] <= PULSE_COEFFICIENTS[8*(int'(phase_coming) + 4 + 12*i) +: 8];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      product[i] <= $signed(window_ring[0][i]) * $signed({1'b0, tap[i]});
+      if (restart) begin
+        product[i] <= 24'd0;
+      end else begin
+        product[i] <= $signed(window_ring[0][i]) * $signed({1'b0, tap[i]});
+      end
     end
     product_symbol <= symbol_now[1:0];
     product_slot <= slot;

@@ -269,6 +269,15 @@ module mud_tb;
   int          response_stall_percent = 0;
   int          axil_timeout = 2000;                                  // core cycles
 
+  logic    bvalid_last = 0;
+  realtime bvalid_rise_time = 0;
+
+  always @(posedge clk) begin
+    bvalid_last <= s_axil_bvalid;
+    if (s_axil_bvalid && !bvalid_last)
+      bvalid_rise_time = $realtime;
+  end
+
   always @(posedge clk) begin
     axil_edge_last <= axil_gate;
     aw_taken <= axil_gate && s_axil_awvalid && s_axil_awready;
@@ -938,6 +947,9 @@ module mud_tb;
 
   // TEST: PARAMETER WRITE AGAINST RST_N
   // The write is driven at a drive point and rst_n falls a quarter cycle after each core edge around it.
+  // The core's acknowledgement must be seen on two axil_clk edges before rst_n clears it, and bvalid is
+  // registered on the next edge, so an OKAY rises at most one axil_clk period after rst_n falls. The bench
+  // sees bvalid one core edge later and allows three core cycles.
   task automatic test_write_reset();
     logic [31:0] data;
     logic [1:0] response;
@@ -986,6 +998,9 @@ module mud_tb;
         fail($sformatf("offset %0d: write answered SLVERR but landed", offset));
       if (response == OKAY && data != value && data != 0)
         fail($sformatf("offset %0d: write answered OKAY and reads %h", offset, data));
+      if (response == OKAY && bvalid_rise_time > reset_fall + 3 * clk_period && bvalid_rise_time < reset_rise)
+        fail($sformatf("offset %0d: OKAY seen %0.1f cycles after rst_n fell", offset,
+                       (bvalid_rise_time - reset_fall) / clk_period));
       expect_read(ADDR_STATUS, 32'(1 << CORE_RESET), 32'(1 << CORE_RESET), "CORE_RESET");
       reg_write(ADDR_STATUS, 32'(1 << CORE_RESET));
     end

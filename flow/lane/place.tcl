@@ -11,6 +11,11 @@ read_constraints constraints/$level.func.sdc
 # the SDC's case analysis back in place.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# ROUTING LAYERS
+# Signals and clocks stay on Metal1 to Metal5. TopMetal1 carries the lane's
+# grid and its supply pins.
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+
 # GLOBAL PLACEMENT
 # The target density is 0.60, or ten points above the cells' share of the
 # rows where the outline is tighter than that.

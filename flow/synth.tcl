@@ -25,6 +25,22 @@ if {$level eq "mud"} {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $level
 
+# read_slang gives each black-box lane the generate index of the lane's own
+# RTL as a parameter (e), which OpenROAD's Verilog reader cannot parse. The
+# hardened lane takes no parameters, so all are removed.
+if {$level eq "mud"} {
+  tee -q -o $out/lane_cells.txt dump t:mud_lane
+  set channel [open $out/lane_cells.txt]
+  set names {}
+  foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $channel]] {
+    lappend names $name
+  }
+  close $channel
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:mud_lane
+  }
+}
+
 # GENERIC SYNTHESIS
 synth -top $level -flatten -booth -run :fine
 synth -top $level -flatten -booth -run fine:check
@@ -78,3 +94,10 @@ tee -o $reports/stat.rpt stat -liberty $cell_lib -liberty $tech(sram_lib,$corner
 tee -o $reports/stat_no_buffers.rpt stat -liberty $cell_lib -liberty $tech(sram_lib,$corner) t:* t:sg13g2_buf_* %d
 
 write_verilog -noattr -noexpr -nohex -nodec $out/$level.v
+set channel [open $out/$level.v]
+set netlist [read $channel]
+close $channel
+if {[regexp {mud_lane\s*#\s*\(} $netlist]} {
+  file delete $out/$level.v
+  error "a mud_lane instance in $out/$level.v still carries parameters"
+}

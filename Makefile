@@ -82,10 +82,10 @@ clean-lane:
 	rm -rf $(LANE)
 
 # CONTINUOUS INTEGRATION
-# The lane through placement. The stage scripts stop on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply.
-ci-flow: lane-place
+# The lane through placement, and its abstract, which the top's early
+# sign-off reads. The stage scripts stop on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+ci-flow: lane-place lane-abstract
 
 ci:
 	scripts/ci.sh

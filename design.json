@@ -45,10 +45,8 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
-      "+test=single",
       "+test=stream_reset",
       "+test=core_reset",
-      "+test=axil_reset",
       "+test=write_reset",
       "+test=phase",
       "+test=offsets",

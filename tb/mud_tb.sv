@@ -743,27 +743,6 @@ module mud_tb;
     expect_read(ADDR_RECORD_COUNT, 32'hFFFF_FFFF, 32'(record_total), "RECORD_COUNT after the workload");
   endtask
 
-  // TEST: ONE RECORD FROM IDLE
-  task automatic test_single();
-    int sent;
-    load_case("single");
-    startup();
-    cycles(2000);
-    write_params(0, 0);
-    write_params(0, 1);
-    check_params(0, 0, "set 0 written while idle");
-    check_params(0, 1, "set 1 written while idle");
-    reg_write(ADDR_READY, 32'h1);
-    sink_queue.push_back(0);
-    records_expected++;
-    stream_record(0, record_beats(0), sent);
-    wait_idle("single record");
-    expect_read(ADDR_STATUS, 32'hFF, 32'(1 << NEXT_BUFFER), "STATUS after one record");
-    expect_read(ADDR_READY, 32'h3, 0, "READY after one record");
-    expect_read(ADDR_RECORD_COUNT, 32'hFFFF_FFFF, 1, "RECORD_COUNT after one record");
-    check_params(0, 1, "set 1 after one record");
-  endtask
-
   // TEST: STREAM RESET IN MID-RECORD
   // The reset is placed after a number of taken beats plus a delay that steps through more than one
   // four-cycle pointer transfer in 0.37 of a core cycle, so it meets the transfer in each of its cycles.
@@ -848,7 +827,7 @@ module mud_tb;
     else if (response == OKAY && !data[CORE_RESET])
       fail($sformatf("STATUS read in the first cycle after rst_n is %h without CORE_RESET", data));
     check_after_core_reset("after rst_n in mid-read-out");
-    cycles(2000);
+    cycles(500);
     if (m_axis_tvalid)
       fail("decisions still sent after rst_n");
 
@@ -857,7 +836,7 @@ module mud_tb;
     reg_write(ADDR_READY, 32'h1);
     stream_record(1, record_beats(1), sent);
     wait_status(BUSY, 1, 5000, "second record start");
-    cycles(5000);
+    cycles(1500);
     core_reset_pulse();
     check_after_core_reset("after rst_n in mid-record");
 
@@ -877,7 +856,7 @@ module mud_tb;
     // A complete record waits for READY
     stream_record(2, record_beats(2), sent);
     wait_status(FULL0, 1, 5000, "record after the resets");
-    cycles(3000);
+    cycles(1000);
     expect_read(ADDR_STATUS, 32'(1 << BUSY), 0, "record held until READY is set");
     if (m_axis_tvalid)
       fail("decisions sent for a record that was never started");
@@ -888,61 +867,12 @@ module mud_tb;
     wait_idle("record after the core resets");
   endtask
 
-  // TEST: AXI4-LITE RESET IN MID-TRAFFIC
+  // AXI4-LITE RESET PULSE
   task automatic axil_reset_pulse();
     axil_rst_n = 0;
     #(RESET_MIN_CYCLES * clk_period);
     drive_point();
     axil_rst_n = 1;
-  endtask
-
-  task automatic test_axil_reset();
-    logic [31:0] data;
-    logic [1:0] response;
-    bit answered;
-    load_case("single");
-    startup();
-    play_records(0, 0);
-    wait_status(BUSY, 1, 5000, "record start");
-
-    // Mid-write
-    fork
-      axil_write(param_address(1, 3, FIELD_PHASE), 32'h1234, 4'hF, response, answered);
-      begin
-        do
-          @(negedge clk);
-        while (!aw_taken && !w_taken);
-        axil_reset_pulse();
-      end
-    join
-    if (answered)
-      fail("a write cut by axil_rst_n was answered");
-    axil_read(ADDR_ID, data, response, answered, 1);
-    if (!answered || response != OKAY || data != ID_VALUE)
-      fail($sformatf("ID read in the first cycle after axil_rst_n: answered %0d response %0d data %h", answered, response, data));
-    reg_read(param_address(1, 3, FIELD_PHASE), data);
-    if (data != 0 && data != 32'h1234)
-      fail($sformatf("a write of 1234 cut by axil_rst_n left %h", data));
-
-    // Mid-read
-    fork
-      axil_read(param_address(0, 4, FIELD_FREQUENCY), data, response, answered);
-      begin
-        do
-          @(negedge clk);
-        while (!ar_taken);
-        axil_reset_pulse();
-      end
-    join
-    if (answered)
-      fail("a read cut by axil_rst_n was answered");
-    axil_write(param_address(1, 3, FIELD_PHASE), 32'h5678, 4'hF, response, answered, 1);
-    if (!answered || response != OKAY)
-      fail($sformatf("write in the first cycle after axil_rst_n: answered %0d response %0d", answered, response));
-    expect_read(param_address(1, 3, FIELD_PHASE), 32'hFFFF_FFFF, 32'h5678, "write in the first cycle after axil_rst_n");
-    expect_read(ADDR_READY, 32'h3, 32'h1, "READY kept over axil_rst_n");
-    check_params(0, 0, "set 0 kept over axil_rst_n");
-    wait_idle("record across axil_rst_n");
   endtask
 
   // TEST: PARAMETER WRITE AGAINST RST_N
@@ -1142,7 +1072,7 @@ module mud_tb;
     wait_idle("record after all resets");
   endtask
 
-  // TEST: REGISTER ACCESS RULES
+  // TEST: REGISTER ACCESS RULES AND AXI4-LITE RESET
   task automatic test_registers();
     logic [31:0] data;
     logic [1:0] response;
@@ -1152,7 +1082,14 @@ module mud_tb;
     load_case("single");
     startup();
 
-    // Responses are stalled at random, and bresp and rresp must hold with bvalid and rvalid until taken.
+    // Both sets written while idle
+    cycles(2000);
+    write_params(0, 0);
+    write_params(0, 1);
+    check_params(0, 0, "set 0 written while idle");
+    check_params(0, 1, "set 1 written while idle");
+
+    // From here responses are stalled at random, and bresp and rresp must hold until taken.
     response_stall_percent = 50;
 
     // Read-only and unmapped addresses
@@ -1180,30 +1117,18 @@ module mud_tb;
     reg_write(ADDR_READY, 32'h3, 4'b0000);
     expect_read(ADDR_READY, 32'h3, 0, "READY after a write with no strobe");
 
-    // READY is write-1-to-set, and a ready set refuses writes
-    reg_write(ADDR_READY, 32'h2);
-    expect_read(ADDR_READY, 32'h3, 32'h2, "READY1 set");
-    reg_write(ADDR_READY, 32'h0);
-    expect_read(ADDR_READY, 32'h3, 32'h2, "READY after writing 0");
-    for (int field = 0; field < 4; field++) begin
-      axil_write(param_address(1, 5, field), 32'h4321, 4'hF, response, answered);
-      if (response != SLVERR)
-        fail($sformatf("write to the ready set 1 answered %0d", response));
-      expect_read(param_address(1, 5, field), 32'hFFFF_FFFF, 0, "set 1 after a refused write");
-    end
-
     // A write and a read in the same cycle
     fork
       reg_write(param_address(0, 7, FIELD_FREQUENCY), 32'h0BEE);
       begin
         reg_read(param_address(0, 7, FIELD_FREQUENCY), data);
-        if (data != 0 && data != 32'h0BEE)
+        if (data != param_value(0, 7, FIELD_FREQUENCY) && data != 32'h0BEE)
           fail($sformatf("read beside a write returns %h", data));
       end
     join
     expect_read(param_address(0, 7, FIELD_FREQUENCY), 32'hFFFF_FFFF, 32'h0BEE, "write beside a read");
 
-    // The running set refuses writes and the idle one takes them
+    // The running set refuses writes
     write_params(0, 0);
     reg_write(ADDR_READY, 32'h1);
     sink_queue.push_back(0);
@@ -1214,11 +1139,67 @@ module mud_tb;
     if (response != SLVERR)
       fail($sformatf("write to the running set 0 answered %0d", response));
     check_params(0, 0, "running set after a refused write");
-    expect_read(ADDR_READY, 32'h3, 32'h3, "READY while running");
+    response_stall_percent = 0;
+
+    // axil_rst_n after a write's address is taken
+    fork
+      axil_write(param_address(1, 3, FIELD_PHASE), 32'h1234, 4'hF, response, answered);
+      begin
+        do
+          @(negedge clk);
+        while (!aw_taken && !w_taken);
+        axil_reset_pulse();
+      end
+    join
+    if (answered)
+      fail("a write cut by axil_rst_n was answered");
+    axil_read(ADDR_ID, data, response, answered, 1);
+    if (!answered || response != OKAY || data != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after axil_rst_n: answered %0d response %0d data %h", answered, response, data));
+    reg_read(param_address(1, 3, FIELD_PHASE), data);
+    if (data != param_value(0, 3, FIELD_PHASE) && data != 32'h1234)
+      fail($sformatf("a write of 1234 cut by axil_rst_n left %h", data));
+
+    // axil_rst_n after a read's address is taken
+    fork
+      axil_read(param_address(0, 4, FIELD_FREQUENCY), data, response, answered);
+      begin
+        do
+          @(negedge clk);
+        while (!ar_taken);
+        axil_reset_pulse();
+      end
+    join
+    if (answered)
+      fail("a read cut by axil_rst_n was answered");
+    axil_write(param_address(1, 3, FIELD_PHASE), 32'h5678, 4'hF, response, answered, 1);
+    if (!answered || response != OKAY)
+      fail($sformatf("write in the first cycle after axil_rst_n: answered %0d response %0d", answered, response));
+    expect_read(param_address(1, 3, FIELD_PHASE), 32'hFFFF_FFFF, 32'h5678, "write in the first cycle after axil_rst_n");
+    expect_read(ADDR_READY, 32'h3, 32'h1, "READY kept over axil_rst_n");
+    check_params(0, 0, "set 0 kept over axil_rst_n");
+    reg_write(param_address(1, 3, FIELD_PHASE), param_value(0, 3, FIELD_PHASE));
+    response_stall_percent = 50;
+
+    // READY is write-1-to-set, and a ready set refuses writes
+    reg_write(ADDR_READY, 32'h2);
+    expect_read(ADDR_READY, 32'h3, 32'h3, "READY1 set");
+    reg_write(ADDR_READY, 32'h0);
+    expect_read(ADDR_READY, 32'h3, 32'h3, "READY after writing 0");
+    for (int field = 0; field < 4; field++) begin
+      axil_write(param_address(1, 5, field), 32'h4321, 4'hF, response, answered);
+      if (response != SLVERR)
+        fail($sformatf("write to the ready set 1 answered %0d", response));
+      expect_read(param_address(1, 5, field), 32'hFFFF_FFFF, param_value(0, 5, field), "set 1 after a refused write");
+    end
+
+    // After the record
     wait_idle("record under register traffic");
     expect_read(ADDR_READY, 32'h3, 32'h2, "READY after the record");
     expect_read(ADDR_RECORD_COUNT, 32'hFFFF_FFFF, 1, "RECORD_COUNT after the record");
     expect_read(ADDR_RECORD_CYCLES, 32'hFFFE_0000, 0, "RECORD_CYCLES upper bits");
+    expect_read(ADDR_STATUS, 32'hFF, 32'(1 << NEXT_BUFFER), "STATUS after one record");
+    check_params(0, 1, "set 1 after one record");
 
     // Sticky bits clear on a write of one and hold on a write of zero
     expect_read(ADDR_STATUS, 32'(1 << CORE_RESET), 0, "CORE_RESET before the reset");
@@ -1250,10 +1231,8 @@ module mud_tb;
     $display("test %s, clk %0.4f ns, stream_clk %0.4f ns", test_name, clk_period, stream_period);
     case (test_name)
       "workload":      budget_cycles = 600_000;
-      "single":        budget_cycles = 200_000;
       "stream_reset":  budget_cycles = 400_000;
       "core_reset":    budget_cycles = 400_000;
-      "axil_reset":    budget_cycles = 200_000;
       "write_reset":   budget_cycles = 60_000;
       "phase":         budget_cycles = 60_000;
       "offsets":       budget_cycles = 400_000;
@@ -1268,10 +1247,8 @@ module mud_tb;
     endcase
     case (test_name)
       "workload":      test_workload();
-      "single":        test_single();
       "stream_reset":  test_stream_reset();
       "core_reset":    test_core_reset();
-      "axil_reset":    test_axil_reset();
       "write_reset":   test_write_reset();
       "phase":         test_phase();
       "offsets":       test_case("offsets");

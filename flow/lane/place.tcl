@@ -18,7 +18,9 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
 # GLOBAL PLACEMENT
 # The target density is 0.60, or ten points above the cells' share of the
-# rows where the outline is tighter than that.
+# rows where the outline is tighter than that. Cells get a site of padding
+# on each side while the padded cells fill at most 90% of the rows. Above
+# that the placer stops (GPL-0301), so the padding is dropped.
 set block [ord::get_db_block]
 set row_area 0
 foreach row [$block getRows] {
@@ -26,15 +28,25 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set cell_area 0
+set cell_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    incr cell_count
   }
 }
+set site_area [expr {double([$block getDbUnitsPerMicron]) ** 2 * $tech(site_width) * $tech(row_height)}]
+set padded_fill [expr {($cell_area + 2 * $cell_count * $site_area) / $row_area}]
 set density [expr {max(0.60, $cell_area / $row_area + 0.10)}]
-puts [format "cells fill %.1f%% of the rows, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+puts [format "cells fill %.1f%% of the rows (%.1f%% padded), target density %.2f" \
+  [expr {100 * $cell_area / $row_area}] [expr {100 * $padded_fill}] $density]
+if {$padded_fill <= 0.90} {
+  global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+} else {
+  puts "padded cells would fill more than 90% of the rows, placing without padding"
+  global_placement -timing_driven -density $density
+}
 
 # SCAN CHAINS
 set scan_chains {}

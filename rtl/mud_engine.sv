@@ -19,7 +19,6 @@ module mud_engine
   input  logic [3:0][15:0]   phase,
   input  logic [3:0][15:0]   frequency,
   input  logic [3:0][3:0]    timing,
-  input  logic [3:0][15:0]   gain,
 
   output logic signed [11:0] regen_i,
   output logic signed [11:0] regen_q,
@@ -164,7 +163,7 @@ module mud_engine
     .derotated_i   (derotated_i),
     .derotated_q   (derotated_q),
     .timing        (timing),
-    .gain          (gain),
+    .amplitude     (amplitude),
     .write_half    (write_half),
     .write_valid   (write_valid),
     .write_address (write_address),

@@ -155,7 +155,6 @@ module mud_lane
   logic [7:0][15:0] phase;
   logic [7:0][15:0] frequency;
   logic [7:0][3:0]  timing;
-  logic [7:0][15:0] gain;
 
   mud_user_params u_user_params (
     .clk        (clk),
@@ -170,8 +169,7 @@ module mud_lane
     .amplitude  (amplitude),
     .phase      (phase),
     .frequency  (frequency),
-    .timing     (timing),
-    .gain       (gain)
+    .timing     (timing)
   );
 
   // ENGINES
@@ -215,7 +213,6 @@ module mud_lane
       .phase        (phase[4*e +: 4]),
       .frequency    (frequency[4*e +: 4]),
       .timing       (timing[4*e +: 4]),
-      .gain         (gain[4*e +: 4]),
       .regen_i      (regen_i[e]),
       .regen_q      (regen_q[e]),
       .regen_valid  (regen_valid[e]),

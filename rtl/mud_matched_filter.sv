@@ -11,7 +11,7 @@ module mud_matched_filter
   input  logic signed [15:0] derotated_i,
   input  logic signed [15:0] derotated_q,
   input  logic [3:0][3:0]    timing,          // T of every slot
-  input  logic [3:0][15:0]   gain,            // G(A) of every slot
+  input  logic [3:0][7:0]    amplitude,       // A of every slot
   input  logic               write_half,
 
   output logic               write_valid,
@@ -146,10 +146,18 @@ module mud_matched_filter
   // y is limited to 21 bits before the product. Any larger y saturates the soft symbol for every
   // nonzero gain (G >= 158), and a zero gain gives zero either way, so the limit changes no result.
   logic signed [20:0] limited;
+  logic [15:0]        filtered_gain;
   logic [15:0]        limited_gain;
   logic [7:0]         limited_symbol;
   logic [1:0]         limited_slot;
   logic               limited_valid;
+
+  // G(A) is looked up from the active amplitude here, and not kept beside it in the parameter
+  // registers, so the configuration port never drives the table.
+  mud_gain_table u_gain_table (
+    .amplitude (amplitude[filtered_slot]),
+    .gain      (filtered_gain)
+  );
 
   always_ff @(posedge clk) begin
     if (filtered > 28'sd1048575) begin
@@ -159,7 +167,7 @@ module mud_matched_filter
     end else begin
       limited <= 21'(filtered);
     end
-    limited_gain <= gain[filtered_slot];
+    limited_gain <= filtered_gain;
     limited_symbol <= filtered_symbol;
     limited_slot <= filtered_slot;
   end

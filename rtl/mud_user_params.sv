@@ -1,4 +1,4 @@
-// Parameter sets of the lane's eight users, with the gain derived from each amplitude.
+// Parameter sets of the lane's eight users.
 module mud_user_params (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -14,8 +14,7 @@ module mud_user_params (
   output logic [7:0][7:0]      amplitude,
   output logic [7:0][15:0]     phase,
   output logic [7:0][15:0]     frequency,
-  output logic [7:0][3:0]      timing,
-  output logic [7:0][15:0]     gain
+  output logic [7:0][3:0]      timing
 );
 
   // Entries are addressed by {set, user}.
@@ -23,37 +22,9 @@ module mud_user_params (
   logic [15:0] phase_store [16];
   logic [15:0] frequency_store [16];
   logic [3:0]  timing_store [16];
-  logic [15:0] gain_store [16];
   logic [3:0]  entry;
 
   assign entry = {cfg_set, cfg_user};
-
-  // GAIN LOOKUP
-  // The gain is looked up from the registered write data and stored one cycle after the
-  // amplitude. A set is never in use while it is written, and the gain is not read back, so the
-  // extra cycle is not seen.
-  logic [15:0] table_gain;
-  logic [15:0] written_gain;
-  logic        gain_write;
-  logic [3:0]  gain_entry;
-
-  mud_gain_table u_gain_table (
-    .amplitude (cfg_wdata[7:0]),
-    .gain      (table_gain)
-  );
-
-  always_ff @(posedge clk) begin
-    written_gain <= table_gain;
-    gain_entry <= entry;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_write <= 1'b0;
-    end else begin
-      gain_write <= cfg_write && (cfg_field == 2'd0);
-    end
-  end
 
   // WRITE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,20 +34,14 @@ module mud_user_params (
         phase_store[i] <= 16'd0;
         frequency_store[i] <= 16'd0;
         timing_store[i] <= 4'd0;
-        gain_store[i] <= 16'd0;
       end
-    end else begin
-      if (cfg_write) begin
-        case (cfg_field)
-          2'd0: amplitude_store[entry] <= cfg_wdata[7:0];
-          2'd1: phase_store[entry] <= cfg_wdata;
-          2'd2: frequency_store[entry] <= cfg_wdata;
-          default: timing_store[entry] <= cfg_wdata[3:0];
-        endcase
-      end
-      if (gain_write) begin
-        gain_store[gain_entry] <= written_gain;
-      end
+    end else if (cfg_write) begin
+      case (cfg_field)
+        2'd0: amplitude_store[entry] <= cfg_wdata[7:0];
+        2'd1: phase_store[entry] <= cfg_wdata;
+        2'd2: frequency_store[entry] <= cfg_wdata;
+        default: timing_store[entry] <= cfg_wdata[3:0];
+      endcase
     end
   end
 
@@ -101,7 +66,6 @@ module mud_user_params (
       phase[user] = phase_store[{active_set, 3'(user)}];
       frequency[user] = frequency_store[{active_set, 3'(user)}];
       timing[user] = timing_store[{active_set, 3'(user)}];
-      gain[user] = gain_store[{active_set, 3'(user)}];
     end
   end
 

@@ -15,14 +15,14 @@ module mud_rotator #(
   output logic signed [OUT_BITS-1:0] out_q
 );
 
-  localparam int PART_BITS = IN_BITS + 7;
+  localparam int PART_BITS = IN_BITS + 8;
   localparam int SUM_BITS = IN_BITS + 14;
   localparam int ROUNDED_BITS = SUM_BITS - SHIFT;
 
   // PRODUCTS
-  // Each product is taken in two parts, on the signed upper six bits of the carrier and on its
-  // unsigned lower six bits, because the full multiply with its final adder does not fit in one
-  // cycle. The parts are added with the rounding constant in the next stage.
+  // The carrier is taken in two parts, its signed upper six bits and its unsigned lower six bits,
+  // and each part sums its two products in this stage. The multipliers are half as deep and their
+  // adders shorter, and the next stage still adds only two terms and the rounding constant.
   logic signed [5:0] cosine_high;
   logic signed [6:0] cosine_low;
   logic signed [5:0] sine_high;
@@ -33,51 +33,37 @@ module mud_rotator #(
   assign sine_high = sine[11:6];
   assign sine_low = {1'b0, sine[5:0]};
 
-  logic signed [PART_BITS-1:0] product_ic_high;
-  logic signed [PART_BITS-1:0] product_ic_low;
-  logic signed [PART_BITS-1:0] product_qs_high;
-  logic signed [PART_BITS-1:0] product_qs_low;
-  logic signed [PART_BITS-1:0] product_is_high;
-  logic signed [PART_BITS-1:0] product_is_low;
-  logic signed [PART_BITS-1:0] product_qc_high;
-  logic signed [PART_BITS-1:0] product_qc_low;
+  logic signed [PART_BITS-1:0] high_i;
+  logic signed [PART_BITS-1:0] low_i;
+  logic signed [PART_BITS-1:0] high_q;
+  logic signed [PART_BITS-1:0] low_q;
 
   always_ff @(posedge clk) begin
-    product_ic_high <= in_i * cosine_high;
-    product_ic_low <= in_i * cosine_low;
-    product_qs_high <= in_q * sine_high;
-    product_qs_low <= in_q * sine_low;
-    product_is_high <= in_i * sine_high;
-    product_is_low <= in_i * sine_low;
-    product_qc_high <= in_q * cosine_high;
-    product_qc_low <= in_q * cosine_low;
+    if (CONJUGATE) begin
+      high_i <= in_i * cosine_high + in_q * sine_high;
+      low_i <= in_i * cosine_low + in_q * sine_low;
+      high_q <= in_q * cosine_high - in_i * sine_high;
+      low_q <= in_q * cosine_low - in_i * sine_low;
+    end else begin
+      high_i <= in_i * cosine_high - in_q * sine_high;
+      low_i <= in_i * cosine_low - in_q * sine_low;
+      high_q <= in_i * sine_high + in_q * cosine_high;
+      low_q <= in_i * sine_low + in_q * cosine_low;
+    end
   end
 
   // SUMS AND ROUNDING
-  logic signed [SUM_BITS-1:0] product_ic;
-  logic signed [SUM_BITS-1:0] product_qs;
-  logic signed [SUM_BITS-1:0] product_is;
-  logic signed [SUM_BITS-1:0] product_qc;
   logic signed [SUM_BITS-1:0] sum_i;
   logic signed [SUM_BITS-1:0] sum_q;
   logic signed [SUM_BITS-1:0] half_lsb;
   logic signed [ROUNDED_BITS-1:0] rounded_i;
   logic signed [ROUNDED_BITS-1:0] rounded_q;
 
-  assign product_ic = (SUM_BITS'(product_ic_high) <<< 6) + SUM_BITS'(product_ic_low);
-  assign product_qs = (SUM_BITS'(product_qs_high) <<< 6) + SUM_BITS'(product_qs_low);
-  assign product_is = (SUM_BITS'(product_is_high) <<< 6) + SUM_BITS'(product_is_low);
-  assign product_qc = (SUM_BITS'(product_qc_high) <<< 6) + SUM_BITS'(product_qc_low);
   assign half_lsb = SUM_BITS'(1) <<< (SHIFT - 1);
 
   always_comb begin
-    if (CONJUGATE) begin
-      sum_i = product_ic + product_qs + half_lsb;
-      sum_q = product_qc - product_is + half_lsb;
-    end else begin
-      sum_i = product_ic - product_qs + half_lsb;
-      sum_q = product_is + product_qc + half_lsb;
-    end
+    sum_i = (SUM_BITS'(high_i) <<< 6) + SUM_BITS'(low_i) + half_lsb;
+    sum_q = (SUM_BITS'(high_q) <<< 6) + SUM_BITS'(low_q) + half_lsb;
     rounded_i = ROUNDED_BITS'(sum_i >>> SHIFT);
     rounded_q = ROUNDED_BITS'(sum_q >>> SHIFT);
   end

@@ -92,7 +92,8 @@ module mud_engine
     .OUT_BITS  (12),
     .SHIFT     (15),
     .CONJUGATE (1'b0),
-    .SATURATE  (1'b1)
+    .SATURATE  (1'b1),
+    .SPLIT     (1'b0)
   ) u_rotation (
     .clk    (clk),
     .in_i   (scaled_i),

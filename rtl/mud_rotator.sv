@@ -4,7 +4,8 @@ module mud_rotator #(
   parameter int  OUT_BITS = 12,
   parameter int  SHIFT = 15,
   parameter bit  CONJUGATE = 1'b0,  // multiply by cos - j sin
-  parameter bit  SATURATE = 1'b1
+  parameter bit  SATURATE = 1'b1,
+  parameter bit  SPLIT = 1'b1       // products on the carrier halves
 ) (
   input  logic                       clk,
   input  logic signed [IN_BITS-1:0]  in_i,
@@ -15,14 +16,15 @@ module mud_rotator #(
   output logic signed [OUT_BITS-1:0] out_q
 );
 
-  localparam int PART_BITS = IN_BITS + 8;
+  localparam int PART_BITS = SPLIT ? IN_BITS + 8 : IN_BITS + 12;
   localparam int SUM_BITS = IN_BITS + 14;
   localparam int ROUNDED_BITS = SUM_BITS - SHIFT;
 
   // PRODUCTS
-  // The carrier is taken in two parts, its signed upper six bits and its unsigned lower six bits,
-  // and each part sums its two products in this stage. The multipliers are half as deep and their
-  // adders shorter, and the next stage still adds only two terms and the rounding constant.
+  // With SPLIT the carrier is taken in two parts, its signed upper six bits and its unsigned lower
+  // six bits, and each part sums its two products in this stage. The multipliers are half as deep
+  // and the next stage still adds two terms and the rounding constant. Without SPLIT the four
+  // whole products are registered and the next stage adds them in pairs.
   logic signed [5:0] cosine_high;
   logic signed [6:0] cosine_low;
   logic signed [5:0] sine_high;
@@ -39,7 +41,12 @@ module mud_rotator #(
   logic signed [PART_BITS-1:0] low_q;
 
   always_ff @(posedge clk) begin
-    if (CONJUGATE) begin
+    if (!SPLIT) begin
+      high_i <= in_i * cosine;
+      low_i <= in_q * sine;
+      high_q <= in_q * cosine;
+      low_q <= in_i * sine;
+    end else if (CONJUGATE) begin
       high_i <= in_i * cosine_high + in_q * sine_high;
       low_i <= in_i * cosine_low + in_q * sine_low;
       high_q <= in_q * cosine_high - in_i * sine_high;
@@ -62,8 +69,16 @@ module mud_rotator #(
   assign half_lsb = SUM_BITS'(1) <<< (SHIFT - 1);
 
   always_comb begin
-    sum_i = (SUM_BITS'(high_i) <<< 6) + SUM_BITS'(low_i) + half_lsb;
-    sum_q = (SUM_BITS'(high_q) <<< 6) + SUM_BITS'(low_q) + half_lsb;
+    if (SPLIT) begin
+      sum_i = (SUM_BITS'(high_i) <<< 6) + SUM_BITS'(low_i) + half_lsb;
+      sum_q = (SUM_BITS'(high_q) <<< 6) + SUM_BITS'(low_q) + half_lsb;
+    end else if (CONJUGATE) begin
+      sum_i = SUM_BITS'(high_i) + SUM_BITS'(low_i) + half_lsb;
+      sum_q = SUM_BITS'(high_q) - SUM_BITS'(low_q) + half_lsb;
+    end else begin
+      sum_i = SUM_BITS'(high_i) - SUM_BITS'(low_i) + half_lsb;
+      sum_q = SUM_BITS'(low_q) + SUM_BITS'(high_q) + half_lsb;
+    end
     rounded_i = ROUNDED_BITS'(sum_i >>> SHIFT);
     rounded_q = ROUNDED_BITS'(sum_q >>> SHIFT);
   end

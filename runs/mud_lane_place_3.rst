@@ -125,6 +125,6 @@ Not run or not checked
 
 The lane still misses the -0.43 ns target. The copies of the schedule flops
 per engine were not tried. Clock tree, global routing, hold with a built
-tree, power and IR drop were not run. The bench ran 10 runs (the bench now
-folds ``single`` and ``axil_reset`` into ``registers``), and all pass at
-the top and at the lane level.
+tree, power and IR drop were not run. The bench now folds ``single`` and
+``axil_reset`` into ``registers``, so the top level has 10 runs, and all 10
+pass. The 5 runs of the lane level pass as well.

@@ -23,9 +23,10 @@ path                                             worst  paths
 ================================================ ====== =====
 
 The ``cfg_wdata`` path had no register at the lane port, although the RTL
-has one. Synthesis had folded ``config_wdata[7:0]`` into the gain table as
-the address register of a ROM, and then moved it to the table's output,
-where it appeared as ``u_gain_table.gain_reg``.
+has one. The netlist holds ``u_gain_table.gain_reg`` fed from the port,
+so synthesis appears to have taken ``config_wdata[7:0]`` into the table as
+a ROM address register and moved it to the table's output. The synthesis
+log was not read for this.
 
 Changes
 -------

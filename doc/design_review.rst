@@ -27,9 +27,10 @@ Architecture review
      - A lane gate is open while a record runs, while decisions remain and
        around each configuration access. Parameter registers have no gate of
        their own. Each SRAM is gated on its own accesses.
-     - Bench run ``test=idle_config``: both sets written while idle, one
-       record, all 2,048 words compared, then ``STATUS`` idle.
-     - bench written, see runs
+     - Bench run ``test=registers``: both sets written while idle, one
+       record, all 2,048 words compared, then ``STATUS`` idle. Gate closure
+       is not visible at the ports, and is judged by the power check.
+     - passes (bench, 10 runs)
    * - R2
      - high
      - ``stream_rst_n`` alone cleared only the FIFO write pointer, so the
@@ -41,7 +42,7 @@ Architecture review
        A cut record is dropped.
      - Bench runs ``test=stream_reset`` and ``test=core_reset``: each reset
        alone at 32 cycles, swept over a pointer transfer, then two records.
-     - bench written, see runs
+     - passes
    * - R3
      - medium
      - Ready bits under ``axil_rst_n`` outlived a core reset, so a record ran
@@ -50,7 +51,7 @@ Architecture review
        status bit reports the core reset. A write whose target enters reset
        before it lands gets SLVERR.
      - Bench runs ``test=core_reset`` and ``test=write_reset``.
-     - bench written, see runs
+     - passes
    * - R4
      - medium
      - ``axil_phase`` stuck high let the gate pass every core edge, so the
@@ -60,7 +61,7 @@ Architecture review
        records a disagreeing phase.
      - Bench run ``test=phase``: ``axil_phase`` high for 20 cycles in mid
        traffic, protocol assertions hold, ``PHASE_ERROR`` sets.
-     - bench written, see runs
+     - passes
    * - R5
      - high
      - The lane outline was drawn from post-repair area while 52% is
@@ -70,13 +71,16 @@ Architecture review
        edge kept at 1,590 um or more, growing towards 1.8:1 for a smaller
        lane.
      - First lane synthesis and first full pass, floorplan check report.
-     - open, needs the first full pass
+     - open: the lane has 0.98 mm2 of cells and fills 80% of the trial
+       outline (runs/first_synthesis.rst), so the outline set at RTL freeze
+       grows to about 2.4 mm2
    * - R6
      - medium
      - A 660 um band made 790 um arms and a top region at 11% density.
      - Band about 520 um, arms about 590 um, block about 3,790 x 2,520 um.
      - First top placement: top-region density and lane gaps.
-     - see runs
+     - measured: 11.9% top-region density, 8.7 um lane-to-strip gaps
+       (runs/mud_first_placement.rst)
    * - R7
      - medium
      - SRAM input hold is 1.05 to 1.38 ns at the slow corner with real
@@ -95,7 +99,7 @@ Architecture review
        and the last partial word is written. The largest offset is 15.
      - Bench run ``test=offsets``: two records, users at offset 15, every
        symbol compared with the model.
-     - bench written, see runs
+     - passes
    * - R9
      - medium
      - The read-out sent soft pseudo-symbols, whose signs follow the running
@@ -104,7 +108,8 @@ Architecture review
        symbol 0 referred to +1.
      - Model test on a clean single user (signs against the data bits) and
        the bench's bit-exact comparison of every output word.
-     - model test written, see runs
+     - bench passes. The model test passes for every symbol whose pulse
+       peak lies in the record, and fails on symbols 254 and 255 (listed)
    * - R10
      - medium
      - With one read per word the odd sample reached the engine 9 cycles
@@ -113,7 +118,7 @@ Architecture review
        engine input register for both.
      - RTL assertions on the broadcast timing and on the add-back alignment,
        and the bit-exact comparison, which fails on either sample.
-     - see runs
+     - passes
    * - R11
      - medium
      - A 3-engine lane needs 3 banks and 19 SRAMs, which neither the outline
@@ -121,7 +126,7 @@ Architecture review
      - ``ENGINES`` = 3 needs a new floorplan and review, and is taken only
        if a 2-engine lane synthesizes under about 14,000 cells.
      - First synthesis cell counts, lane and block.
-     - see runs
+     - decided: ``ENGINES`` = 2 (runs/first_synthesis.rst)
 
 Cases read against the plan
 ---------------------------
@@ -146,7 +151,7 @@ Cases read against the plan
        until software clears ``DROP``.
      - Bench runs ``test=stream_reset`` and ``test=framing``: ``DROP`` set,
        no start until cleared, then records compared.
-     - bench written, see runs
+     - passes
    * - S2
      - high
      - An asynchronous assertion of one reset cleared the flops that drive a
@@ -158,7 +163,7 @@ Cases read against the plan
      - Bench runs ``test=axil_reset`` and ``test=write_reset`` with resets
        at every cycle offset around a write, and ``test=stream_reset``.
        The partial-clear window itself is not modelled by RTL simulation.
-     - bench written, see runs
+     - passes in RTL simulation only
    * - S3
      - high
      - ``rst_n`` reset the ``axil_clk`` toggle, so a core reset stopped
@@ -167,4 +172,4 @@ Cases read against the plan
        ``axil_clk`` runs through a core reset and the slave answers SLVERR.
      - Bench run ``test=write_reset``: writes during ``rst_n`` get SLVERR,
        never a hang.
-     - bench written, see runs
+     - passes

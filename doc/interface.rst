@@ -68,6 +68,11 @@ both buffers are full or in use, and while either ``rst_n`` or
 A buffer is complete after its ``tlast`` has been written. It is in use from
 then until its record's stage 3 detection pass has ended.
 
+Because the samples pass through a 16-entry FIFO, the stream side stops
+taking beats after every ``tlast`` until the core has taken the record and
+a buffer is free for the next one, which leaves a short gap between records
+even when a buffer is free.
+
 Record start and parameter sets
 -------------------------------
 
@@ -108,7 +113,7 @@ address        name              access bits
                                         7 ``READOUT``
 0x008          ``READY``         RW1S   0 ``READY0``, 1 ``READY1``; writing 1 sets, writing 0 has no effect
 0x00C          ``RECORD_CYCLES`` RO     16:0 core cycles of the last finished record, from the start of its
-                                        first pass to the end of its stage 3 detection pass
+                                        first pass to the end of the turnaround after its stage 3 detection pass
 0x010          ``RECORD_COUNT``  RO     15:0 records finished, 31:16 records dropped, both wrapping
 0x400 to 0x7FC ``PARAM``         RW     15:0 parameter field, at ``0x400 + set*0x200 + user*0x10 +
                                         field*4``; fields: 0 amplitude (7:0), 1 phase (15:0), 2 frequency
@@ -134,7 +139,10 @@ Requests that meet on one register or resource have these outcomes.
 * A write or read of ``STATUS``, ``READY``, ``RECORD_*`` or ``PARAM``
   while ``rst_n`` is asserted or being released is answered with SLVERR,
   and a write is dropped. So is a write whose target enters reset before
-  it lands.
+  it lands. An OKAY can still come up to one ``axil_clk`` period after
+  ``rst_n`` falls, for a write that landed before. ``ID`` answers OKAY at
+  all times.
+* ``rst_n`` clears both parameter sets, so ``PARAM`` reads zero after it.
 * A W1C write to ``STATUS`` in the cycle in which the hardware sets the same
   bit leaves it set.
 * Reads return the value after every earlier write that was answered.

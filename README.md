@@ -19,7 +19,32 @@ done yet, and the open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from the runs in `runs/` (table `runs/runs.csv`) and name
+their run and commit. Everything after placement is still to be run.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| records through three stages | at most 90,000 cycles | 75,528 cycles | bench `test=workload`, 67d23a7 |
+| bench runs, self-checking against the model | all pass | 10 of 10 pass at `mud`, 5 of 5 at `mud_lane` | `signoff run --only lock,design,bench`, 67d23a7 |
+| mutants caught | 85% of 30, 70% of 20 in control | 80% (open), 70% | `signoff run --only mutants`, 67d23a7 |
+| lane setup slack, placed, slow corner, 5% OCV | -0.43 ns for the trial netlist | -0.59 ns (open) | `mud_lane_place_5`, f35ca7e |
+| top setup slack, placed on the lane abstract | -0.43 ns for the trial netlist | +0.07 ns | `mud_place_abstract_1`, 434beae |
+| hold, placed, ideal clocks | repaired after the clock tree | -0.66 ns lane, -0.64 ns top | same runs |
+| lane cells | about 17,000 (sign-off size at most 51,000) | 54,493 (open) | `mud_lane_place_5`, f35ca7e |
+| top cells | about 11,000 | 8,968 | first synthesis, 23fe2b7 |
+| block cells | about 79,000 | about 227,000 (open) | `runs/first_synthesis.rst` |
+| SRAMs | 15 | 15 | |
+| lane utilization | 52% at RTL freeze | 80% in the 1,600 x 1,000 um trial outline (open) | `mud_lane_place_5` |
+| channels between lanes | at most 30 um | 8.7 um | `mud_first_placement` |
+| top-region density | | 11.9% | `mud_first_placement` |
+| early sign-off, both levels | no failure | SIGNOFF PARTIAL, nothing failing | `runs/early_signoff.rst` |
+| port budgets, core skew 0.6 ns, insertion 5.1 ns, idle power 15%, IR drop 2%, RC fit 10%, stage margins | | not measured yet | |
+
+The ENGINES choice stays at 2 (`runs/first_synthesis.rst`). The lane is
+three times its planned size because an engine needs 16 multipliers to keep
+one user-sample a cycle, and the reference model shows that three stages of
+this cancellation do not separate 32 users of comparable amplitude
+(`doc/model.rst`). Both are open items.
 
 ## Documents
 

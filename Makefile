@@ -21,7 +21,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE tech synth-lane synth-top lane-floorplan lane-pdn lane-place lane-abstract ci-flow ci clean-lane
+.PHONY: FORCE tech synth-lane synth-top lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-abstract ci-flow ci clean-lane
 
 # TECHNOLOGY SET-UP
 tech: $(TECH)
@@ -52,6 +52,8 @@ build/mud/synth/mud.v: build/mud/synth/inputs.sha
 lane-floorplan: $(LANE)/floorplan/mud_lane.odb
 lane-pdn: $(LANE)/pdn/mud_lane.odb
 lane-place: $(LANE)/place/mud_lane.odb
+lane-cts: $(LANE)/cts/mud_lane.odb
+lane-grt: $(LANE)/grt/mud_lane.odb
 lane-abstract: $(LANE)/abstract/mud_lane.lef $(foreach corner,$(CORNERS),$(LANE)/abstract/mud_lane_$(corner).lib)
 
 LANE_COMMON := flow/common.tcl $(TECH)
@@ -64,6 +66,12 @@ $(LANE)/pdn/inputs.sha: $(LANE)/floorplan/mud_lane.odb FORCE
 
 $(LANE)/place/inputs.sha: $(LANE)/pdn/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/place.tcl flow/scan/stitch.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+
+$(LANE)/cts/inputs.sha: $(LANE)/place/mud_lane.odb FORCE
+	$(call hash_inputs,$< flow/lane/cts.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+
+$(LANE)/grt/inputs.sha: $(LANE)/cts/mud_lane.odb FORCE
+	$(call hash_inputs,$< flow/lane/grt.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
 $(LANE)/%/mud_lane.odb: $(LANE)/%/inputs.sha
 	$(OPENROAD) -log $(@D)/$*.log flow/lane/$*.tcl

@@ -84,7 +84,7 @@ proc read_constraints {sdc} {
 # CHECKS
 proc check_endpoints {report} {
   sta::redirect_string_begin
-  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   set log [sta::redirect_string_end]
   set channel [open $report w]
   puts -nonewline $channel $log

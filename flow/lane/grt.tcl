@@ -1,0 +1,61 @@
+source flow/common.tcl
+set level mud_lane
+set reports build/$level/grt/reports
+file mkdir $reports
+
+load_stage $level cts
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# DIODES AT THE INPUT PINS
+# The abstract that the top reads carries no antenna values, so the top's
+# wire to a lane input is never counted against the gates behind it. A diode
+# is placed at every signal input now, before the first route.
+set antenna_master [[ord::get_db] findMaster [lindex $tech(antenna_cell) 0]]
+set core [$block getCoreArea]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$antenna_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$antenna_master getHeight])}]
+  set diode [odb::dbInst_create $block $antenna_master antenna_input_$diodes]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+puts "diodes at input pins: $diodes"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# GLOBAL ROUTE
+source $tech(route_layers)
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $reports/congestion.rpt
+
+# ANTENNAS
+repair_antennas [lindex $tech(antenna_cell) 0] -iterations 5 -ratio_margin 30
+global_connect
+check_antennas -report_file $reports/antenna.rpt
+check_supplies {VDD VSS}
+
+# TIMING
+set corner slow_1p08V_125C
+estimate_parasitics -global_routing
+check_endpoints $reports/check_setup.rpt
+report_worst_slack -max > $reports/wns.rpt
+report_tns -max > $reports/tns.rpt
+report_worst_slack -min > $reports/hold.rpt
+report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew cap fanout} > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} > $reports/hold_paths.rpt
+tee -quiet -file $reports/area.rpt {report_design_area}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+save_stage $level grt
+write_def build/$level/grt/$level.def

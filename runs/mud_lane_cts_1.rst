@@ -5,7 +5,7 @@ The clock tree stage (``flow/lane/cts.tcl``) ran twice on the same placed
 lane, the database of mud_lane_place_5 (lane RTL of f35ca7e, WNS -0.59 ns with
 ideal clocks). It was started by hand with ``openroad ... flow/lane/cts.tcl``
 because make would have rebuilt the lane from RTL that was changing at the
-time. Global routing was not run.
+time. Global routing then ran once on the saved tree checkpoint.
 
 Tree and SRAM clocks
 --------------------
@@ -73,10 +73,31 @@ network goes stale in the session where the gate pins were moved, although
 the bank inputs were clocked during hold repair. The stage still fails, so
 ``make lane-cts`` does not complete until this is mended.
 
+Global route
+------------
+
+``flow/lane/grt.tcl`` ran once on the saved checkpoint (3 min) and passed
+its endpoint and supply checks. It placed 75 diodes at the input pins,
+routed with adjustments of 0.65 on Metal2, 0.50 on Metal3 and 0.15 above,
+and the antenna repair added one diode.
+
+.. code-block:: text
+
+   Metal2          114721         81842           71.34%             0 /  0 /  0
+   Metal3          201756        140068           69.42%             0 /  0 /  0
+   Total           959841        355249           37.01%             0 /  0 /  0
+   [INFO ANT-0002] Found 0 net violations.
+   worst slack max -1.78
+   tns max -170.53
+   worst slack min -0.08
+
+Overflow is zero, but setup reads -1.78 ns (TNS -170.53 ns) with global
+route parasitics, 0.88 ns worse than after the tree, and hold -0.08 ns.
+Timing is far from met, so detailed routing was not started.
+
 Not run or not checked
 ----------------------
 
-Global routing (``flow/lane/grt.tcl``), so there is no overflow figure.
-Only the diode placement at the input pins of that stage was tried, on a
-placed lane. Skew was not read from the report, and neither the shift mode
-nor the fast-corner hold at the SRAM inputs was looked at separately.
+Detailed routing. Skew was not read from the report, and neither the
+shift mode nor the fast-corner hold at the SRAM inputs was looked at
+separately. No repair was run at global route.

@@ -22,8 +22,7 @@ step() {
     echo "   pass ($((SECONDS - start)) s)"
     passed=$((passed + 1))
   elif listed_pending "$name"; then
-    echo "   fail, listed in signoff/pending ($((SECONDS - start)) s)"
-    tail -n 5 "$log" | sed 's/^/   | /'
+    echo "   fail, listed in signoff/pending ($((SECONDS - start)) s); log in $log"
     passed=$((passed + 1))
   else
     echo "   FAIL ($((SECONDS - start)) s)"

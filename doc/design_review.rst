@@ -89,7 +89,9 @@ Architecture review
        along every pin edge, bit mask tied high.
      - Post-CTS hold report at the slow corner to every SRAM input, with the
        count of hold cells.
-     - open, needs clock tree synthesis
+     - measured once: worst SRAM-input hold -0.56 ns before repair, +0.10 ns
+       after, with 220 hold cells at the two lane banks (runs/mud_lane_cts_1.rst).
+       The top's banks are not through a clock tree yet
    * - R8
      - high
      - Symbol 255's pulse ends up to 36 samples plus the offset after sample

@@ -14,8 +14,9 @@ the adder tree, the sequencer and the registers, 15 SRAMs in all.
 ![Placed lane](runs/pictures/mud_lane_place.png)
 
 The design is **not signed off**. It has been synthesized and placed at
-both levels. Clock tree, routing, GDS and a full sign-off run have not been
-done yet, and the open items are listed in `signoff/pending`.
+both levels, and the lane has been taken through clock tree synthesis and
+global routing once. Detailed routing, GDS and a full sign-off run have not
+been done yet, and the open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,6 +31,8 @@ their run and commit. Everything after placement is still to be run.
 | lane setup slack, placed, slow corner, 5% OCV | -0.43 ns for the trial netlist | -0.59 ns (open) | `mud_lane_place_5`, f35ca7e |
 | top setup slack, placed on the lane abstract | -0.43 ns for the trial netlist | +0.07 ns | `mud_place_abstract_1`, 434beae |
 | hold, placed, ideal clocks | repaired after the clock tree | -0.66 ns lane, -0.64 ns top | same runs |
+| lane after clock tree, slow corner | setup and hold met at sign-off | setup -0.90 ns, hold +0.04 ns, 220 hold cells at the two banks, bank clocks 0.35 and 0.21 ns early (open) | `mud_lane_cts_1`, 4e96b55 |
+| lane global route | no overflow | 0 overflow, setup -1.78 ns, hold -0.08 ns (open) | `mud_lane_grt_1`, 4e96b55 |
 | lane cells | about 17,000 (sign-off size at most 51,000) | 54,493 (open) | `mud_lane_place_5`, f35ca7e |
 | top cells | about 11,000 | 8,968 | first synthesis, 23fe2b7 |
 | block cells | about 79,000 | about 227,000 (open) | `runs/first_synthesis.rst` |

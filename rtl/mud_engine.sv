@@ -6,9 +6,9 @@ module mud_engine
   input  logic               rst_n,
   input  logic               test_mode,
 
-  input  logic               regen_advance,   // schedule from the lane counter
-  input  logic               regen_restart,
-  input  logic [1:0]         regen_entry_slot,
+  input  logic               regen_advance_next,   // schedule decoded one cycle ahead
+  input  logic               regen_restart_next,
+  input  logic [1:0]         regen_entry_slot_next,
   input  logic               filter_advance,
   input  logic               filter_restart,
   input  logic [1:0]         filter_slot,
@@ -16,7 +16,7 @@ module mud_engine
   input  logic               write_half,
 
   input  logic [3:0][7:0]    amplitude,
-  input  logic [3:0][15:0]   phase,
+  input  logic [3:0][19:0]   entry_phase,
   input  logic [3:0][15:0]   frequency,
   input  logic [3:0][3:0]    timing,
 
@@ -34,6 +34,26 @@ module mud_engine
   output logic               busy
 );
 
+  // REGENERATION SCHEDULE
+  // Each engine registers its own copy of the lane decode on its own gated clock, so that the
+  // copies are not merged and every flop sits beside the per-user logic it drives. The gate is
+  // open whenever the lane counter moves, so a copy always equals the lane decode.
+  logic       regen_advance;
+  logic       regen_restart;
+  logic [1:0] regen_entry_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regen_advance <= 1'b0;
+      regen_restart <= 1'b0;
+      regen_entry_slot <= 2'd0;
+    end else begin
+      regen_advance <= regen_advance_next;
+      regen_restart <= regen_restart_next;
+      regen_entry_slot <= regen_entry_slot_next;
+    end
+  end
+
   // CARRIER
   logic signed [11:0] sine;
   logic signed [11:0] cosine;
@@ -42,7 +62,7 @@ module mud_engine
     .clk         (clk),
     .advance     (regen_advance),
     .restart     (regen_restart),
-    .phase_start (phase[regen_entry_slot]),
+    .entry_phase (entry_phase[regen_entry_slot]),
     .frequency   (frequency[regen_entry_slot]),
     .sine        (sine),
     .cosine      (cosine)
@@ -100,6 +120,8 @@ module mud_engine
     .in_q   (scaled_q),
     .cosine (cosine),
     .sine   (sine),
+    .cosine_q (cosine),
+    .sine_q   (sine),
     .out_i  (rotated_i),
     .out_q  (rotated_q)
   );
@@ -131,6 +153,17 @@ module mud_engine
     cosine_delay <= {cosine_delay[DEROTATE_DELAY-2:0], cosine};
   end
 
+  // The last carrier stage is registered a second time for the Q products, to halve the fanout
+  // of about 70 Booth rows on each bit. The copy is kept inverted because synthesis merges equal
+  // registers.
+  logic [11:0] sine_q_inverted;
+  logic [11:0] cosine_q_inverted;
+
+  always_ff @(posedge clk) begin
+    sine_q_inverted <= ~sine_delay[DEROTATE_DELAY-2];
+    cosine_q_inverted <= ~cosine_delay[DEROTATE_DELAY-2];
+  end
+
   logic signed [15:0] derotated_i;
   logic signed [15:0] derotated_q;
 
@@ -146,6 +179,8 @@ module mud_engine
     .in_q   (addback_q),
     .cosine ($signed(cosine_delay[DEROTATE_DELAY-1])),
     .sine   ($signed(sine_delay[DEROTATE_DELAY-1])),
+    .cosine_q ($signed(~cosine_q_inverted)),
+    .sine_q   ($signed(~sine_q_inverted)),
     .out_i  (derotated_i),
     .out_q  (derotated_q)
   );

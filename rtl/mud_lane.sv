@@ -123,26 +123,20 @@ module mud_lane
 
   // ENGINE SCHEDULE
   // Decoded from the next counter value and registered, because every flag fans out to hundreds
-  // of per-user flops in both engines.
-  logic       regen_advance;
-  logic       regen_restart;
-  logic [1:0] regen_entry_slot;
+  // of per-user flops in both engines. The regeneration flags are registered inside each engine.
+  logic       regen_advance_next;
+  logic       regen_restart_next;
+  logic [1:0] regen_entry_slot_next;
   logic       filter_advance;
   logic       filter_restart;
   logic [1:0] filter_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      regen_advance <= 1'b0;
-      regen_restart <= 1'b0;
-      regen_entry_slot <= 2'd0;
       filter_advance <= 1'b0;
       filter_restart <= 1'b0;
       filter_slot <= 2'd0;
     end else begin
-      regen_advance <= running_next && (cycle_next < 14'(REGEN_CYCLES));
-      regen_restart <= cycle_next < 14'(SLOTS);
-      regen_entry_slot <= cycle_next[1:0];
       filter_advance <= running_next && detection && (cycle_next >= 14'(FILTER_FIRST_CYCLE))
                         && (cycle_next < 14'(FILTER_FIRST_CYCLE + PASS_CYCLES));
       filter_restart <= cycle_next < 14'(FILTER_FIRST_CYCLE + SLOTS);
@@ -150,9 +144,13 @@ module mud_lane
     end
   end
 
+  assign regen_advance_next = running_next && (cycle_next < 14'(REGEN_CYCLES));
+  assign regen_restart_next = cycle_next < 14'(SLOTS);
+  assign regen_entry_slot_next = cycle_next[1:0];
+
   // USER PARAMETERS
   logic [7:0][7:0]  amplitude;
-  logic [7:0][15:0] phase;
+  logic [7:0][19:0] entry_phase;
   logic [7:0][15:0] frequency;
   logic [7:0][3:0]  timing;
 
@@ -167,7 +165,7 @@ module mud_lane
     .cfg_rdata  (cfg_rdata),
     .active_set (active_set),
     .amplitude  (amplitude),
-    .phase      (phase),
+    .entry_phase (entry_phase),
     .frequency  (frequency),
     .timing     (timing)
   );
@@ -201,16 +199,16 @@ module mud_lane
       .clk          (engine_clk),
       .rst_n        (rst_n),
       .test_mode    (test_mode),
-      .regen_advance    (regen_advance),
-      .regen_restart    (regen_restart),
-      .regen_entry_slot (regen_entry_slot),
+      .regen_advance_next    (regen_advance_next),
+      .regen_restart_next    (regen_restart_next),
+      .regen_entry_slot_next (regen_entry_slot_next),
       .filter_advance   (filter_advance),
       .filter_restart   (filter_restart),
       .filter_slot      (filter_slot),
       .zero_symbols (zero_symbols),
       .write_half   (write_half),
       .amplitude    (amplitude[4*e +: 4]),
-      .phase        (phase[4*e +: 4]),
+      .entry_phase  (entry_phase[4*e +: 4]),
       .frequency    (frequency[4*e +: 4]),
       .timing       (timing[4*e +: 4]),
       .regen_i      (regen_i[e]),

@@ -3,20 +3,20 @@ module mud_nco (
   input  logic               clk,
   input  logic               advance,         // a user sample enters this cycle
   input  logic               restart,         // first visit of the user in this pass
-  input  logic [15:0]        phase_start,     // P of the user entering
+  input  logic [19:0]        entry_phase,     // P * 16 + F of the user entering
   input  logic [15:0]        frequency,       // F of the user entering
   output logic signed [11:0] sine,            // three cycles after the sample entered
   output logic signed [11:0] cosine
 );
 
   // PHASE ACCUMULATORS
-  // The engine starts a pass at sample 1, so the first visit adds one frequency step to P * 16.
+  // The engine starts a pass at sample 1, so the first visit takes P * 16 plus one frequency step.
   logic [3:0][19:0] phase_ring;
   logic [19:0]      step;
   logic [19:0]      phase_now;
 
   assign step = {{4{frequency[15]}}, frequency};
-  assign phase_now = restart ? {phase_start, 4'd0} + step : phase_ring[0];
+  assign phase_now = restart ? entry_phase : phase_ring[0];
 
   always_ff @(posedge clk) begin
     if (advance) begin

@@ -12,6 +12,8 @@ module mud_rotator #(
   input  logic signed [IN_BITS-1:0]  in_q,
   input  logic signed [11:0]         cosine,
   input  logic signed [11:0]         sine,
+  input  logic signed [11:0]         cosine_q,      // equal copies for the Q products
+  input  logic signed [11:0]         sine_q,
   output logic signed [OUT_BITS-1:0] out_i,
   output logic signed [OUT_BITS-1:0] out_q
 );
@@ -29,11 +31,19 @@ module mud_rotator #(
   logic signed [6:0] cosine_low;
   logic signed [5:0] sine_high;
   logic signed [6:0] sine_low;
+  logic signed [5:0] cosine_q_high;
+  logic signed [6:0] cosine_q_low;
+  logic signed [5:0] sine_q_high;
+  logic signed [6:0] sine_q_low;
 
   assign cosine_high = cosine[11:6];
   assign cosine_low = {1'b0, cosine[5:0]};
   assign sine_high = sine[11:6];
   assign sine_low = {1'b0, sine[5:0]};
+  assign cosine_q_high = cosine_q[11:6];
+  assign cosine_q_low = {1'b0, cosine_q[5:0]};
+  assign sine_q_high = sine_q[11:6];
+  assign sine_q_low = {1'b0, sine_q[5:0]};
 
   logic signed [PART_BITS-1:0] high_i;
   logic signed [PART_BITS-1:0] low_i;
@@ -44,18 +54,18 @@ module mud_rotator #(
     if (!SPLIT) begin
       high_i <= in_i * cosine;
       low_i <= in_q * sine;
-      high_q <= in_q * cosine;
-      low_q <= in_i * sine;
+      high_q <= in_q * cosine_q;
+      low_q <= in_i * sine_q;
     end else if (CONJUGATE) begin
       high_i <= in_i * cosine_high + in_q * sine_high;
       low_i <= in_i * cosine_low + in_q * sine_low;
-      high_q <= in_q * cosine_high - in_i * sine_high;
-      low_q <= in_q * cosine_low - in_i * sine_low;
+      high_q <= in_q * cosine_q_high - in_i * sine_q_high;
+      low_q <= in_q * cosine_q_low - in_i * sine_q_low;
     end else begin
       high_i <= in_i * cosine_high - in_q * sine_high;
       low_i <= in_i * cosine_low - in_q * sine_low;
-      high_q <= in_i * sine_high + in_q * cosine_high;
-      low_q <= in_i * sine_low + in_q * cosine_low;
+      high_q <= in_i * sine_q_high + in_q * cosine_q_high;
+      low_q <= in_i * sine_q_low + in_q * cosine_q_low;
     end
   end
 

@@ -12,7 +12,7 @@ module mud_user_params (
 
   input  logic                 active_set,
   output logic [7:0][7:0]      amplitude,
-  output logic [7:0][15:0]     phase,
+  output logic [7:0][19:0]     entry_phase,     // P * 16 + F, the phase of sample 1
   output logic [7:0][15:0]     frequency,
   output logic [7:0][3:0]      timing
 );
@@ -60,12 +60,47 @@ module mud_user_params (
   end
 
   // ACTIVE SET
+  // The selected parameters are registered so that active_set and the store select stay out of
+  // the engines' carrier paths. A write that lands in the active set is bypassed into the
+  // registers, so every output equals the store one cycle after active_set moves. active_set
+  // only moves with the start pulse, a cycle before an engine first reads a parameter.
+  logic [7:0][7:0]  amplitude_next;
+  logic [7:0][15:0] phase_next;
+  logic [7:0][15:0] frequency_next;
+  logic [7:0][3:0]  timing_next;
+
   always_comb begin
     for (int user = 0; user < 8; user++) begin
-      amplitude[user] = amplitude_store[{active_set, 3'(user)}];
-      phase[user] = phase_store[{active_set, 3'(user)}];
-      frequency[user] = frequency_store[{active_set, 3'(user)}];
-      timing[user] = timing_store[{active_set, 3'(user)}];
+      amplitude_next[user] = amplitude_store[{active_set, 3'(user)}];
+      phase_next[user] = phase_store[{active_set, 3'(user)}];
+      frequency_next[user] = frequency_store[{active_set, 3'(user)}];
+      timing_next[user] = timing_store[{active_set, 3'(user)}];
+      if (cfg_write && entry == {active_set, 3'(user)}) begin
+        case (cfg_field)
+          2'd0: amplitude_next[user] = cfg_wdata[7:0];
+          2'd1: phase_next[user] = cfg_wdata;
+          2'd2: frequency_next[user] = cfg_wdata;
+          default: timing_next[user] = cfg_wdata[3:0];
+        endcase
+      end
+    end
+  end
+
+  // The first carrier step is added here rather than in the NCO, to take one adder out of its
+  // restart path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude <= '0;
+      entry_phase <= '0;
+      frequency <= '0;
+      timing <= '0;
+    end else begin
+      for (int user = 0; user < 8; user++) begin
+        amplitude[user] <= amplitude_next[user];
+        entry_phase[user] <= {phase_next[user], 4'd0} + {{4{frequency_next[user][15]}}, frequency_next[user]};
+        frequency[user] <= frequency_next[user];
+        timing[user] <= timing_next[user];
+      end
     end
   end
 

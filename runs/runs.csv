@@ -9,4 +9,4 @@ mud_lane_place_5,2026-12-22,f35ca7e,mud_lane,place,-0.59,-21.54,-0.66,not run,no
 mud_lane_place_6,2026-12-22,f93b0fe,mud_lane,place,-0.61,-10.79,-0.67,not run,not run,1263541
 mud_lane_cts_1,2026-12-22,4e96b55,mud_lane,cts (endpoint check failed),-0.90,-42.32,0.04,not run,not run,1303684
 mud_lane_grt_1,2026-12-22,4e96b55,mud_lane,grt,-1.78,-170.53,-0.08,0,not run,1304245
-mud_lane_place_7,2026-12-22,489a849,mud_lane,place,-0.79,-4.66,-0.68,not run,not run,1295452
+mud_lane_place_7,2026-12-22,ada97aa,mud_lane,place,-0.11,-0.31,-0.66,not run,not run,1298290

@@ -11,11 +11,12 @@ level        RTL        cells     flops   plan
 ============ ========== ========= ======= ================================
 mud_lane     396ede3    55,505    6,642   about 17,000
 mud_lane     f35ca7e    54,493    6,324   about 17,000
+mud_lane     ada97aa    56,436            about 17,000
 mud (top)    23fe2b7    8,968     2,258   about 11,000
-block        f35ca7e    226,940           about 79,000
+block        ada97aa    234,712           about 79,000
 ============ ========== ========= ======= ================================
 
-The block figure is four lanes and the top at f35ca7e. The sign-off
+The block figure is four lanes at ada97aa and the top at 23fe2b7. The lane grew by about 2,000 cells at ada97aa, where the retiming for placed timing added registers. The sign-off
 command's own count (``signoff run signoff/mud_lane.toml --only size``, logic
 cells with buffers and ties aside) was 53,505 for the lane at 8ba3976,
 against at most 51,000 (1.5 times the planned 34,000 of the lane's limits).

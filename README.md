@@ -28,16 +28,16 @@ their run and commit. Everything after placement is still to be run.
 | records through three stages | at most 90,000 cycles | 75,528 cycles | bench `test=workload`, 67d23a7 |
 | bench runs, self-checking against the model | all pass | 10 of 10 pass at `mud`, 5 of 5 at `mud_lane` | `signoff run --only lock,design,bench`, 67d23a7 |
 | mutants caught | 85% of 30, 70% of 20 in control | 80% (open), 70% | `signoff run --only mutants`, 67d23a7 |
-| lane setup slack, placed, slow corner, 5% OCV | -0.43 ns for the trial netlist | -0.59 ns (open) | `mud_lane_place_5`, f35ca7e |
+| lane setup slack, placed, slow corner, 5% OCV | -0.43 ns for the trial netlist | -0.11 ns (TNS -0.31 ns) | `mud_lane_place_7`, ada97aa |
 | top setup slack, placed on the lane abstract | -0.43 ns for the trial netlist | +0.07 ns | `mud_place_abstract_1`, 434beae |
-| hold, placed, ideal clocks | repaired after the clock tree | -0.66 ns lane, -0.64 ns top | same runs |
-| lane after clock tree, slow corner | setup and hold met at sign-off | setup -0.90 ns, hold +0.04 ns, 220 hold cells at the two banks, bank clocks 0.35 and 0.21 ns early (open) | `mud_lane_cts_1`, 4e96b55 |
-| lane global route | no overflow | 0 overflow, setup -1.78 ns, hold -0.08 ns (open) | `mud_lane_grt_1`, 4e96b55 |
-| lane cells | about 17,000 (sign-off size at most 51,000) | 54,493 (open) | `mud_lane_place_5`, f35ca7e |
+| hold, placed, ideal clocks | repaired after the clock tree | -0.66 ns lane, -0.64 ns top | `mud_lane_place_7`, `mud_place_abstract_1` |
+| lane after clock tree, slow corner (RTL before the last retiming) | setup and hold met at sign-off | setup -0.90 ns, hold +0.04 ns, 220 hold cells at the two banks, bank clocks 0.35 and 0.21 ns early (open) | `mud_lane_cts_1`, 4e96b55 |
+| lane global route (RTL before the last retiming) | no overflow | 0 overflow, setup -1.78 ns, hold -0.08 ns (open) | `mud_lane_grt_1`, 4e96b55 |
+| lane cells | about 17,000 (sign-off size at most 51,000) | 56,436 (open) | `mud_lane_place_7`, ada97aa |
 | top cells | about 11,000 | 8,968 | first synthesis, 23fe2b7 |
-| block cells | about 79,000 | about 227,000 (open) | `runs/first_synthesis.rst` |
+| block cells | about 79,000 | about 235,000 (open) | `runs/first_synthesis.rst` |
 | SRAMs | 15 | 15 | |
-| lane utilization | 52% at RTL freeze | 80% in the 1,600 x 1,000 um trial outline (open) | `mud_lane_place_5` |
+| lane utilization | 52% at RTL freeze | 82% in the 1,600 x 1,000 um trial outline (open) | `mud_lane_place_7` |
 | channels between lanes | at most 30 um | 8.7 um | `mud_first_placement` |
 | top-region density | | 11.9% | `mud_first_placement` |
 | early sign-off, both levels | no failure | SIGNOFF PARTIAL, nothing failing | `runs/early_signoff.rst` |

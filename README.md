@@ -11,7 +11,7 @@ over AXI4-Lite. The block is hierarchical: four copies of the hardened lane
 corners of the top `mud`, which holds the record store, the residual buffer,
 the adder tree, the sequencer and the registers, 15 SRAMs in all.
 
-![Placed lane](runs/pictures/mud_lane_place.png)
+![Placed lane, run mud_lane_place_7](runs/pictures/mud_lane_place_7.png)
 
 The design is **not signed off**. It has been synthesized and placed at
 both levels, and the lane has been taken through clock tree synthesis and

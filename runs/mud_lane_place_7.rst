@@ -106,3 +106,5 @@ Not run or not checked
   repository.
 * The lane-level bench, clock tree, routing, hold with a built tree, power
   and IR drop were not run.
+
+The placed lane of this run is pictured in ``runs/pictures/mud_lane_place_7.png``.

@@ -99,3 +99,4 @@ ci:
 	scripts/ci.sh
 
 include flow/top/top.mk
+include flow/checks.mk

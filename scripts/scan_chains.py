@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a stitched netlist and write their lengths as plusargs."""
 import argparse
 import re
 import sys

@@ -41,6 +41,8 @@ their run and commit. Everything after placement is still to be run.
 | channels between lanes | at most 30 um | 8.7 um | `mud_first_placement` |
 | top-region density | | 11.9% | `mud_first_placement` |
 | early sign-off, both levels | no failure | SIGNOFF PARTIAL, nothing failing | `runs/early_signoff.rst` |
+| scan shift through every lane chain | every chain shifts | 4 chains of 1,581 flops, 256 bits each, no error (lane placed before ada97aa) | `runs/own_checks_1.rst`, 3372256 |
+| no control output unknown after reset (Icarus) | none | `m_axis_tlast` unknown while `m_axis_tvalid` is low (open) | `runs/own_checks_1.rst`, 5d0388b |
 | port budgets, core skew 0.6 ns, insertion 5.1 ns, idle power 15%, IR drop 2%, RC fit 10%, stage margins | | not measured yet | |
 
 The ENGINES choice stays at 2 (`runs/first_synthesis.rst`). The lane is
@@ -70,6 +72,11 @@ endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan check and its fault case, and
 `signoff run --early` at both levels. It ends with a line `N passed, M
 failed`.
+
+Own checks outside CI: `make reset-x`, `make scan-shift` and their fault
+cases `make reset-x-fault` and `make scan-shift-fault`. The reset
+simulation compiles a copy of `rtl/mud_user_params.sv` with one sum
+rewritten, because Icarus 13 cannot compile that line as written.
 
 Other targets: `make tech` (technology set-up from the installed kit into
 `build/tech`), `make synth-lane`, `make synth-top`, `make lane-place`,

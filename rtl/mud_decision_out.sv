@@ -271,14 +271,25 @@ module mud_decision_out
     end
   end
 
+  // TLAST is a control output and must be known from reset on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (!m_axis_tvalid || m_axis_tready) begin
+      if (spare_valid) begin
+        m_axis_tlast <= spare_last;
+      end else if (word_done) begin
+        m_axis_tlast <= product_last;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!m_axis_tvalid || m_axis_tready) begin
       if (spare_valid) begin
         m_axis_tdata <= spare_data;
-        m_axis_tlast <= spare_last;
       end else if (word_done) begin
         m_axis_tdata <= word_data;
-        m_axis_tlast <= product_last;
       end
       if (spare_valid && word_done) begin
         spare_data <= word_data;

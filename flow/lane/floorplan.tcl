@@ -4,13 +4,14 @@ set level mud_lane
 load_netlist $level build/$level/synth/$level.v
 
 # OUTLINE
-# The die is a whole number of sites wide and of rows high, so the track
-# grid, the rows and the die edge all line up. The core is inset by ten
-# sites and one row on every side.
+# Set at RTL freeze so that the routed cells and both banks fill about 52%
+# of the core, about 2,000 x 1,300 um. The die is a whole number of sites
+# wide and of rows high, so the track grid, the rows and the die edge all
+# line up. The core is inset by ten sites and one row on every side.
 set site $tech(site_width)
 set row $tech(row_height)
-set die_width [expr {3334 * $site}]
-set die_height [expr {265 * $row}]
+set die_width [expr {4167 * $site}]
+set die_height [expr {344 * $row}]
 set inset_x [expr {10 * $site}]
 set inset_y $row
 initialize_floorplan -site $tech(site) \

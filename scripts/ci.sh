@@ -40,8 +40,8 @@ signoff_step() {
 
 # FUNCTION
 step model python3 -m pytest -q model
-signoff_step function-mud signoff/mud.toml --only lock,design,bench,mutants --out build/ci/signoff-mud
-signoff_step function-lane signoff/mud_lane.toml --only lock,design --out build/ci/signoff-lane
+signoff_step function-mud signoff/mud.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-mud
+signoff_step function-lane signoff/mud_lane.toml --only lock,design,coverage --out build/ci/signoff-lane
 
 # FLOW
 step flow-lane make ci-flow

@@ -156,6 +156,14 @@ foreach {gate sram} $sram_gates branch_net $branch_nets {
 }
 detailed_placement
 
+# PORT BUDGETS
+# The SDC counts port delays from the registers' mean clock arrival, which
+# exists only once the tree is built, so it is read again here.
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
 # HOLD AND SETUP REPAIR
 # Repair runs with the scan controls free, so that shift paths get hold
 # repair too. The cells present before it are listed to count the delay

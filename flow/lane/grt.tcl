@@ -4,8 +4,8 @@ set reports build/$level/grt/reports
 file mkdir $reports
 
 load_stage $level cts
+set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # DIODES AT THE INPUT PINS
@@ -38,6 +38,24 @@ global_connect
 source $tech(route_layers)
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Setup reads worse with routed wire estimates than after the tree, so the
+# design is repaired again here, with the scan controls free as in the tree
+# stage, and only the nets that legalization moved are routed again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ANTENNAS
 repair_antennas [lindex $tech(antenna_cell) 0] -iterations 5 -ratio_margin 30

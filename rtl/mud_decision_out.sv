@@ -203,24 +203,43 @@ module mud_decision_out
   end
 
   // PRODUCT
-  logic        product_valid;
-  logic        product_last;
-  logic [1:0]  product_index;
-  logic [31:0] product;
+  // The 16 x 16 multiply takes two cycles, as two partial products on the
+  // halves of the previous symbol and then their sum, because one cycle
+  // misses the period at the slow corner.
+  logic               partial_valid;
+  logic               partial_last;
+  logic [1:0]         partial_index;
+  logic signed [24:0] partial_low;
+  logic signed [23:0] partial_high;
+  logic               product_valid;
+  logic               product_last;
+  logic [1:0]         product_index;
+  logic [31:0]        product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      product_valid <= operand_valid;
+      partial_valid <= operand_valid;
+      product_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      product_index <= operand_index;
-      product_last <= operand_last;
-      product <= 32'(signed'(operand_symbol) * signed'(operand_previous));
+      partial_index <= operand_index;
+      partial_last <= operand_last;
+      partial_low <= signed'(operand_symbol) * signed'({1'b0, operand_previous[7:0]});
+      partial_high <= signed'(operand_symbol) * signed'(operand_previous[15:8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      product_index <= partial_index;
+      product_last <= partial_last;
+      product <= {partial_high, 8'd0} + {{7{partial_low[24]}}, partial_low};
     end
   end
 

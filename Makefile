@@ -7,6 +7,7 @@ OPENROAD := openroad -no_init -threads 8 -exit
 YOSYS := yosys -q
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+LANE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mud_lane.json"))["files"]))' 2>/dev/null)
 TECH := build/tech/setup.tcl build/tech/tracks.tcl build/tech/rc.tcl build/tech/route_layers.tcl
 LANE := build/mud_lane
 ABSTRACT_STAGE ?= place
@@ -17,8 +18,7 @@ CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # differs, and the stage depends on that list.
 define hash_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: FORCE tech synth-lane synth-top lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-abstract ci-flow ci clean-lane
@@ -36,17 +36,23 @@ $(TECH) &: build/tech/inputs.sha
 synth-lane: $(LANE)/synth/mud_lane.v
 synth-top: build/mud/synth/mud.v
 
-build/%/synth/inputs.sha: $(TECH) FORCE
+# The lane reads only its own RTL, so that a change in the top leaves the
+# lane's stages alone.
+$(LANE)/synth/inputs.sha: $(TECH) FORCE
+	@test -n "$(LANE_RTL)" || { echo "designs/mud_lane.json lists no RTL files"; exit 1; }
+	$(call hash_inputs,flow/synth.tcl $(TECH) $(LANE_RTL))
+
+build/mud/synth/inputs.sha: $(TECH) FORCE
 	@test -n "$(RTL)" || { echo "design.json lists no RTL files"; exit 1; }
 	$(call hash_inputs,flow/synth.tcl $(TECH) $(RTL))
 
-synthesize = LEVEL=$(1) RTL_FILES="$(RTL)" $(YOSYS) -c flow/synth.tcl -l $(@D)/synth.log && grep -m1 "cells$$" $(@D)/reports/stat_no_buffers.rpt
+synthesize = LEVEL=$(1) RTL_FILES="$(2)" $(YOSYS) -c flow/synth.tcl -l $(@D)/synth.log && grep -m1 "cells$$" $(@D)/reports/stat_no_buffers.rpt
 
 $(LANE)/synth/mud_lane.v: $(LANE)/synth/inputs.sha
-	$(call synthesize,mud_lane)
+	$(call synthesize,mud_lane,$(LANE_RTL))
 
 build/mud/synth/mud.v: build/mud/synth/inputs.sha
-	$(call synthesize,mud)
+	$(call synthesize,mud,$(RTL))
 
 # LANE
 lane-floorplan: $(LANE)/floorplan/mud_lane.odb

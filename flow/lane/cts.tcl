@@ -156,6 +156,17 @@ foreach {gate sram} $sram_gates branch_net $branch_nets {
 }
 detailed_placement
 
+# TIMING GRAPH REFRESH
+# The timer keeps the clock network that it traced while the gates were off
+# the tree, and odb reconnection does not clear it. Left so, both banks'
+# A_CLK read as unclocked and their inputs as unconstrained through repair
+# and the endpoint check. The network is rebuilt and the SDC read again.
+sta::network_changed
+read_constraints constraints/$level.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # HOLD AND SETUP REPAIR
 # Repair runs with the scan controls free, so that shift paths get hold
 # repair too. The cells present before it are listed to count the delay

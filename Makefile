@@ -9,7 +9,7 @@ YOSYS := yosys -q
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 TECH := build/tech/setup.tcl build/tech/tracks.tcl build/tech/rc.tcl build/tech/route_layers.tcl
 LANE := build/mud_lane
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= final
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -21,7 +21,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE tech synth-lane synth-top lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-abstract ci-flow ci clean-lane
+.PHONY: FORCE tech synth-lane synth-top lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-final lane-abstract lane-handoff handoff check-endpoints-fault check-gds-fault ci-flow ci clean-lane
 
 # TECHNOLOGY SET-UP
 tech: $(TECH)
@@ -54,7 +54,8 @@ lane-pdn: $(LANE)/pdn/mud_lane.odb
 lane-place: $(LANE)/place/mud_lane.odb
 lane-cts: $(LANE)/cts/mud_lane.odb
 lane-grt: $(LANE)/grt/mud_lane.odb
-lane-abstract: $(LANE)/abstract/mud_lane.lef $(foreach corner,$(CORNERS),$(LANE)/abstract/mud_lane_$(corner).lib)
+lane-drt: $(LANE)/drt/mud_lane.odb
+lane-final: $(LANE)/final/mud_lane.odb
 
 LANE_COMMON := flow/common.tcl $(TECH)
 
@@ -73,18 +74,89 @@ $(LANE)/cts/inputs.sha: $(LANE)/place/mud_lane.odb FORCE
 $(LANE)/grt/inputs.sha: $(LANE)/cts/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/grt.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
+$(LANE)/drt/inputs.sha: $(LANE)/grt/mud_lane.odb FORCE
+	$(call hash_inputs,$< flow/lane/drt.tcl $(LANE_COMMON))
+
+$(LANE)/final/inputs.sha: $(LANE)/drt/mud_lane.odb FORCE
+	$(call hash_inputs,$< flow/lane/final.tcl flow/stream_gds.py $(LANE_COMMON))
+
 $(LANE)/%/mud_lane.odb: $(LANE)/%/inputs.sha
 	$(OPENROAD) -log $(@D)/$*.log flow/lane/$*.tcl
 
-$(LANE)/abstract/inputs.sha: $(LANE)/$(ABSTRACT_STAGE)/mud_lane.odb FORCE
+# LANE VIEWS
+# The top reads the abstract (LEF and one Liberty view a corner) from
+# ABSTRACT_STAGE, the final stage by default. ABSTRACT_STAGE=place gives
+# views for early top runs, and lane-handoff refuses it.
+VIEWS := $(LANE)/abstract
+VIEW_LIBS := $(foreach corner,$(CORNERS),$(VIEWS)/mud_lane_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(CORNERS),$(VIEWS)/mud_lane_$(corner).spef)
+
+lane-abstract: $(VIEWS)/mud_lane.lef $(VIEW_LIBS)
+lane-handoff: lane-abstract $(VIEWS)/mud_lane.v $(VIEWS)/mud_lane.sdc $(VIEW_SPEFS)
+
+ifneq ($(filter lane-handoff handoff,$(MAKECMDGOALS)),)
+ifneq ($(ABSTRACT_STAGE),final)
+$(error lane-handoff writes the views of the final stage, not of ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+endif
+endif
+
+$(VIEWS)/inputs.sha: $(LANE)/$(ABSTRACT_STAGE)/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/abstract_lef.tcl flow/lane/abstract_lib.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
-$(LANE)/abstract/mud_lane.lef: $(LANE)/abstract/inputs.sha
+$(VIEWS)/mud_lane.lef: $(VIEWS)/inputs.sha
 	ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD) -log $(@D)/lef.log flow/lane/abstract_lef.tcl
 
+# The views are timed without the SDC's driving cells, because
+# write_timing_model counts the clock port's driver into every arc.
+$(VIEWS)/mud_lane.view.sdc: $(VIEWS)/inputs.sha
+	grep -Ev '^\s*set_driving_cell\b' constraints/mud_lane.func.sdc > $@
+
+# The extraction reads the routed lane in one session for all corners.
+$(VIEWS)/parasitics.sha: $(LANE)/final/mud_lane.odb FORCE
+	$(call hash_inputs,$< flow/lane/abstract_spef.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+
+$(VIEW_SPEFS) $(VIEWS)/mud_lane.sdc &: $(VIEWS)/parasitics.sha
+	$(OPENROAD) -log $(@D)/spef.log flow/lane/abstract_spef.tcl
+
+$(VIEWS)/mud_lane.v: $(LANE)/final/mud_lane.odb
+	cp $(LANE)/final/mud_lane.v $@
+
 # Each corner's view is written in a session that has loaded only that corner.
-$(LANE)/abstract/mud_lane_%.lib: $(LANE)/abstract/inputs.sha
+ifeq ($(ABSTRACT_STAGE),final)
+VIEW_PARASITICS := $(VIEWS)/mud_lane_%.spef
+endif
+$(VIEWS)/mud_lane_%.lib: $(VIEWS)/inputs.sha $(VIEWS)/mud_lane.view.sdc $(VIEW_PARASITICS)
 	ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=$* $(OPENROAD) -log $(@D)/lib_$*.log flow/lane/abstract_lib.tcl
+
+# HAND-OFF
+# Every level's views for the next. The top's part joins as a rule of its
+# own in flow/top/top.mk (handoff: top-handoff).
+handoff: lane-handoff
+
+# FAULT CASES
+# The endpoint check must fail on a bank whose clock gate hangs on a net
+# that nothing drives, after the same graph refresh as the clock tree stage.
+check-endpoints-fault: $(LANE)/cts/mud_lane.odb
+	@mkdir -p build/endpoint-fault
+	@if $(OPENROAD) -log build/endpoint-fault/fault.log flow/lane/endpoint_fault.tcl > /dev/null 2>&1; then \
+	  tail -n 20 build/endpoint-fault/fault.log; echo "check-endpoints-fault: the unclocked bank was not caught"; exit 1; fi
+	@grep -q "^  .*u_sram/A_CLK" build/endpoint-fault/check_setup.rpt || { \
+	  tail -n 20 build/endpoint-fault/fault.log; echo "check-endpoints-fault: the check failed for another reason"; exit 1; }
+	@grep -A3 "unclocked" build/endpoint-fault/check_setup.rpt
+	@echo "check-endpoints-fault: unclocked bank caught"
+
+# The final stream's arguments are read back with the SRAM's layout left
+# out, and the stream check must fail on that.
+check-gds-fault: $(LANE)/final/mud_lane.odb
+	@mkdir -p build/gds-fault
+	@test -n "$(PYTHON_EXE)" || { echo "check-gds-fault: PYTHON_EXE is not set"; exit 1; }
+	grep -v '^--gds .*RM_IHPSG13' $(LANE)/final/stream_gds.args | sed 's|^--out .*|--out build/gds-fault/mud_lane.gds|' > build/gds-fault/stream_gds.args
+	@if $(PYTHON_EXE) flow/stream_gds.py $$(cat build/gds-fault/stream_gds.args) > build/gds-fault/stream.log 2>&1; then \
+	  cat build/gds-fault/stream.log; echo "check-gds-fault: the missing SRAM layout was not caught"; exit 1; fi
+	@grep -q "^FAIL: cell RM_IHPSG13_1P_512x64_c2_bm_bist is empty" build/gds-fault/stream.log || { \
+	  cat build/gds-fault/stream.log; echo "check-gds-fault: the check failed for another reason"; exit 1; }
+	@grep "^FAIL" build/gds-fault/stream.log
+	@echo "check-gds-fault: missing SRAM layout caught"
 
 clean-lane:
 	rm -rf $(LANE)
@@ -93,7 +165,8 @@ clean-lane:
 # The lane through placement, and its abstract, which the top's early
 # sign-off reads. The stage scripts stop on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an unconnected supply.
-ci-flow: lane-place lane-abstract
+ci-flow: lane-place
+	$(MAKE) lane-abstract ABSTRACT_STAGE=place
 
 ci:
 	scripts/ci.sh

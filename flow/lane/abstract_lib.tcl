@@ -10,25 +10,19 @@ set corner [lindex $corners 0]
 
 load_stage $level $stage
 
-# The view is timed without the SDC's driving cells, because
-# write_timing_model counts the clock port's driver into every arc.
-set sdc constraints/$level.func.sdc
-set trimmed build/$level/abstract/$level.view.sdc
-file mkdir build/$level/abstract
-set input [open $sdc]
-set output [open $trimmed w]
-foreach line [split [read $input] \n] {
-  if {![regexp {^\s*set_driving_cell\y} $line]} {
-    puts $output $line
-  }
-}
-close $input
-close $output
-read_constraints $trimmed
+# The view is timed from a copy of the SDC without its driving cells, because
+# write_timing_model counts the clock port's driver into every arc. make
+# writes that copy once for all corners.
+set views build/$level/abstract
+read_constraints $views/$level.view.sdc
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_spef $views/${level}_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level build/$level/abstract/${level}_$corner.lib
 

@@ -1,0 +1,68 @@
+source flow/common.tcl
+set level mud_lane
+set views build/$level/abstract
+set reports $views/reports
+file mkdir $reports
+
+# Parasitics exist only for the routed lane, whatever ABSTRACT_STAGE says.
+load_stage $level final
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+
+# EXTRACTION
+# The platform's rules hold one nominal model. The slow and fast corners get
+# it scaled to max and min RC, about 11% either side of nominal as sign-off
+# reads the same rules. Each corner is extracted afresh so that the scaling
+# never compounds.
+set rules $tech(platform)/rcx_patterns.rules
+if {![file isfile $rules]} {
+  fail "extraction rules $rules not found"
+}
+array set rc_scale {
+  slow_1p08V_125C 1.11
+  typ_1p20V_25C   1.00
+  fast_1p32V_m40C 0.89
+}
+define_process_corner -ext_model_index 0 nominal
+foreach corner $corners {
+  set start [clock seconds]
+  extract_parasitics -ext_model_file $rules
+  set scale $rc_scale($corner)
+  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  write_spef $views/${level}_$corner.spef
+  puts [format "%s: extracted at %.2f of nominal in %d s" $corner $scale [expr {[clock seconds] - $start}]]
+}
+foreach corner $corners {
+  read_spef -corner $corner $views/${level}_$corner.spef
+}
+
+# ANNOTATION CHECK
+# A SPEF that misses nets leaves them on wire-load estimates without notice.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
+  fail "report_parasitic_annotation gave no count of unannotated drivers"
+}
+if {$unannotated > 0} {
+  fail "$unannotated drivers without parasitics"
+}
+
+# TIMING
+# Setup is read at the slow corner and hold at every corner, with the
+# scan controls held at 0 by the SDC.
+check_endpoints $reports/check_setup.rpt
+report_worst_slack -max > $reports/wns.rpt
+report_tns -max > $reports/tns.rpt
+report_worst_slack -min > $reports/hold.rpt
+foreach corner $corners {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 10 -fields {slew cap fanout} > $reports/paths_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_clock_skew > $reports/skew.rpt
+
+# CONSTRAINTS
+# The lane's constraints as the timer resolved them on the routed lane,
+# for flat timing at the top.
+write_sdc -no_timestamp $views/$level.sdc

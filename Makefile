@@ -21,7 +21,7 @@ define hash_inputs
 	@sha256sum $(1) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
-.PHONY: FORCE tech synth-lane synth-top lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-final lane-abstract lane-handoff handoff check-endpoints-fault check-gds-fault ci-flow ci clean-lane
+.PHONY: FORCE tech synth-lane synth-top lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-eco lane-final lane-abstract lane-handoff handoff check-endpoints-fault check-gds-fault ci-flow ci clean-lane
 
 # TECHNOLOGY SET-UP
 tech: $(TECH)
@@ -61,6 +61,7 @@ lane-place: $(LANE)/place/mud_lane.odb
 lane-cts: $(LANE)/cts/mud_lane.odb
 lane-grt: $(LANE)/grt/mud_lane.odb
 lane-drt: $(LANE)/drt/mud_lane.odb
+lane-eco: $(LANE)/eco/mud_lane.odb
 lane-final: $(LANE)/final/mud_lane.odb
 
 LANE_COMMON := flow/common.tcl $(TECH)
@@ -83,7 +84,18 @@ $(LANE)/grt/inputs.sha: $(LANE)/cts/mud_lane.odb FORCE
 $(LANE)/drt/inputs.sha: $(LANE)/grt/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/drt.tcl $(LANE_COMMON))
 
-$(LANE)/final/inputs.sha: $(LANE)/drt/mud_lane.odb FORCE
+# ECO
+# The routed lane is extracted in a session of its own, and the last
+# violations that sign-off reads on it are mended on the routed database.
+DRT_SPEFS := $(foreach corner,$(CORNERS),$(LANE)/drt/spef/mud_lane_$(corner).spef)
+
+$(DRT_SPEFS) &: $(LANE)/drt/mud_lane.odb flow/lane/extract.tcl
+	EXTRACT_STAGE=drt $(OPENROAD) -log $(LANE)/drt/extract.log flow/lane/extract.tcl
+
+$(LANE)/eco/inputs.sha: $(LANE)/drt/mud_lane.odb $(DRT_SPEFS) FORCE
+	$(call hash_inputs,$< $(DRT_SPEFS) flow/lane/eco.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+
+$(LANE)/final/inputs.sha: $(LANE)/eco/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/final.tcl flow/stream_gds.py $(LANE_COMMON))
 
 $(LANE)/%/mud_lane.odb: $(LANE)/%/inputs.sha

@@ -38,15 +38,33 @@ foreach corner $corners {
 
 # ANNOTATION CHECK
 # A SPEF that misses nets leaves them on wire-load estimates without notice.
+# Drivers whose net has no load (the tree's dummy loads, unused outputs)
+# carry no wire and are left out of the count.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation match listed]} {
   fail "report_parasitic_annotation gave no count of unannotated drivers"
 }
-if {$unannotated > 0} {
-  fail "$unannotated drivers without parasitics"
+set block [ord::get_db_block]
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    fail "report_parasitic_annotation names $name, which is no pin"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0} {
+    lappend unannotated $name
+  }
+}
+puts "unannotated drivers: $listed, of which [llength $unannotated] drive a load"
+if {[llength $unannotated] > 0} {
+  fail "[llength $unannotated] loaded drivers without parasitics (first [lrange $unannotated 0 4])"
 }
 
 # TIMING

@@ -3,7 +3,7 @@ set level mud_lane
 set out build/$level/final
 file mkdir $out
 
-load_stage $level drt
+load_stage $level eco
 global_connect
 check_supplies {VDD VSS}
 

@@ -1,0 +1,138 @@
+source flow/common.tcl
+set level mud_lane
+set reports build/$level/eco/reports
+file mkdir $reports
+
+load_stage $level drt
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+foreach corner $corners {
+  read_spef -corner $corner build/$level/drt/spef/${level}_$corner.spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The routed lane's extracted timing, before the changes
+report_worst_slack -max > $reports/wns_before.rpt
+report_worst_slack -min > $reports/hold_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
+
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+remove_fillers
+global_route -start_incremental
+
+# BANK CLOCK GATES
+# A bank's clock gate is placed where the tree's tap lies, which left one
+# 350 um from its bank and broke the clock slew limit at A_CLK. Each gate
+# moves to just above its bank's clock pin.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tech(sram)} {
+    continue
+  }
+  set pin [$inst findITerm A_CLK]
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[[$inst getBBox] yMax] + int(2 * $tech(row_height) * $dbu)}]
+  $gate setLocation $x $y
+  puts "[$gate getName] moved to [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+}
+
+# PORT BUFFERS
+# Every signal port gets a buffer of its own, as the sign-off electrical
+# check asks.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# REPAIR
+# Slew and capacitance first (an SRAM output over its 64 fF), then hold at
+# every corner with the extracted parasitics.
+repair_design
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Every net of a cell that is new or has moved loses its wires, so that the
+# incremental global route and the detailed route take it afresh.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+filler_placement $tech(fill_cells)
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set route_args [list -output_drc $reports/drc.rpt -verbose 1]
+set start [clock seconds]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+  remove_fillers
+  repair_antennas [lindex $tech(antenna_cell) 0] -iterations 1 -ratio_margin 30
+  detailed_placement
+  filler_placement $tech(fill_cells)
+  check_placement -verbose
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+puts [format "ECO route and %d antenna rounds took %.1f min" $rounds [expr {([clock seconds] - $start) / 60.0}]]
+
+# CHECKS
+set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
+check_supplies {VDD VSS}
+set channel [open $reports/drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set channel [open $reports/summary.rpt w]
+puts $channel "drc markers $drc_count"
+puts $channel "antenna nets $antenna_nets"
+puts $channel "unrouted nets [llength $unrouted]"
+puts $channel "nets routed again [dict size $touched]"
+close $channel
+tee -quiet -file $reports/area.rpt {report_design_area}
+if {$drc_count > 0 || $antenna_nets > 0 || [llength $unrouted] > 0} {
+  write_db build/$level/eco/$level.rejected.odb
+  fail "ECO routing not clean: $drc_count DRC markers, $antenna_nets antenna nets, [llength $unrouted] unrouted nets"
+}
+save_stage $level eco

@@ -1,7 +1,7 @@
 TOP := build/mud
 TOP_OPENROAD := openroad -no_init -threads 4 -exit
 
-.PHONY: top-views top-floorplan top-pdn top-place check-floorplan check-floorplan-top check-floorplan-fault early-lane early-top
+.PHONY: top-views top-floorplan top-pdn top-place top-cts top-grt top-drt top-final top-handoff check-floorplan check-floorplan-top check-floorplan-fault early-lane early-top
 
 # LANE VIEWS
 # The top reads the lane abstract. The provisional views (an outline LEF with
@@ -21,6 +21,10 @@ $(TOP)/provisional/mud_lane.lef $(foreach corner,$(CORNERS),$(TOP)/provisional/m
 top-floorplan: $(TOP)/floorplan/mud.odb
 top-pdn: $(TOP)/pdn/mud.odb
 top-place: $(TOP)/place/mud.odb
+top-cts: $(TOP)/cts/mud.odb
+top-grt: $(TOP)/grt/mud.odb
+top-drt: $(TOP)/drt/mud.odb
+top-final: $(TOP)/final/mud.odb $(TOP)/final/mud.gds
 
 $(TOP)/floorplan/inputs.sha: build/mud/synth/mud.v $(LANE_VIEW_FILES) FORCE
 	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/floorplan.tcl flow/scan/replace.tcl $(LANE_COMMON))
@@ -31,8 +35,43 @@ $(TOP)/pdn/inputs.sha: $(TOP)/floorplan/mud.odb FORCE
 $(TOP)/place/inputs.sha: $(TOP)/pdn/mud.odb FORCE
 	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/place.tcl flow/scan/stitch.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
+$(TOP)/cts/inputs.sha: $(TOP)/place/mud.odb FORCE
+	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/cts.tcl constraints/mud.func.sdc $(LANE_COMMON))
+
+$(TOP)/grt/inputs.sha: $(TOP)/cts/mud.odb FORCE
+	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/grt.tcl constraints/mud.func.sdc $(LANE_COMMON))
+
+$(TOP)/drt/inputs.sha: $(TOP)/grt/mud.odb FORCE
+	$(call hash_inputs,$< flow/top/drt.tcl $(LANE_COMMON))
+
+$(TOP)/final/inputs.sha: $(TOP)/drt/mud.odb FORCE
+	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/final.tcl constraints/mud.func.sdc $(LANE_COMMON))
+
 $(TOP)/%/mud.odb: $(TOP)/%/inputs.sha
 	LANE_VIEWS=$(LANE_VIEWS) $(TOP_OPENROAD) -log $(@D)/$*.log flow/top/$*.tcl
+
+# LAYOUT
+# The top's stream holds the lane's own GDS and the kit's cell and SRAM
+# layouts, read where they are installed. Some leaf cells of the SRAM's
+# bit array have no shapes of their own.
+SRAM_EMPTY_CELLS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PYTHON_EXE ?= $(PYTHON)
+TOP_GDS_INPUTS = $(LANE)/final/mud_lane.gds $(shell sed -n 's/^set tech(\(cell\|sram\)_gds) //p' build/tech/setup.tcl 2>/dev/null)
+
+$(TOP)/final/mud.gds: $(TOP)/final/mud.odb flow/stream.py $(TOP_GDS_INPUTS)
+	$(PYTHON_EXE) flow/stream.py --map $(shell sed -n "s/^set tech(platform) //p" build/tech/setup.tcl)/sg13g2.map --allow-empty '$(SRAM_EMPTY_CELLS)' \
+	  --def $(TOP)/final/mud.def --top mud --out $@ \
+	  --lef $(shell sed -n 's/^set tech(\(tech\|cell\|sram\)_lef) //p' build/tech/setup.tcl) $(LANE_VIEWS)/mud_lane.lef \
+	  --gds $(TOP_GDS_INPUTS) > $(TOP)/final/stream.log 2>&1 || { tail -20 $(TOP)/final/stream.log; exit 1; }
+
+# HAND-OFF
+# The top's netlist, one SPEF a corner and the SDC, beside the final
+# database.
+top-handoff: $(TOP)/final/mud.gds $(TOP)/handoff/mud.v
+
+$(TOP)/handoff/mud.v: $(TOP)/final/mud.odb flow/top/handoff.tcl constraints/mud.func.sdc constraints/mud.shift.sdc
+	@mkdir -p $(@D)
+	LANE_VIEWS=$(LANE_VIEWS) $(TOP_OPENROAD) -log $(TOP)/handoff/handoff.log flow/top/handoff.tcl
 
 # FLOORPLAN CHECKS
 check-floorplan: $(LANE)/place/mud_lane.odb

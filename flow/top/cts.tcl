@@ -1,0 +1,519 @@
+source flow/common.tcl
+set_thread_count 4
+set level mud
+set reports build/$level/cts/reports
+file mkdir $reports
+
+foreach corner $corners {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
+}
+load_stage $level place
+read_constraints constraints/$level.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set corner slow_1p08V_125C
+
+# LANE CLOCK LATENCY
+# The lane's registers lie between the shortest and longest clock tree
+# paths that its view gives from the clk pin, and the top aims at the
+# middle of the two at the slow corner.
+set channel [open $::env(LANE_VIEWS)/mud_lane_$corner.lib]
+set view [read $channel]
+close $channel
+set lane_latency {}
+foreach type {min max} {
+  set pattern [string map [list TYPE $type] {TYPE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $view match value]} {
+    fail "the lane view for $corner gives no ${type}_clock_tree_path at clk"
+  }
+  lappend lane_latency $value
+}
+set lane_latency [expr {([lindex $lane_latency 0] + [lindex $lane_latency 1]) / 2}]
+# A view written from a lane without its clock tree carries the delay of
+# one unbuffered net instead, which no top tree can follow.
+set insertion_limit 5.1
+if {$lane_latency >= $insertion_limit} {
+  fail [format "the lane view gives %.2f ns of clock latency, above the insertion limit of %.1f ns" $lane_latency $insertion_limit]
+}
+puts [format "lane clock latency %.3f ns from its view" $lane_latency]
+
+# CLOCK TREE TRAVERSAL
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Nets reached from a net through buffers alone
+proc tree_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock pins of the registers and macros that a net reaches through buffers
+proc tree_sinks {net} {
+  set pins {}
+  foreach tree_net [tree_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![is_buffer $inst] && ![is_gate $inst]} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    fail "clock net [$net getName] has no driver"
+  }
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc net_distance {net x y} {
+  set nearest 1e12
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
+  }
+  return $nearest
+}
+
+proc clock_gate_of {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    fail "[$inst getName]/$pin is not driven"
+  }
+  set gate [[$net getFirstOutput] getInst]
+  if {![is_gate $gate]} {
+    fail "[$inst getName]/$pin is not driven by a clock gate"
+  }
+  return $gate
+}
+
+# LANE AND SRAM CLOCK GATES
+# Both are taken off the clock before the tree is built and hung on the
+# finished tree where their own sinks are clocked as planned. Left in, the
+# builder would balance them with the flops.
+set lane_gates {}
+set sram_gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "mud_lane"} {
+    lappend lane_gates [clock_gate_of $inst clk] $inst
+  } elseif {$master eq $tech(sram)} {
+    lappend sram_gates [clock_gate_of $inst A_CLK] $inst
+  }
+}
+if {[llength $lane_gates] != 8 || [llength $sram_gates] != 14} {
+  fail "expected 4 lane and 7 SRAM clock gates, found [expr {[llength $lane_gates] / 2}] and [expr {[llength $sram_gates] / 2}]"
+}
+set clock_net [[$block findBTerm clk] getNet]
+foreach {gate sink} [concat $lane_gates $sram_gates] {
+  set pin [$gate findITerm CLK]
+  if {[$pin getNet] ne $clock_net} {
+    fail "[$gate getName]/CLK is not on the clk port net"
+  }
+  $pin disconnect
+}
+
+# CLOCK TREE
+# The builder's own insertion delay balancing put chains of more than 40
+# buffers behind some clock gates, so it is turned off and the gates are
+# balanced by their taps below.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -no_insertion_delay
+set_propagated_clock [all_clocks]
+
+# insert_buffer appends a number to the names that it is given, so the
+# buffer is taken from its return value.
+proc buffer_on {args} {
+  set inst [insert_buffer {*}$args]
+  return [[ord::get_db_block] findInst [get_full_name $inst]]
+}
+
+# ROOT BUFFERS
+# The port's driver would otherwise drive the whole wire to the tree's
+# root, so a strong buffer is placed at each clock pin.
+set core [$block getCoreArea]
+set root_nets [dict create]
+set root_buffers [dict create]
+foreach port {clk stream_clk} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+  set root [buffer_on -net $port -buffer_cell sg13g2_buf_16 -buffer_name ${port}_root \
+    -net_name ${port}_root -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  dict set root_nets $port [output_net $root]
+  dict set root_buffers $port $root
+}
+
+# Register clock pins reached from each root without a clock gate
+proc free_mean {port} {
+  global root_nets
+  set pins {}
+  foreach pin [tree_sinks [dict get $root_nets $port]] {
+    if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return [mean_arrival $pins]
+}
+
+# TAP CHOICE
+# A gate is tried on the tree nets with a pin near it, within a radius
+# that widens until a tap lands within 0.1 ns of the aim. A full estimate
+# takes seconds, so only the four taps whose prediction lies nearest the
+# aim are tried. The prediction adds the delay from the tap to the measured
+# sinks, taken on the nearest tap, to the tap's own arrival.
+proc try_taps {gate measure aim nets radius} {
+  global dbu
+  set pin [$gate findITerm CLK]
+  lassign [$gate getLocation] gate_x gate_y
+  set candidates {}
+  foreach net $nets {
+    if {[net_distance $net $gate_x $gate_y] <= $radius * $dbu} {
+      lappend candidates $net
+    }
+  }
+  if {[llength $candidates] == 0} {
+    return [list "" 1e9]
+  }
+  set nearest [lindex [lsort -real -index 1 [lmap net $candidates {list $net [net_distance $net $gate_x $gate_y]}]] 0 0]
+  $pin connect $nearest
+  estimate_parasitics -placement
+  set offset [expr {[{*}$measure] - [net_arrival $nearest]}]
+  $pin disconnect
+  set ranked [lsort -real -index 1 [lmap net $candidates {
+    list $net [expr {abs([net_arrival $net] + $offset - $aim)}]
+  }]]
+  set best ""
+  set best_error 1e9
+  foreach entry [lrange $ranked 0 3] {
+    set net [lindex $entry 0]
+    $pin connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([{*}$measure] - $aim)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    $pin disconnect
+  }
+  return [list $best $best_error]
+}
+
+proc hang_gate {gate measure aim nets} {
+  set pin [$gate findITerm CLK]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+  set best ""
+  set best_error 1e9
+  foreach radius {150 600 1e6} {
+    lassign [try_taps $gate $measure $aim $nets $radius] net error
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    if {$best_error <= 0.1} {
+      break
+    }
+  }
+  $pin connect $best
+  estimate_parasitics -placement
+  return $best
+}
+
+proc gate_sinks_mean {gate} {
+  return [mean_arrival [tree_sinks [output_net $gate]]]
+}
+
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# LANE CLOCK GATES AND DRIVERS
+# The lane gates stand beside the clk pin, at the root of the tree. The
+# smallest gate cannot drive the wire to a lane's inner corner, so each
+# lane's clk pin gets a strong buffer beside it and repeaters every 400 um
+# back to its gate.
+set clock_root [dict get $root_nets clk]
+set root_location [[dict get $root_buffers clk] getLocation]
+proc microns {point} {
+  global dbu
+  return [lmap value $point {expr {double($value) / $dbu}}]
+}
+
+foreach {gate lane} $lane_gates {
+  $gate setLocation {*}$root_location
+  [$gate findITerm CLK] connect $clock_root
+  set iterm [$lane findITerm clk]
+  set box [$iterm getBBox]
+  set lane_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+  set lane_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+  set driver [buffer_on -load_pins [get_pins [$lane getName]/clk] \
+    -buffer_cell sg13g2_buf_16 -buffer_name [$lane getName]_clock_driver -location [microns [list $lane_x $lane_y]]]
+  lassign $root_location root_x root_y
+  set length [expr {abs($lane_x - $root_x) + abs($lane_y - $root_y)}]
+  set step [expr {400 * $dbu}]
+  for {set distance $step} {$distance < $length - $step / 2} {incr distance $step} {
+    # Along y from the lane, then along x to the root
+    set rise [expr {abs($lane_y - $root_y)}]
+    if {$distance <= $rise} {
+      set point [list $lane_x [expr {$lane_y + ($root_y > $lane_y ? $distance : -$distance)}]]
+    } else {
+      set point [list [expr {$lane_x + ($root_x > $lane_x ? 1 : -1) * ($distance - $rise)}] $root_y]
+    }
+    set load [get_pins [$driver getName]/A]
+    set driver [buffer_on -load_pins $load \
+      -buffer_cell sg13g2_buf_8 -buffer_name [$lane getName]_clock_repeater -location [microns $point]]
+  }
+}
+estimate_parasitics -placement
+
+# LANE BALANCE
+# A lane's registers are clocked at its clk pin plus the latency of its
+# view. When that comes later than the top's flops even with the gate on
+# the root, the top's tree is delayed by a chain of buffers after the root,
+# and the lane gates take their taps along the chain.
+set tree_roots {}
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm isInputSignal] && ![is_gate [$iterm getInst]]} {
+    lappend tree_roots $iterm
+  }
+}
+set lane_at_root 0.0
+foreach {gate lane} $lane_gates {
+  set arrival [expr {[pin_arrival [get_pins [$lane getName]/clk]] + $lane_latency}]
+  set lane_at_root [expr {max($lane_at_root, $arrival)}]
+}
+set top_mean [free_mean clk]
+puts [format "top flops %.3f ns, lane registers up to %.3f ns with the gates on the root" $top_mean $lane_at_root]
+set chain 0
+while {$lane_at_root - $top_mean > 0.05} {
+  if {$chain >= 40} {
+    fail [format "40 buffers after the root leave the top's flops %.3f ns ahead of the lanes" [expr {$lane_at_root - $top_mean}]]
+  }
+  set loads [lmap iterm $tree_roots {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set delay [buffer_on -net [$clock_root getName] -load_pins $loads -buffer_cell sg13g2_buf_8 \
+    -buffer_name clk_delay -net_name clk_delay -location [microns $root_location]]
+  set tree_roots [list [$delay findITerm A]]
+  incr chain
+  estimate_parasitics -placement
+  set top_mean [free_mean clk]
+}
+puts [format "delay chain of %d buffers, top flops %.3f ns" $chain $top_mean]
+
+# OTHER CLOCK GATES
+# The axil_clk gate and the enable gates of the top's units are moved up
+# the tree until their flops are clocked with the free flops of their
+# clock. The stream gates are balanced on the stream tree alike. The timer
+# crashed (signal 11 in copyGenClkSrcPaths) once the source pin of axil_clk
+# had moved, so that clock is removed while the gates are hung and the SDC
+# is read again afterwards.
+delete_generated_clock [get_clocks axil_clk]
+foreach port {clk stream_clk} {
+  set aim [free_mean $port]
+  set nets [tree_nets [dict get $root_nets $port]]
+  set gates {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_gate $inst] && $inst ni $lane_gates} {
+        lappend gates $inst
+      }
+    }
+  }
+  foreach gate $gates {
+    set before [gate_sinks_mean $gate]
+    set tap [hang_gate $gate [list gate_sinks_mean $gate] $aim $nets]
+    puts [format "%s on %s, flops %.3f ns (%.3f before) against %.3f ns" [$gate getName] [$tap getName] \
+      [gate_sinks_mean $gate] $before $aim]
+  }
+}
+
+# LANE GATE TAPS
+# The gates hung above load the upper tree, so the lane taps are chosen
+# after them.
+set top_mean [free_mean clk]
+set clock_nets [tree_nets $clock_root]
+foreach {gate lane} $lane_gates {
+  set lane_pin [get_pins "[$lane getName]/clk"]
+  set tap [hang_gate $gate [list pin_arrival $lane_pin] [expr {$top_mean - $lane_latency}] $clock_nets]
+  puts [format "%s on %s, lane clk %.3f ns, registers %.3f ns" [$lane getName] [$tap getName] \
+    [pin_arrival $lane_pin] [expr {[pin_arrival $lane_pin] + $lane_latency}]]
+}
+
+# SRAM CLOCK GATES
+# A bank should be clocked 0.6 to 0 ns ahead of the flops, aimed at 0.4 ns.
+set top_mean [free_mean clk]
+set early_aim 0.4
+set clock_nets [tree_nets $clock_root]
+foreach {gate sram} $sram_gates {
+  set sram_pin [get_pins "[$sram getName]/A_CLK"]
+  set tap [hang_gate $gate [list pin_arrival $sram_pin] [expr {$top_mean - $early_aim}] $clock_nets]
+  set ahead [expr {$top_mean - [pin_arrival $sram_pin]}]
+  puts [format "%s on %s, bank clock %.3f ns, %.3f ns ahead of the flops" \
+    [$sram getName] [$tap getName] [pin_arrival $sram_pin] $ahead]
+  if {$ahead < 0 || $ahead > 0.6} {
+    puts "WARNING: [$sram getName] is clocked outside the early window of 0 to 0.6 ns"
+  }
+}
+detailed_placement
+read_constraints constraints/$level.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+# CLOCK REPORT
+# Arrivals at the slow corner with placement parasitics. Lane registers
+# are counted at their clk pin plus the latency of the view.
+estimate_parasitics -placement
+set channel [open $reports/clock.rpt w]
+puts $channel [format "lane view latency            %.3f ns" $lane_latency]
+puts $channel [format "delay chain after the root   %d buffers" $chain]
+foreach port {clk stream_clk} {
+  puts $channel [format "%-10s free flops mean   %.3f ns" $port [free_mean $port]]
+}
+foreach {gate lane} $lane_gates {
+  set arrival [pin_arrival [get_pins "[$lane getName]/clk"]]
+  puts $channel [format "%-10s clk %.3f ns, registers %.3f ns" [$lane getName] $arrival [expr {$arrival + $lane_latency}]]
+}
+foreach {gate sram} $sram_gates {
+  puts $channel [format "%-40s A_CLK %.3f ns" [$sram getName] [pin_arrival [get_pins "[$sram getName]/A_CLK"]]]
+}
+foreach clock {clk axil_clk stream_clk} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] && [string is double -strict $arrival] && abs($arrival) < 1e3} {
+      lappend arrivals $arrival
+    }
+  }
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  puts $channel [format "%-10s %4d flops, mean %.3f ns, %.3f to %.3f ns" $clock [llength $arrivals] \
+    [expr {$total / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+close $channel
+puts [exec cat $reports/clock.rpt]
+
+# HOLD AND SETUP REPAIR
+# Repair runs with the scan controls free, so that shift paths get hold
+# repair too. The cells present before it are listed to count the delay
+# cells that end up in front of the banks.
+set sram_inputs {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $tech(sram)"] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ne "A_CLK"} {
+    lappend sram_inputs $pin
+  }
+}
+report_checks -path_delay min -to $sram_inputs -scenes $corner -group_path_count 10 > $reports/sram_hold_before.rpt
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+# HOLD CELLS AT THE SRAM INPUTS
+set sram_hold_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tech(sram)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      if {[dict exists $before [$cell getName]] || [llength [$cell getITerms]] > 4} {
+        break
+      }
+      dict set sram_hold_cells [$cell getName] [$inst getName]
+      set net [[lindex [lmap term [$cell getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+    }
+  }
+}
+set channel [open $reports/sram_hold_cells.rpt w]
+dict for {cell bank} $sram_hold_cells {
+  puts $channel "$bank $cell"
+}
+close $channel
+puts "hold cells added in front of the banks: [dict size $sram_hold_cells]"
+
+# TIMING
+# The checkpoint and reports are written ahead of the endpoint check so that
+# a failed stage can be inspected. make removes the checkpoint when the
+# stage fails.
+save_stage $level cts
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+report_worst_slack -max > $reports/wns.rpt
+report_tns -max > $reports/tns.rpt
+report_worst_slack -min > $reports/hold.rpt
+report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew cap fanout} > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} > $reports/hold_paths.rpt
+report_checks -path_delay min -to $sram_inputs -scenes $corner -group_path_count 10 > $reports/sram_hold.rpt
+report_clock_skew > $reports/skew.rpt
+tee -quiet -file $reports/area.rpt {report_design_area}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+check_endpoints $reports/check_setup.rpt

@@ -1,0 +1,105 @@
+source flow/common.tcl
+set_thread_count 4
+set level mud
+set reports build/$level/grt/reports
+file mkdir $reports
+
+foreach corner $corners {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
+}
+load_stage $level cts
+read_constraints constraints/$level.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set corner slow_1p08V_125C
+
+# DIODES AT THE LANES
+# The lane abstract carries no antenna values, so a wire of the top that
+# ends on a lane pin, or leaves one, is never counted against the gates
+# inside. A diode is placed beside each lane input pin and beside each gate
+# that a lane output drives, before the first route.
+set antenna_master [[ord::get_db] findMaster $tech(antenna_cell)]
+set core [$block getCoreArea]
+set diodes 0
+proc add_diode {net x y} {
+  global block antenna_master core diodes
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$antenna_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$antenna_master getHeight])}]
+  set diode [odb::dbInst_create $block $antenna_master lane_diode_$diodes]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "mud_lane"} {
+    continue
+  }
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {[$sink isInputSignal] && ![[$inst getMaster] isBlock]} {
+          lassign [$inst getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "diodes beside the lanes: $diodes"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# GLOBAL ROUTE
+# Signals may use Metal1 to TopMetal1. TopMetal2 is the grid's.
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+source $tech(route_layers)
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $reports/congestion.rpt
+
+# REPAIR
+# Setup and hold are repaired on global route parasitics, with the scan
+# controls free as after the tree, and the touched nets routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/wns_before_repair.rpt
+report_worst_slack -min > $reports/hold_before_repair.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+check_placement -verbose
+
+# ANTENNAS
+repair_antennas $tech(antenna_cell) -iterations 5 -ratio_margin 30
+global_connect
+check_antennas -report_file $reports/antenna.rpt
+check_supplies {VDD VSS}
+
+# TIMING
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+check_endpoints $reports/check_setup.rpt
+report_worst_slack -max > $reports/wns.rpt
+report_tns -max > $reports/tns.rpt
+report_worst_slack -min > $reports/hold.rpt
+report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew cap fanout} > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} > $reports/hold_paths.rpt
+report_clock_skew > $reports/skew.rpt
+tee -quiet -file $reports/area.rpt {report_design_area}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+save_stage $level grt
+write_def build/$level/grt/$level.def

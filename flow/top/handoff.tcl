@@ -1,0 +1,25 @@
+source flow/common.tcl
+set_thread_count 4
+set level mud
+set handoff build/$level/handoff
+file mkdir $handoff
+
+foreach corner $corners {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
+}
+load_stage $level final
+
+# NETLIST AND CONSTRAINTS
+write_verilog $handoff/$level.v
+write_verilog -include_pwr_gnd $handoff/${level}_power.v
+foreach mode {func shift} {
+  file copy -force constraints/$level.$mode.sdc $handoff/$level.$mode.sdc
+}
+
+# PARASITICS
+# The kit's extraction rules hold one process corner, so every corner's
+# file carries the same nominal extraction.
+extract_parasitics -ext_model_file $tech(platform)/IHP_rcx_patterns.rules
+foreach corner $corners {
+  write_spef $handoff/${level}_$corner.spef
+}

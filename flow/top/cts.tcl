@@ -336,20 +336,22 @@ foreach {gate lane} $lane_gates {
 }
 set top_mean [free_mean clk]
 puts [format "top flops %.3f ns, lane registers up to %.3f ns with the gates on the root" $top_mean $lane_at_root]
-set chain 0
+# The SDC that is read again below counts its scan chains in a variable
+# named chain, so this count has a name of its own.
+set delay_count 0
 while {$lane_at_root - $top_mean > 0.05} {
-  if {$chain >= 40} {
+  if {$delay_count >= 40} {
     fail [format "40 buffers after the root leave the top's flops %.3f ns ahead of the lanes" [expr {$lane_at_root - $top_mean}]]
   }
   set loads [lmap iterm $tree_roots {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   set delay [buffer_on -net [$clock_root getName] -load_pins $loads -buffer_cell sg13g2_buf_8 \
     -buffer_name clk_delay -net_name clk_delay -location [microns $root_location]]
   set tree_roots [list [$delay findITerm A]]
-  incr chain
+  incr delay_count
   estimate_parasitics -placement
   set top_mean [free_mean clk]
 }
-puts [format "delay chain of %d buffers, top flops %.3f ns" $chain $top_mean]
+puts [format "delay chain of %d buffers, top flops %.3f ns" $delay_count $top_mean]
 
 # OTHER CLOCK GATES
 # The axil_clk gate and the enable gates of the top's units are moved up
@@ -417,7 +419,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set channel [open $reports/clock.rpt w]
 puts $channel [format "lane view latency            %.3f ns" $lane_latency]
-puts $channel [format "delay chain after the root   %d buffers" $chain]
+puts $channel [format "delay chain after the root   %d buffers" $delay_count]
 foreach port {clk stream_clk} {
   puts $channel [format "%-10s free flops mean   %.3f ns" $port [free_mean $port]]
 }

@@ -38,15 +38,34 @@ foreach corner $corners {
 
 # ANNOTATION CHECK
 # A SPEF that misses nets leaves them on wire-load estimates without notice.
+# Drivers with nothing to drive (the tree's dummy loads, and buffers whose
+# output is unconnected) have no parasitics and are passed over.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation match unannotated]} {
+  puts $annotation
   fail "report_parasitic_annotation gave no count of unannotated drivers"
 }
-if {$unannotated > 0} {
-  fail "$unannotated drivers without parasitics"
+set missing {}
+set unloaded 0
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+/\S+)$} $line match name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+    incr unloaded
+  } else {
+    lappend missing $name
+  }
+}
+if {$unloaded + [llength $missing] != $unannotated} {
+  fail "read [expr {$unloaded + [llength $missing]}] of $unannotated unannotated drivers from the report"
+}
+puts "unannotated drivers: $unannotated, of which $unloaded drive nothing"
+if {[llength $missing] > 0} {
+  fail "[llength $missing] loaded drivers without parasitics, first [lrange $missing 0 4]"
 }
 
 # TIMING

@@ -1,4 +1,4 @@
-.PHONY: reset-x reset-x-fault scan-shift scan-shift-fault
+.PHONY: reset-x reset-x-fault scan-shift scan-shift-fault flat-timing flat-timing-fault margin-table margin-table-fault rc-fit rc-fit-fault
 
 # KIT MODELS
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -71,3 +71,138 @@ scan-shift-fault:
 	  cat $(CHECKS)/scan_shift_fault/sim.log; echo "scan-shift-fault: the check failed for another reason"; exit 1; }
 	@grep "^scan-shift: chain" $(CHECKS)/scan_shift_fault/sim.log
 	@echo "scan-shift-fault: cut link in chain 2 caught"
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics, with every lane copy read as
+# its netlist. Each corner is timed in a session of its own, because with
+# several corners loaded a generated clock's latency mixes them. CORNER in a
+# SPEF path stands for the corner's name.
+STA := sta -no_init -no_splash -threads 4 -exit
+FLAT_TOP_NETLIST ?= $(TOP)/final/mud.v
+FLAT_TOP_SPEF ?= $(TOP)/final/mud_CORNER.spef
+FLAT_LANE_NETLIST ?= $(LANE)/abstract/mud_lane.v
+FLAT_LANE_SPEF ?= $(LANE)/abstract/mud_lane_CORNER.spef
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FLAT := $(CHECKS)/flat_timing
+
+# $(1) folder, $(2) corner, $(3) top SPEF
+flat_session = CORNER=$(2) REPORT=$(1)/$(2).rpt TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(3) \
+	LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(subst CORNER,$(2),$(FLAT_LANE_SPEF)) TOP_SDC=constraints/mud.func.sdc \
+	timeout 3600 $(STA) flow/checks/flat_timing.tcl > $(1)/$(2).log 2>&1 \
+	|| { tail -n 5 $(1)/$(2).log; rm -f $(1)/$(2).rpt; echo "flat-timing: FAIL, the $(2) session stopped"; exit 1; }
+
+flat-timing:
+	@rm -rf $(FLAT) && mkdir -p $(FLAT)
+	@$(call flat_session,$(FLAT),slow_1p08V_125C,$(subst CORNER,slow_1p08V_125C,$(FLAT_TOP_SPEF)))
+	@$(call flat_session,$(FLAT),fast_1p32V_m40C,$(subst CORNER,fast_1p32V_m40C,$(FLAT_TOP_SPEF)))
+	@$(PYTHON) scripts/flat_timing.py $(FLAT) $(FLAT_CORNERS) \
+	  --inputs "$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)"
+
+# The top's wire to the clock pin of u_lane_3 gets 30 times its resistance
+# and capacitance in a copy of the slow SPEF. The check must fail on skew,
+# with the latest register in that lane.
+flat-timing-fault:
+	@rm -rf $(FLAT)_fault && mkdir -p $(FLAT)_fault
+	$(PYTHON) scripts/spef_fault.py $(subst CORNER,slow_1p08V_125C,$(FLAT_TOP_SPEF)) $(FLAT)_fault/mud.spef \
+	  --pin u_lane_3:clk --scale 30
+	@$(call flat_session,$(FLAT)_fault,slow_1p08V_125C,$(FLAT)_fault/mud.spef)
+	@if $(PYTHON) scripts/flat_timing.py $(FLAT)_fault slow_1p08V_125C > $(FLAT)_fault/check.log 2>&1; then \
+	  cat $(FLAT)_fault/check.log; echo "flat-timing-fault: the slow lane clock was not caught"; exit 1; fi
+	@grep -Eq "^slow_1p08V_125C +core skew +[0-9.]+ +<= 0.6 +FAIL +.* to u_lane_3/" $(FLAT)_fault/check.log || { \
+	  cat $(FLAT)_fault/check.log; echo "flat-timing-fault: the check failed for another reason"; exit 1; }
+	@grep "core skew" $(FLAT)_fault/check.log
+	@echo "flat-timing-fault: slow lane clock caught"
+
+# MARGIN TABLE
+# Setup and hold of each level at placement, after the tree and at global
+# route, from the stages' own reports, against the routed netlist with its
+# extracted parasitics. The routed column takes the worse of the slow and
+# fast corners, each timed alone. The top is timed with the lane views.
+MARGIN := $(CHECKS)/margin_table
+MARGIN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+# $(1) folder, $(2) level, $(3) netlist, $(4) SPEF with CORNER, $(5) corner
+level_session = mkdir -p $(1)/$(2) && LEVEL=$(2) CORNER=$(5) REPORT=$(1)/$(2)/routed_$(5).rpt NETLIST=$(3) \
+	SPEF=$(subst CORNER,$(5),$(4)) SDC=constraints/$(2).func.sdc LANE_VIEWS=$(LANE_VIEWS) \
+	timeout 3600 $(STA) flow/checks/level_timing.tcl > $(1)/$(2)/routed_$(5).log 2>&1 \
+	|| { rm -f $(1)/$(2)/routed_$(5).rpt; grep -h "FAIL" $(1)/$(2)/routed_$(5).log || tail -n 3 $(1)/$(2)/routed_$(5).log; }
+
+margin-table:
+	@rm -rf $(MARGIN) && mkdir -p $(MARGIN)
+	@$(foreach corner,$(MARGIN_CORNERS),$(call level_session,$(MARGIN),mud_lane,$(FLAT_LANE_NETLIST),$(FLAT_LANE_SPEF),$(corner)); )
+	@$(foreach corner,$(MARGIN_CORNERS),$(call level_session,$(MARGIN),mud,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(corner)); )
+	@$(PYTHON) scripts/margin_table.py $(MARGIN)/report.txt \
+	  --level mud_lane $(foreach corner,$(MARGIN_CORNERS),$(MARGIN)/mud_lane/routed_$(corner).rpt) \
+	  --level mud $(foreach corner,$(MARGIN_CORNERS),$(MARGIN)/mud/routed_$(corner).rpt)
+
+# A complete copy of the lane's reports, with the grt figures standing in for
+# the routed ones, and the hold report of the tree stage removed. The table
+# must fail on that stage alone.
+margin-table-fault:
+	@rm -rf $(MARGIN)_fault && mkdir -p $(MARGIN)_fault/mud_lane
+	@for stage in place cts grt; do \
+	  test -d $(LANE)/$$stage/reports || { echo "margin-table-fault: FAIL, no $(LANE)/$$stage/reports"; exit 1; }; \
+	  mkdir -p $(MARGIN)_fault/mud_lane/$$stage/reports \
+	  && cp $(LANE)/$$stage/reports/{wns,tns,hold}.rpt $(MARGIN)_fault/mud_lane/$$stage/reports/; done
+	@cat $(LANE)/grt/reports/{wns,tns,hold}.rpt > $(MARGIN)_fault/routed.rpt
+	@rm $(MARGIN)_fault/mud_lane/cts/reports/hold.rpt
+	@if $(PYTHON) scripts/margin_table.py $(MARGIN)_fault/report.txt --root $(MARGIN)_fault \
+	  --level mud_lane $(MARGIN)_fault/routed.rpt > $(MARGIN)_fault/check.log 2>&1; then \
+	  cat $(MARGIN)_fault/check.log; echo "margin-table-fault: the missing report was not caught"; exit 1; fi
+	@grep -q "^margin-table: FAIL, missing mud_lane cts$$" $(MARGIN)_fault/check.log || { \
+	  cat $(MARGIN)_fault/check.log; echo "margin-table-fault: the check failed for another reason"; exit 1; }
+	@grep "^hold WNS" $(MARGIN)_fault/check.log
+	@echo "margin-table-fault: missing hold report caught"
+
+# RC FIT
+# The flow's layer RC on the global-routed lane against an extraction of the
+# routed lane, with the kit's extraction rules as the flow uses them. Each
+# net over 100 um counts on the layer that holds most of its routed length.
+# Without a routed lane the estimate is compared with itself, which tests
+# the scripts only, and the check fails.
+OPENROAD_CHECK := openroad -no_init -threads 4 -exit
+RC_FIT := $(CHECKS)/rc_fit
+RC_FIT_ESTIMATE_DB ?= $(LANE)/grt/mud_lane.odb
+RC_FIT_ROUTED_DB ?= $(firstword $(wildcard $(LANE)/final/mud_lane.odb $(LANE)/drt/mud_lane.odb))
+RC_FIT_RC ?= build/tech/rc.tcl
+
+# $(1) folder, $(2) RC file
+rc_estimate = MODE=estimate DATABASE=$(RC_FIT_ESTIMATE_DB) RC_FILE=$(2) OUT=$(1) \
+	timeout 1800 $(OPENROAD_CHECK) -log $(1)/estimate.log flow/checks/rc_fit.tcl > /dev/null \
+	&& test -s $(1)/estimate.spef || { grep -h "FAIL\|ERROR" $(1)/estimate.log; echo "rc-fit: FAIL, the estimate session stopped"; exit 1; }
+
+rc-fit:
+	@rm -rf $(RC_FIT) && mkdir -p $(RC_FIT)
+	@$(call rc_estimate,$(RC_FIT),$(RC_FIT_RC))
+	@if [ -n "$(RC_FIT_ROUTED_DB)" ]; then \
+	  MODE=extract DATABASE=$(RC_FIT_ROUTED_DB) OUT=$(RC_FIT) timeout 3600 $(OPENROAD_CHECK) -log $(RC_FIT)/extract.log \
+	    flow/checks/rc_fit.tcl > /dev/null && test -s $(RC_FIT)/extracted.spef \
+	    || { grep -h "FAIL\|ERROR" $(RC_FIT)/extract.log; echo "rc-fit: FAIL, the extraction session stopped"; exit 1; }; \
+	  $(PYTHON) scripts/rc_fit.py $(RC_FIT)/report.txt --estimate $(RC_FIT)/estimate.spef \
+	    --reference $(RC_FIT)/extracted.spef --def $(RC_FIT)/routed.def \
+	    --title "estimate $(RC_FIT_ESTIMATE_DB) with $(RC_FIT_RC), extraction of $(RC_FIT_ROUTED_DB)"; \
+	else \
+	  $(PYTHON) scripts/rc_fit.py $(RC_FIT)/report.txt --estimate $(RC_FIT)/estimate.spef \
+	    --reference $(RC_FIT)/estimate.spef --guides $(RC_FIT)/guides.txt --units $$(cat $(RC_FIT)/units.txt) \
+	    --title "estimate $(RC_FIT_ESTIMATE_DB) against itself, layers from its guides" \
+	    --no-fit "no routed lane in $(LANE)/final or $(LANE)/drt, so the estimate was compared with itself"; \
+	fi
+
+# Metal3 gets 30% more capacitance in a copy of the layer RC, against the
+# estimate with the flow's own. Metal3 must fail.
+rc-fit-fault:
+	@rm -rf $(RC_FIT)_fault && mkdir -p $(RC_FIT)_fault/reference
+	@test -f $(RC_FIT_RC) || { echo "rc-fit-fault: FAIL, no $(RC_FIT_RC)"; exit 1; }
+	@awk '/-layer Metal3 / { for (i = 1; i < NF; i++) if ($$i == "-capacitance") { $$(i + 1) = $$(i + 1) * 1.3; found = 1 } } \
+	  { print } END { exit !found }' $(RC_FIT_RC) > $(RC_FIT)_fault/rc.tcl \
+	  || { echo "rc-fit-fault: FAIL, no Metal3 capacitance in $(RC_FIT_RC)"; exit 1; }
+	@$(call rc_estimate,$(RC_FIT)_fault/reference,$(RC_FIT_RC))
+	@$(call rc_estimate,$(RC_FIT)_fault,$(RC_FIT)_fault/rc.tcl)
+	@if $(PYTHON) scripts/rc_fit.py $(RC_FIT)_fault/report.txt --estimate $(RC_FIT)_fault/estimate.spef \
+	  --reference $(RC_FIT)_fault/reference/estimate.spef --guides $(RC_FIT)_fault/guides.txt \
+	  --units $$(cat $(RC_FIT)_fault/units.txt) > $(RC_FIT)_fault/check.log 2>&1; then \
+	  cat $(RC_FIT)_fault/check.log; echo "rc-fit-fault: the Metal3 error was not caught"; exit 1; fi
+	@grep -Eq "^Metal3 +[0-9]+ +\+[0-9.]+% +[0-9.]+% +10% +FAIL$$" $(RC_FIT)_fault/check.log || { \
+	  cat $(RC_FIT)_fault/check.log; echo "rc-fit-fault: the check failed for another reason"; exit 1; }
+	@cat $(RC_FIT)_fault/check.log
+	@echo "rc-fit-fault: Metal3 capacitance error caught"

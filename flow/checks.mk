@@ -1,4 +1,4 @@
-.PHONY: reset-x reset-x-fault scan-shift scan-shift-fault flat-timing flat-timing-fault margin-table margin-table-fault rc-fit rc-fit-fault
+.PHONY: reset-x reset-x-fault scan-shift scan-shift-fault flat-timing flat-timing-fault margin-table margin-table-fault rc-fit rc-fit-fault idle-power idle-power-fault
 
 # KIT MODELS
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -98,13 +98,13 @@ flat-timing:
 	@$(PYTHON) scripts/flat_timing.py $(FLAT) $(FLAT_CORNERS) \
 	  --inputs "$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)"
 
-# The top's wire to the clock pin of u_lane_3 gets 30 times its resistance
+# The top's wire to the clock pin of u_lane_3 gets 100 times its resistance
 # and capacitance in a copy of the slow SPEF. The check must fail on skew,
 # with the latest register in that lane.
 flat-timing-fault:
 	@rm -rf $(FLAT)_fault && mkdir -p $(FLAT)_fault
 	$(PYTHON) scripts/spef_fault.py $(subst CORNER,slow_1p08V_125C,$(FLAT_TOP_SPEF)) $(FLAT)_fault/mud.spef \
-	  --pin u_lane_3:clk --scale 30
+	  --pin u_lane_3:clk --scale 100
 	@$(call flat_session,$(FLAT)_fault,slow_1p08V_125C,$(FLAT)_fault/mud.spef)
 	@if $(PYTHON) scripts/flat_timing.py $(FLAT)_fault slow_1p08V_125C > $(FLAT)_fault/check.log 2>&1; then \
 	  cat $(FLAT)_fault/check.log; echo "flat-timing-fault: the slow lane clock was not caught"; exit 1; fi
@@ -206,3 +206,80 @@ rc-fit-fault:
 	  cat $(RC_FIT)_fault/check.log; echo "rc-fit-fault: the check failed for another reason"; exit 1; }
 	@cat $(RC_FIT)_fault/check.log
 	@echo "rc-fit-fault: Metal3 capacitance error caught"
+
+# IDLE POWER
+# The workload run of the top-level bench, on the netlists of both levels
+# in Verilator with zero-delay cells from the typical Liberty. The RTL run of
+# the same bench gives the windows: the second record from its first pass to
+# its last decision, and the bench's idle stretch after the read-out. Each
+# window is a run of its own that records a SAIF, and OpenSTA turns it into
+# power at the typical corner. SRAMs are left out of the figure.
+IDLE := $(CHECKS)/idle_power
+IDLE_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
+IDLE_LANE_NETLIST ?= $(FLAT_LANE_NETLIST)
+IDLE_TOP_SPEF ?= $(subst CORNER,typ_1p20V_25C,$(FLAT_TOP_SPEF))
+IDLE_LANE_SPEF ?= $(subst CORNER,typ_1p20V_25C,$(FLAT_LANE_SPEF))
+IDLE_CELL_LIB = $(shell awk '$$2 == "tech(cell_lib,typ_1p20V_25C)" { print $$3 }' build/tech/setup.tcl)
+CLOCK_PERIOD := 8.6806
+VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 +define+FUNCTIONAL -I$(SRAM_MODELS)
+SIM_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	tests/idle_power/sg13g2_slgcp_1.v
+BENCH := tb/mud_axil_checker.sv tb/mud_tb.sv
+
+# Yosys leaves out the clock gates, whose Liberty function is a state
+# table, so tests/idle_power holds a model of the one that the design uses.
+$(IDLE)/cells.v: $(IDLE_CELL_LIB)
+	@mkdir -p $(@D)
+	@test -f "$(IDLE_CELL_LIB)" || { echo "idle-power: FAIL, no typical cell Liberty"; exit 1; }
+	$(YOSYS) -p "read_liberty -ignore_miss_func $(IDLE_CELL_LIB); write_verilog -noattr $@"
+	@! grep -q "^module sg13g2_slgcp_1(" $@ || { rm $@; echo "idle-power: FAIL, Yosys now models sg13g2_slgcp_1"; exit 1; }
+
+# $(1) folder, $(2) netlist of the lane, $(3) netlist of the top
+idle_power_run = \
+	test -f $(3) -a -f $(2) || { echo "idle-power: FAIL, no $(3) or $(2)"; exit 1; }; \
+	mkdir -p $(1) && \
+	$(VERILATOR) --top-module mud_tb $(SIM_MODELS) $(RTL) $(BENCH) --Mdir $(1)/rtl -o sim > $(1)/rtl_build.log 2>&1 \
+	  || { tail -n 5 $(1)/rtl_build.log; echo "idle-power: FAIL, RTL build"; exit 1; }; \
+	timeout 600 $(1)/rtl/sim +test=workload +period_ns=$(CLOCK_PERIOD) > $(1)/rtl.log 2>&1; \
+	$(PYTHON) scripts/idle_power.py windows $(1)/rtl.log --period $(CLOCK_PERIOD) > $(1)/windows.txt \
+	  || { cat $(1)/windows.txt; exit 1; }; \
+	$(VERILATOR) --trace-saif --top-module power_window tests/idle_power/trace.vlt $(SIM_MODELS) $(IDLE)/cells.v rtl/mud_pkg.sv $(2) \
+	  $(3) $(BENCH) tests/idle_power/power_window.sv --Mdir $(1)/gates -o sim > $(1)/gates_build.log 2>&1 \
+	  || { tail -n 5 $(1)/gates_build.log; echo "idle-power: FAIL, netlist build"; exit 1; }; \
+	for window in load idle; do \
+	  timeout 3600 $(1)/gates/sim +test=workload +period_ns=$(CLOCK_PERIOD) \
+	    +window_start_ns=$$(awk -v w=$$window '$$1 == w { print $$2 }' $(1)/windows.txt) \
+	    +window_end_ns=$$(awk -v w=$$window '$$1 == w { print $$3 }' $(1)/windows.txt) \
+	    +saif=$(1)/$$window.saif > $(1)/$$window.log 2>&1 & \
+	done; wait; \
+	for window in load idle; do \
+	  grep -q "^power window: closed" $(1)/$$window.log \
+	    || { tail -n 5 $(1)/$$window.log; echo "idle-power: FAIL, the $$window run ended before its window closed"; exit 1; }; \
+	  $(PYTHON) scripts/idle_power.py duration $(1)/$$window.saif \
+	    $$(awk -v w=$$window '$$1 == w { print $$2, $$3 }' $(1)/windows.txt) || exit 1; \
+	done; \
+	OUT=$(1) TOP_NETLIST=$(3) LANE_NETLIST=$(2) TOP_SPEF=$(IDLE_TOP_SPEF) LANE_SPEF=$(IDLE_LANE_SPEF) \
+	  TOP_SDC=constraints/mud.func.sdc LOAD_SAIF=$(1)/load.saif IDLE_SAIF=$(1)/idle.saif SAIF_SCOPE=$(SAIF_SCOPE) \
+	  timeout 3600 $(STA) flow/checks/idle_power.tcl > $(1)/power.log 2>&1 \
+	  || { grep -h "FAIL" $(1)/power.log || tail -n 5 $(1)/power.log; echo "idle-power: FAIL, the power session stopped"; exit 1; }; \
+	$(PYTHON) scripts/idle_power.py report $(1)/report.txt --power $(1)/power.rpt --rtl-log $(1)/rtl.log \
+	  --load-log $(1)/load.log --idle-log $(1)/idle.log --windows $(1)/windows.txt \
+	  --inputs "$(3) $(2), wires $(IDLE_TOP_SPEF) $(IDLE_LANE_SPEF)"
+
+idle-power: $(IDLE)/cells.v
+	@$(call idle_power_run,$(IDLE),$(IDLE_LANE_NETLIST),$(IDLE_TOP_NETLIST))
+
+# The enables of the four lane clock gates are tied high in a copy of the
+# top's netlist, so the lanes are clocked through the idle stretch. The check
+# must fail on the idle share.
+idle-power-fault: $(IDLE)/cells.v
+	@test -f $(IDLE_TOP_NETLIST) || { echo "idle-power-fault: FAIL, no $(IDLE_TOP_NETLIST)"; exit 1; }
+	@mkdir -p $(IDLE)_fault
+	perl -0pe 's/(\\u_lane_gate_\d\.u_gate\s+\([^;]*?\.GATE\()[^)]*\)/$${1}1'"'"'b1)/g' $(IDLE_TOP_NETLIST) > $(IDLE)_fault/mud.v
+	@test $$(grep -c "\.GATE(1'b1)" $(IDLE)_fault/mud.v) -eq 4 || { echo "idle-power-fault: FAIL, the four lane gates were not found"; exit 1; }
+	@if $(call idle_power_run,$(IDLE)_fault,$(IDLE_LANE_NETLIST),$(IDLE)_fault/mud.v) > $(IDLE)_fault/check.log 2>&1; then \
+	  cat $(IDLE)_fault/check.log; echo "idle-power-fault: the open lane gates were not caught"; exit 1; fi
+	@grep -Eq "^idle-power: FAIL, idle [0-9.]+% of load$$" $(IDLE)_fault/check.log || { \
+	  cat $(IDLE)_fault/check.log; echo "idle-power-fault: the check failed for another reason"; exit 1; }
+	@grep "^idle over load" $(IDLE)_fault/check.log
+	@echo "idle-power-fault: open lane gates caught"

@@ -18,6 +18,8 @@ FIELDS = {
     "insertion_latest": re.compile(r"^insertion_latest (-?\d+\.\d+) (\S+)$"),
     "insertion_earliest": re.compile(r"^insertion_earliest (-?\d+\.\d+) (\S+)$"),
     "skew": re.compile(r"^skew (-?\d+\.\d+)$"),
+    "range_lanes": re.compile(r"^range_lanes (-?\d+\.\d+) (-?\d+\.\d+)$"),
+    "range_top": re.compile(r"^range_top (-?\d+\.\d+) (-?\d+\.\d+)$"),
 }
 
 
@@ -74,6 +76,9 @@ def main():
                 if not passed:
                     misses.append(f"{name} {figure:.3f} ns at {corner}")
             rows.append((corner, "clk register pins", values["clock_pins"][0], "", "", ""))
+            for part in ("lanes", "top"):
+                low, high = (float(value) for value in values[f"range_{part}"])
+                rows.append((corner, f"clk arrival, {part}", f"{low:.3f} to {high:.3f}", "", "", ""))
     except ValueError as error:
         print(f"flat-timing: FAIL, {error}")
         return 1

@@ -103,6 +103,7 @@ set clock [get_clocks clk]
 set count 0
 set latest -1e9
 set earliest 1e9
+set part_range [dict create lanes {1e9 -1e9} top {1e9 -1e9}]
 foreach pin [get_pins -hierarchical -of_objects [all_registers -edge_triggered -cells] -filter "is_clock"] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] eq $tech(sram)} {
@@ -117,6 +118,9 @@ foreach pin [get_pins -hierarchical -of_objects [all_registers -edge_triggered -
     fail "no clk arrival at [get_full_name $pin]"
   }
   incr count
+  set part [expr {[string match u_lane_* [get_full_name $pin]] ? "lanes" : "top"}]
+  lassign [dict get $part_range $part] low high
+  dict set part_range $part [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
   if {$arrival > $latest} {
     set latest $arrival
     set latest_pin [get_full_name $pin]
@@ -141,4 +145,8 @@ puts $channel "clock_pins $count"
 puts $channel [format "insertion_latest %.3f %s" $latest $latest_pin]
 puts $channel [format "insertion_earliest %.3f %s" $earliest $earliest_pin]
 puts $channel [format "skew %.3f" [expr {$latest - $earliest}]]
+dict for {part range} $part_range {
+  lassign $range low high
+  puts $channel [format "range_%s %.3f %.3f" $part $low $high]
+}
 close $channel

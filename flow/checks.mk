@@ -234,50 +234,65 @@ $(IDLE)/cells.v: $(IDLE_CELL_LIB)
 	$(YOSYS) -p "read_liberty -ignore_miss_func $(IDLE_CELL_LIB); write_verilog -noattr $@"
 	@! grep -q "^module sg13g2_slgcp_1(" $@ || { rm $@; echo "idle-power: FAIL, Yosys now models sg13g2_slgcp_1"; exit 1; }
 
-# $(1) folder, $(2) netlist of the lane, $(3) netlist of the top
+# RTL run of the workload, which gives the windows.
+$(IDLE)/rtl/sim: $(RTL) $(BENCH) $(SIM_MODELS)
+	@mkdir -p $(@D)
+	$(VERILATOR) --top-module mud_tb $(SIM_MODELS) $(RTL) $(BENCH) --Mdir $(@D) -o sim > $(@D)/build.log 2>&1 \
+	  || { tail -n 5 $(@D)/build.log; echo "idle-power: FAIL, RTL build"; exit 1; }
+
+$(IDLE)/windows.txt: $(IDLE)/rtl/sim
+	timeout 600 $< +test=workload +period_ns=$(CLOCK_PERIOD) > $(IDLE)/rtl.log 2>&1 || true
+	$(PYTHON) scripts/idle_power.py windows $(IDLE)/rtl.log --period $(CLOCK_PERIOD) > $@ || { cat $@; rm $@; exit 1; }
+
+# $(1) folder, $(2) netlist of the top
+gate_build = mkdir -p $(1)/gates && $(VERILATOR) --trace-saif --trace-underscore --top-module power_window \
+	tests/idle_power/trace.vlt $(SIM_MODELS) $(IDLE)/cells.v rtl/mud_pkg.sv $(IDLE_LANE_NETLIST) $(2) $(BENCH) \
+	tests/idle_power/power_window.sv --Mdir $(1)/gates -o sim > $(1)/gates/build.log 2>&1 \
+	|| { tail -n 5 $(1)/gates/build.log; echo "idle-power: FAIL, netlist build"; exit 1; }
+
+GATE_INPUTS := $(IDLE)/cells.v $(IDLE_LANE_NETLIST) $(SIM_MODELS) $(BENCH) tests/idle_power/power_window.sv tests/idle_power/trace.vlt
+
+$(IDLE)/gates/sim: $(GATE_INPUTS) $(IDLE_TOP_NETLIST)
+	$(call gate_build,$(IDLE),$(IDLE_TOP_NETLIST))
+
+# $(1) folder, $(2) netlist of the top
 idle_power_run = \
-	test -f $(3) -a -f $(2) || { echo "idle-power: FAIL, no $(3) or $(2)"; exit 1; }; \
-	mkdir -p $(1) && \
-	$(VERILATOR) --top-module mud_tb $(SIM_MODELS) $(RTL) $(BENCH) --Mdir $(1)/rtl -o sim > $(1)/rtl_build.log 2>&1 \
-	  || { tail -n 5 $(1)/rtl_build.log; echo "idle-power: FAIL, RTL build"; exit 1; }; \
-	timeout 600 $(1)/rtl/sim +test=workload +period_ns=$(CLOCK_PERIOD) > $(1)/rtl.log 2>&1; \
-	$(PYTHON) scripts/idle_power.py windows $(1)/rtl.log --period $(CLOCK_PERIOD) > $(1)/windows.txt \
-	  || { cat $(1)/windows.txt; exit 1; }; \
-	$(VERILATOR) --trace-saif --top-module power_window tests/idle_power/trace.vlt $(SIM_MODELS) $(IDLE)/cells.v rtl/mud_pkg.sv $(2) \
-	  $(3) $(BENCH) tests/idle_power/power_window.sv --Mdir $(1)/gates -o sim > $(1)/gates_build.log 2>&1 \
-	  || { tail -n 5 $(1)/gates_build.log; echo "idle-power: FAIL, netlist build"; exit 1; }; \
 	for window in load idle; do \
 	  timeout 3600 $(1)/gates/sim +test=workload +period_ns=$(CLOCK_PERIOD) \
-	    +window_start_ns=$$(awk -v w=$$window '$$1 == w { print $$2 }' $(1)/windows.txt) \
-	    +window_end_ns=$$(awk -v w=$$window '$$1 == w { print $$3 }' $(1)/windows.txt) \
+	    +window_start_ns=$$(awk -v w=$$window '$$1 == w { print $$2 }' $(IDLE)/windows.txt) \
+	    +window_end_ns=$$(awk -v w=$$window '$$1 == w { print $$3 }' $(IDLE)/windows.txt) \
 	    +saif=$(1)/$$window.saif > $(1)/$$window.log 2>&1 & \
 	done; wait; \
 	for window in load idle; do \
 	  grep -q "^power window: closed" $(1)/$$window.log \
 	    || { tail -n 5 $(1)/$$window.log; echo "idle-power: FAIL, the $$window run ended before its window closed"; exit 1; }; \
 	  $(PYTHON) scripts/idle_power.py duration $(1)/$$window.saif \
-	    $$(awk -v w=$$window '$$1 == w { print $$2, $$3 }' $(1)/windows.txt) || exit 1; \
+	    $$(awk -v w=$$window '$$1 == w { print $$2, $$3 }' $(IDLE)/windows.txt) || exit 1; \
 	done; \
-	OUT=$(1) TOP_NETLIST=$(3) LANE_NETLIST=$(2) TOP_SPEF=$(IDLE_TOP_SPEF) LANE_SPEF=$(IDLE_LANE_SPEF) \
-	  TOP_SDC=constraints/mud.func.sdc LOAD_SAIF=$(1)/load.saif IDLE_SAIF=$(1)/idle.saif SAIF_SCOPE=$(SAIF_SCOPE) \
+	OUT=$(1) TOP_NETLIST=$(2) LANE_NETLIST=$(IDLE_LANE_NETLIST) TOP_SPEF=$(IDLE_TOP_SPEF) LANE_SPEF=$(IDLE_LANE_SPEF) \
+	  TOP_SDC=constraints/mud.func.sdc LOAD_SAIF=$(1)/load.saif IDLE_SAIF=$(1)/idle.saif SAIF_SCOPE=power_window/bench/dut \
 	  timeout 3600 $(STA) flow/checks/idle_power.tcl > $(1)/power.log 2>&1 \
 	  || { grep -h "FAIL" $(1)/power.log || tail -n 5 $(1)/power.log; echo "idle-power: FAIL, the power session stopped"; exit 1; }; \
-	$(PYTHON) scripts/idle_power.py report $(1)/report.txt --power $(1)/power.rpt --rtl-log $(1)/rtl.log \
-	  --load-log $(1)/load.log --idle-log $(1)/idle.log --windows $(1)/windows.txt \
-	  --inputs "$(3) $(2), wires $(IDLE_TOP_SPEF) $(IDLE_LANE_SPEF)"
+	$(PYTHON) scripts/idle_power.py report $(1)/report.txt --power $(1)/power.rpt --rtl-log $(IDLE)/rtl.log \
+	  --load-log $(1)/load.log --idle-log $(1)/idle.log --windows $(IDLE)/windows.txt \
+	  --inputs "$(2) $(IDLE_LANE_NETLIST), wires $(IDLE_TOP_SPEF) $(IDLE_LANE_SPEF)"
 
-idle-power: $(IDLE)/cells.v
-	@$(call idle_power_run,$(IDLE),$(IDLE_LANE_NETLIST),$(IDLE_TOP_NETLIST))
+idle-power: $(IDLE)/gates/sim $(IDLE)/windows.txt
+	@$(call idle_power_run,$(IDLE),$(IDLE_TOP_NETLIST))
 
 # The enables of the four lane clock gates are tied high in a copy of the
 # top's netlist, so the lanes are clocked through the idle stretch. The check
 # must fail on the idle share.
-idle-power-fault: $(IDLE)/cells.v
-	@test -f $(IDLE_TOP_NETLIST) || { echo "idle-power-fault: FAIL, no $(IDLE_TOP_NETLIST)"; exit 1; }
-	@mkdir -p $(IDLE)_fault
-	perl -0pe 's/(\\u_lane_gate_\d\.u_gate\s+\([^;]*?\.GATE\()[^)]*\)/$${1}1'"'"'b1)/g' $(IDLE_TOP_NETLIST) > $(IDLE)_fault/mud.v
-	@test $$(grep -c "\.GATE(1'b1)" $(IDLE)_fault/mud.v) -eq 4 || { echo "idle-power-fault: FAIL, the four lane gates were not found"; exit 1; }
-	@if $(call idle_power_run,$(IDLE)_fault,$(IDLE_LANE_NETLIST),$(IDLE)_fault/mud.v) > $(IDLE)_fault/check.log 2>&1; then \
+$(IDLE)_fault/mud.v: $(IDLE_TOP_NETLIST)
+	@mkdir -p $(@D)
+	perl -0pe 's/(\\u_lane_gate_\d\.u_gate\s+\([^;]*?\.GATE\()[^)]*\)/$${1}1'"'"'b1)/g' $< > $@
+	@test $$(grep -c "\.GATE(1'b1)" $@) -eq 4 || { rm $@; echo "idle-power-fault: FAIL, the four lane gates were not found"; exit 1; }
+
+$(IDLE)_fault/gates/sim: $(GATE_INPUTS) $(IDLE)_fault/mud.v
+	$(call gate_build,$(IDLE)_fault,$(IDLE)_fault/mud.v)
+
+idle-power-fault: $(IDLE)_fault/gates/sim $(IDLE)/windows.txt
+	@if ( $(call idle_power_run,$(IDLE)_fault,$(IDLE)_fault/mud.v) ) > $(IDLE)_fault/check.log 2>&1; then \
 	  cat $(IDLE)_fault/check.log; echo "idle-power-fault: the open lane gates were not caught"; exit 1; fi
 	@grep -Eq "^idle-power: FAIL, idle [0-9.]+% of load$$" $(IDLE)_fault/check.log || { \
 	  cat $(IDLE)_fault/check.log; echo "idle-power-fault: the check failed for another reason"; exit 1; }

@@ -32,6 +32,7 @@ if {$::env(MODE) eq "estimate"} {
   close $channel
 } else {
   load $::env(DATABASE)
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
   write_spef $out/extracted.spef
   write_def $out/routed.def

@@ -255,46 +255,47 @@ GATE_INPUTS := $(IDLE)/cells.v $(IDLE_LANE_NETLIST) $(SIM_MODELS) $(BENCH) tests
 $(IDLE)/gates/sim: $(GATE_INPUTS) $(IDLE_TOP_NETLIST)
 	$(call gate_build,$(IDLE),$(IDLE_TOP_NETLIST))
 
-# $(1) folder, $(2) netlist of the top
+# $(1) folder, $(2) netlist of the top, $(3) windows, $(4) netlist binary,
+# $(5) the windows to simulate
 idle_power_run = \
-	for window in load idle; do \
-	  timeout 3600 $(1)/gates/sim +test=workload +period_ns=$(CLOCK_PERIOD) \
-	    +window_start_ns=$$(awk -v w=$$window '$$1 == w { print $$2 }' $(IDLE)/windows.txt) \
-	    +window_end_ns=$$(awk -v w=$$window '$$1 == w { print $$3 }' $(IDLE)/windows.txt) \
+	for window in $(5); do \
+	  timeout 3600 $(4) +test=workload +period_ns=$(CLOCK_PERIOD) \
+	    +window_start_ns=$$(awk -v w=$$window '$$1 == w { print $$2 }' $(3)) \
+	    +window_end_ns=$$(awk -v w=$$window '$$1 == w { print $$3 }' $(3)) \
 	    +saif=$(1)/$$window.saif > $(1)/$$window.log 2>&1 & \
 	done; wait; \
-	for window in load idle; do \
+	for window in $(5); do \
 	  grep -q "^power window: closed" $(1)/$$window.log \
 	    || { tail -n 5 $(1)/$$window.log; echo "idle-power: FAIL, the $$window run ended before its window closed"; exit 1; }; \
 	  $(PYTHON) scripts/idle_power.py duration $(1)/$$window.saif \
-	    $$(awk -v w=$$window '$$1 == w { print $$2, $$3 }' $(IDLE)/windows.txt) || exit 1; \
+	    $$(awk -v w=$$window '$$1 == w { print $$2, $$3 }' $(3)) || exit 1; \
 	done; \
 	OUT=$(1) TOP_NETLIST=$(2) LANE_NETLIST=$(IDLE_LANE_NETLIST) TOP_SPEF=$(IDLE_TOP_SPEF) LANE_SPEF=$(IDLE_LANE_SPEF) \
 	  TOP_SDC=constraints/mud.func.sdc LOAD_SAIF=$(1)/load.saif IDLE_SAIF=$(1)/idle.saif SAIF_SCOPE=power_window/bench/dut \
 	  timeout 3600 $(STA) flow/checks/idle_power.tcl > $(1)/power.log 2>&1 \
 	  || { grep -h "FAIL" $(1)/power.log || tail -n 5 $(1)/power.log; echo "idle-power: FAIL, the power session stopped"; exit 1; }; \
 	$(PYTHON) scripts/idle_power.py report $(1)/report.txt --power $(1)/power.rpt --rtl-log $(IDLE)/rtl.log \
-	  --load-log $(1)/load.log --idle-log $(1)/idle.log --windows $(IDLE)/windows.txt \
+	  --load-log $(1)/load.log --idle-log $(1)/idle.log --windows $(3) \
 	  --inputs "$(2) $(IDLE_LANE_NETLIST), wires $(IDLE_TOP_SPEF) $(IDLE_LANE_SPEF)"
 
 idle-power: $(IDLE)/gates/sim $(IDLE)/windows.txt
-	@$(call idle_power_run,$(IDLE),$(IDLE_TOP_NETLIST))
+	@$(call idle_power_run,$(IDLE),$(IDLE_TOP_NETLIST),$(IDLE)/windows.txt,$(IDLE)/gates/sim,load idle)
 
-# The enables of the four lane clock gates are tied high in a copy of the
-# top's netlist, so the lanes are clocked through the idle stretch. The check
-# must fail on the idle share.
-$(IDLE)_fault/mud.v: $(IDLE_TOP_NETLIST)
-	@mkdir -p $(@D)
-	perl -0pe 's/(\\u_lane_gate_\d\.u_gate\s+\([^;]*?\.GATE\()[^)]*\)/$${1}1'"'"'b1)/g' $< > $@
-	@test $$(grep -c "\.GATE(1'b1)" $@) -eq 4 || { rm $@; echo "idle-power-fault: FAIL, the four lane gates were not found"; exit 1; }
-
-$(IDLE)_fault/gates/sim: $(GATE_INPUTS) $(IDLE)_fault/mud.v
-	$(call gate_build,$(IDLE)_fault,$(IDLE)_fault/mud.v)
-
-idle-power-fault: $(IDLE)_fault/gates/sim $(IDLE)/windows.txt
-	@if ( $(call idle_power_run,$(IDLE)_fault,$(IDLE)_fault/mud.v) ) > $(IDLE)_fault/check.log 2>&1; then \
-	  cat $(IDLE)_fault/check.log; echo "idle-power-fault: the open lane gates were not caught"; exit 1; fi
+# The idle window is moved into the third record, for 2,048 cycles, in a
+# copy of the windows. The load window and its activity are the intact
+# run's. The check must fail on the idle share.
+idle-power-fault:
+	@test -f $(IDLE)/load.saif -a -f $(IDLE)/load.log -a -f $(IDLE)/windows.txt \
+	  || { echo "idle-power-fault: FAIL, run make idle-power first"; exit 1; }
+	@rm -rf $(IDLE)_fault && mkdir -p $(IDLE)_fault
+	@cp $(IDLE)/load.saif $(IDLE)/load.log $(IDLE)_fault/
+	@awk '$$1 == "load" { print; start = $$3 + 0.5 * ($$3 - $$2); printf "idle %.1f %.1f\n", start, start + 2048 * $(CLOCK_PERIOD) }' \
+	  $(IDLE)/windows.txt > $(IDLE)_fault/windows.txt
+	@test $$(wc -l < $(IDLE)_fault/windows.txt) -eq 2 || { echo "idle-power-fault: FAIL, no load window"; exit 1; }
+	@if ( $(call idle_power_run,$(IDLE)_fault,$(IDLE_TOP_NETLIST),$(IDLE)_fault/windows.txt,$(IDLE)/gates/sim,idle) ) \
+	  > $(IDLE)_fault/check.log 2>&1; then \
+	  cat $(IDLE)_fault/check.log; echo "idle-power-fault: the busy idle window was not caught"; exit 1; fi
 	@grep -Eq "^idle-power: FAIL, idle [0-9.]+% of load$$" $(IDLE)_fault/check.log || { \
 	  cat $(IDLE)_fault/check.log; echo "idle-power-fault: the check failed for another reason"; exit 1; }
 	@grep "^idle over load" $(IDLE)_fault/check.log
-	@echo "idle-power-fault: open lane gates caught"
+	@echo "idle-power-fault: busy idle window caught"

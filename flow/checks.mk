@@ -210,8 +210,8 @@ rc-fit-fault:
 # IDLE POWER
 # The workload run of the top-level bench, on the netlists of both levels
 # in Verilator with zero-delay cells from the typical Liberty. The RTL run of
-# the same bench gives the windows: the second record from its first pass to
-# its last decision, and the bench's idle stretch after the read-out. Each
+# the same bench gives the windows: the bench's idle stretch after the
+# read-out, and as long a stretch at the middle of the second record. Each
 # window is a run of its own that records a SAIF, and OpenSTA turns it into
 # power at the typical corner. SRAMs are left out of the figure.
 IDLE := $(CHECKS)/idle_power

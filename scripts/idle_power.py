@@ -34,8 +34,9 @@ def bench_lines(lines):
 
 def windows(args):
     """Load and idle windows from the RTL run of the workload. The load
-    window is the second record, from its first pass to its last decision,
-    while the records before and after it stream in and read out."""
+    window is as long as the bench's idle stretch and lies at the middle of
+    the second record, which runs while the first reads out and the third
+    streams in. Tracing a whole busy record took over half an hour."""
     lines = read_log(args.log)
     if "BENCH PASS" not in lines or any(FAULT.search(line) for line in lines):
         raise CheckError(f"{args.log}: the RTL run of the workload did not pass")
@@ -45,7 +46,11 @@ def windows(args):
         raise CheckError(f"{args.log}: no record {LOAD_RECORD} or no idle figures")
     end = float(records[LOAD_RECORD].group(1))
     start = end - int(records[LOAD_RECORD].group(3)) * args.period
-    print(f"load {start:.1f} {end:.1f}")
+    middle = (start + end) / 2
+    half = (figures["idle_end_ns"] - figures["idle_start_ns"]) / 2
+    if half <= 0 or 2 * half > end - start:
+        raise CheckError(f"{args.log}: the idle stretch does not fit in a record")
+    print(f"load {middle - half:.1f} {middle + half:.1f}")
     print(f"idle {figures['idle_start_ns']:.1f} {figures['idle_end_ns']:.1f}")
 
 

@@ -144,7 +144,7 @@ def report(args):
             raise CheckError(f"no {window} window in {args.power}")
         share, annotated, pins = annotation_share(sections[window], window)
         if share < ANNOTATED_SHARE:
-            raise CheckError(f"{window} window: activity on {annotated} of {pins} pins, under {ANNOTATED_SHARE:.0%}")
+            notes.append(f"{window} window: activity on {100 * share:.1f}% of the pins, under {ANNOTATED_SHARE:.0%}")
         cells, macros = standard_cell_power(sections[window], window)
         results[window] = (cells, macros, annotated, pins)
 
@@ -163,12 +163,17 @@ def report(args):
     lines.append(f"idle over load, standard cells: {100 * ratio:.1f}% against at most {100 * IDLE_SHARE:.0f}%")
     lines += notes
     lines.append("")
-    lines.append("idle-power: PASS" if passed else f"idle-power: FAIL, idle {100 * ratio:.1f}% of load")
+    if not passed:
+        lines.append(f"idle-power: FAIL, idle {100 * ratio:.1f}% of load")
+    elif notes:
+        lines.append("idle-power: FAIL, " + "; ".join(notes))
+    else:
+        lines.append("idle-power: PASS")
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as handle:
         handle.write(text)
     print(text, end="")
-    return 0 if passed else 1
+    return 0 if passed and not notes else 1
 
 
 def main():

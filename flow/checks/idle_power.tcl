@@ -22,14 +22,14 @@ read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design mud
 
-# Extracted parasitics are read where both levels have them. Without them
+# Parasitics are read where both levels have a SPEF. Without them
 # the wire loads are left out, and the report says so.
 if {[file isfile $::env(TOP_SPEF)] && [file isfile $::env(LANE_SPEF)]} {
   read_spef $::env(TOP_SPEF)
   foreach lane $lanes {
     read_spef -path $lane $::env(LANE_SPEF)
   }
-  set wires "extracted"
+  set wires "read from SPEF"
 } else {
   set wires "none"
 }

@@ -6,6 +6,7 @@ file mkdir $reports
 
 # Parasitics exist only for the routed lane, whatever ABSTRACT_STAGE says.
 load_stage $level final
+set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 

@@ -409,6 +409,7 @@ foreach {gate sram} $sram_gates {
   }
 }
 detailed_placement
+set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]

@@ -14,20 +14,22 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-# Routing stays within Metal1 to TopMetal1 as in the global route.
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
-  -output_drc $reports/drc.rpt -verbose 1
+# Routing stays within TopMetal1, with Metal1 for pin access.
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+detailed_route -output_drc $reports/drc.rpt -verbose 1
 
 # ANTENNAS
 # A net that still breaks the ratio gets diodes from the repair and one
 # more routing pass.
 set violations [check_antennas -report_file $reports/antenna.rpt]
 if {$violations > 0} {
-  repair_antennas $tech(antenna_cell) -iterations 5 -ratio_margin 10
+  remove_fillers
+  repair_antennas $tech(antenna_cell) -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement $tech(fill_cells)
   check_placement -verbose
   global_connect
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 \
-    -output_drc $reports/drc.rpt -verbose 1
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
   set violations [check_antennas -report_file $reports/antenna.rpt]
 }
 check_supplies {VDD VSS}

@@ -20,6 +20,7 @@ write_verilog -include_pwr_gnd build/$level/final/${level}_power.v
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $tech(platform)/IHP_rcx_patterns.rules
+set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 set corner slow_1p08V_125C

@@ -8,6 +8,7 @@ foreach corner $corners {
   read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
 }
 load_stage $level cts
+set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
@@ -62,8 +63,9 @@ check_placement -verbose
 global_connect
 
 # GLOBAL ROUTE
-# Signals may use Metal1 to TopMetal1. TopMetal2 is the grid's.
-set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+# Signals use Metal2 to TopMetal1, as in the lane. Metal1 holds the rails
+# and the cells' pins, and TopMetal2 is the grid's.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 source $tech(route_layers)
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt

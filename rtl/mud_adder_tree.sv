@@ -94,6 +94,9 @@ module mud_adder_tree
   assign record_read_word = read_word;
 
   // LEVEL 1
+  // Every valid stage is also cleared by the pass start. The tree clock runs only in a
+  // regeneration pass, so a simulation that starts with rst_n already low gives these flops
+  // no reset event, and a power-up value would otherwise reach the first residual.
   logic        level1_valid;
   logic [1:0]  level1_slot;
   logic [1:0]  level1_third;
@@ -131,7 +134,7 @@ module mud_adder_tree
     if (!rst_n) begin
       level2_valid <= 1'b0;
     end else begin
-      level2_valid <= level1_valid;
+      level2_valid <= level1_valid && !regen_start;
     end
   end
 
@@ -163,7 +166,7 @@ module mud_adder_tree
     if (!rst_n) begin
       sum_ready <= 1'b0;
     end else begin
-      sum_ready <= level2_valid && level2_slot == 2'd3 && level2_keep;
+      sum_ready <= level2_valid && level2_slot == 2'd3 && level2_keep && !regen_start;
     end
   end
 
@@ -236,6 +239,16 @@ module mud_adder_tree
   always_ff @(posedge tree_clk) begin
     if (residual_valid && !odd) begin
       even_sample <= {residual_q, residual_i};
+    end
+  end
+
+  // RESIDUAL COUNT
+  // A pass writes exactly one residual for each record sample, so {write_word, odd} never reaches
+  // RECORD_SAMPLES.
+  always @(posedge tree_clk) begin
+    if (rst_n && !regen_start && residual_valid) begin
+      assert ({write_word, odd} < 12'(RECORD_SAMPLES))
+        else $error("residual sample %0d lies past the record end", {write_word, odd});
     end
   end
 

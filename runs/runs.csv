@@ -10,3 +10,12 @@ mud_lane_place_6,2026-12-22,f93b0fe,mud_lane,place,-0.61,-10.79,-0.67,not run,no
 mud_lane_cts_1,2026-12-22,4e96b55,mud_lane,cts (endpoint check failed),-0.90,-42.32,0.04,not run,not run,1303684
 mud_lane_grt_1,2026-12-22,4e96b55,mud_lane,grt,-1.78,-170.53,-0.08,0,not run,1304245
 mud_lane_place_7,2026-12-22,ada97aa,mud_lane,place,-0.11,-0.31,-0.66,not run,not run,1298290
+mud_lane_place_8,2026-12-23,586bfcc,mud_lane,place,-0.57,-13.02,-0.64,not run,not run,1305063
+mud_lane_cts_2,2026-12-23,586bfcc,mud_lane,cts (SDC read before the tree),-1.15,-85.62,0.05,not run,not run,not recorded
+mud_lane_cts_3,2026-12-23,b4b27bf,mud_lane,cts,0.00,0.00,0.05,not run,not run,1355102
+mud_lane_grt_2,2026-12-23,b4b27bf,mud_lane,grt,-0.02,-0.03,0.05,0,not run,1360573
+mud_lane_drt_1,2026-12-23,5529fe7,mud_lane,drt,0.75,0.00,-0.141,0,0,1360573
+mud_lane_signoff_1,2026-12-23,5529fe7,mud_lane,signoff (stopped in drc),0.75,0.00,-0.141,0,0,1360573
+mud_lane_eco_1,2026-12-23,d5eba3c,mud_lane,eco,0.169,0.00,0.023,0,0,1363040
+mud_lane_signoff_2,2026-12-23,d5eba3c,mud_lane,signoff (FAIL: gatesim; record),0.169,0.00,0.023,0,0,1363040
+mud_place_2,2026-12-23,fc45c42,mud,place,0.05,0.00,-0.65,not run,not run,not recorded

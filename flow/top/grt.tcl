@@ -67,7 +67,11 @@ global_connect
 # and the cells' pins, and TopMetal2 is the grid's.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 source $tech(route_layers)
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+# The spine between the SRAM strips overflows by a few tracks where the
+# stream FIFO's wires meet the record write path, and 50 more iterations did
+# not clear it in 35 minutes, so the route goes on after 5 and leaves those
+# gcells to the detailed router.
+global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt
 
 # REPAIR

@@ -71,16 +71,18 @@ Architecture review
        edge kept at 1,590 um or more, growing towards 1.8:1 for a smaller
        lane.
      - First lane synthesis and first full pass, floorplan check report.
-     - open: the lane has 0.98 mm2 of cells and fills 80% of the trial
-       outline (runs/first_synthesis.rst), so the outline set at RTL freeze
-       grows to about 2.4 mm2
+     - closed: the outline is 2,000 x 1,300 um (1.54:1) at RTL freeze, and
+       the routed lane fills 53.0% of its core with 1.063 mm2 of cells and
+       0.300 mm2 of SRAM (runs/mud_lane_route_1.rst)
    * - R6
      - medium
      - A 660 um band made 790 um arms and a top region at 11% density.
      - Band about 520 um, arms about 590 um, block about 3,790 x 2,520 um.
      - First top placement: top-region density and lane gaps.
-     - measured: 11.9% top-region density, 8.7 um lane-to-strip gaps
-       (runs/mud_first_placement.rst)
+     - measured: 11.9% top-region density and 8.7 um lane-to-strip gaps on
+       the trial lane (runs/mud_first_placement.rst); on the frozen lane
+       outline 9.1% density in 2.879 mm2 of top region, gaps 8.7 um, arms
+       590.4 um (runs/mud_top_cts_1.rst)
    * - R7
      - medium
      - SRAM input hold is 1.05 to 1.38 ns at the slow corner with real
@@ -89,9 +91,13 @@ Architecture review
        along every pin edge, bit mask tied high.
      - Post-CTS hold report at the slow corner to every SRAM input, with the
        count of hold cells.
-     - measured once: worst SRAM-input hold -0.56 ns before repair, +0.10 ns
-       after, with 220 hold cells at the two lane banks (runs/mud_lane_cts_1.rst).
-       The top's banks are not through a clock tree yet
+     - measured: lane worst SRAM-input hold -0.71 ns before repair, +0.06 ns
+       after, 234 cells at the two banks; at sign-off after routing the lane
+       bank 0 missed by 0.141 ns until its clock gate was moved beside the
+       bank (ECO, then +0.023 ns over all endpoints,
+       runs/mud_lane_route_1.rst). Top: -0.72 ns before repair, +0.10 ns
+       after, 21 cells at the seven banks, record bank 0 clocked 0.02 ns
+       late (runs/mud_top_cts_1.rst)
    * - R8
      - high
      - Symbol 255's pulse ends up to 36 samples plus the offset after sample

@@ -321,7 +321,7 @@ broadcasts meet at the centre, and decisions leave on the east.
 Lane
 ~~~~
 
-The lane is a rectangle of 1,600 x 1,000 um (1.6:1) until RTL freeze. The
+The lane is a rectangle of 2,000 x 1,300 um (1.54:1), set at RTL freeze. The
 two soft-symbol banks lie end to end along the outer long edge, with pins
 facing inward, and each engine is placed under its own bank. The combiner
 and every exchange, configuration and clock pin sit at the inner corner that
@@ -333,30 +333,35 @@ four copies as R0 (south-west), MY (south-east), MX (north-west) and R180
 The outline is derived from the utilization target of 52% at RTL freeze:
 
 * Two banks take 2 x 784.48 x 191.34 um, or 0.300 mm2.
-* We estimate 0.53 mm2 of placed cells, scan flops, clock tree and repair
-  buffers included.
-* (0.53 + 0.30) / 0.52 = 1.60 mm2, which at 1.6:1 gives 1,600 x 1,000 um.
-* The long edge must stay at least 1,590 um for the two banks (1,569 um
-  end to end), so a smaller lane keeps 52% by growing towards 1.8:1. Below
-  about 0.43 mm2 of cells the second bank moves to the outer short edge.
+* The trial lane had 1.00 mm2 of placed cells, and we allowed about 5% for
+  the clock tree, hold cells and repair, so about 1.06 mm2 when routed.
+* (1.06 + 0.30) / 0.52 = 2.6 mm2. The long edge must stay at least
+  1,590 um for the two banks (1,569 um end to end), and the pins need a
+  short inner edge, so we kept near 1.5:1. The die is 4,167 sites by 344
+  rows (2,000.16 x 1,300.32 um) and the core is inset by ten sites and one
+  row on each side (1,990.56 x 1,292.76 um).
+* The routed lane has 1.063 mm2 of cells and fills 53.0% of the core
+  (run ``mud_lane_eco_1``).
 
-The final outline is set from the routed lane's cell area at RTL freeze.
+The trial outline of 1,600 x 1,000 um, drawn from the plan's estimate of
+0.53 mm2 of cells, was filled to 82% by the trial netlist.
 
 Block
 ~~~~~
 
-The block is about 3,790 x 2,520 um (1.5:1).
+The block is 4,600.32 x 3,129.84 um (1.47:1), derived from the lane
+outline.
 
-* Width: two lanes of 1,600 um and an arm of 590 um between them.
-* Height: two lanes of 1,000 um and a band of 520 um between the upper
+* Width: two lanes of 2,000 um and an arm of 590 um between them.
+* Height: two lanes of 1,300 um and a band of 520 um between the upper
   and lower pairs.
 * The band holds the record store as a strip of four banks along its north
   side (pins south), the residual buffer as a strip of three along its south
   side (pins north), and a spine of standard cells about 120 um high between
   them (2 x 191.34 + 120 = 503 um, with the rest as halo).
-* The strips leave a gap of about 620 um at the centre, the hub, which holds
-  the adder tree and the broadcast registers. Four banks and the gap take
-  4 x 784.48 + 620 = 3,758 um of the 3,790 um width.
+* The strips leave a gap at the centre, the hub, which holds the adder
+  tree and the broadcast registers. With 2,000 um lanes the gap between the
+  two pairs of banks is 1,452 um.
 * The upper arm holds the AXI4-Lite slave, the sequencer, the reset logic
   and the lane clock gates beside the ``clk`` pin. The lower arm holds the
   decision read-out. Stream input and the record write path sit at the west
@@ -382,3 +387,21 @@ shared between the levels because their drops add: 1.2% inside a lane and
 The sum and broadcast buses cross channels flanked by SRAM strips, where
 only Metal5 and TopMetal1 pass over the macros. We keep those buses in the
 hub gap and the arms, on Metal3 to Metal5 with repeaters.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b634524. The last changes before it came from
+the first full pass:
+
+* ``m_axis_tlast`` is reset, because the four-state reset simulation found
+  it unknown after reset (``make reset-x``).
+* The decision read-out forms its 16 x 16 product in two cycles, because
+  the one-cycle product missed the period by 1.69 ns at the top's first
+  placement on the 2,000 x 1,300 um lane.
+* The adder tree clears ``level2_valid`` and ``sum_ready`` at every pass
+  start, because the lane's gate-level bench from a random start found a
+  spurious residual in record 0.
+
+The lane RTL is unchanged since ada97aa. From the freeze on, a change is
+made as an ECO on the frozen database, and coverage runs in CI.

@@ -11,45 +11,59 @@ over AXI4-Lite. The block is hierarchical: four copies of the hardened lane
 corners of the top `mud`, which holds the record store, the residual buffer,
 the adder tree, the sequencer and the registers, 15 SRAMs in all.
 
-![Placed lane, run mud_lane_place_7](runs/pictures/mud_lane_place_7.png)
+![Routed lane after the ECO, run mud_lane_eco_1](runs/pictures/mud_lane_eco_1.png)
 
-The design is **not signed off**. It has been synthesized and placed at
-both levels, and the lane has been taken through clock tree synthesis and
-global routing once. Detailed routing, GDS and a full sign-off run have not
-been done yet, and the open items are listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at b634524. The lane
+has been taken through placement, clock tree, routing and an ECO in its
+frozen outline, and its whole sign-off run passes everything but gatesim
+(fixed in the top RTL since, see below), record and the listed cell count.
+The top has been placed and taken through its clock tree on the routed
+lane's views. Its detailed route, GDS and sign-off run have not been done.
+Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` (table `runs/runs.csv`) and name
-their run and commit. Everything after placement is still to be run.
+their run and commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| records through three stages | at most 90,000 cycles | 75,528 cycles | bench `test=workload`, 67d23a7 |
-| bench runs, self-checking against the model | all pass | 10 of 10 pass at `mud`, 5 of 5 at `mud_lane` | `signoff run --only lock,design,bench`, 67d23a7 |
-| mutants caught | 85% of 30, 70% of 20 in control | 80% (open), 70% | `signoff run --only mutants`, 67d23a7 |
-| lane setup slack, placed, slow corner, 5% OCV | -0.43 ns for the trial netlist | -0.11 ns (TNS -0.31 ns) | `mud_lane_place_7`, ada97aa |
-| top setup slack, placed on the lane abstract | -0.43 ns for the trial netlist | +0.07 ns | `mud_place_abstract_1`, 434beae |
-| hold, placed, ideal clocks | repaired after the clock tree | -0.66 ns lane, -0.64 ns top | `mud_lane_place_7`, `mud_place_abstract_1` |
-| lane after clock tree, slow corner (RTL before the last retiming) | setup and hold met at sign-off | setup -0.90 ns, hold +0.04 ns, 220 hold cells at the two banks, bank clocks 0.35 and 0.21 ns early (open) | `mud_lane_cts_1`, 4e96b55 |
-| lane global route (RTL before the last retiming) | no overflow | 0 overflow, setup -1.78 ns, hold -0.08 ns (open) | `mud_lane_grt_1`, 4e96b55 |
-| lane cells | about 17,000 (sign-off size at most 51,000) | 56,436 (open) | `mud_lane_place_7`, ada97aa |
-| top cells | about 11,000 | 8,968 | first synthesis, 23fe2b7 |
+| records through three stages | at most 90,000 cycles | 75,528 cycles | bench `test=workload`, fc45c42 |
+| bench runs, self-checking against the model | all pass | 14 of 14 items at `mud`, 8 of 8 at `mud_lane` | `signoff run --only bench`, fc45c42; `mud_lane_signoff_2` |
+| coverage of lines and branches | 90% | passes at both levels (in CI from RTL freeze) | `signoff run --only coverage`, 586bfcc |
+| mutants caught | 85% of 30, 70% of 20 in control | `mud` 80% (open), 70%; `mud_lane` passes | 67d23a7; `mud_lane_signoff_2` |
+| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (drc, lvs, slack, electrical, power, ir among them), gatesim and record fail, size open | `mud_lane_signoff_2`, d5eba3c |
+| lane setup and hold at sign-off, all corners, extracted | not negative | setup +0.169 ns, hold +0.023 ns | `mud_lane_signoff_2` |
+| lane routing | clean | 0 DRC markers, 0 antenna nets, drc and lvs pass | `mud_lane_drt_1`, `mud_lane_eco_1` |
+| lane power on the workload | | 73.7 mW (sign-off's power figure) | `mud_lane_signoff_2` |
+| lane cells | about 17,000 (sign-off size at most 51,000) | 56,432 (open) | `mud_lane_signoff_2` |
+| top cells | about 11,000 | 8,979 | `make synth-top`, 586bfcc |
 | block cells | about 79,000 | about 235,000 (open) | `runs/first_synthesis.rst` |
 | SRAMs | 15 | 15 | |
-| lane utilization | 52% at RTL freeze | 82% in the 1,600 x 1,000 um trial outline (open) | `mud_lane_place_7` |
-| channels between lanes | at most 30 um | 8.7 um | `mud_first_placement` |
-| top-region density | | 11.9% | `mud_first_placement` |
-| early sign-off, both levels | no failure | SIGNOFF PARTIAL, nothing failing | `runs/early_signoff.rst` |
+| lane utilization at RTL freeze | 52% | 53.0% in 2,000 x 1,300 um | `mud_lane_eco_1` |
+| channels between lanes | at most 30 um | 8.7 um | `mud_top_cts_1` |
+| top-region density | | 9.1% | `mud_top_cts_1` |
+| SRAM input hold after the tree (R7) | met | lane +0.06 ns with 234 cells, top +0.10 ns with 21 cells; record bank 0 clocked 0.02 ns late | `mud_lane_cts_3`, `mud_top_cts_1` |
+| top after clock tree, slow corner | met at sign-off | setup -0.10 ns, hold +0.05 ns (open) | `mud_top_cts_1` |
+| core skew | 0.6 ns | top flops spread 1.43 ns after the top's tree, by the view's lane latency (open); flat timing not run | `mud_top_cts_1` |
+| insertion delay through the hierarchy | 5.1 ns | 5.40 ns at a top flop, 4.52 to 4.61 ns at the lane registers (open) | `mud_top_cts_1` |
+| per-layer RC fit, nets over 100 um | 10% | estimate over extraction by +24.1% (Metal1), +24.4%, +27.2%, +19.2%, +5.1% (Metal5) (open) | `make rc-fit` on `mud_lane_eco_1` |
+| stage margin table | written | lane: place -0.57, CTS 0.00, global route -0.02, routed +0.19 ns; top routed missing (open) | `make margin-table` |
 | scan shift through every lane chain | every chain shifts | 4 chains of 1,581 flops, 256 bits each, no error (lane placed before ada97aa) | `runs/own_checks_1.rst`, 3372256 |
-| no control output unknown after reset (Icarus) | none | `m_axis_tlast` unknown while `m_axis_tvalid` is low (open) | `runs/own_checks_1.rst`, 5d0388b |
-| port budgets, core skew 0.6 ns, insertion 5.1 ns, idle power 15%, IR drop 2%, RC fit 10%, stage margins | | not measured yet | |
+| no control output unknown after reset (Icarus) | none | every control output known for 600 cycles | `make reset-x`, 586bfcc |
+| idle power, flat timing | 15%, 0.6 ns / 5.1 ns | not measured on routed views (open) | |
 
 The ENGINES choice stays at 2 (`runs/first_synthesis.rst`). The lane is
 three times its planned size because an engine needs 16 multipliers to keep
 one user-sample a cycle, and the reference model shows that three stages of
 this cancellation do not separate 32 users of comparable amplitude
 (`doc/model.rst`). Both are open items.
+
+The lane's gate-level bench failed from one random start because the top's
+adder tree kept a power-up value in simulation when the core reset never
+fell. The tree now clears it at every pass start (b634524), and the lane's
+gatesim then passed 10 of 10 in a separate run. The top's clock tree was
+built on the RTL before that change.
 
 ## Documents
 
@@ -66,21 +80,27 @@ this cancellation do not separate 32 users of comparable amplitude
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model
-tests, the sign-off command's lock, design, bench and mutant checks, the
+tests, the sign-off command's lock, design, bench, coverage and mutant checks, the
 lane's flow through global placement with its own checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan check and its fault case, and
 `signoff run --early` at both levels. It ends with a line `N passed, M
 failed`.
 
-Own checks outside CI: `make reset-x`, `make scan-shift` and their fault
-cases `make reset-x-fault` and `make scan-shift-fault`. The reset
-simulation compiles a copy of `rtl/mud_user_params.sv` with one sum
+The reset simulation compiles a copy of `rtl/mud_user_params.sv` with one sum
 rewritten, because Icarus 13 cannot compile that line as written.
 
-Other targets: `make tech` (technology set-up from the installed kit into
-`build/tech`), `make synth-lane`, `make synth-top`, `make lane-place`,
-`make lane-abstract`, `make top-place`.
+Lane stages: `make lane-place`, `lane-cts`, `lane-grt`, `lane-drt`,
+`lane-eco` (the scripted ECO on the routed lane), `lane-final` (database,
+netlists and GDS) and `lane-handoff` (LEF, Liberty for each corner written
+in a session of its own, netlist, SPEF and SDC in `build/mud_lane/abstract`).
+Top stages: `make top-place`, `top-cts`, `top-grt`, `top-drt`, `top-final`,
+`top-handoff`. `make handoff` builds the views of both levels. Other
+targets: `make tech`, `make synth-lane`, `make synth-top`.
+
+Own checks that the sign-off command does not make, each with a `-fault`
+target that must fail: `make flat-timing`, `margin-table`, `rc-fit`,
+`idle-power`, `reset-x` and `scan-shift`.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off, version 1.6d), Yosys with `read_slang`, OpenROAD and

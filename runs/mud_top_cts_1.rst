@@ -69,6 +69,17 @@ write data::
    Metal5          908092        145410           16.01%             2 /  0 / 47
    Total          2416020        382080           15.81%             3 /  2 / 61
 
-The stage now routes Metal2 to TopMetal1 with five congestion iterations and
-leaves those gcells to the detailed router. The outcome of that run is
-recorded in runs.csv as ``mud_top_grt_1``.
+The stage now routes Metal2 to TopMetal1 with five congestion iterations.
+That run (``mud_top_grt_1``) still did not end: after its five iterations
+the router took the non-default rule off one clock net at a time, each time
+with five more iterations, and every net it chose was a stream FIFO entry
+clock, a record store hold clock or the ``stream_clk`` root in the spine::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: stream_clk_root11688
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_stream_in.u_fifo.gen_entry\[15\].entry_clk
+
+It was stopped after 20 minutes with 13 rules taken off. The double-width
+rules of the tree's nets in the 120 um spine are the likely cause, so the
+next run should keep the rule on the root nets only, or give the stream
+FIFO room at the west end of the spine. The top has no routed database, so
+its detailed route, GDS and sign-off run were not done.

@@ -21,7 +21,8 @@ def trace(text, chains):
     for match in INSTANCE.finditer(text):
         cell, name = match.group(1), match.group(2)
         pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
-        if cell.startswith("sg13g2_buf_"):
+        # Hold repair puts delay cells on some links as well
+        if cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
             buffers_on.setdefault(pins.get("A"), []).append(pins.get("X"))
         if not cell.startswith("sg13g2_sdf"):
             continue

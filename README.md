@@ -49,7 +49,7 @@ their run and commit.
 | insertion delay through the hierarchy | 5.1 ns | 5.40 ns at a top flop, 4.52 to 4.61 ns at the lane registers (open) | `mud_top_cts_1` |
 | per-layer RC fit, nets over 100 um | 10% | estimate over extraction by +24.1% (Metal1), +24.4%, +27.2%, +19.2%, +5.1% (Metal5) (open) | `make rc-fit` on `mud_lane_eco_1` |
 | stage margin table | written | lane: place -0.57, CTS 0.00, global route -0.02, routed +0.19 ns; top routed missing (open) | `make margin-table` |
-| scan shift through every lane chain | every chain shifts | 4 chains of 1,581 flops, 256 bits each, no error (lane placed before ada97aa) | `runs/own_checks_1.rst`, 3372256 |
+| scan shift through every lane chain | every chain shifts | 4 chains of 1,682 or 1,683 flops on the final lane netlist, 256 bits each, no error; the cut-chain fault case fails as required | `runs/own_checks_2.rst`, 036c126 |
 | no control output unknown after reset (Icarus) | none | every control output known for 600 cycles | `make reset-x`, 586bfcc |
 | idle power, flat timing | 15%, 0.6 ns / 5.1 ns | not measured on routed views (open) | |
 

@@ -78,8 +78,14 @@ clock, a record store hold clock or the ``stream_clk`` root in the spine::
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: stream_clk_root11688
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_stream_in.u_fifo.gen_entry\[15\].entry_clk
 
-It was stopped after 20 minutes with 13 rules taken off. The double-width
-rules of the tree's nets in the 120 um spine are the likely cause, so the
-next run should keep the rule on the root nets only, or give the stream
-FIFO room at the west end of the spine. The top has no routed database, so
-its detailed route, GDS and sign-off run were not done.
+It was stopped after 20 minutes with 13 rules taken off. A second
+diagnostic route with the rule taken off all 102 clock nets but the
+``clk`` root's gave the same picture, a total overflow of 67 (Metal5 60),
+so the rules are not the cause. All 60 congested gcells of that run lie
+between x = 1,300 and 1,600 um and y = 1,400 and 1,700 um, at the mouth of
+the spine where the west pair of SRAM strips ends and the hub begins. The
+placer put the stream FIFO there, towards the hub, and not at the west end
+of the spine as the plan has it. The next run should hold the stream input
+at the west end (a region or a fence) before it is routed again. The top
+has no routed database, so its detailed route, GDS and sign-off run were
+not done.

@@ -22,3 +22,4 @@ mud_place_2,2026-12-23,fc45c42,mud,place,0.05,0.00,-0.65,not run,not run,not rec
 mud_top_cts_1,2026-12-23,e817d21,mud,cts,-0.10,-0.28,0.05,not run,not run,not recorded
 mud_top_grt_1,2026-12-23,afb340d,mud,grt (stopped: overflow in the spine),not run,not run,not run,61 (3 iterations),not run,not recorded
 own_checks_2,2026-12-23,036c126,mud_lane,own checks on the final lane (scan shift PASS; rc-fit FAIL),0.19,0.00,0.02,0,0,1363040
+ci_clean_clone_2,2026-12-23,e144ba4,mud_lane,abstract (make ci: 9 passed 0 failed in 1891 s),not recorded,not recorded,not recorded,not run,not run,not recorded

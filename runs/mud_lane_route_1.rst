@@ -137,3 +137,22 @@ The ECO stage takes its SPEF from ``build/mud_lane/drt/spef``, and a second
 extraction of the same database gave SPEF files that differ in their bytes,
 so make would redo the ECO after an extraction is repeated. This is a
 weakness of the stage's inputs, not of the layout.
+
+Third sign-off run
+------------------
+
+``mud_lane_signoff_3`` ran the whole check set with ``--record`` on the same
+lane database, with the top RTL of b634524 around the lane netlist in the
+bench. It ended ``SIGNOFF FAIL`` with 26 checks passed and size open. The
+gatesim runs all passed, and the one failed item was the pending row for
+gatesim, which had nothing left to cover::
+
+   FAIL  gatesim      10 of 11 items passed, 1087 s
+           fail pending/*: nothing fails under the pending row mud_lane:gatesim: remove the row
+   PASS  drc          3 of 3 items passed, 3496 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+The row was removed in 036c126, so the lane stands at ``SIGNOFF OPEN`` by
+this run's results, with size as its only open item; a whole run after the
+removal was not made. ``runs/signoff.csv`` is written by
+``signoff run signoff/mud_lane.toml --record`` and committed as it came.

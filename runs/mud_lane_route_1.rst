@@ -135,8 +135,11 @@ design area (um2)   1,305,063    1,355,102  1,360,573  1,360,573    1,362,800
 Figures marked (so) are sign-off's, on its own extraction at all corners.
 The ECO stage takes its SPEF from ``build/mud_lane/drt/spef``, and a second
 extraction of the same database gave SPEF files that differ in their bytes,
-so make would redo the ECO after an extraction is repeated. This is a
-weakness of the stage's inputs, not of the layout.
+so make would redo the ECO after an extraction is repeated. The three
+corners' files differed only in their ``*DATE`` line, and the extraction
+now writes a fixed one (bbcbc2b). The ECO that make then redid wrote a
+database of the same bytes as before, so the final stage and the GDS were
+not redone.
 
 Third sign-off run
 ------------------
@@ -156,3 +159,23 @@ The row was removed in 036c126, so the lane stands at ``SIGNOFF OPEN`` by
 this run's results, with size as its only open item; a whole run after the
 removal was not made. ``runs/signoff.csv`` is written by
 ``signoff run signoff/mud_lane.toml --record`` and committed as it came.
+
+Fourth sign-off run
+-------------------
+
+``mud_lane_signoff_4`` ran the whole check set with ``--record`` on the same
+final database and GDS, after the pending row for gatesim was removed. It
+ended ``SIGNOFF OPEN``, with size the only open item, in about 62 minutes
+(drc 3,193 s of it)::
+
+   OPEN  size         1 of 2 items passed, 17 s
+           fail cells: 56432 cells (at most 51000), buffers and ties aside; 34000 planned
+   PASS  electrical   19 of 19 items passed, 170 s
+   PASS  slack        42 of 42 items passed, 178 s
+   PASS  gatesim      10 of 10 items passed, 642 s
+   PASS  lvs          10 of 10 items passed, 1093 s
+   PASS  drc          3 of 3 items passed, 3193 s
+   SIGNOFF OPEN mud_lane (not signed off): 27 passed; open: size; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The figures it wrote to ``runs/signoff.csv`` equal those of the third run
+(setup +0.169 ns, hold +0.023 ns, 73.7 mW), so the file did not change.

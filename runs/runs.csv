@@ -24,3 +24,4 @@ mud_top_grt_1,2026-12-23,afb340d,mud,grt (stopped: overflow in the spine),not ru
 own_checks_2,2026-12-23,036c126,mud_lane,own checks on the final lane (scan shift PASS; rc-fit FAIL),0.19,0.00,0.02,0,0,1363040
 ci_clean_clone_2,2026-12-23,e144ba4,mud_lane,abstract (make ci: 9 passed 0 failed in 1891 s),not recorded,not recorded,not recorded,not run,not run,not recorded
 mud_lane_signoff_3,2026-12-23,b634524,mud_lane,signoff (FAIL: stale pending row only; gatesim runs pass),0.169,0.00,0.023,0,0,1363040
+mud_lane_signoff_4,2026-12-23,bbcbc2b,mud_lane,signoff (OPEN: size only; 27 checks pass),0.169,0.00,0.023,0,0,1363040

@@ -32,7 +32,7 @@ their run and commit.
 | bench runs, self-checking against the model | all pass | 14 of 14 items at `mud`, 8 of 8 at `mud_lane` | `signoff run --only bench`, fc45c42; `mud_lane_signoff_2` |
 | coverage of lines and branches | 90% | passes at both levels (in CI from RTL freeze) | `signoff run --only coverage`, 586bfcc |
 | mutants caught | 85% of 30, 70% of 20 in control | `mud` 80% (open), 70%; `mud_lane` passes | 67d23a7; `mud_lane_signoff_2` |
-| lane sign-off, whole run | SIGNOFF PASS | 26 checks pass (drc, lvs, slack, electrical, power, ir and gatesim runs among them) and size is open; the verdict was FAIL only on a pending row left for gatesim, since removed | `mud_lane_signoff_3`, b634524 |
+| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (drc, lvs, slack, electrical, power, ir and gatesim among them) and size is open | `mud_lane_signoff_4`, bbcbc2b |
 | lane setup and hold at sign-off, all corners, extracted | not negative | setup +0.169 ns, hold +0.023 ns | `mud_lane_signoff_2` |
 | lane routing | clean | 0 DRC markers, 0 antenna nets, drc and lvs pass | `mud_lane_drt_1`, `mud_lane_eco_1` |
 | lane power on the workload | | 73.7 mW (sign-off's power figure) | `mud_lane_signoff_2` |

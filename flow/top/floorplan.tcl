@@ -169,7 +169,7 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal4} -min_distance 2 -min
 
 # UNIT REGIONS
 # The upper arm holds the register slave, the sequencer, the reset logic and
-# the lane clock gates next to the clk pin. The lower arm holds the decision
+# the lane clock gates next to the clk pin, and the lower arm the decision
 # read-out. Both regions are inclusive, so other logic may still use them.
 proc add_region {name box patterns} {
   set block [ord::get_db_block]
@@ -198,12 +198,63 @@ proc add_region {name box patterns} {
     fail "region $name matches no instance"
   }
   puts "region $name: $count instances"
+  return $group
+}
+
+# The logic that synthesis flattened has lost its module names (cells named
+# _NNNNN_). This adds to a group every such cell in the fan-in of its
+# members, up to the next named cell or port, unless another group holds it.
+proc add_fan_in {group} {
+  set work [$group getInsts]
+  set added 0
+  for {set index 0} {$index < [llength $work]} {incr index} {
+    foreach iterm [[lindex $work $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {![regexp {^_[0-9]+_$} [$inst getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      $group addInst $inst
+      lappend work $inst
+      incr added
+    }
+  }
+  puts "group [$group getName]: $added unnamed cells of its fan-in added"
 }
 
 add_region upper_arm [list $arm_west $band_north $arm_east $north] \
-  {u_axil_regs.* u_sequencer.* u_*_reset_sync.* u_lane_gate_* u_axil_gate.* axil_toggle*}
-add_region lower_arm [list $arm_west $south $arm_east $band_south] \
-  {u_decision_out.*}
+  {u_axil_regs.* u_sequencer.* u_core_reset_sync.* u_axil_reset_sync.* u_lane_gate_* u_axil_gate.* axil_toggle*}
+# THE STREAM FIFO
+# Every wire of the four west banks leaves the spine where the west strips
+# end, at its mouth. Left free, the placer drew the stream FIFO there, and
+# global routing overflowed at the mouth (about 60 gcells between x = 1,300
+# and 1,600 um). Held in the west spine, the FIFO's own wiring overflowed
+# the spine there instead (880 at placement). The hub has room, so the
+# FIFO, the stream input and the record write registers are held at the
+# hub's west end, just past the mouth; only the 34 sample wires run the
+# length of the spine. The region spans the band's full height: one of the
+# spine's alone made global placement diverge, since the placer counts
+# 0.153 mm2 of fixed area in every region, whatever it holds.
+set hub_west [expr {$west + 2 * $sram_width}]
+add_region stream_hub [list $hub_west $band_south [expr {$hub_west + 500.0}] $band_north] \
+  {u_stream_in.* u_stream_reset_sync.* store_data* store_word* store_write* store_buffer*}
+
+# The read-out's product logic is unnamed. In a placement that held only
+# its registers in the arm, the placer drew that logic 800 um east into the
+# hub and the product missed the period by 6.3 ns, so the arm holds the
+# read-out's whole fan-in.
+add_fan_in [add_region lower_arm [list $arm_west $south $arm_east $band_south] \
+  {u_decision_out.*}]
 
 # REPORTS
 file mkdir build/$level/floorplan/reports

@@ -3,6 +3,7 @@ set_thread_count 4
 set level mud
 set reports build/$level/grt/reports
 file mkdir $reports
+file delete -force {*}[glob -nocomplain $reports/congestion*.rpt $reports/overflow.odb]
 
 foreach corner $corners {
   read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
@@ -67,11 +68,14 @@ global_connect
 # and the cells' pins, and TopMetal2 is the grid's.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 source $tech(route_layers)
-# The spine between the SRAM strips overflows by a few tracks where the
-# stream FIFO's wires meet the record write path, and 50 more iterations did
-# not clear it in 35 minutes, so the route goes on after 5 and leaves those
-# gcells to the detailed router.
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+# The lane's Metal3 adjustment keeps half the tracks free for pin access in
+# its dense logic. The top's cells fill 9% of its region, and its spine is
+# a channel for the banks' buses, where Metal3 is one of two horizontal
+# layers: with 0.3 in place of 0.5 a trial route of the placed top
+# overflowed 370 gcells in place of 884. A route that ends with overflow
+# stops the stage below.
+set_global_routing_layer_adjustment Metal3 0.30
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt
 
 # REPAIR
@@ -87,6 +91,20 @@ repair_timing -hold -hold_margin 0.03
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose
+# Detailed routing starts only from a route without overflow. The router
+# writes its congestion report only when gcells overflow, and the reports
+# of an earlier run were removed at the start.
+set overflowing 0
+if {[file isfile $reports/congestion_repair.rpt]} {
+  set channel [open $reports/congestion_repair.rpt]
+  set overflowing [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+puts "global route after repair: $overflowing congested gcells"
+if {$overflowing > 0} {
+  write_db $reports/overflow.odb
+  fail "global route ends with $overflowing congested gcells ($reports/congestion_repair.rpt)"
+}
 
 # ANTENNAS
 repair_antennas $tech(antenna_cell) -iterations 5 -ratio_margin 30

@@ -21,13 +21,15 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # GLOBAL PLACEMENT
 # The top region is sparse, so a target density well above the average keeps
-# each unit together beside the SRAMs and lane pins that it serves.
-global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
+# each unit together beside the SRAMs and lane pins that it serves. The
+# placement is driven by wire length alone: in timing-driven mode the
+# resizer stopped the stage (RSZ-2008, no wire step options for a buffer)
+# once the read-out's logic joined its region.
+global_placement -density 0.50 -pad_left 1 -pad_right 1
 
-# The arm regions only hold the named registers of their units, since the
-# flattened logic between them has lost its module names. They guide global
-# placement and are removed before legalization, where the unnamed cells
-# beside them would otherwise count as intruders.
+# The arm regions guide global placement and are removed before
+# legalization, where the cells left outside them would otherwise count as
+# intruders.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
@@ -35,6 +37,53 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# READ REGISTERS AT THE BANKS
+# Each bank's read data is registered at the macro, as the plan has it. The
+# placer drew the registers of the east residual bank 2 mm away, towards
+# the hub, and the SRAM's 6.8 ns read then missed the period by 0.9 ns
+# behind eight wire buffers. So every register whose D pin an SRAM output
+# drives directly is put in front of that pin, three rows out from the
+# macro's pin edge, and legalized with the rest.
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {round($tech(row_height) * $dbu)}]
+set moved 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $tech(sram)} {
+    continue
+  }
+  set box [$sram getBBox]
+  # The pins face the spine: up for a mirrored bank, down otherwise.
+  if {[$sram getOrient] eq "MX"} {
+    set y [expr {[$box yMax] + 3 * $row_height}]
+  } else {
+    set y [expr {[$box yMin] - 4 * $row_height}]
+  }
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x
+    if {!$found} {
+      fail "no position for [$sram getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [$inst isPlaced] && ![$inst isFixed]} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+  }
+}
+if {$moved == 0} {
+  fail "no register found on an SRAM output"
+}
+puts "read registers put at their banks: $moved"
 
 # SCAN CHAINS
 # The lanes' chains pass straight through the top. The top stitches its own
@@ -47,7 +96,10 @@ set scan_enable scan_en
 source flow/scan/stitch.tcl
 
 # REPAIR AND LEGALIZATION
+# Every signal port gets a buffer of its own: the read-out's m_axis_tready
+# drove 0.42 pF of wire from the east edge unbuffered and missed by 0.8 ns.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 repair_design
 detailed_placement
 check_placement -verbose

@@ -206,6 +206,21 @@ proc free_mean {port} {
   return [mean_arrival $pins]
 }
 
+proc free_range {port} {
+  global root_nets
+  set arrivals {}
+  foreach pin [tree_sinks [dict get $root_nets $port]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] && [string is double -strict $arrival] && abs($arrival) < 1e3} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    fail "no free flops on $port"
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 # TAP CHOICE
 # A gate is tried on the tree nets with a pin near it, within a radius
 # that widens until a tap lands within 0.1 ns of the aim. A full estimate
@@ -361,6 +376,7 @@ puts [format "delay chain of %d buffers, top flops %.3f ns" $delay_count $top_me
 # had moved, so that clock is removed while the gates are hung and the SDC
 # is read again afterwards.
 delete_generated_clock [get_clocks axil_clk]
+set unit_gates [dict create]
 foreach port {clk stream_clk} {
   set aim [free_mean $port]
   set nets [tree_nets [dict get $root_nets $port]]
@@ -373,6 +389,7 @@ foreach port {clk stream_clk} {
       }
     }
   }
+  dict set unit_gates $port $gates
   foreach gate $gates {
     set before [gate_sinks_mean $gate]
     set tap [hang_gate $gate [list gate_sinks_mean $gate] $aim $nets]
@@ -408,6 +425,60 @@ foreach {gate sram} $sram_gates {
     puts "WARNING: [$sram getName] is clocked outside the early window of 0 to 0.6 ns"
   }
 }
+
+# SECOND PASS
+# Every gate hung above loads the tree, and the buffers that were inserted
+# at the root and along the lane wires move when they are legalized: in the
+# first run of this stage the free flops of clk came 0.8 ns later at the
+# end than when the first gates took their taps. So the buffers are
+# legalized now, and each gate whose sinks are off its aim by more than
+# 0.1 ns takes its tap again, against the arrivals as they now stand.
+detailed_placement
+estimate_parasitics -placement
+set rehung 0
+foreach port {clk stream_clk} {
+  set aim [free_mean $port]
+  set nets [tree_nets [dict get $root_nets $port]]
+  foreach gate [dict get $unit_gates $port] {
+    set mean [gate_sinks_mean $gate]
+    if {$mean eq "" || abs($mean - $aim) <= 0.1} {
+      continue
+    }
+    set tap [hang_gate $gate [list gate_sinks_mean $gate] $aim $nets]
+    incr rehung
+    puts [format "second pass: %s on %s, flops %.3f ns (%.3f before) against %.3f ns" [$gate getName] \
+      [$tap getName] [gate_sinks_mean $gate] $mean $aim]
+  }
+}
+set top_mean [free_mean clk]
+set clock_nets [tree_nets $clock_root]
+foreach {gate lane} $lane_gates {
+  set lane_pin [get_pins "[$lane getName]/clk"]
+  set before [expr {[pin_arrival $lane_pin] + $lane_latency}]
+  if {abs($before - $top_mean) <= 0.1} {
+    continue
+  }
+  set tap [hang_gate $gate [list pin_arrival $lane_pin] [expr {$top_mean - $lane_latency}] $clock_nets]
+  incr rehung
+  puts [format "second pass: %s on %s, registers %.3f ns (%.3f before) against %.3f ns" [$lane getName] \
+    [$tap getName] [expr {[pin_arrival $lane_pin] + $lane_latency}] $before $top_mean]
+}
+set top_mean [free_mean clk]
+foreach {gate sram} $sram_gates {
+  set sram_pin [get_pins "[$sram getName]/A_CLK"]
+  set ahead [expr {$top_mean - [pin_arrival $sram_pin]}]
+  if {$ahead >= 0.1 && $ahead <= 0.6} {
+    continue
+  }
+  set tap [hang_gate $gate [list pin_arrival $sram_pin] [expr {$top_mean - $early_aim}] $clock_nets]
+  incr rehung
+  set now [expr {$top_mean - [pin_arrival $sram_pin]}]
+  puts [format "second pass: %s on %s, %.3f ns ahead of the flops (%.3f before)" [$sram getName] [$tap getName] $now $ahead]
+  if {$now < 0 || $now > 0.6} {
+    puts "WARNING: [$sram getName] is clocked outside the early window of 0 to 0.6 ns"
+  }
+}
+puts "second pass: $rehung gates took a new tap"
 detailed_placement
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
@@ -422,7 +493,7 @@ set channel [open $reports/clock.rpt w]
 puts $channel [format "lane view latency            %.3f ns" $lane_latency]
 puts $channel [format "delay chain after the root   %d buffers" $delay_count]
 foreach port {clk stream_clk} {
-  puts $channel [format "%-10s free flops mean   %.3f ns" $port [free_mean $port]]
+  puts $channel [format "%-10s free flops mean   %.3f ns, %.3f to %.3f ns" $port [free_mean $port] {*}[free_range $port]]
 }
 foreach {gate lane} $lane_gates {
   set arrival [pin_arrival [get_pins "[$lane getName]/clk"]]

@@ -109,6 +109,60 @@ if {$overflowing > 0} {
 # ANTENNAS
 repair_antennas $tech(antenna_cell) -iterations 5 -ratio_margin 30
 global_connect
+
+# FANOUT
+# The Liberty limit of 8 binds clock nets too, which repair leaves alone.
+# The gates hung on the tree add loads to its nets (16 stream FIFO entry
+# gates on one), and a diode can add one to a signal net. Such a net's
+# loads are split by position into groups of at most 8, each behind a
+# buffer of its own, so that every load of a clock net sees the same extra
+# stage.
+set max_fanout 8
+set dbu [$block getDbUnitsPerMicron]
+set split_nets {}
+sta::redirect_string_begin
+report_check_types -max_fanout -violators
+set fanout_report [sta::redirect_string_end]
+foreach line [split $fanout_report \n] {
+  if {![regexp {^(\S+)\s+\d+\s+\d+\s+-?\d*\s*\(VIOLATED\)} $line -> pin]} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  if {$net eq "NULL"} {
+    fail "no net found for the fanout violator $pin"
+  }
+  lappend split_nets $net
+}
+puts "fanout violators: [llength $split_nets]"
+global_route -start_incremental
+foreach net $split_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set cell [expr {[$net getSigType] eq "CLOCK" || [string match clk* [$net getName]] ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins [lmap load $group {
+      set iterm [lindex $load 0]
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
+    insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name fanout_split -location [list $x $y]
+  }
+  puts "fanout: [$net getName] split into $groups groups"
+}
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
 check_antennas -report_file $reports/antenna.rpt
 check_supplies {VDD VSS}
 

@@ -364,8 +364,17 @@ outline.
   two pairs of banks is 1,452 um.
 * The upper arm holds the AXI4-Lite slave, the sequencer, the reset logic
   and the lane clock gates beside the ``clk`` pin. The lower arm holds the
-  decision read-out. Stream input and the record write path sit at the west
-  end of the spine and the decision output at the east end.
+  decision read-out with its whole product logic. The decision output pins
+  sit at the east end of the spine.
+* The stream input, its FIFO and the record write registers stand at the
+  hub's west end, just past the mouth of the spine, and only the 34 sample
+  wires run the length of the west spine. The plan put them at the west
+  end of the spine; there the FIFO's own wiring met the buses of the four
+  west banks, which all leave the spine at its mouth, and a trial global
+  route of the placed top overflowed 884 gcells. With the FIFO in the hub
+  the same trial overflowed 5 (run ``mud_place_3``).
+* Each bank's read data is registered in front of its pins, in the five
+  rows along the strip, and the hub holds the multiplexers after them.
 * A channel between a lane and its neighbour that holds no top cells is at
   most 30 um.
 

@@ -25,3 +25,9 @@ own_checks_2,2026-12-23,036c126,mud_lane,own checks on the final lane (scan shif
 ci_clean_clone_2,2026-12-23,e144ba4,mud_lane,abstract (make ci: 9 passed 0 failed in 1891 s),not recorded,not recorded,not recorded,not run,not run,not recorded
 mud_lane_signoff_3,2026-12-23,b634524,mud_lane,signoff (FAIL: stale pending row only; gatesim runs pass),0.169,0.00,0.023,0,0,1363040
 mud_lane_signoff_4,2026-12-23,bbcbc2b,mud_lane,signoff (OPEN: size only; 27 checks pass),0.169,0.00,0.023,0,0,1363040
+mud_place_3,2026-12-23,0d107b6,mud,place,-1.30,-6.75,-0.47,5 (trial route),not run,11718444
+mud_top_cts_2,2026-12-23,b337022,mud,cts,-0.07,-0.07,-1.22 (0.00 fast alone),not run,not run,11752467
+mud_top_grt_2,2026-12-23,b337022,mud,grt (5 fanout violations),0.04,0.00,-0.05,0,not run,not recorded
+mud_top_grt_3,2026-12-23,16998fd,mud,grt,0.04,0.00,-0.05,0,not run,11759964
+ci_clean_clone_3,2026-12-23,0d107b6,mud_lane,abstract (make ci: 9 passed 0 failed),not recorded,not recorded,not recorded,not run,not run,not recorded
+mud_top_drt_1,2026-12-23,16998fd,mud,drt (0 markers; 4 antenna nets),not run,not run,not run,0,0,not recorded

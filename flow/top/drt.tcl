@@ -1,5 +1,5 @@
 source flow/common.tcl
-set_thread_count 4
+set_thread_count 8
 set level mud
 set reports build/$level/drt/reports
 file mkdir $reports

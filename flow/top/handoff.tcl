@@ -17,9 +17,11 @@ foreach mode {func shift} {
 }
 
 # PARASITICS
-# The kit's extraction rules hold one process corner, so every corner's
-# file carries the same nominal extraction.
-extract_parasitics -ext_model_file $tech(platform)/IHP_rcx_patterns.rules
+# The final stage's SPEFs, one a corner.
 foreach corner $corners {
-  write_spef $handoff/${level}_$corner.spef
+  set spef build/$level/final/${level}_$corner.spef
+  if {![file isfile $spef]} {
+    fail "$spef not found"
+  }
+  file copy -force $spef $handoff/${level}_$corner.spef
 }

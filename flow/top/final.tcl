@@ -7,7 +7,7 @@ file mkdir $reports
 foreach corner $corners {
   read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
 }
-load_stage $level drt
+load_stage $level eco2
 global_connect
 check_supplies {VDD VSS}
 

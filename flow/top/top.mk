@@ -1,7 +1,7 @@
 TOP := build/mud
 TOP_OPENROAD := openroad -no_init -threads 4 -exit
 
-.PHONY: top-views top-floorplan top-pdn top-place top-cts top-grt top-drt top-final top-handoff check-floorplan check-floorplan-top check-floorplan-fault early-lane early-top
+.PHONY: top-views top-floorplan top-pdn top-place top-cts top-grt top-drt top-eco top-eco2 top-final top-handoff check-floorplan check-floorplan-top check-floorplan-fault early-lane early-top
 
 # LANE VIEWS
 # The top reads the lane abstract. The provisional views (an outline LEF with
@@ -24,6 +24,8 @@ top-place: $(TOP)/place/mud.odb
 top-cts: $(TOP)/cts/mud.odb
 top-grt: $(TOP)/grt/mud.odb
 top-drt: $(TOP)/drt/mud.odb
+top-eco: $(TOP)/eco/mud.odb
+top-eco2: $(TOP)/eco2/mud.odb
 top-final: $(TOP)/final/mud.odb $(TOP)/final/mud.gds
 
 $(TOP)/floorplan/inputs.sha: build/mud/synth/mud.v $(LANE_VIEW_FILES) FORCE
@@ -44,7 +46,23 @@ $(TOP)/grt/inputs.sha: $(TOP)/cts/mud.odb FORCE
 $(TOP)/drt/inputs.sha: $(TOP)/grt/mud.odb FORCE
 	$(call hash_inputs,$< flow/top/drt.tcl $(LANE_COMMON))
 
-$(TOP)/final/inputs.sha: $(TOP)/drt/mud.odb FORCE
+# The routed top is extracted in a session of its own for the ECO stage.
+TOP_DRT_SPEFS := $(foreach corner,$(CORNERS),$(TOP)/drt/spef/mud_$(corner).spef)
+$(TOP_DRT_SPEFS) &: $(TOP)/drt/mud.odb flow/top/extract.tcl
+	EXTRACT_STAGE=drt $(TOP_OPENROAD) -log $(TOP)/drt/extract.log flow/top/extract.tcl
+
+$(TOP)/eco/inputs.sha: $(TOP)/drt/mud.odb $(TOP_DRT_SPEFS) FORCE
+	$(call hash_inputs,$< $(TOP_DRT_SPEFS) $(LANE_VIEW_FILES) flow/top/eco.tcl constraints/mud.func.sdc $(LANE_COMMON))
+
+# A second round on the extraction of the first.
+TOP_ECO_SPEFS := $(foreach corner,$(CORNERS),$(TOP)/eco/spef/mud_$(corner).spef)
+$(TOP_ECO_SPEFS) &: $(TOP)/eco/mud.odb flow/top/extract.tcl
+	EXTRACT_STAGE=eco $(TOP_OPENROAD) -log $(TOP)/eco/extract.log flow/top/extract.tcl
+
+$(TOP)/eco2/inputs.sha: $(TOP)/eco/mud.odb $(TOP_ECO_SPEFS) FORCE
+	$(call hash_inputs,$< $(TOP_ECO_SPEFS) $(LANE_VIEW_FILES) flow/top/eco2.tcl constraints/mud.func.sdc $(LANE_COMMON))
+
+$(TOP)/final/inputs.sha: $(TOP)/eco2/mud.odb FORCE
 	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/final.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 $(TOP)/%/mud.odb: $(TOP)/%/inputs.sha

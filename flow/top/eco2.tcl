@@ -1,0 +1,160 @@
+source flow/common.tcl
+set_thread_count 8
+set level mud
+set reports build/$level/eco2/reports
+file mkdir $reports
+
+# SECOND ECO ROUND
+# The first round timed its new wires by estimate alone. This round repairs
+# on the extraction of the first round's routed top, gives the SRAM clock
+# pins that are near their slew limit a buffer of their own, and routes only
+# the nets that changed.
+foreach corner $corners {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
+}
+load_stage $level eco
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $corners {
+  read_spef -corner $corner build/$level/eco/spef/${level}_$corner.spef
+}
+report_worst_slack -max > $reports/wns_before.rpt
+report_tns -max > $reports/tns_before.rpt
+report_worst_slack -min > $reports/hold_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+remove_fillers
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+source $tech(route_layers)
+set_global_routing_layer_adjustment Metal3 0.30
+global_route -start_incremental
+
+# SRAM CLOCK PINS
+# The SRAM's Liberty allows 0.6 ns of slew at A_CLK. A bank whose pin reads
+# over 0.5 ns at the slow corner gets a buffer beside the pin, which adds
+# about 0.1 ns to that bank's clock, inside its early window.
+set corner slow_1p08V_125C
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tech(sram)} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/A_CLK"]
+  set slew [get_property $pin slew_max]
+  if {$slew <= 0.5} {
+    continue
+  }
+  set box [[$inst findITerm A_CLK] getBBox]
+  set sram_box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {[$box yMin] < ([$sram_box yMin] + [$sram_box yMax]) / 2} {
+    set y [expr {[$sram_box yMin] / double($dbu) - 8.0}]
+  } else {
+    set y [expr {[$sram_box yMax] / double($dbu) + 4.0}]
+  }
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -buffer_name sram_clock -location [list $x $y]
+  puts [format "eco2: %s/A_CLK at %.3f ns gets a buffer" [$inst getName] $slew]
+  incr sram_buffers
+}
+
+# REPAIR
+# The first round's repairs were timed on estimates and came out up to 10%
+# over the capacitance limit and 0.05 ns short of hold once extracted, so
+# this round keeps margins of 15% and 0.1 ns.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.10
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco2: nets routed again: [dict size $touched]"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+filler_placement $tech(fill_cells)
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+set route_args [list -output_drc $reports/drc.rpt -verbose 1]
+set start [clock seconds]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 2} {
+  remove_fillers
+  repair_antennas [lindex $tech(antenna_cell) 0] -iterations 1 -ratio_margin 30
+  detailed_placement
+  filler_placement $tech(fill_cells)
+  check_placement -verbose
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+puts [format "eco2: route and %d antenna rounds took %.1f min" $rounds [expr {([clock seconds] - $start) / 60.0}]]
+
+# CHECKS
+set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
+check_supplies {VDD VSS}
+set channel [open $reports/drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set channel [open $reports/summary.rpt w]
+puts $channel "SRAM clock buffers $sram_buffers"
+puts $channel "nets routed again [dict size $touched]"
+puts $channel "antenna rounds $rounds"
+puts $channel "router markers $drc_count"
+puts $channel "antenna nets $antenna_nets"
+puts $channel "unrouted nets [llength $unrouted]"
+close $channel
+if {$drc_count > 0 || $antenna_nets > 0 || [llength $unrouted] > 0} {
+  write_db build/$level/eco2/$level.rejected.odb
+  fail "ECO routing not clean: $drc_count router markers, $antenna_nets antenna nets, [llength $unrouted] unrouted nets"
+}
+save_stage $level eco2

@@ -7,7 +7,7 @@ file mkdir $reports
 foreach corner $corners {
   read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
 }
-load_stage $level eco2
+load_stage $level eco3
 global_connect
 check_supplies {VDD VSS}
 

@@ -1,7 +1,7 @@
 TOP := build/mud
 TOP_OPENROAD := openroad -no_init -threads 4 -exit
 
-.PHONY: top-views top-floorplan top-pdn top-place top-cts top-grt top-drt top-eco top-eco2 top-final top-handoff check-floorplan check-floorplan-top check-floorplan-fault early-lane early-top
+.PHONY: top-views top-floorplan top-pdn top-place top-cts top-grt top-drt top-eco top-eco2 top-eco3 top-final top-handoff check-floorplan check-floorplan-top check-floorplan-fault early-lane early-top
 
 # LANE VIEWS
 # The top reads the lane abstract. The provisional views (an outline LEF with
@@ -26,6 +26,7 @@ top-grt: $(TOP)/grt/mud.odb
 top-drt: $(TOP)/drt/mud.odb
 top-eco: $(TOP)/eco/mud.odb
 top-eco2: $(TOP)/eco2/mud.odb
+top-eco3: $(TOP)/eco3/mud.odb
 top-final: $(TOP)/final/mud.odb $(TOP)/final/mud.gds
 
 $(TOP)/floorplan/inputs.sha: build/mud/synth/mud.v $(LANE_VIEW_FILES) FORCE
@@ -62,7 +63,15 @@ $(TOP_ECO_SPEFS) &: $(TOP)/eco/mud.odb flow/top/extract.tcl
 $(TOP)/eco2/inputs.sha: $(TOP)/eco/mud.odb $(TOP_ECO_SPEFS) FORCE
 	$(call hash_inputs,$< $(TOP_ECO_SPEFS) $(LANE_VIEW_FILES) flow/top/eco2.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
-$(TOP)/final/inputs.sha: $(TOP)/eco2/mud.odb FORCE
+# A third round mends the last pins in place.
+TOP_ECO2_SPEFS := $(foreach corner,$(CORNERS),$(TOP)/eco2/spef/mud_$(corner).spef)
+$(TOP_ECO2_SPEFS) &: $(TOP)/eco2/mud.odb flow/top/extract.tcl
+	EXTRACT_STAGE=eco2 $(TOP_OPENROAD) -log $(TOP)/eco2/extract.log flow/top/extract.tcl
+
+$(TOP)/eco3/inputs.sha: $(TOP)/eco2/mud.odb $(TOP_ECO2_SPEFS) FORCE
+	$(call hash_inputs,$< $(TOP_ECO2_SPEFS) $(LANE_VIEW_FILES) flow/top/eco3.tcl constraints/mud.func.sdc $(LANE_COMMON))
+
+$(TOP)/final/inputs.sha: $(TOP)/eco3/mud.odb FORCE
 	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/final.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 $(TOP)/%/mud.odb: $(TOP)/%/inputs.sha

@@ -1,0 +1,254 @@
+source flow/common.tcl
+set_thread_count 8
+set level mud
+set reports build/$level/eco3/reports
+file mkdir $reports
+
+# THIRD ECO ROUND
+# The few pins that the second round left over their limits once extracted
+# are mended in place: a driver over its capacitance or slew limit is sized
+# up, and an endpoint short of hold gets a delay cell in front of it. No
+# repair command runs, so no net is timed by estimate alone.
+foreach corner $corners {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
+}
+load_stage $level eco2
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $corners {
+  read_spef -corner $corner build/$level/eco2/spef/${level}_$corner.spef
+}
+report_worst_slack -max > $reports/wns_before.rpt
+report_tns -max > $reports/tns_before.rpt
+report_worst_slack -min > $reports/hold_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+# A net whose pins differ from the signatures taken before loses its wires.
+proc route_again {signatures} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+proc add_pin_diodes {report} {
+  global block tech
+  set master [[ord::get_db] findMaster [lindex $tech(antenna_cell) 0]]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set current ""
+  set flagged [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+      set current [list [string map {\\ {}} $inst_name] $pin_name]
+    } elseif {[string match "*(VIOLATED)*" $line] && $current ne ""} {
+      dict set flagged $current 1
+    }
+  }
+  if {[dict size $flagged] == 0} {
+    fail "no violated pin read from $report"
+  }
+  dict for {key unused} $flagged {
+    lassign $key inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      fail "antenna report names $inst_name, which the database lacks"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set box [$inst getBBox]
+    foreach offset {0 1} {
+      set diode [odb::dbInst_create $block $master "eco3_diode_[incr ::pin_diodes]"]
+      $diode setLocation [expr {[$box xMax] + $offset * [$master getWidth]}] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+  global_connect
+  puts "eco3: diodes beside [dict size $flagged] gate pins over the ratio"
+}
+set ::pin_diodes 0
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+remove_fillers
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+source $tech(route_layers)
+set_global_routing_layer_adjustment Metal3 0.30
+global_route -start_incremental
+
+# DRIVERS OVER THEIR LIMITS
+# The next drive strength of the same function, from the cell's name.
+proc size_up {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master -> base drive]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger > $drive && [[ord::get_db] findMaster ${base}_$bigger] ne "NULL"} {
+      replace_cell [$inst getName] ${base}_$bigger
+      return ${base}_$bigger
+    }
+  }
+  return ""
+}
+set resized 0
+foreach check {-max_capacitance -max_slew} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      fail "no driver found for $pin_name"
+    }
+    set inst [$driver getInst]
+    set new [size_up $inst]
+    puts "eco3: $pin_name ($check) drive [$inst getName] -> $new"
+    if {$new ne ""} {
+      incr resized
+    }
+  }
+}
+
+# HOLD
+# Each endpoint under 0.02 ns of hold at any corner, with at least 1 ns of
+# setup, gets a delay cell in front of its pin. With the three corners in
+# one session, scan links from axil_clk into clk read short by up to
+# 0.65 ns, which sign-off, one corner at a time, does not see; they get a
+# delay cell too, since their setup allows it.
+set delay_cells 0
+sta::redirect_string_begin
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.02 -format end
+set text [sta::redirect_string_end]
+set endpoints {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+/\S+)\s+(?:\(\S+\)\s+)?[-\d.]+\s+[-\d.]+\s+(-?[\d.]+)} $line -> pin_name slack] && $pin_name ni $endpoints} {
+    lappend endpoints $pin_name
+  }
+}
+foreach pin_name $endpoints {
+  set setup [get_property [get_pins $pin_name] slack_max]
+  if {$setup < 1.0} {
+    puts "eco3: $pin_name short of hold, left with $setup ns of setup"
+    continue
+  }
+  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name hold_eco
+  puts "eco3: delay cell before $pin_name"
+  incr delay_cells
+}
+puts "eco3: $resized drivers sized up, $delay_cells delay cells"
+
+detailed_placement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+set touched [route_again $signatures]
+puts "eco3: nets routed again: $touched"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+filler_placement $tech(fill_cells)
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+set route_args [list -output_drc $reports/drc.rpt -verbose 1]
+set start [clock seconds]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas -report_file $reports/antenna_round.rpt] > 0 && $rounds < 4} {
+  remove_fillers
+  if {$rounds < 2} {
+    repair_antennas [lindex $tech(antenna_cell) 0] -iterations 1 -ratio_margin 30
+    detailed_placement
+  } else {
+    # The repair can leave a net or two after two rounds. Each gate pin
+    # still over the ratio then gets two diodes beside it, and only the
+    # nets of new or moved cells are routed again.
+    set signatures [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set signatures [$net getName] [net_signature $net]
+      }
+    }
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+    global_route -start_incremental
+    add_pin_diodes $reports/antenna_round.rpt
+    detailed_placement
+    route_again $signatures
+    global_route -end_incremental
+    set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+  }
+  filler_placement $tech(fill_cells)
+  check_placement -verbose
+  global_connect
+  detailed_route {*}$route_args
+  incr rounds
+}
+puts [format "eco3: route and %d antenna rounds took %.1f min" $rounds [expr {([clock seconds] - $start) / 60.0}]]
+
+# CHECKS
+set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
+check_supplies {VDD VSS}
+set channel [open $reports/drc.rpt]
+set drc_count [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set channel [open $reports/summary.rpt w]
+puts $channel "drivers sized up $resized"
+puts $channel "delay cells $delay_cells"
+puts $channel "nets routed again $touched"
+puts $channel "antenna rounds $rounds"
+puts $channel "diodes beside pins $::pin_diodes"
+puts $channel "router markers $drc_count"
+puts $channel "antenna nets $antenna_nets"
+puts $channel "unrouted nets [llength $unrouted]"
+close $channel
+if {$drc_count > 0 || $antenna_nets > 0 || [llength $unrouted] > 0} {
+  write_db build/$level/eco3/$level.rejected.odb
+  fail "ECO routing not clean: $drc_count router markers, $antenna_nets antenna nets, [llength $unrouted] unrouted nets"
+}
+save_stage $level eco3

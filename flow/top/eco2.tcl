@@ -35,6 +35,63 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
+# A net whose pins differ from the signatures taken before loses its wires.
+proc route_again {signatures} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+proc add_pin_diodes {report} {
+  global block tech
+  set master [[ord::get_db] findMaster [lindex $tech(antenna_cell) 0]]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set current ""
+  set flagged [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+      set current [list [string map {\\ {}} $inst_name] $pin_name]
+    } elseif {[string match "*(VIOLATED)*" $line] && $current ne ""} {
+      dict set flagged $current 1
+    }
+  }
+  if {[dict size $flagged] == 0} {
+    fail "no violated pin read from $report"
+  }
+  dict for {key unused} $flagged {
+    lassign $key inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      fail "antenna report names $inst_name, which the database lacks"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set box [$inst getBBox]
+    foreach offset {0 1} {
+      set diode [odb::dbInst_create $block $master "eco2_diode_[incr ::pin_diodes]"]
+      $diode setLocation [expr {[$box xMax] + $offset * [$master getWidth]}] [$box yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+  global_connect
+  puts "eco2: diodes beside [dict size $flagged] gate pins over the ratio"
+}
+set ::pin_diodes 0
+
 set signatures [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -87,23 +144,8 @@ detailed_placement
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco2: nets routed again: [dict size $touched]"
+set touched [route_again $signatures]
+puts "eco2: nets routed again: $touched"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 filler_placement $tech(fill_cells)
 check_placement -verbose
@@ -115,10 +157,29 @@ set route_args [list -output_drc $reports/drc.rpt -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_args
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 2} {
+while {[check_antennas -report_file $reports/antenna_round.rpt] > 0 && $rounds < 4} {
   remove_fillers
-  repair_antennas [lindex $tech(antenna_cell) 0] -iterations 1 -ratio_margin 30
-  detailed_placement
+  if {$rounds < 2} {
+    repair_antennas [lindex $tech(antenna_cell) 0] -iterations 1 -ratio_margin 30
+    detailed_placement
+  } else {
+    # The repair can leave a net or two after two rounds. Each gate pin
+    # still over the ratio then gets two diodes beside it, and only the
+    # nets of new or moved cells are routed again.
+    set signatures [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set signatures [$net getName] [net_signature $net]
+      }
+    }
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+    global_route -start_incremental
+    add_pin_diodes $reports/antenna_round.rpt
+    detailed_placement
+    route_again $signatures
+    global_route -end_incremental
+    set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+  }
   filler_placement $tech(fill_cells)
   check_placement -verbose
   global_connect
@@ -147,8 +208,9 @@ foreach net [$block getNets] {
 }
 set channel [open $reports/summary.rpt w]
 puts $channel "SRAM clock buffers $sram_buffers"
-puts $channel "nets routed again [dict size $touched]"
+puts $channel "nets routed again $touched"
 puts $channel "antenna rounds $rounds"
+puts $channel "diodes beside pins $::pin_diodes"
 puts $channel "router markers $drc_count"
 puts $channel "antenna nets $antenna_nets"
 puts $channel "unrouted nets [llength $unrouted]"

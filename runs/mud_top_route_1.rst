@@ -110,13 +110,11 @@ and routed again, and ended after 27 minutes::
 
 The four nets that still break the antenna ratio are
 ``residual_write_data[45]``, ``store_data[45]``, ``net4629`` and
-``net5318``. They need a further repair round (or an ECO on the routed
-database), which was not run.
+``net5318``. The first ECO round mends them.
 
-Not done
---------
+ECO and sign-off
+----------------
 
-The final stage, the GDS of the block, the top's hand-off views, the
-top's ``signoff run``, flat timing across both levels and idle power on the
-routed netlists were not completed in this pass; they are listed in
-signoff/pending.
+The four antenna nets, the misses of the extracted top and the first
+sign-off run of the routed top are in the record of the top's ECO rounds
+and sign-off (``mud_top_eco_1`` to ``mud_top_signoff_1``).

@@ -31,3 +31,10 @@ mud_top_grt_2,2026-12-23,b337022,mud,grt (5 fanout violations),0.04,0.00,-0.05,0
 mud_top_grt_3,2026-12-23,16998fd,mud,grt,0.04,0.00,-0.05,0,not run,11759964
 ci_clean_clone_3,2026-12-23,0d107b6,mud_lane,abstract (make ci: 9 passed 0 failed),not recorded,not recorded,not recorded,not run,not run,not recorded
 mud_top_drt_1,2026-12-23,16998fd,mud,drt (0 markers; 4 antenna nets),not run,not run,not run,0,0,not recorded
+mud_top_final_1,2026-12-23,b643f52,mud,final on the detailed route (132 electrical violators),-1.02,-1.02,-0.26,0,0,not recorded
+mud_top_eco_1,2026-12-23,9a26d44,mud,eco (406 nets routed again; 0 markers; 0 antenna nets),0.02,0.00,0.02,0,0,not recorded
+mud_top_eco2_1,2026-12-23,9a26d44 without margins,mud,eco2 (7 capacitance pins over after extraction),0.09,0.00,-0.05,0,0,not recorded
+mud_top_eco2_2,2026-12-23,9a26d44,mud,eco2 (stopped: 2 antenna nets after 2 rounds),not run,not run,not run,0,0,not recorded
+mud_top_eco2_3,2026-12-23,af36cae,mud,eco2 (401 nets routed again; 0 markers; 0 antenna nets),not run,not run,not run,0,0,not recorded
+mud_top_eco3_1,2026-12-23,6e729e1,mud,final after eco3 (three-corner hold -0.44 on axil_clk scan links),0.04,0.00,-0.44,0,0,11763096
+mud_top_signoff_1,2026-12-23,6e729e1,mud,signoff (FAIL: gatesim synth seed2 and hold -0.002 ns at one port; drc and lvs pass),0.250,0.00,-0.002,0,0,11763096

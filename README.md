@@ -13,12 +13,17 @@ the adder tree, the sequencer and the registers, 15 SRAMs in all.
 
 ![Routed lane after the ECO, run mud_lane_eco_1](runs/pictures/mud_lane_eco_1.png)
 
+![Routed top after its third ECO round, run mud_top_eco3_1](runs/pictures/mud_top_final_1.png)
+
 The design is **not signed off**. The RTL is frozen at b634524. The lane
 has been taken through placement, clock tree, routing and an ECO in its
 frozen outline, and its whole sign-off run passes every check but the
 listed cell count (`runs/mud_lane_route_1.rst`).
-The top has been placed and taken through its clock tree on the routed
-lane's views. Its detailed route, GDS and sign-off run have not been done.
+The top has been routed on the lane's views, taken through three scripted
+ECO rounds and streamed to GDS. Its first whole sign-off run ends SIGNOFF
+FAIL on two items: gate-level simulation of the synthesized top from one
+random start, and a 2 ps hold miss at one input port in shift mode. Its drc,
+lvs, electrical and setup checks pass (`runs/mud_top_signoff_1.rst`).
 Open items are listed in `signoff/pending`.
 
 ## Targets and results
@@ -41,17 +46,19 @@ their run and commit.
 | block cells | about 79,000 | about 235,000 (open) | `runs/first_synthesis.rst` |
 | SRAMs | 15 | 15 | |
 | lane utilization at RTL freeze | 52% | 53.0% in 2,000 x 1,300 um | `mud_lane_eco_1` |
-| channels between lanes | at most 30 um | 8.7 um | `mud_top_cts_1` |
-| top-region density | | 9.1% | `mud_top_cts_1` |
+| channels between lanes | at most 30 um | 8.7 um | `mud_place_3` |
+| top-region density | | 9.2% | `mud_place_3` |
 | SRAM input hold after the tree (R7) | met | lane +0.06 ns with 234 cells, top +0.10 ns with 21 cells; record bank 0 clocked 0.02 ns late | `mud_lane_cts_3`, `mud_top_cts_1` |
-| top after clock tree, slow corner | met at sign-off | setup -0.10 ns, hold +0.05 ns (open) | `mud_top_cts_1` |
-| core skew | 0.6 ns | top flops spread 1.43 ns after the top's tree, by the view's lane latency (open); flat timing not run | `mud_top_cts_1` |
-| insertion delay through the hierarchy | 5.1 ns | 5.40 ns at a top flop, 4.52 to 4.61 ns at the lane registers (open) | `mud_top_cts_1` |
+| top routing | clean | 0 router markers, 0 antenna nets after three ECO rounds | `mud_top_eco3_1`, 6e729e1 |
+| top setup and hold at sign-off, all corners, extracted | not negative | setup +0.250 ns; hold -0.002 ns at one input port in shift mode at the fast corner (open) | `mud_top_signoff_1` |
+| core skew | 0.6 ns | 1.202 ns at the slow corner by flat timing (bank read registers 3.36 ns, latest top flop 4.56 ns), 0.427 ns at the fast corner (open) | `make flat-timing` on `mud_top_eco3_1` |
+| insertion delay through the hierarchy | 5.1 ns | 4.560 ns at the slow corner by flat timing | `make flat-timing` on `mud_top_eco3_1` |
 | per-layer RC fit, nets over 100 um | 10% | estimate over extraction by +24.1% (Metal1), +24.4%, +27.2%, +19.2%, +5.1% (Metal5) (open) | `make rc-fit` on `mud_lane_eco_1` |
-| stage margin table | written | lane: place -0.57, CTS 0.00, global route -0.02, routed +0.19 ns; top routed missing (open) | `make margin-table` |
+| stage margin table | written | setup WNS at place, CTS, global route, routed: lane -0.57, 0.00, -0.02, +0.19 ns; top -1.30, -0.07, +0.04, +0.27 ns | `make margin-table` on `mud_lane_eco_1` and `mud_top_eco3_1` |
 | scan shift through every lane chain | every chain shifts | 4 chains of 1,682 or 1,683 flops on the final lane netlist, 256 bits each, no error; the cut-chain fault case fails as required | `runs/own_checks_2.rst`, 036c126 |
 | no control output unknown after reset (Icarus) | none | every control output known for 600 cycles | `make reset-x`, 586bfcc |
-| idle power, flat timing | 15%, 0.6 ns / 5.1 ns | not measured on routed views (open) | |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (drc, lvs, electrical, structure, equiv, rtl, crossings, power, ir among them); gatesim and slack fail, mutants and levels open | `mud_top_signoff_1`, 6e729e1 |
+| idle power against load, standard cells | at most 15% | 10.7% (43.5 of 407.0 mW); the check fails on its pin-activity rule, 94.6% under 95% (open) | `make idle-power` on `mud_top_eco3_1` |
 
 The ENGINES choice stays at 2 (`runs/first_synthesis.rst`). The lane is
 three times its planned size because an engine needs 16 multipliers to keep
@@ -62,8 +69,11 @@ this cancellation do not separate 32 users of comparable amplitude
 The lane's gate-level bench failed from one random start because the top's
 adder tree kept a power-up value in simulation when the core reset never
 fell. The tree now clears it at every pass start (b634524), and the lane's
-gatesim runs then all passed (`mud_lane_signoff_3`). The top's clock tree was
-built on the RTL before that change.
+gatesim runs then all passed (`mud_lane_signoff_3`). At the top, the
+synthesized netlist stops from one random start for a related reason: the
+lanes' clocks are gated during reset, and the lanes' RTL clears only on a
+reset edge, which never comes when the core reset synchronizer starts
+asserted (`tb/README.rst`).
 
 ## Documents
 
@@ -94,8 +104,10 @@ Lane stages: `make lane-place`, `lane-cts`, `lane-grt`, `lane-drt`,
 `lane-eco` (the scripted ECO on the routed lane), `lane-final` (database,
 netlists and GDS) and `lane-handoff` (LEF, Liberty for each corner written
 in a session of its own, netlist, SPEF and SDC in `build/mud_lane/abstract`).
-Top stages: `make top-place`, `top-cts`, `top-grt`, `top-drt`, `top-final`,
-`top-handoff`. `make handoff` builds the views of both levels. Other
+Top stages: `make top-place`, `top-cts`, `top-grt`, `top-drt`, `top-eco`,
+`top-eco2`, `top-eco3` (three scripted ECO rounds on the routed top, each on
+the extraction of the one before), `top-final` (database, netlists, SPEFs
+and GDS) and `top-handoff`. `make handoff` builds the views of both levels. Other
 targets: `make tech`, `make synth-lane`, `make synth-top`.
 
 Own checks that the sign-off command does not make, each with a `-fault`

@@ -1,4 +1,4 @@
-.PHONY: reset-x reset-x-fault scan-shift scan-shift-fault flat-timing flat-timing-fault margin-table margin-table-fault rc-fit rc-fit-fault idle-power idle-power-fault
+.PHONY: reset-x reset-x-fault scan-shift scan-shift-fault scan-shift-top scan-shift-top-fault flat-timing flat-timing-fault margin-table margin-table-fault rc-fit rc-fit-fault idle-power idle-power-fault
 
 # KIT MODELS
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -71,6 +71,45 @@ scan-shift-fault:
 	  cat $(CHECKS)/scan_shift_fault/sim.log; echo "scan-shift-fault: the check failed for another reason"; exit 1; }
 	@grep "^scan-shift: chain" $(CHECKS)/scan_shift_fault/sim.log
 	@echo "scan-shift-fault: cut link in chain 2 caught"
+
+# The top's own chains (scan ports 16 to 18) on its final netlist, with the
+# lanes as their final netlists.
+TOP_SCAN_NETLIST := $(TOP)/final/mud.v
+TOP_SCAN_MODELS := tests/reset_x/kit_models.v $(CELL_MODELS)/sg13g2_udp.v $(CHECKS)/flop_models.v $(LANE)/abstract/mud_lane.v
+
+# The kit's cell models have zero delays, and a chain that runs from clk
+# flops into axil_clk flops, behind the gate and more tree stages, lost bits
+# to the race. The flops' outputs get 0.1 ns in a build copy of the models.
+$(CHECKS)/flop_models.v: $(CELL_MODELS)/sg13g2_stdcell.v flow/checks.mk
+	@mkdir -p $(@D)
+	sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' -e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' $< > $@
+	@test $$(grep -c "buf #0.1 (Q, int_fwire_IQ);" $@) -ge 14 || { rm $@; echo "scan-shift-top: FAIL, the flop models have changed"; exit 1; }
+TOP_CHAINS := --chains 3 --first 16
+
+scan-shift-top: $(CHECKS)/flop_models.v
+	@test -f $(TOP_SCAN_NETLIST) || { echo "scan-shift-top: FAIL, no $(TOP_SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS)/scan_shift_top
+	$(PYTHON) scripts/scan_chains.py $(TOP_SCAN_NETLIST) $(TOP_CHAINS) --log $(TOP)/place/place.log --plusargs $(CHECKS)/scan_shift_top/lengths.f
+	$(call compile,$(CHECKS)/scan_shift_top,scan_shift_top_tb,$(TOP_SCAN_MODELS) $(TOP_SCAN_NETLIST) tests/scan_shift/scan_shift_top_tb.sv)
+	timeout 3600 vvp -n $(CHECKS)/scan_shift_top/sim.vvp $$(cat $(CHECKS)/scan_shift_top/lengths.f) | tee $(CHECKS)/scan_shift_top/sim.log
+	@grep -q "^scan-shift: PASS" $(CHECKS)/scan_shift_top/sim.log
+
+# Chain 17 (the second of the three) is cut at its middle flop in a copy of
+# the netlist. Only chain 17 may fail.
+scan-shift-top-fault: $(CHECKS)/flop_models.v
+	@test -f $(TOP_SCAN_NETLIST) || { echo "scan-shift-top-fault: FAIL, no $(TOP_SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECKS)/scan_shift_top_fault
+	$(PYTHON) scripts/scan_chains.py $(TOP_SCAN_NETLIST) $(TOP_CHAINS) --plusargs $(CHECKS)/scan_shift_top_fault/lengths.f \
+	  --cut 1 --copy $(CHECKS)/scan_shift_top_fault/mud.v
+	$(call compile,$(CHECKS)/scan_shift_top_fault,scan_shift_top_tb,$(TOP_SCAN_MODELS) $(CHECKS)/scan_shift_top_fault/mud.v tests/scan_shift/scan_shift_top_tb.sv)
+	@if timeout 3600 vvp -n $(CHECKS)/scan_shift_top_fault/sim.vvp $$(cat $(CHECKS)/scan_shift_top_fault/lengths.f) \
+	  > $(CHECKS)/scan_shift_top_fault/sim.log 2>&1; then \
+	  cat $(CHECKS)/scan_shift_top_fault/sim.log; echo "scan-shift-top-fault: the cut link was not caught"; exit 1; fi
+	@grep -Eq "^scan-shift: chain 17, [0-9]+ flops, [1-9][0-9]* of 256 bits wrong" $(CHECKS)/scan_shift_top_fault/sim.log \
+	  && [ $$(grep -Ec "^scan-shift: chain 1[68], [0-9]+ flops, 0 of 256 bits wrong" $(CHECKS)/scan_shift_top_fault/sim.log) -eq 2 ] || { \
+	  cat $(CHECKS)/scan_shift_top_fault/sim.log; echo "scan-shift-top-fault: the check failed for another reason"; exit 1; }
+	@grep "^scan-shift: chain" $(CHECKS)/scan_shift_top_fault/sim.log
+	@echo "scan-shift-top-fault: cut link in chain 17 caught"
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, with every lane copy read as

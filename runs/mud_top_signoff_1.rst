@@ -114,6 +114,26 @@ The top's columns at global route come from the stage's reports before
 detailed routing and the ECO rounds, so the routed column includes the
 ECO's repairs.
 
+Scan shift
+----------
+
+``make scan-shift-top`` shifts 256 bits through each of the top's own
+chains (scan ports 16 to 18) on the final top netlist with the lanes'
+final netlists, in Icarus::
+
+   scan-shift: chain 16, 948 flops, 0 of 256 bits wrong
+   scan-shift: chain 17, 948 flops, 0 of 256 bits wrong
+   scan-shift: chain 18, 406 flops, 0 of 256 bits wrong
+   scan-shift: PASS, 3 chains, 1204 shift cycles at 40 ns
+
+The first run lost about half the bits of both ``clk`` chains. The kit's
+cell models have no delays, and those chains run from ``clk`` flops into
+``axil_clk`` flops behind the clock gate and more tree stages, so the
+later flops took the new value. The check now gives the flops' outputs
+0.1 ns in a build copy of the models. ``make scan-shift-top-fault`` cuts
+chain 17 at its middle flop and is caught (133 of 256 bits wrong, the other
+two chains clean).
+
 Sign-off run
 ------------
 
@@ -168,6 +188,3 @@ Open
 * ``make idle-power`` on the routed netlists reads idle at 10.7% of load
   for the standard cells (43.5 mW against 407.0 mW, limit 15%), but fails
   because only 94.6% of the pins toggle in each window, under its 95%.
-* The top's scan chains (two in the core domain and one in the stream
-  domain) were not shifted in simulation. The scan shift check covers the
-  lane's four chains only.

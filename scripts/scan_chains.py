@@ -14,7 +14,7 @@ def fail(message):
     sys.exit(1)
 
 
-def trace(text, chains):
+def trace(text, chains, first=0):
     flop_of_scd = {}
     q_of_flop = {}
     buffers_on = {}
@@ -45,7 +45,7 @@ def trace(text, chains):
 
     out_nets = {port: net.strip() for port, net in ASSIGN.findall(text)}
     members = []
-    for chain in range(chains):
+    for chain in range(first, first + chains):
         end = out_nets.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
         net = f"scan_in[{chain}]"
         flops = []
@@ -66,6 +66,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=4)
+    parser.add_argument("--first", type=int, default=0, help="scan port of the first chain")
     parser.add_argument("--log", help="stitch log whose chain lengths must agree")
     parser.add_argument("--plusargs", help="file for the +length<chain>= lines")
     parser.add_argument("--cut", type=int, help="chain whose middle link is tied low in the copy")
@@ -74,19 +75,20 @@ def main():
 
     with open(args.netlist) as handle:
         text = handle.read()
-    members = trace(text, args.chains)
+    members = trace(text, args.chains, args.first)
     lengths = [len(flops) for flops in members]
     for chain, length in enumerate(lengths):
-        print(f"scan-chains: chain {chain} has {length} flops")
+        print(f"scan-chains: chain {chain + args.first} has {length} flops")
 
     if args.log:
         with open(args.log) as handle:
             logged = {int(chain): int(count) for chain, count in STITCH.findall(handle.read())}
-        if sorted(logged) != list(range(args.chains)):
+        if sorted(logged) != list(range(args.first, args.first + args.chains)):
             fail(f"stitch log {args.log} lists chains {sorted(logged)}")
         for chain, length in enumerate(lengths):
-            if logged[chain] != length:
-                fail(f"chain {chain} has {length} flops in the netlist and {logged[chain]} in the stitch log")
+            port = chain + args.first
+            if logged[port] != length:
+                fail(f"chain {port} has {length} flops in the netlist and {logged[port]} in the stitch log")
 
     if args.plusargs:
         with open(args.plusargs, "w") as handle:

@@ -56,6 +56,7 @@ their run and commit.
 | per-layer RC fit, nets over 100 um | 10% | estimate over extraction by +24.1% (Metal1), +24.4%, +27.2%, +19.2%, +5.1% (Metal5) (open) | `make rc-fit` on `mud_lane_eco_1` |
 | stage margin table | written | setup WNS at place, CTS, global route, routed: lane -0.57, 0.00, -0.02, +0.19 ns; top -1.30, -0.07, +0.04, +0.27 ns | `make margin-table` on `mud_lane_eco_1` and `mud_top_eco3_1` |
 | scan shift through every lane chain | every chain shifts | 4 chains of 1,682 or 1,683 flops on the final lane netlist, 256 bits each, no error; the cut-chain fault case fails as required | `runs/own_checks_2.rst`, 036c126 |
+| scan shift through the top's chains | every chain shifts | 2 chains of 948 flops and one of 406 on the final top netlist, 256 bits each, no error; the cut-chain fault case fails as required | `make scan-shift-top` on `mud_top_eco3_1` |
 | no control output unknown after reset (Icarus) | none | every control output known for 600 cycles | `make reset-x`, 586bfcc |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (drc, lvs, electrical, structure, equiv, rtl, crossings, power, ir among them); gatesim and slack fail, mutants and levels open | `mud_top_signoff_1`, 6e729e1 |
 | idle power against load, standard cells | at most 15% | 10.7% (43.5 of 407.0 mW); the check fails on its pin-activity rule, 94.6% under 95% (open) | `make idle-power` on `mud_top_eco3_1` |
@@ -112,7 +113,7 @@ targets: `make tech`, `make synth-lane`, `make synth-top`.
 
 Own checks that the sign-off command does not make, each with a `-fault`
 target that must fail: `make flat-timing`, `margin-table`, `rc-fit`,
-`idle-power`, `reset-x` and `scan-shift`.
+`idle-power`, `reset-x`, `scan-shift` and `scan-shift-top`.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off, version 1.6d), Yosys with `read_slang`, OpenROAD and

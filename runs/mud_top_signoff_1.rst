@@ -4,8 +4,8 @@ Routed top: ECO rounds and first sign-off run
 The routed top of ``mud_top_drt_1`` (frozen RTL of b634524, lane views from
 ``mud_lane_eco_1``) was taken through its final stage, three ECO rounds and
 the sign-off command. The runs are ``mud_top_final_1``, ``mud_top_eco_1``,
-``mud_top_eco2_1`` to ``_3``, ``mud_top_eco3_1`` and
-``mud_top_signoff_1`` in runs.csv. Each ECO round reads the extraction of
+``mud_top_eco2_1`` to ``_3``, ``mud_top_eco3_1``, ``mud_top_signoff_1`` and
+``_2`` in runs.csv. Each ECO round reads the extraction of
 the round before, written by ``flow/top/extract.tcl`` in a session of its
 own, with capacitance at 1.12, 1.00 and 0.88 of the kit's nominal rules as
 sign-off reads them. The final stage writes the hand-off SPEFs with
@@ -158,7 +158,11 @@ counted with the 73.72 mW of its own run) and ir. Setup slack is
 +0.250 ns. The one hold miss is 2 ps on an input port in shift mode at the
 fast corner, where the port's budget starts at 0 ns and ``axil_clk``
 arrives at 1.66 ns. The levels item stays open while the lane's own run is
-open on its cell count. Both failures are now listed in signoff/pending.
+open on its cell count. Both failures are now listed in signoff/pending,
+and a second whole run on the same layout with those rows in place
+(``mud_top_signoff_2``, dbf53b9) ends::
+
+   SIGNOFF OPEN mud (not signed off): 26 passed; open: mutants, gatesim, slack, levels
 
 The kit's wells deck reported six NW.b1 markers in a run on the detailed
 route's GDS, each 1.66 um wide and as tall as an SRAM, where two SRAMs abut
@@ -182,9 +186,14 @@ Open
   clears only on a reset edge. The final netlist passes from every start in
   this run; on the second round's netlist it stopped the same way from
   ``seed3`` in lane 2.
-* The strict antenna deck for lane-edge nets was not run. The global route
-  stage places diodes at every lane input and at every gate that a lane
-  drives, and sign-off notes that it cannot check the lane inputs.
+* Sign-off's antenna check cannot see the lane inputs, whose abstract has
+  no gate area. The global route stage places diodes at every lane input
+  and at every gate that a lane drives. A copy of the kit's antenna deck
+  that counts every driver joined only by a higher metal as no protection,
+  run by hand on the final GDS (not a project check), marked two gates just
+  over the ratio of 200: one inside residual bank 2 at (4502.6, 1497) um
+  with a cumulative Metal3 ratio of 201.7, and a top gate at (2415.6,
+  1910) um with a cumulative Metal4 ratio of 201.6.
 * ``make idle-power`` on the routed netlists reads idle at 10.7% of load
   for the standard cells (43.5 mW against 407.0 mW, limit 15%), but fails
   because only 94.6% of the pins toggle in each window, under its 95%.

@@ -38,3 +38,4 @@ mud_top_eco2_2,2026-12-23,9a26d44,mud,eco2 (stopped: 2 antenna nets after 2 roun
 mud_top_eco2_3,2026-12-23,af36cae,mud,eco2 (401 nets routed again; 0 markers; 0 antenna nets),not run,not run,not run,0,0,not recorded
 mud_top_eco3_1,2026-12-23,6e729e1,mud,final after eco3 (three-corner hold -0.44 on axil_clk scan links),0.04,0.00,-0.44,0,0,11763096
 mud_top_signoff_1,2026-12-23,6e729e1,mud,signoff (FAIL: gatesim synth seed2 and hold -0.002 ns at one port; drc and lvs pass),0.250,0.00,-0.002,0,0,11763096
+mud_top_signoff_2,2026-12-23,dbf53b9,mud,signoff (OPEN: mutants gatesim slack levels; 26 checks pass),0.250,0.00,-0.002,0,0,11763096

@@ -23,7 +23,8 @@ The top has been routed on the lane's views, taken through three scripted
 ECO rounds and streamed to GDS. Its first whole sign-off run ends SIGNOFF
 FAIL on two items: gate-level simulation of the synthesized top from one
 random start, and a 2 ps hold miss at one input port in shift mode. Its drc,
-lvs, electrical and setup checks pass (`runs/mud_top_signoff_1.rst`).
+lvs, electrical and setup checks pass. With both items listed as open, a
+second run on the same layout ends SIGNOFF OPEN (`runs/mud_top_signoff_1.rst`).
 Open items are listed in `signoff/pending`.
 
 ## Targets and results
@@ -58,7 +59,7 @@ their run and commit.
 | scan shift through every lane chain | every chain shifts | 4 chains of 1,682 or 1,683 flops on the final lane netlist, 256 bits each, no error; the cut-chain fault case fails as required | `runs/own_checks_2.rst`, 036c126 |
 | scan shift through the top's chains | every chain shifts | 2 chains of 948 flops and one of 406 on the final top netlist, 256 bits each, no error; the cut-chain fault case fails as required | `make scan-shift-top` on `mud_top_eco3_1` |
 | no control output unknown after reset (Icarus) | none | every control output known for 600 cycles | `make reset-x`, 586bfcc |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (drc, lvs, electrical, structure, equiv, rtl, crossings, power, ir among them); gatesim and slack fail, mutants and levels open | `mud_top_signoff_1`, 6e729e1 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (drc, lvs, electrical, structure, equiv, rtl, crossings, power, ir among them); gatesim and slack fail, mutants and levels open. SIGNOFF OPEN once gatesim and slack are listed | `mud_top_signoff_1`, 6e729e1; `mud_top_signoff_2`, dbf53b9 |
 | idle power against load, standard cells | at most 15% | 10.7% (43.5 of 407.0 mW); the check fails on its pin-activity rule, 94.6% under 95% (open) | `make idle-power` on `mud_top_eco3_1` |
 
 The ENGINES choice stays at 2 (`runs/first_synthesis.rst`). The lane is

@@ -27,7 +27,7 @@ endef
 tech: $(TECH)
 
 build/tech/inputs.sha: FORCE
-	$(call hash_inputs,flow/tech/generate.tcl)
+	$(call hash_inputs,flow/tech/generate.tcl flow/tech/layer_rc.tcl)
 
 $(TECH) &: build/tech/inputs.sha
 	tclsh flow/tech/generate.tcl build/tech
@@ -191,3 +191,10 @@ ci:
 
 include flow/top/top.mk
 include flow/checks.mk
+
+# FULL RUN
+# Every level from the netlist to GDS, both sign-off runs and the own checks.
+# RECORD=1 writes the sign-off figures to runs/signoff.csv.
+.PHONY: signoff
+signoff:
+	scripts/full_run.sh

@@ -63,7 +63,18 @@ both buffers are full or in use, and while either ``rst_n`` or
   every beat up to and including the next ``tlast``.
 * A partial record cut by either reset is dropped.
 * After every drop the next beat starts a new record in the same buffer, and
-  the sticky ``DROP`` bit is set.
+  the sticky ``DROP`` bit is set, with two exceptions for a cut by a reset.
+
+A record cut by ``stream_rst_n`` sets ``DROP`` only when at least one of its
+beats has crossed the stream FIFO into the core domain by the time the core
+sees the stream reset. A record none of whose beats has crossed leaves no
+trace, as if it had not been sent, because the reset clears the FIFO's
+write side before the core can learn of the beat. A cut less than one
+``clk`` cycle after the first beat is taken leaves ``DROP`` clear, and a cut
+three or more ``clk`` cycles after it sets ``DROP``. In between, the result
+depends on the phase of the two clocks. A record cut by ``rst_n`` is dropped
+with everything else, and ``rst_n`` clears ``DROP`` and sets ``CORE_RESET``
+instead.
 
 A buffer is complete after its ``tlast`` has been written. It is in use from
 then until its record's stage 3 detection pass has ended.

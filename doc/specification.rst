@@ -290,8 +290,9 @@ axil_rst_n     clears the AXI4-Lite slave. A transfer in flight is         32 ``
                dropped with no response. Parameters and ready bits keep
                their values.
 stream_rst_n   clears both sides of the stream FIFO and the packer. A      32 ``clk`` cycles
-               partial record is dropped and sets the drop status bit.
-               Records already complete are kept.
+               partial record is dropped, and sets the drop status bit
+               once one of its beats has crossed the FIFO. Records
+               already complete are kept.
 ============== =========================================================== =================
 
 ``s_axis_tready`` is low while either ``rst_n`` or ``stream_rst_n`` is
@@ -360,8 +361,11 @@ outline.
   side (pins north), and a spine of standard cells about 120 um high between
   them (2 x 191.34 + 120 = 503 um, with the rest as halo).
 * The strips leave a gap at the centre, the hub, which holds the adder
-  tree and the broadcast registers. With 2,000 um lanes the gap between the
-  two pairs of banks is 1,452 um.
+  tree and the broadcast registers. The two banks of a pair stand 3.84 um
+  apart (eight sites, twice the row halo, so no row is left between them),
+  which clears the kit's n-well spacing of 1.66 um (NW.b1) between the
+  macros' wells. With 2,000 um lanes the gap between the two pairs of banks
+  is 1,444.32 um.
 * The upper arm holds the AXI4-Lite slave, the sequencer, the reset logic
   and the lane clock gates beside the ``clk`` pin. The lower arm holds the
   decision read-out with its whole product logic. The decision output pins
@@ -412,5 +416,43 @@ the first full pass:
   start, because the lane's gate-level bench from a random start found a
   spurious residual in record 0.
 
-The lane RTL is unchanged since ada97aa. From the freeze on, a change is
-made as an ECO on the frozen database, and coverage runs in CI.
+The design is not yet signed off, so a change after the freeze is rebuilt
+from RTL through the normal flow, and each needs a reason from a report, a
+review or a failing test:
+
+* Every core-domain clock gate except the ``axil_clk`` gate is open while
+  the synchronized core reset is asserted, in the same way as
+  ``test_mode`` opens it, and the stream FIFO's entry gates are open while
+  the stream reset is. This covers the four lane gates, the other gates of
+  the top, and the engine and SRAM gates in the lane. A register that is
+  reset asynchronously then also sees clock edges during reset, so it
+  leaves reset defined from any start state. The reason is the top's
+  gate-level run from the sign-off tool's random start ``seed2``
+  (``mud_top_signoff_1``): there the core reset synchronizer's output was
+  low from time zero and never fell, the lane clocks were gated off, and
+  lane 1 kept a random pass state. The ``axil_clk`` gate keeps its toggle
+  enable, which has no reset, so ``axil_clk`` stays at 57.6 MHz through a
+  core reset. Opened, it would run the AXI4-Lite slave at 115.2 MHz and
+  take a held request twice. Each SRAM's ``A_MEN`` is held inactive in
+  reset, so the open SRAM clocks do nothing. Reset is not idle, so the idle
+  figure is unchanged.
+* The sum that forms ``entry_phase`` in ``mud_user_params`` is written with
+  casts instead of concatenations, because Icarus 13 could not elaborate
+  the concatenations indexed by the loop variable and the four-state reset
+  simulation had to read a rewritten copy. An equivalence run between the
+  two versions of the module (Yosys ``equiv_make``, ``equiv_simple -seq 2``,
+  ``equiv_induct``) proved all 1,460 compared signals equal.
+* The rule for a record cut by ``stream_rst_n`` is settled in the
+  interface document (section Records in). The RTL already follows it,
+  so no logic changed.
+
+The lane's planned size is corrected after first synthesis. An engine
+needs 16 multipliers to keep one user-sample a cycle, and ``ENGINES`` is at
+its lowest accepted value, so the lane is about 56,500 cells (56,432 by the
+sign-off count at ``mud_lane_signoff_2``) and the block about 235,000,
+against the requirement's estimate of 79,000. The sign-off limit on the
+lane's size is twice the corrected figure, as the top's is twice its own.
+Function is neither cut nor padded to move the count. Sharing multipliers
+between the two passes is left for area recovery after the first release.
+The frozen outlines are goals on the die area: the lane at most
+2,601,000 um2 and the block at most 14,399,000 um2.

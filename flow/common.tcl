@@ -27,9 +27,21 @@ proc fail {message} {
   exit 1
 }
 
+# Only the lines of the loaded corners are applied.
 proc apply_layer_rc {} {
-  global tech
-  source $tech(rc)
+  global tech corners
+  set channel [open $tech(rc)]
+  set applied 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_\S+ -corner (\S+) } $line -> corner] && $corner in $corners} {
+      eval $line
+      incr applied
+    }
+  }
+  close $channel
+  if {$applied != 13 * [llength $corners]} {
+    fail "$applied layer RC lines applied for [llength $corners] corners"
+  }
 }
 
 # LOADING AND SAVING

@@ -87,6 +87,7 @@ module mud
   mud_clock_gate u_axil_gate (
     .clk       (clk),
     .enable    (axil_toggle),
+    .rst_n     (1'b1),
     .test_mode (test_mode),
     .gated_clk (axil_clk)
   );
@@ -336,6 +337,7 @@ module mud
   mud_clock_gate u_lane_gate_0 (
     .clk       (clk),
     .enable    (lane_enable[0]),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (lane_clk[0])
   );
@@ -343,6 +345,7 @@ module mud
   mud_clock_gate u_lane_gate_1 (
     .clk       (clk),
     .enable    (lane_enable[1]),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (lane_clk[1])
   );
@@ -350,6 +353,7 @@ module mud
   mud_clock_gate u_lane_gate_2 (
     .clk       (clk),
     .enable    (lane_enable[2]),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (lane_clk[2])
   );
@@ -357,6 +361,7 @@ module mud
   mud_clock_gate u_lane_gate_3 (
     .clk       (clk),
     .enable    (lane_enable[3]),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (lane_clk[3])
   );

@@ -31,6 +31,7 @@ module mud_adder_tree
   mud_clock_gate u_tree_gate (
     .clk       (clk),
     .enable    (regen),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .gated_clk (tree_clk)
   );

@@ -333,6 +333,7 @@ module mud_axil_regs
   mud_clock_gate u_cfg_gate (
     .clk       (clk),
     .enable    (cfg_active),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .gated_clk (cfg_clk)
   );

@@ -46,6 +46,7 @@ module mud_decision_out
     mud_clock_gate u_data_gate (
       .clk       (clk),
       .enable    (dec_valid[l]),
+      .rst_n     (rst_n),
       .test_mode (test_mode),
       .gated_clk (data_clk)
     );

@@ -191,6 +191,7 @@ module mud_lane
     mud_clock_gate u_clock_gate (
       .clk       (clk),
       .enable    (start || pass_running || engine_request || engine_busy[e]),
+      .rst_n     (rst_n),
       .test_mode (test_mode),
       .gated_clk (engine_clk)
     );

@@ -37,6 +37,7 @@ module mud_record_store (
   // BANKS
   mud_sram_512x64 u_bank_0 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .select     (select[0]),
     .write      (write[0]),
@@ -47,6 +48,7 @@ module mud_record_store (
 
   mud_sram_512x64 u_bank_1 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .select     (select[1]),
     .write      (write[1]),
@@ -57,6 +59,7 @@ module mud_record_store (
 
   mud_sram_512x64 u_bank_2 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .select     (select[2]),
     .write      (write[2]),
@@ -67,6 +70,7 @@ module mud_record_store (
 
   mud_sram_512x64 u_bank_3 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .select     (select[3]),
     .write      (write[3]),
@@ -100,6 +104,7 @@ module mud_record_store (
     mud_clock_gate u_held_gate (
       .clk       (clk),
       .enable    (reading[b]),
+      .rst_n     (rst_n),
       .test_mode (test_mode),
       .gated_clk (held_clk)
     );

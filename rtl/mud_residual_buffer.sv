@@ -30,6 +30,7 @@ module mud_residual_buffer (
   // BANKS
   mud_sram_512x64 u_bank_0 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .select     (select[0]),
     .write      (write[0]),
@@ -40,6 +41,7 @@ module mud_residual_buffer (
 
   mud_sram_512x64 u_bank_1 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .select     (select[1]),
     .write      (write[1]),
@@ -50,6 +52,7 @@ module mud_residual_buffer (
 
   mud_sram_512x64 u_bank_2 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .select     (select[2]),
     .write      (write[2]),
@@ -83,6 +86,7 @@ module mud_residual_buffer (
     mud_clock_gate u_held_gate (
       .clk       (clk),
       .enable    (reading[b]),
+      .rst_n     (rst_n),
       .test_mode (test_mode),
       .gated_clk (held_clk)
     );

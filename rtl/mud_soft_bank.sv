@@ -102,6 +102,7 @@ module mud_soft_bank (
 
   mud_sram_512x64 u_sram (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .select     (sram_select),
     .write      (sram_write),

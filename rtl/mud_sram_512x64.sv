@@ -1,6 +1,7 @@
 // Single-port 512x64 SRAM with its own clock gate and tied BIST pins.
 module mud_sram_512x64 (
   input  logic        clk,
+  input  logic        rst_n,        // synchronized core reset: clock open, access off
   input  logic        test_mode,
   input  logic        select,       // access in this cycle
   input  logic        write,        // whole-word write when selected, else read
@@ -14,13 +15,14 @@ module mud_sram_512x64 (
   mud_clock_gate u_clock_gate (
     .clk       (clk),
     .enable    (select),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .gated_clk (sram_clk)
   );
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
     .A_CLK       (sram_clk),
-    .A_MEN       (select),
+    .A_MEN       (select && rst_n),
     .A_WEN       (write),
     .A_REN       (!write),
     .A_ADDR      (address),

@@ -54,6 +54,7 @@ module mud_stream_fifo
     mud_clock_gate u_entry_gate (
       .clk       (write_clk),
       .enable    (entry_select),
+      .rst_n     (write_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );

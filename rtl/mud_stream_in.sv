@@ -179,6 +179,7 @@ module mud_stream_in
   mud_clock_gate u_entry_gate (
     .clk       (clk),
     .enable    (read_take),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .gated_clk (entry_clk)
   );

@@ -97,7 +97,7 @@ module mud_user_params (
     end else begin
       for (int user = 0; user < 8; user++) begin
         amplitude[user] <= amplitude_next[user];
-        entry_phase[user] <= {phase_next[user], 4'd0} + {{4{frequency_next[user][15]}}, frequency_next[user]};
+        entry_phase[user] <= (20'(phase_next[user]) << 4) + 20'($signed(frequency_next[user]));
         frequency[user] <= frequency_next[user];
         timing[user] <= timing_next[user];
       end

@@ -63,3 +63,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_record_cycles"
 max = 90000
+
+[[goal]]
+figure = "die_area_um2"
+max = 14399000

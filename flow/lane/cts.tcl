@@ -8,6 +8,7 @@ read_constraints constraints/$level.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/clock_taps.tcl
 
 # SRAM CLOCK GATES
 # Each bank's own gate is taken off the clock before the tree is built and
@@ -48,6 +49,99 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ENGINE CLOCK GATES
+# The builder hangs each engine's gate where its branch of some 2,600 flops
+# comes about 0.2 ns after the ungated flops. Each gate takes the tap of
+# the ungated tree at which its flops meet the aim, so gated and ungated
+# sinks stand at the same depth.
+set clock_root [[$block findBTerm clk] getNet]
+proc free_mean {} {
+  set pins {}
+  foreach pin [tree_sinks $::clock_root] {
+    if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return [mean_arrival $pins]
+}
+set engine_gates {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] && [regexp {^g_engine\\?\[\d\\?\]\.u_clock_gate\.} [$inst getName]]} {
+    lappend engine_gates $inst
+  }
+}
+if {[llength $engine_gates] != 2} {
+  fail "expected 2 engine clock gates, found [llength $engine_gates]"
+}
+foreach gate $engine_gates {
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  $pin connect $clock_root
+}
+estimate_parasitics -placement
+
+# A gate on the clk net cannot come earlier, so the aim lies midway between
+# the ungated flops and the later engine at its earliest.
+set latest [tcl::mathfunc::max {*}[lmap gate $engine_gates {gate_sinks_mean $gate}]]
+set aim [expr {max([free_mean], ([free_mean] + $latest) / 2)}]
+set clock_nets [tree_nets $clock_root]
+foreach gate $engine_gates {
+  set before [gate_sinks_mean $gate]
+  set tap [hang_gate $gate [list gate_sinks_mean $gate] $aim $clock_nets]
+  puts [format "%s on %s, flops %.3f ns (%.3f on the clk net) against %.3f ns" [$gate getName] [$tap getName] \
+    [gate_sinks_mean $gate] $before $aim]
+}
+
+# LEAF BALANCE
+# The builder leaves the flops of some leaf nets 0.3 ns early. A leaf net
+# whose flops come more than 0.12 ns before the mean of every flop gets a
+# buffer in front of them, for up to three rounds, so the lane's registers
+# stay inside its share of the block's skew window.
+proc leaf_flops {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+set leaf_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set nets [tree_nets $clock_root]
+  foreach gate $engine_gates {
+    lappend nets {*}[tree_nets [output_net $gate]]
+  }
+  set leaves {}
+  set all_pins {}
+  foreach net $nets {
+    set pins [leaf_flops $net]
+    if {[llength $pins] > 0} {
+      lappend leaves [list $net $pins]
+      lappend all_pins {*}$pins
+    }
+  }
+  set mean [mean_arrival $all_pins]
+  set early 0
+  foreach leaf $leaves {
+    lassign $leaf net pins
+    if {[mean_arrival $pins] < $mean - 0.12} {
+      set driver [[$net getFirstOutput] getInst]
+      buffer_on -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_4 \
+        -buffer_name clk_leaf_delay -location [microns [$driver getLocation]]
+      incr early
+    }
+  }
+  puts [format "leaf balance round %d: mean %.3f ns, %d early leaf nets delayed" $round $mean $early]
+  incr leaf_buffers $early
+  if {$early == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "leaf delay buffers: $leaf_buffers"
+
 # MEAN REGISTER CLOCK
 set corner slow_1p08V_125C
 set total 0.0
@@ -70,23 +164,6 @@ puts [format "mean register clock arrival %.3f ns over %d pins" $mean_arrival $c
 # 0.4 ns. Taps are nets of the gate's branch with a pin within 120 um, and
 # the tap whose bank clock lands nearest the aim is kept.
 set early_aim 0.4
-
-proc net_distance {net x y} {
-  set nearest 1e12
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest [expr {min($nearest, abs($px - $x) + abs($py - $y))}]
-  }
-  return $nearest
-}
-
-proc net_arrival {net} {
-  set driver [$net getFirstOutput]
-  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
-}
 
 foreach {gate sram} $sram_gates branch_net $branch_nets {
   set pin [$gate findITerm CLK]
@@ -232,6 +309,43 @@ report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} > $reports/hold_paths.rpt
 report_checks -path_delay min -to $sram_inputs -scenes $corner -group_path_count 10 > $reports/sram_hold.rpt
 report_clock_skew > $reports/skew.rpt
+
+# CLOCK REPORT
+# The block's core skew window is 0.25 ns either side of the top's aim, so
+# the lane's registers are held to a spread of 0.40 ns here, which leaves
+# 0.10 ns for the top's placement of the lane and for extraction.
+set skew_target 0.40
+set branches [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  set cell [get_cells -of_objects $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string match sg13g2_*df* [get_property $cell ref_name]] || ![string is double -strict $arrival] || abs($arrival) > 1e3} {
+    continue
+  }
+  set branch ungated
+  regexp {^g_engine\\?\[(\d)\\?\]} [get_full_name $cell] -> engine
+  if {[info exists engine]} {
+    set branch engine_$engine
+    unset engine
+  }
+  dict lappend branches $branch $arrival
+  dict lappend branches all $arrival
+}
+set channel [open $reports/clock.rpt w]
+dict for {branch arrivals} $branches {
+  set total 0.0
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  puts $channel [format "%-9s %5d flops, mean %.3f ns, %.3f to %.3f ns" $branch [llength $arrivals] \
+    [expr {$total / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+set all [dict get $branches all]
+set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+puts $channel [format "register spread %.3f ns against a target of %.2f ns: %s" $spread $skew_target \
+  [expr {$spread <= $skew_target ? "met" : "missed"}]]
+close $channel
+puts [exec cat $reports/clock.rpt]
 tee -quiet -file $reports/area.rpt {report_design_area}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 check_endpoints $reports/check_setup.rpt

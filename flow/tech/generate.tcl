@@ -173,17 +173,17 @@ if {[llength $tracks] != 7} {
 write_lines $out/tracks.tcl $tracks
 
 # LAYER RC
-# The platform's correlated values, until the fit on this block replaces them.
+# The table fitted on this block's extraction, one value a layer and corner.
 set rc {}
-set channel [open $platform/setRC.tcl]
+set channel [open flow/tech/layer_rc.tcl]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^set_(layer|wire)_rc } $line]} {
+  if {[regexp {^set_(layer|wire)_rc -corner } $line]} {
     lappend rc $line
   }
 }
 close $channel
-if {[llength $rc] < 13} {
-  fail "only [llength $rc] RC lines read from $platform/setRC.tcl"
+if {[llength $rc] != 3 * 13} {
+  fail "[llength $rc] RC lines in flow/tech/layer_rc.tcl, expected 13 for each of 3 corners"
 }
 write_lines $out/rc.tcl $rc
 

@@ -144,14 +144,16 @@ foreach check {-max_capacitance -max_slew} {
 }
 
 # HOLD
-# Each endpoint under 0.02 ns of hold at any corner, with at least 1 ns of
-# setup, gets a delay cell in front of its pin. With the three corners in
-# one session, scan links from axil_clk into clk read short by up to
-# 0.65 ns, which sign-off, one corner at a time, does not see; they get a
-# delay cell too, since their setup allows it.
+# Each endpoint under the round's hold margin at any corner, with at least
+# 1 ns of setup, gets a delay cell in front of its pin. With the three
+# corners in one session, scan links from axil_clk into clk read short by
+# up to 0.65 ns, which sign-off, one corner at a time, does not see; they
+# get a delay cell too, since their setup allows it. Shift mode's endpoints
+# come from a session of their own with the fast corner alone.
+set hold_margin 0.05
 set delay_cells 0
 sta::redirect_string_begin
-report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0.02 -format end
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin -format end
 set text [sta::redirect_string_end]
 set endpoints {}
 foreach line [split $text \n] {
@@ -159,6 +161,17 @@ foreach line [split $text \n] {
     lappend endpoints $pin_name
   }
 }
+if {[catch {exec env CORNERS=fast_1p32V_m40C HOLD_MARGIN=$hold_margin openroad -no_init -threads 4 -exit \
+    -log build/$level/eco3/shift_hold.log flow/top/shift_hold.tcl} message]} {
+  fail "shift-mode hold session stopped: [string range $message end-400 end]"
+}
+set channel [open build/$level/eco3/shift_hold.txt]
+foreach pin_name [split [string trim [read $channel]] \n] {
+  if {$pin_name ne "" && $pin_name ni $endpoints} {
+    lappend endpoints $pin_name
+  }
+}
+close $channel
 foreach pin_name $endpoints {
   set setup [get_property [get_pins $pin_name] slack_max]
   if {$setup < 1.0} {

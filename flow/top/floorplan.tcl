@@ -92,10 +92,14 @@ set channel [expr {($band - 2 * $sram_height - $spine) / 2}]
 set channel [expr {round($channel / 0.005) * 0.005}]
 set record_y [expr {$band_north - $channel - $sram_height}]
 set residual_y [expr {$band_south + $channel}]
+# Banks of a pair stand apart by twice the row halo, so that no row is left
+# between them, which clears the kit's n-well spacing (NW.b1, 1.66 um)
+# between the macros' wells.
+set bank_gap [expr {8 * $tech(site_width)}]
 set slot_x [list \
   $west \
-  [expr {$west + $sram_width}] \
-  [expr {$east - 2 * $sram_width}] \
+  [expr {$west + $sram_width + $bank_gap}] \
+  [expr {$east - 2 * $sram_width - $bank_gap}] \
   [expr {$east - $sram_width}]]
 
 proc sram_of {store bank} {
@@ -117,7 +121,7 @@ foreach bank {0 1 2} slot {0 1 3} {
 }
 check_macros
 puts [format "band: channels %.3f um, spine %.2f um, hub %.2f um" $channel \
-  [expr {$record_y - $residual_y - $sram_height}] [expr {$east - $west - 4 * $sram_width}]]
+  [expr {$record_y - $residual_y - $sram_height}] [expr {$east - $west - 4 * $sram_width - 2 * $bank_gap}]]
 
 # ROWS AND KEEP-OUTS
 # One row of halo keeps the SRAM pins reachable. The channels between a lane
@@ -245,7 +249,7 @@ add_region upper_arm [list $arm_west $band_north $arm_east $north] \
 # length of the spine. The region spans the band's full height: one of the
 # spine's alone made global placement diverge, since the placer counts
 # 0.153 mm2 of fixed area in every region, whatever it holds.
-set hub_west [expr {$west + 2 * $sram_width}]
+set hub_west [expr {$west + 2 * $sram_width + $bank_gap}]
 add_region stream_hub [list $hub_west $band_south [expr {$hub_west + 500.0}] $band_north] \
   {u_stream_in.* u_stream_reset_sync.* store_data* store_word* store_write* store_buffer*}
 

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Steps of the full run behind make signoff. The lane's sign-off runs beside
+# the top's flow, and the own checks beside the top's sign-off. Every step is
+# timed, and the run ends with one line per step and the sign-off results.
+set -u
+cd "$(dirname "$0")/.."
+
+RUN=build/full_run
+mkdir -p $RUN
+rm -f $RUN/steps.txt
+RECORD=${RECORD:-}
+record_flag=()
+[ -n "$RECORD" ] && record_flag=(--record)
+start_all=$SECONDS
+date -u +"start %Y-%m-%d %H:%M:%S UTC" > $RUN/time.txt
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $* ($(date -u +%H:%M:%S))"
+  if "$@" > $RUN/$name.log 2>&1; then
+    echo "$name pass $((SECONDS - start)) s" >> $RUN/steps.txt
+    echo "   $name pass ($((SECONDS - start)) s)"
+  else
+    echo "$name FAIL $((SECONDS - start)) s" >> $RUN/steps.txt
+    echo "   $name FAIL ($((SECONDS - start)) s)"
+    tail -n 20 $RUN/$name.log | sed 's/^/   | /'
+    return 1
+  fi
+}
+
+# LANE FLOW AND TOP SYNTHESIS
+step synth-top make synth-top &
+top_synth=$!
+step lane-flow make lane-handoff || { wait; exit 1; }
+wait $top_synth || exit 1
+
+# TOP FLOW BESIDE THE LANE'S SIGN-OFF
+step signoff-lane signoff run signoff/mud_lane.toml -j 4 "${record_flag[@]}" --out build/signoff/mud_lane &
+lane_signoff=$!
+step top-flow make top-final top-handoff || { wait; exit 1; }
+
+# TOP SIGN-OFF BESIDE THE OWN CHECKS
+step signoff-mud signoff run signoff/mud.toml -j 6 "${record_flag[@]}" --out build/signoff/mud &
+top_signoff=$!
+for check in reset-x scan-shift scan-shift-top flat-timing margin-table rc-fit idle-power; do
+  step $check make $check
+  step $check-fault make $check-fault
+done
+wait $lane_signoff
+wait $top_signoff
+
+# SUMMARY
+echo "wall time $((SECONDS - start_all)) s" >> $RUN/time.txt
+date -u +"end %Y-%m-%d %H:%M:%S UTC" >> $RUN/time.txt
+for level in mud_lane mud; do
+  grep -h "^SIGNOFF" $RUN/signoff-$( [ $level = mud ] && echo mud || echo lane ).log | tail -n 1 | sed "s/^/$level: /"
+done | tee $RUN/signoff.txt
+cat $RUN/steps.txt $RUN/time.txt
+! grep -q " FAIL " $RUN/steps.txt

@@ -21,7 +21,8 @@ define hash_inputs
 	@sha256sum $(1) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
-.PHONY: FORCE tech synth-lane synth-top lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-eco lane-final lane-abstract lane-handoff handoff check-endpoints-fault check-gds-fault ci-flow ci clean-lane
+PHONY_PLAN := lane-plan-views
+.PHONY: FORCE $(PHONY_PLAN) tech synth-lane synth-top lane-floorplan lane-pdn lane-place lane-cts lane-grt lane-drt lane-eco lane-final lane-abstract lane-handoff handoff check-endpoints-fault check-gds-fault ci-flow ci clean-lane
 
 # TECHNOLOGY SET-UP
 tech: $(TECH)
@@ -76,7 +77,7 @@ $(LANE)/place/inputs.sha: $(LANE)/pdn/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/place.tcl flow/scan/stitch.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
 $(LANE)/cts/inputs.sha: $(LANE)/place/mud_lane.odb FORCE
-	$(call hash_inputs,$< flow/lane/cts.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< flow/lane/cts.tcl flow/clock_taps.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
 $(LANE)/grt/inputs.sha: $(LANE)/cts/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/grt.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
@@ -145,6 +146,27 @@ VIEW_PARASITICS := $(VIEWS)/mud_lane_%.spef
 endif
 $(VIEWS)/mud_lane_%.lib: $(VIEWS)/inputs.sha $(VIEWS)/mud_lane.view.sdc $(VIEW_PARASITICS)
 	ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=$* $(OPENROAD) -log $(@D)/lib_$*.log flow/lane/abstract_lib.tcl
+
+# PLANNING VIEWS
+# The top's floorplan, placement, clock tree and global route read views of
+# the lane after its clock tree, so that they run beside the lane's routing.
+# The LEF carries the same pins and fully blocked layers as the final one,
+# and the top's ECO rounds, final stage and sign-off read the final views.
+PLAN_VIEWS := $(LANE)/plan_views
+PLAN_VIEW_LIBS := $(foreach corner,$(CORNERS),$(PLAN_VIEWS)/mud_lane_$(corner).lib)
+lane-plan-views: $(PLAN_VIEWS)/mud_lane.lef $(PLAN_VIEW_LIBS)
+
+$(PLAN_VIEWS)/inputs.sha: $(LANE)/cts/mud_lane.odb FORCE
+	$(call hash_inputs,$< flow/lane/abstract_lef.tcl flow/lane/abstract_lib.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+
+$(PLAN_VIEWS)/mud_lane.lef: $(PLAN_VIEWS)/inputs.sha
+	ABSTRACT_STAGE=cts VIEWS_DIR=$(@D) $(OPENROAD) -log $(@D)/lef.log flow/lane/abstract_lef.tcl
+
+$(PLAN_VIEWS)/mud_lane.view.sdc: $(PLAN_VIEWS)/inputs.sha
+	grep -Ev '^\s*set_driving_cell\b' constraints/mud_lane.func.sdc > $@
+
+$(PLAN_VIEWS)/mud_lane_%.lib: $(PLAN_VIEWS)/inputs.sha $(PLAN_VIEWS)/mud_lane.view.sdc
+	ABSTRACT_STAGE=cts VIEWS_DIR=$(@D) CORNERS=$* $(OPENROAD) -log $(@D)/lib_$*.log flow/lane/abstract_lib.tcl
 
 # HAND-OFF
 # Every level's views for the next. The top's part joins as a rule of its

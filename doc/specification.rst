@@ -256,6 +256,8 @@ configuration access. The parameter registers sit directly on the lane's
 clock with no further gate, while the engines have their own enable gates.
 Each SRAM clock is gated on the SRAM's own accesses. All gates are
 ``sg13g2_slgcp_1`` behind ``mud_clock_gate`` and ``test_mode`` opens them.
+Every gate but the ``axil_clk`` gate is also open while the synchronized
+reset of its domain is asserted (section RTL freeze).
 
 ``axil_phase`` is high in the core cycle that ends on a rising edge of the
 chip's 57.6 MHz AXI4-Lite clock. The enable of the ``axil_clk`` gate is a
@@ -301,6 +303,47 @@ asserted or being released. ``s_axil_awready``, ``s_axil_wready`` and
 while ``rst_n`` is. The 32-cycle length covers the two-stage synchronizers
 of every clock, at least three edges of ``stream_clk`` and ``axil_clk``, and
 the four-cycle transfer of a FIFO pointer.
+
+Clock trees
+-----------
+
+Core skew is the spread of clock arrival over every core register of the
+block, lanes and top together, at the slow and the fast corner. SRAM clock
+pins are left out, because the banks are clocked early on purpose. The
+0.6 ns is spent as one window around the top's aim: at each corner every
+core register, the lanes' through their views, arrives within 0.25 ns of
+it. That gives at most 0.50 ns and leaves 0.10 ns for the lane view's
+latency moving differently from the top's wires. Insertion from the ``clk``
+pin to the latest register stays under 5.1 ns.
+
+In the lane, the tree builder clusters the flops by eight, since the kit's
+Liberty limits every buffer to a fanout of eight, and builds with
+``sg13g2_buf_16`` at the root and ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+below, about ten levels deep. The two engine gates are then moved to the
+taps of the ungated tree at which their own flops meet the aim, midway
+between the ungated flops and the later engine hung on the ``clk`` net, so
+that gated and ungated flops stand at the same depth. A leaf net whose
+flops still come more than 0.12 ns before the mean of all flops gets an
+``sg13g2_buf_4`` in front of them, for up to three rounds. Each SRAM's gate
+is hung on its engine's branch where the bank is clocked about 0.4 ns
+(0 to 0.6 ns) ahead of the registers. The lane's clock tree stage holds the
+register spread to 0.40 ns and reports it per branch.
+
+In the top, a ``sg13g2_buf_16`` stands at each clock pin. The four lane
+gates stand beside the ``clk`` root, and each lane's ``clk`` pin has its
+own ``sg13g2_buf_16`` with ``sg13g2_buf_8`` repeaters every 400 um back to
+its gate. A lane's registers are clocked at its ``clk`` pin plus the mean
+of the shortest and longest clock paths that its view gives, and the lane
+gate takes the tap at which that sum meets the top's flops. If the lanes
+come later than the top's flops even from the root, a chain of
+``sg13g2_buf_8`` after the root delays the top's tree. The gates of the
+top's units, the bank read registers' gates among them, are moved to the
+taps at which their flops meet the mean of the ungated flops, so those
+registers sit on the core tree and not on an SRAM branch. Leaf nets more
+than 0.12 ns early get a buffer, and leaf buffers more than 0.20 ns late
+move one level up, for up to four rounds. The SRAM gates are hung 0.4 ns
+ahead of the top's flops. A second pass, after legalization, hangs again
+every gate, lane and bank that is off its aim by more than 0.1 ns.
 
 Modes and test
 --------------

@@ -14,6 +14,9 @@ load_stage $level $stage
 # write_timing_model counts the clock port's driver into every arc. make
 # writes that copy once for all corners.
 set views build/$level/abstract
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views $::env(VIEWS_DIR)
+}
 read_constraints $views/$level.view.sdc
 if {$stage ne "place"} {
   set_propagated_clock [all_clocks]
@@ -24,7 +27,7 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name ${level}_$corner -cell_name $level build/$level/abstract/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # PIN NAMES
 # The top reads this view beside the LEF and the netlist, and OpenROAD crashed
@@ -36,7 +39,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend ports [$bterm getName]
   }
 }
-set channel [open build/$level/abstract/${level}_$corner.lib]
+set channel [open $views/${level}_$corner.lib]
 set text [read $channel]
 close $channel
 set pins {}
@@ -48,7 +51,7 @@ foreach {match name} [regexp -all -inline {pin\s*\(\s*"?([^")]+?)"?\s*\)} $text]
 set missing [lmap port $ports {expr {$port in $pins ? [continue] : $port}}]
 set extra [lmap pin $pins {expr {$pin in $ports ? [continue] : $pin}}]
 if {[llength $missing] > 0 || [llength $extra] > 0} {
-  file delete build/$level/abstract/${level}_$corner.lib
+  file delete $views/${level}_$corner.lib
   fail "view pins differ from the block's ports: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
 }
 puts "abstract_lib: [llength $pins] pins match the block's ports"

@@ -10,6 +10,8 @@ TOP_OPENROAD := openroad -no_init -threads 4 -exit
 # with LANE_VIEWS=$(TOP)/provisional.
 LANE_VIEWS ?= $(LANE)/abstract
 LANE_VIEW_FILES := $(LANE_VIEWS)/mud_lane.lef $(foreach corner,$(CORNERS),$(LANE_VIEWS)/mud_lane_$(corner).lib)
+LANE_PLAN_VIEWS ?= $(PLAN_VIEWS)
+LANE_PLAN_VIEW_FILES := $(LANE_PLAN_VIEWS)/mud_lane.lef $(foreach corner,$(CORNERS),$(LANE_PLAN_VIEWS)/mud_lane_$(corner).lib)
 
 top-views: $(LANE_VIEW_FILES)
 
@@ -29,20 +31,20 @@ top-eco2: $(TOP)/eco2/mud.odb
 top-eco3: $(TOP)/eco3/mud.odb
 top-final: $(TOP)/final/mud.odb $(TOP)/final/mud.gds
 
-$(TOP)/floorplan/inputs.sha: build/mud/synth/mud.v $(LANE_VIEW_FILES) FORCE
-	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/floorplan.tcl flow/scan/replace.tcl $(LANE_COMMON))
+$(TOP)/floorplan/inputs.sha: build/mud/synth/mud.v $(LANE_PLAN_VIEW_FILES) FORCE
+	$(call hash_inputs,$< $(LANE_PLAN_VIEW_FILES) flow/top/floorplan.tcl flow/scan/replace.tcl $(LANE_COMMON))
 
 $(TOP)/pdn/inputs.sha: $(TOP)/floorplan/mud.odb FORCE
 	$(call hash_inputs,$< flow/top/pdn.tcl $(LANE_COMMON))
 
 $(TOP)/place/inputs.sha: $(TOP)/pdn/mud.odb FORCE
-	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/place.tcl flow/scan/stitch.tcl constraints/mud.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< $(LANE_PLAN_VIEW_FILES) flow/top/place.tcl flow/scan/stitch.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 $(TOP)/cts/inputs.sha: $(TOP)/place/mud.odb FORCE
-	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/cts.tcl constraints/mud.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< $(LANE_PLAN_VIEW_FILES) flow/top/cts.tcl flow/clock_taps.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 $(TOP)/grt/inputs.sha: $(TOP)/cts/mud.odb FORCE
-	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/grt.tcl constraints/mud.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< $(LANE_PLAN_VIEW_FILES) flow/top/grt.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 $(TOP)/drt/inputs.sha: $(TOP)/grt/mud.odb FORCE
 	$(call hash_inputs,$< flow/top/drt.tcl $(LANE_COMMON))
@@ -74,8 +76,11 @@ $(TOP)/eco3/inputs.sha: $(TOP)/eco2/mud.odb $(TOP_ECO2_SPEFS) FORCE
 $(TOP)/final/inputs.sha: $(TOP)/eco3/mud.odb FORCE
 	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/top/final.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
+STAGE_VIEWS = $(LANE_VIEWS)
+$(foreach stage,floorplan place cts grt,$(TOP)/$(stage)/mud.odb): STAGE_VIEWS = $(LANE_PLAN_VIEWS)
+
 $(TOP)/%/mud.odb: $(TOP)/%/inputs.sha
-	LANE_VIEWS=$(LANE_VIEWS) $(TOP_OPENROAD) -log $(@D)/$*.log flow/top/$*.tcl
+	LANE_VIEWS=$(STAGE_VIEWS) $(TOP_OPENROAD) -log $(@D)/$*.log flow/top/$*.tcl
 
 # LAYOUT
 # The top's stream holds the lane's own GDS and the kit's cell and SRAM

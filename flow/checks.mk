@@ -12,19 +12,10 @@ compile = mkdir -p $(1) && iverilog -g2012 -I $(SRAM_MODELS) -s $(2) -o $(1)/sim
 	|| { grep -v "ifnone with an edge" $(1)/compile.log | tail -n 20; echo "$(2): compile failed"; exit 1; }
 
 # RESET FROM X
-# Icarus 13 cannot elaborate the concatenations of entry_phase, where they are
-# indexed by the loop variable. The bench reads a copy of mud_user_params.sv
-# with the same sum written as casts, and fails if the line has changed.
-RESET_X_RTL := $(subst rtl/mud_user_params.sv,$(CHECKS)/rtl/mud_user_params.sv,$(RTL))
-ENTRY_PHASE_CONCAT := {phase_next\[user\], 4'd0} + {{4{frequency_next\[user\]\[15\]}}, frequency_next\[user\]}
-ENTRY_PHASE_CAST := (20'(phase_next[user]) << 4) + 20'(\$$signed(frequency_next[user]))
+# The bench compiles the committed RTL as it stands.
+RESET_X_RTL := $(RTL)
 
-$(CHECKS)/rtl/mud_user_params.sv: rtl/mud_user_params.sv flow/checks.mk
-	@mkdir -p $(@D)
-	sed "s/$(ENTRY_PHASE_CONCAT)/$(ENTRY_PHASE_CAST)/" $< > $@
-	@test "$$(diff $< $@ | grep -c '^>')" -eq 1 && grep -qF '$$signed(frequency_next[user])' $@ || { echo "reset-x: FAIL, the entry_phase line of $< has changed"; rm -f $@; exit 1; }
-
-reset-x: $(CHECKS)/rtl/mud_user_params.sv
+reset-x:
 	@test -n "$(RTL)" || { echo "reset-x: FAIL, design.json lists no RTL files"; exit 1; }
 	$(call compile,$(CHECKS)/reset_x,reset_x_tb,$(KIT_MODELS) $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv)
 	timeout 600 vvp -n $(CHECKS)/reset_x/sim.vvp | tee $(CHECKS)/reset_x/sim.log
@@ -33,7 +24,7 @@ reset-x: $(CHECKS)/rtl/mud_user_params.sv
 # The AXI4-Lite reset is released 1 ns after time zero, ahead of the first
 # clock edge, so the slave is never cleared. The check must fail and name the
 # slave's ready outputs.
-reset-x-fault: $(CHECKS)/rtl/mud_user_params.sv
+reset-x-fault:
 	@test -n "$(RTL)" || { echo "reset-x-fault: FAIL, design.json lists no RTL files"; exit 1; }
 	$(call compile,$(CHECKS)/reset_x_fault,reset_x_tb,-P reset_x_tb.AXIL_RESET_CYCLES=0 $(KIT_MODELS) $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv)
 	@if timeout 600 vvp -n $(CHECKS)/reset_x_fault/sim.vvp > $(CHECKS)/reset_x_fault/sim.log 2>&1; then \
@@ -115,7 +106,9 @@ scan-shift-top-fault: $(CHECKS)/flop_models.v
 # Both levels' routed netlists and parasitics, with every lane copy read as
 # its netlist. Each corner is timed in a session of its own, because with
 # several corners loaded a generated clock's latency mixes them. CORNER in a
-# SPEF path stands for the corner's name.
+# SPEF path stands for the corner's name. Besides the core skew, every part
+# (the top and each lane) must keep its clk registers within 0.25 ns of the
+# top's own mean arrival, in a window report of each corner.
 STA := sta -no_init -no_splash -threads 4 -exit
 FLAT_TOP_NETLIST ?= $(TOP)/final/mud.v
 FLAT_TOP_SPEF ?= $(TOP)/final/mud_CORNER.spef
@@ -125,21 +118,29 @@ FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 FLAT := $(CHECKS)/flat_timing
 
 # $(1) folder, $(2) corner, $(3) top SPEF
-flat_session = CORNER=$(2) REPORT=$(1)/$(2).rpt TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(3) \
+flat_session = CORNER=$(2) REPORT=$(1)/$(2).rpt WINDOW_REPORT=$(1)/$(2)_window.rpt TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(3) \
 	LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(subst CORNER,$(2),$(FLAT_LANE_SPEF)) TOP_SDC=constraints/mud.func.sdc \
 	timeout 3600 $(STA) flow/checks/flat_timing.tcl > $(1)/$(2).log 2>&1 \
-	|| { tail -n 5 $(1)/$(2).log; rm -f $(1)/$(2).rpt; echo "flat-timing: FAIL, the $(2) session stopped"; exit 1; }
+	|| { tail -n 5 $(1)/$(2).log; rm -f $(1)/$(2).rpt $(1)/$(2)_window.rpt; echo "flat-timing: FAIL, the $(2) session stopped"; exit 1; }
+
+# $(1) folder, $(2) corners
+flat_windows = for corner in $(2); do \
+	  test -s $(1)/$${corner}_window.rpt || { echo "flat-timing: FAIL, no window report for $$corner"; exit 1; }; \
+	  cat $(1)/$${corner}_window.rpt; echo; done; \
+	! grep -q "^flat-timing window: FAIL" $(addprefix $(1)/,$(addsuffix _window.rpt,$(2)))
 
 flat-timing:
 	@rm -rf $(FLAT) && mkdir -p $(FLAT)
 	@$(call flat_session,$(FLAT),slow_1p08V_125C,$(subst CORNER,slow_1p08V_125C,$(FLAT_TOP_SPEF)))
 	@$(call flat_session,$(FLAT),fast_1p32V_m40C,$(subst CORNER,fast_1p32V_m40C,$(FLAT_TOP_SPEF)))
-	@$(PYTHON) scripts/flat_timing.py $(FLAT) $(FLAT_CORNERS) \
-	  --inputs "$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)"
+	@status=0; $(call flat_windows,$(FLAT),$(FLAT_CORNERS)) || status=1; \
+	$(PYTHON) scripts/flat_timing.py $(FLAT) $(FLAT_CORNERS) \
+	  --inputs "$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF)" || status=1; \
+	if [ $$status -ne 0 ]; then grep -h "^flat-timing window: FAIL" $(FLAT)/*_window.rpt; exit 1; fi
 
 # The top's wire to the clock pin of u_lane_3 gets 100 times its resistance
 # and capacitance in a copy of the slow SPEF. The check must fail on skew,
-# with the latest register in that lane.
+# with the latest register in that lane, and on that lane's window.
 flat-timing-fault:
 	@rm -rf $(FLAT)_fault && mkdir -p $(FLAT)_fault
 	$(PYTHON) scripts/spef_fault.py $(subst CORNER,slow_1p08V_125C,$(FLAT_TOP_SPEF)) $(FLAT)_fault/mud.spef \
@@ -149,97 +150,122 @@ flat-timing-fault:
 	  cat $(FLAT)_fault/check.log; echo "flat-timing-fault: the slow lane clock was not caught"; exit 1; fi
 	@grep -Eq "^slow_1p08V_125C +core skew +[0-9.]+ +<= 0.6 +FAIL +.* to u_lane_3/" $(FLAT)_fault/check.log || { \
 	  cat $(FLAT)_fault/check.log; echo "flat-timing-fault: the check failed for another reason"; exit 1; }
+	@if ( $(call flat_windows,$(FLAT)_fault,slow_1p08V_125C) ) > $(FLAT)_fault/window.log 2>&1; then \
+	  cat $(FLAT)_fault/window.log; echo "flat-timing-fault: the window of u_lane_3 was not caught"; exit 1; fi
+	@grep -Eq "^u_lane_3 +[0-9]+ +[-+][0-9.]+ +[-+][0-9.]+ +FAIL " $(FLAT)_fault/window.log \
+	  && grep -q "^flat-timing window: FAIL, slow_1p08V_125C .*u_lane_3 " $(FLAT)_fault/window.log || { \
+	  cat $(FLAT)_fault/window.log; echo "flat-timing-fault: the window check failed for another reason"; exit 1; }
 	@grep "core skew" $(FLAT)_fault/check.log
+	@grep "^u_lane_3 " $(FLAT)_fault/window.log
 	@echo "flat-timing-fault: slow lane clock caught"
 
 # MARGIN TABLE
-# Setup and hold of each level at placement, after the tree and at global
-# route, from the stages' own reports, against the routed netlist with its
-# extracted parasitics. The routed column takes the worse of the slow and
-# fast corners, each timed alone. The top is timed with the lane views.
+# Each level's placement, tree and global-route databases, each timed on
+# the estimate that the stage reports with, against the routed database
+# before any ECO with its extracted parasitics. Each level, stage and
+# corner is timed in a session of its own, and the top with the lane
+# views. The table ($(MARGIN)/report.txt) is the one kept under
+# runs/margins/ for each full run.
 MARGIN := $(CHECKS)/margin_table
 MARGIN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+MARGIN_STAGES := place cts grt routed
+MARGIN_WORST := 100
+MARGIN_ROOT_mud_lane ?= $(LANE)
+MARGIN_ROOT_mud ?= $(TOP)
 
-# $(1) folder, $(2) level, $(3) netlist, $(4) SPEF with CORNER, $(5) corner
-level_session = mkdir -p $(1)/$(2) && LEVEL=$(2) CORNER=$(5) REPORT=$(1)/$(2)/routed_$(5).rpt NETLIST=$(3) \
-	SPEF=$(subst CORNER,$(5),$(4)) SDC=constraints/$(2).func.sdc LANE_VIEWS=$(LANE_VIEWS) \
-	timeout 3600 $(STA) flow/checks/level_timing.tcl > $(1)/$(2)/routed_$(5).log 2>&1 \
-	|| { rm -f $(1)/$(2)/routed_$(5).rpt; grep -h "FAIL" $(1)/$(2)/routed_$(5).log || tail -n 3 $(1)/$(2)/routed_$(5).log; }
+# $(1) folder, $(2) level, $(3) stage, $(4) corner
+margin_session = mkdir -p $(1)/$(2) && LEVEL=$(2) STAGE=$(3) CORNER=$(4) WORST=$(MARGIN_WORST) REPORT=$(1)/$(2)/$(3)_$(4).txt \
+	DATABASE=$(MARGIN_ROOT_$(2))/$(if $(filter routed,$(3)),drt,$(3))/$(2).odb SPEF=$(MARGIN_ROOT_$(2))/drt/spef/$(2)_$(4).spef \
+	SDC=constraints/$(2).func.sdc RC_FILE=$(RC_FIT_RC) LANE_VIEWS=$(LANE_VIEWS) \
+	timeout 3600 $(OPENROAD_CHECK) -log $(1)/$(2)/$(3)_$(4).log flow/checks/level_timing.tcl > /dev/null \
+	|| { rm -f $(1)/$(2)/$(3)_$(4).txt; grep -h "FAIL\|ERROR" $(1)/$(2)/$(3)_$(4).log || tail -n 3 $(1)/$(2)/$(3)_$(4).log; };
 
 margin-table:
 	@rm -rf $(MARGIN) && mkdir -p $(MARGIN)
-	@$(foreach corner,$(MARGIN_CORNERS),$(call level_session,$(MARGIN),mud_lane,$(FLAT_LANE_NETLIST),$(FLAT_LANE_SPEF),$(corner)); )
-	@$(foreach corner,$(MARGIN_CORNERS),$(call level_session,$(MARGIN),mud,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(corner)); )
-	@$(PYTHON) scripts/margin_table.py $(MARGIN)/report.txt \
-	  --level mud_lane $(foreach corner,$(MARGIN_CORNERS),$(MARGIN)/mud_lane/routed_$(corner).rpt) \
-	  --level mud $(foreach corner,$(MARGIN_CORNERS),$(MARGIN)/mud/routed_$(corner).rpt)
+	@$(foreach level,mud_lane mud,$(foreach stage,$(MARGIN_STAGES),$(foreach corner,$(MARGIN_CORNERS),\
+	  $(call margin_session,$(MARGIN),$(level),$(stage),$(corner)))))
+	@$(PYTHON) scripts/margin_table.py $(MARGIN)/report.txt --worst $(MARGIN_WORST) --corners $(MARGIN_CORNERS) \
+	  --level mud_lane $(MARGIN)/mud_lane --level mud $(MARGIN)/mud \
+	  --source "$(LANE)/drt and $(TOP)/drt with their drt/spef SPEFs"
 
-# A complete copy of the lane's reports, with the grt figures standing in for
-# the routed ones, and the hold report of the tree stage removed. The table
-# must fail on that stage alone.
+# A copy of the lane's sessions in which every extracted setup slack at the
+# slow corner is 5 ns worse. The three setup rows of that corner must fail,
+# and the hold rows must read as in the intact table.
 margin-table-fault:
+	@test -f $(MARGIN)/mud_lane/routed_slow_1p08V_125C.txt \
+	  || { echo "margin-table-fault: FAIL, no lane sessions, run make margin-table first"; exit 1; }
 	@rm -rf $(MARGIN)_fault && mkdir -p $(MARGIN)_fault/mud_lane
-	@for stage in place cts grt; do \
-	  test -d $(LANE)/$$stage/reports || { echo "margin-table-fault: FAIL, no $(LANE)/$$stage/reports"; exit 1; }; \
-	  mkdir -p $(MARGIN)_fault/mud_lane/$$stage/reports \
-	  && cp $(LANE)/$$stage/reports/{wns,tns,hold}.rpt $(MARGIN)_fault/mud_lane/$$stage/reports/; done
-	@cat $(LANE)/grt/reports/{wns,tns,hold}.rpt > $(MARGIN)_fault/routed.rpt
-	@rm $(MARGIN)_fault/mud_lane/cts/reports/hold.rpt
-	@if $(PYTHON) scripts/margin_table.py $(MARGIN)_fault/report.txt --root $(MARGIN)_fault \
-	  --level mud_lane $(MARGIN)_fault/routed.rpt > $(MARGIN)_fault/check.log 2>&1; then \
-	  cat $(MARGIN)_fault/check.log; echo "margin-table-fault: the missing report was not caught"; exit 1; fi
-	@grep -q "^margin-table: FAIL, missing mud_lane cts$$" $(MARGIN)_fault/check.log || { \
+	@cp $(MARGIN)/mud_lane/*_slow_1p08V_125C.txt $(MARGIN)_fault/mud_lane/
+	@awk '($$1 == "slack" || $$1 == "path") && $$2 == "setup" { $$4 = sprintf("%.4f", $$4 - 5) } { print }' \
+	  $(MARGIN)/mud_lane/routed_slow_1p08V_125C.txt > $(MARGIN)_fault/mud_lane/routed_slow_1p08V_125C.txt
+	@$(PYTHON) scripts/margin_table.py $(MARGIN)_fault/intact.txt --worst $(MARGIN_WORST) --corners slow_1p08V_125C \
+	  --level mud_lane $(MARGIN)/mud_lane > /dev/null || true
+	@if $(PYTHON) scripts/margin_table.py $(MARGIN)_fault/report.txt --worst $(MARGIN_WORST) --corners slow_1p08V_125C \
+	  --level mud_lane $(MARGIN)_fault/mud_lane > $(MARGIN)_fault/check.log 2>&1; then \
+	  cat $(MARGIN)_fault/check.log; echo "margin-table-fault: the worse extracted setup was not caught"; exit 1; fi
+	@test $$(grep -Ec "^mud_lane +setup +(place|cts|grt) +slow_1p08V_125C +[0-9]+ +-[0-9.]+ .* FAIL " $(MARGIN)_fault/check.log) -eq 3 \
+	  && diff <(grep "^mud_lane *hold" $(MARGIN)_fault/intact.txt) <(grep "^mud_lane *hold" $(MARGIN)_fault/check.log) > /dev/null \
+	  && [ $$(grep -c "^mud_lane *hold" $(MARGIN)_fault/check.log) -eq 3 ] || { \
 	  cat $(MARGIN)_fault/check.log; echo "margin-table-fault: the check failed for another reason"; exit 1; }
-	@grep "^hold WNS" $(MARGIN)_fault/check.log
-	@echo "margin-table-fault: missing hold report caught"
+	@grep "^mud_lane *setup" $(MARGIN)_fault/check.log
+	@echo "margin-table-fault: worse extracted setup caught"
 
 # RC FIT
-# The flow's layer RC on the global-routed lane against an extraction of the
-# routed lane, with the kit's extraction rules as the flow uses them. Each
-# net over 100 um counts on the layer that holds most of its routed length.
-# Without a routed lane the estimate is compared with itself, which tests
-# the scripts only, and the check fails.
+# The flow's layer RC of each corner, on each level's global-routed
+# database, against that corner's SPEF of the routed level. Each corner is
+# estimated in a session of its own, which applies only that corner's lines
+# of the table. The routed lane's SPEFs are those of its hand-off and the
+# top's those of its final stage, both scaled from nominal by 1.11, 1.00
+# and 0.89. Each net over 100 um counts on the layer that holds most of its
+# length in the routed DEF. A report per level and corner keeps the layer
+# table that scripts/layer_rc_fit.py reads back, with --measured-with set
+# to the table that the run used.
 OPENROAD_CHECK := openroad -no_init -threads 4 -exit
 RC_FIT := $(CHECKS)/rc_fit
-RC_FIT_ESTIMATE_DB ?= $(LANE)/grt/mud_lane.odb
-RC_FIT_ROUTED_DB ?= $(firstword $(wildcard $(LANE)/final/mud_lane.odb $(LANE)/drt/mud_lane.odb))
 RC_FIT_RC ?= build/tech/rc.tcl
+RC_FIT_LEVELS := mud_lane mud
+RC_FIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+RC_FIT_ESTIMATE_DB_mud_lane ?= $(LANE)/grt/mud_lane.odb
+RC_FIT_ESTIMATE_DB_mud ?= $(TOP)/grt/mud.odb
+RC_FIT_DEF_mud_lane ?= $(LANE)/final/mud_lane.def
+RC_FIT_DEF_mud ?= $(TOP)/final/mud.def
+RC_FIT_SPEF_mud_lane ?= $(FLAT_LANE_SPEF)
+RC_FIT_SPEF_mud ?= $(FLAT_TOP_SPEF)
 
-# $(1) folder, $(2) RC file
-rc_estimate = MODE=estimate DATABASE=$(RC_FIT_ESTIMATE_DB) RC_FILE=$(2) OUT=$(1) \
+# $(1) folder, $(2) level, $(3) corner, $(4) database, $(5) RC file, $(6) more settings
+rc_estimate = mkdir -p $(1) && LEVEL=$(2) CORNER=$(3) DATABASE=$(4) RC_FILE=$(5) OUT=$(1) LANE_VIEWS=$(LANE_VIEWS) $(6) \
 	timeout 1800 $(OPENROAD_CHECK) -log $(1)/estimate.log flow/checks/rc_fit.tcl > /dev/null \
-	&& test -s $(1)/estimate.spef || { grep -h "FAIL\|ERROR" $(1)/estimate.log; echo "rc-fit: FAIL, the estimate session stopped"; exit 1; }
+	&& test -s $(1)/estimate.spef || { grep -h "FAIL\|ERROR" $(1)/estimate.log; echo "rc-fit: FAIL, $(2) $(3), the estimate session stopped"; false; }
+
+# $(1) level, $(2) corner
+rc_fit_pair = \
+	if $(call rc_estimate,$(RC_FIT)/$(1)_$(2),$(1),$(2),$(RC_FIT_ESTIMATE_DB_$(1)),$(RC_FIT_RC)); then \
+	  $(PYTHON) scripts/rc_fit.py $(RC_FIT)/$(1)_$(2).txt --level $(1) --corner $(2) \
+	    --estimate $(RC_FIT)/$(1)_$(2)/estimate.spef --reference $(subst CORNER,$(2),$(RC_FIT_SPEF_$(1))) \
+	    --def $(RC_FIT_DEF_$(1)) --title "global-route estimate of $(RC_FIT_ESTIMATE_DB_$(1)) with the $(2) lines of $(RC_FIT_RC)\
+	against $(subst CORNER,$(2),$(RC_FIT_SPEF_$(1))), layers from $(RC_FIT_DEF_$(1))" || status=1; \
+	else status=1; fi; echo;
 
 rc-fit:
 	@rm -rf $(RC_FIT) && mkdir -p $(RC_FIT)
-	@$(call rc_estimate,$(RC_FIT),$(RC_FIT_RC))
-	@if [ -n "$(RC_FIT_ROUTED_DB)" ]; then \
-	  MODE=extract DATABASE=$(RC_FIT_ROUTED_DB) OUT=$(RC_FIT) timeout 3600 $(OPENROAD_CHECK) -log $(RC_FIT)/extract.log \
-	    flow/checks/rc_fit.tcl > /dev/null && test -s $(RC_FIT)/extracted.spef \
-	    || { grep -h "FAIL\|ERROR" $(RC_FIT)/extract.log; echo "rc-fit: FAIL, the extraction session stopped"; exit 1; }; \
-	  $(PYTHON) scripts/rc_fit.py $(RC_FIT)/report.txt --estimate $(RC_FIT)/estimate.spef \
-	    --reference $(RC_FIT)/extracted.spef --def $(RC_FIT)/routed.def \
-	    --title "estimate $(RC_FIT_ESTIMATE_DB) with $(RC_FIT_RC), extraction of $(RC_FIT_ROUTED_DB)"; \
-	else \
-	  $(PYTHON) scripts/rc_fit.py $(RC_FIT)/report.txt --estimate $(RC_FIT)/estimate.spef \
-	    --reference $(RC_FIT)/estimate.spef --guides $(RC_FIT)/guides.txt --units $$(cat $(RC_FIT)/units.txt) \
-	    --title "estimate $(RC_FIT_ESTIMATE_DB) against itself, layers from its guides" \
-	    --no-fit "no routed lane in $(LANE)/final or $(LANE)/drt, so the estimate was compared with itself"; \
-	fi
+	@status=0; \
+	$(foreach level,$(RC_FIT_LEVELS),$(foreach corner,$(RC_FIT_CORNERS),$(call rc_fit_pair,$(level),$(corner)))) \
+	if [ $$status -eq 0 ]; then echo "rc-fit: PASS, every layer within 10% at every corner of $(RC_FIT_LEVELS)"; \
+	else echo "rc-fit: FAIL, see the reports in $(RC_FIT)"; exit 1; fi
 
-# Metal3 gets 30% more capacitance in a copy of the layer RC, against the
-# estimate with the flow's own. Metal3 must fail.
+# Metal3 gets 30% more capacitance at the slow corner in a copy of the
+# layer RC, against the estimate with the flow's own. Metal3 must fail.
 rc-fit-fault:
-	@rm -rf $(RC_FIT)_fault && mkdir -p $(RC_FIT)_fault/reference
+	@rm -rf $(RC_FIT)_fault && mkdir -p $(RC_FIT)_fault
 	@test -f $(RC_FIT_RC) || { echo "rc-fit-fault: FAIL, no $(RC_FIT_RC)"; exit 1; }
-	@awk '/-layer Metal3 / { for (i = 1; i < NF; i++) if ($$i == "-capacitance") { $$(i + 1) = $$(i + 1) * 1.3; found = 1 } } \
+	@awk '/^set_layer_rc -corner slow_1p08V_125C -layer Metal3 / { for (i = 1; i < NF; i++) if ($$i == "-capacitance") { $$(i + 1) = $$(i + 1) * 1.3; found = 1 } } \
 	  { print } END { exit !found }' $(RC_FIT_RC) > $(RC_FIT)_fault/rc.tcl \
-	  || { echo "rc-fit-fault: FAIL, no Metal3 capacitance in $(RC_FIT_RC)"; exit 1; }
-	@$(call rc_estimate,$(RC_FIT)_fault/reference,$(RC_FIT_RC))
-	@$(call rc_estimate,$(RC_FIT)_fault,$(RC_FIT)_fault/rc.tcl)
-	@if $(PYTHON) scripts/rc_fit.py $(RC_FIT)_fault/report.txt --estimate $(RC_FIT)_fault/estimate.spef \
-	  --reference $(RC_FIT)_fault/reference/estimate.spef --guides $(RC_FIT)_fault/guides.txt \
-	  --units $$(cat $(RC_FIT)_fault/units.txt) > $(RC_FIT)_fault/check.log 2>&1; then \
+	  || { echo "rc-fit-fault: FAIL, no slow Metal3 capacitance in $(RC_FIT_RC)"; exit 1; }
+	@$(call rc_estimate,$(RC_FIT)_fault/reference,mud_lane,slow_1p08V_125C,$(RC_FIT_ESTIMATE_DB_mud_lane),$(RC_FIT_RC)) || exit 1
+	@$(call rc_estimate,$(RC_FIT)_fault/scaled,mud_lane,slow_1p08V_125C,$(RC_FIT_ESTIMATE_DB_mud_lane),$(RC_FIT)_fault/rc.tcl,GUIDES=1) || exit 1
+	@if $(PYTHON) scripts/rc_fit.py $(RC_FIT)_fault/report.txt --level mud_lane --corner slow_1p08V_125C \
+	  --estimate $(RC_FIT)_fault/scaled/estimate.spef --reference $(RC_FIT)_fault/reference/estimate.spef \
+	  --guides $(RC_FIT)_fault/scaled/guides.txt --units $$(cat $(RC_FIT)_fault/scaled/units.txt) > $(RC_FIT)_fault/check.log 2>&1; then \
 	  cat $(RC_FIT)_fault/check.log; echo "rc-fit-fault: the Metal3 error was not caught"; exit 1; fi
 	@grep -Eq "^Metal3 +[0-9]+ +\+[0-9.]+% +[0-9.]+% +10% +FAIL$$" $(RC_FIT)_fault/check.log || { \
 	  cat $(RC_FIT)_fault/check.log; echo "rc-fit-fault: the check failed for another reason"; exit 1; }
@@ -252,7 +278,9 @@ rc-fit-fault:
 # the same bench gives the windows: the bench's idle stretch after the
 # read-out, and as long a stretch at the middle of the second record. Each
 # window is a run of its own that records a SAIF, and OpenSTA turns it into
-# power at the typical corner. SRAMs are left out of the figure.
+# power at the typical corner. SRAMs are left out of the figure. Pins that
+# STA holds constant and the SAIF misses are annotated with zero activity,
+# and the pins still without activity are counted by cell pin in power.rpt.
 IDLE := $(CHECKS)/idle_power
 IDLE_TOP_NETLIST ?= $(FLAT_TOP_NETLIST)
 IDLE_LANE_NETLIST ?= $(FLAT_LANE_NETLIST)

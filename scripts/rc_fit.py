@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import argparse
-import re
 import sys
 from collections import defaultdict
 
@@ -146,14 +145,16 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--corner", required=True)
     parser.add_argument("--estimate", required=True, help="SPEF of the estimate")
     parser.add_argument("--reference", required=True, help="SPEF of the extraction")
     parser.add_argument("--def", dest="def_file", help="routed DEF that gives each net's layer")
     parser.add_argument("--guides", help="global-route guides that give each net's layer")
     parser.add_argument("--units", type=float, default=1000.0, help="database units per micron of the guides")
     parser.add_argument("--title", default="")
-    parser.add_argument("--no-fit", default="", help="reason why the figures are no fit, which fails the check")
     args = parser.parse_args()
+    name = f"{args.level} {args.corner}"
 
     try:
         estimate = read_spef(args.estimate)
@@ -183,10 +184,11 @@ def main():
         if len(unmatched) > (1 - MATCHED_SHARE) * long_nets:
             raise CheckError(f"{len(unmatched)} of {long_nets} long nets missing from a SPEF, first {unmatched[:3]}")
     except (CheckError, OSError, ValueError, IndexError) as error:
-        print(f"rc-fit: FAIL, {error}")
+        print(f"rc-fit: FAIL, {name}: {error}")
         return 1
 
-    rows = [("layer", "nets", "mean error", "mean |error|", "limit", "result")]
+    # The report keeps the layer table that scripts/layer_rc_fit.py reads.
+    rows = [("layer", "nets", "mean_error", "mean_abs_error", "limit", "result")]
     misses = []
     for layer in LAYERS:
         values = errors.get(layer)
@@ -200,19 +202,20 @@ def main():
         if not passed:
             misses.append(f"{layer} {100 * mean:+.1f}%")
     widths = [max(len(row[index]) for row in rows) for index in range(len(rows[0]))]
-    lines = [args.title, ""] if args.title else []
-    lines.append(f"{long_nets} nets over {LONG_NET_UM:.0f} um, {len(unmatched)} not in both SPEFs")
-    lines.append("")
+    lines = [f"# {line}" for line in args.title.splitlines()]
+    lines.append(f"# {long_nets} nets over {LONG_NET_UM:.0f} um, {len(unmatched)} not in both SPEFs, "
+                 "each on the layer that holds most of its length")
+    lines.append(f"level {args.level}")
+    lines.append(f"corner {args.corner}")
     for row in rows:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append("")
-    if args.no_fit:
-        misses.append(args.no_fit)
-    lines.append("rc-fit: FAIL, " + ", ".join(misses) if misses else "rc-fit: PASS")
+    verdict = f"rc-fit: FAIL, {name}: " + ", ".join(misses) if misses else f"rc-fit: PASS, {name}"
+    lines.append(f"# {verdict}")
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as handle:
         handle.write(text)
     print(text, end="")
+    print(verdict)
     return 1 if misses else 0
 
 

@@ -2,6 +2,7 @@ source build/tech/setup.tcl
 
 set corner $::env(CORNER)
 set report $::env(REPORT)
+set window_report $::env(WINDOW_REPORT)
 set lanes {u_lane_0 u_lane_1 u_lane_2 u_lane_3}
 
 proc fail {message} {
@@ -98,12 +99,15 @@ set hold_path [get_full_name [get_property [lindex [find_timing_paths -path_dela
 # CORE CLOCK ARRIVALS
 # Every edge-triggered register on clk counts, in the top and in the lanes.
 # SRAMs are clocked early on purpose and clock gates are no sinks, so both
-# are left out.
+# are left out. Registers on axil_clk belong to the AXI4-Lite domain.
 set clock [get_clocks clk]
 set count 0
 set latest -1e9
 set earliest 1e9
-set part_range [dict create lanes {1e9 -1e9} top {1e9 -1e9}]
+set arrivals [dict create top {}]
+foreach lane $lanes {
+  dict set arrivals $lane {}
+}
 foreach pin [get_pins -hierarchical -of_objects [all_registers -edge_triggered -cells] -filter "is_clock"] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] eq $tech(sram)} {
@@ -113,25 +117,59 @@ foreach pin [get_pins -hierarchical -of_objects [all_registers -edge_triggered -
   if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
     continue
   }
+  set name [get_full_name $pin]
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
-    fail "no clk arrival at [get_full_name $pin]"
+    fail "no clk arrival at $name"
   }
   incr count
-  set part [expr {[string match u_lane_* [get_full_name $pin]] ? "lanes" : "top"}]
-  lassign [dict get $part_range $part] low high
-  dict set part_range $part [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+  set part [lindex [split $name /] 0]
+  if {$part ni $lanes} {
+    set part top
+  }
+  dict lappend arrivals $part [list $arrival $name]
   if {$arrival > $latest} {
     set latest $arrival
-    set latest_pin [get_full_name $pin]
+    set latest_pin $name
   }
   if {$arrival < $earliest} {
     set earliest $arrival
-    set earliest_pin [get_full_name $pin]
+    set earliest_pin $name
   }
 }
 if {$count == 0} {
   fail "no register clock pins on clk"
+}
+dict for {part entries} $arrivals {
+  if {[llength $entries] == 0} {
+    fail "no clk registers in $part"
+  }
+}
+
+# WINDOW AROUND THE AIM
+# The aim is the mean clk arrival of the top's own registers at this corner.
+# The top's tree stage hangs every gate and lane on its estimate of the same
+# mean at the slow corner, but only the measured mean holds at each corner.
+set window 0.25
+set total 0.0
+foreach entry [dict get $arrivals top] {
+  set total [expr {$total + [lindex $entry 0]}]
+}
+set aim [expr {$total / [llength [dict get $arrivals top]]}]
+set misses {}
+set rows {}
+foreach part [concat top $lanes] {
+  set entries [lsort -real -index 0 [dict get $arrivals $part]]
+  lassign [lindex $entries 0] low low_pin
+  lassign [lindex $entries end] high high_pin
+  set early [expr {$low - $aim}]
+  set late [expr {$high - $aim}]
+  set result PASS
+  if {$early < -$window || $late > $window} {
+    set result FAIL
+    lappend misses [format "%s %+.3f to %+.3f ns" $part $early $late]
+  }
+  lappend rows [format "%-9s %5d  %+7.3f  %+7.3f  %s  %s  %s" $part [llength $entries] $early $late $result $low_pin $high_pin]
 }
 
 # REPORT
@@ -145,8 +183,28 @@ puts $channel "clock_pins $count"
 puts $channel [format "insertion_latest %.3f %s" $latest $latest_pin]
 puts $channel [format "insertion_earliest %.3f %s" $earliest $earliest_pin]
 puts $channel [format "skew %.3f" [expr {$latest - $earliest}]]
-dict for {part range} $part_range {
-  lassign $range low high
-  puts $channel [format "range_%s %.3f %.3f" $part $low $high]
+foreach part {lanes top} {
+  set values {}
+  dict for {name entries} $arrivals {
+    if {($part eq "top") == ($name eq "top")} {
+      lappend values {*}[lmap entry $entries {lindex $entry 0}]
+    }
+  }
+  puts $channel [format "range_%s %.3f %.3f" $part [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+close $channel
+
+# The window goes to a report of its own beside the corner's report.
+set channel [open $window_report w]
+puts $channel [format "%s: aim %.3f ns, mean clk arrival of the top's %d registers, window +-%.2f ns" \
+  $corner $aim [llength [dict get $arrivals top]] $window]
+puts $channel "part     pins     early     late  result  earliest  latest"
+foreach row $rows {
+  puts $channel $row
+}
+if {[llength $misses] > 0} {
+  puts $channel "flat-timing window: FAIL, $corner [join $misses {, }]"
+} else {
+  puts $channel "flat-timing window: PASS, $corner"
 }
 close $channel

@@ -1,5 +1,7 @@
 source build/tech/setup.tcl
 
+set level $::env(LEVEL)
+set corner $::env(CORNER)
 set out $::env(OUT)
 file mkdir $out
 
@@ -8,32 +10,50 @@ proc fail {message} {
   exit 1
 }
 
-proc load {database} {
-  global tech
-  if {![file isfile $database]} {
-    fail "$database not found"
+foreach name {DATABASE RC_FILE} {
+  if {![file isfile $::env($name)]} {
+    fail "$name $::env($name) not found"
   }
-  read_liberty $tech(cell_lib,typ_1p20V_25C)
-  read_liberty $tech(sram_lib,typ_1p20V_25C)
-  read_db $database
+}
+if {$corner ni $tech(corners)} {
+  fail "unknown corner $corner"
 }
 
-# No SDC is read, so the clock nets are estimated like any other net.
-if {$::env(MODE) eq "estimate"} {
-  load $::env(DATABASE)
-  if {![file isfile $::env(RC_FILE)]} {
-    fail "$::env(RC_FILE) not found"
+# DESIGN
+# One corner is loaded, so that the estimate takes only that corner's
+# layer values. No SDC is read, and the clock nets are estimated like any
+# other net.
+define_corners $corner
+read_liberty -corner $corner $tech(cell_lib,$corner)
+read_liberty -corner $corner $tech(sram_lib,$corner)
+if {$level eq "mud"} {
+  set view $::env(LANE_VIEWS)/mud_lane_$corner.lib
+  if {![file isfile $view]} {
+    fail "lane view $view not found"
   }
-  source $::env(RC_FILE)
-  estimate_parasitics -global_routing -spef_file $out/estimate.spef
+  read_liberty -corner $corner $view
+}
+read_db $::env(DATABASE)
+
+# LAYER RC OF THE CORNER
+set applied 0
+set channel [open $::env(RC_FILE)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_(layer|wire)_rc -corner (\S+) } $line -> kind line_corner] && $line_corner eq $corner} {
+    eval $line
+    incr applied
+  }
+}
+close $channel
+if {$applied != 13} {
+  fail "$applied layer RC lines for $corner in $::env(RC_FILE), expected 13"
+}
+
+# ESTIMATE
+estimate_parasitics -global_routing -spef_file $out/estimate.spef
+if {[info exists ::env(GUIDES)]} {
   write_guides $out/guides.txt
   set channel [open $out/units.txt w]
   puts $channel [[ord::get_db_block] getDbUnitsPerMicron]
   close $channel
-} else {
-  load $::env(DATABASE)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
-  write_spef $out/extracted.spef
-  write_def $out/routed.def
 }

@@ -53,7 +53,9 @@
       "+test=framing",
       "+test=backpressure +seed=7",
       "+test=all_resets +seed=3",
-      "+test=registers"
+      "+test=registers",
+      "+test=drop_boundary",
+      "+test=pass_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,7 +47,8 @@
       "+test=offsets",
       "+test=core_reset",
       "+test=registers",
-      "+test=write_reset"
+      "+test=write_reset",
+      "+test=pass_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,8 +71,12 @@ sees the stream reset. A record none of whose beats has crossed leaves no
 trace, as if it had not been sent, because the reset clears the FIFO's
 write side before the core can learn of the beat. A cut less than one
 ``clk`` cycle after the first beat is taken leaves ``DROP`` clear, and a cut
-three or more ``clk`` cycles after it sets ``DROP``. In between, the result
-depends on the phase of the two clocks. A record cut by ``rst_n`` is dropped
+seven or more ``clk`` cycles after it sets ``DROP``. In between, the result
+depends on the phase of the two clocks and on the beat rate, because the
+core takes the FIFO's write pointer only once two consecutive core edges
+see the same value. At one beat per ``stream_clk`` cycle the pointer
+changes every 1.2 core cycles, and the first cut that set ``DROP`` in a
+sweep of the first beat's phase came from 1.5 to 6.0 cycles after it. A record cut by ``rst_n`` is dropped
 with everything else, and ``rst_n`` clears ``DROP`` and sets ``CORE_RESET``
 instead.
 

@@ -68,7 +68,7 @@ records of the framing case are generated the same way at their own length.
 Tests
 -----
 
-``python3 -m pytest -q model`` runs the tests below. The last run gave 10
+``python3 -m pytest -q model`` runs the tests below. The last run gave 15
 passed and 4 failed.
 
 ============================================ ====== ===========================================================

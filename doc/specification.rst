@@ -345,6 +345,42 @@ move one level up, for up to four rounds. The SRAM gates are hung 0.4 ns
 ahead of the top's flops. A second pass, after legalization, hangs again
 every gate, lane and bank that is off its aim by more than 0.1 ns.
 
+Stage margins and layer RC
+--------------------------
+
+Each stage before routing keeps a setup and a hold margin for what the
+later stages add before extraction. The margin table compares them with the
+change of slack from the stage to the extracted routed database, before any
+ECO, at the same endpoint and corner. It follows the worst endpoints of the
+stage and the worst endpoints of extraction together, so a path that only
+goes bad after the stage is counted, and it reports apart the endpoints
+whose paths a later repair changed.
+
+============= ========== ======== ==================================================
+stage         setup (ns) hold (ns) what the margin covers
+============= ========== ======== ==================================================
+placement     0.60       0.10     ideal clocks: the core skew of up to 0.6 ns, and
+                                  Steiner wires without their detours
+clock tree    0.30       0.05     placement-estimated wires: detours and the
+                                  repeaters that global route still adds
+global route  0.20       0.05     the detailed route's detours and coupling, which
+                                  the fitted layer RC leaves to within 10%
+============= ========== ======== ==================================================
+
+The hold margins are smaller because hold is repaired at every stage from
+the clock tree on, and a path short of hold after the tree moves only with
+the skew between its two registers. The figures are held in the margin
+table's script, which names them in its report.
+
+Placement, the clock tree and global route estimate wires with a table of
+layer resistance and capacitance fitted on this block's own extraction, one
+value a layer and corner (``set_layer_rc -corner``). Extraction scales the
+kit's nominal rules by corner, so a single table cannot lie within 10% at
+both the slow and the fast corner. The table is generated from the rc-fit
+reports of a routed run, nets over 100 um, and every stage of both levels
+reads it. The fit holds when the mean estimate is within 10% of extraction
+on every layer at every corner of the next routed run.
+
 Modes and test
 --------------
 

@@ -187,6 +187,76 @@ def run_record(record_i, record_q, registers):
     return trace
 
 
+# FRAMING
+# A stream reset that falls less than DROP_CLEAR_CYCLES after a record's first beat is taken leaves no trace, and one
+# DROP_SET_CYCLES or more after it drops the record. Between the two the clock phase decides.
+DROP_CLEAR_CYCLES = 1.0
+DROP_SET_CYCLES = 7.0
+CORE_RESET = "rst_n"
+
+
+def frame_stream(tlast, cuts=None):
+    """Frame a sample stream into records.
+
+    tlast holds one flag for every beat taken. cuts maps a number of beats taken to the reset that falls after
+    them: a number of clk cycles after the first beat of the record in progress for stream_rst_n, or CORE_RESET.
+    Returns the complete records as (first beat, last beat), one outcome for every record ended by its own beats
+    or by a reset, and DROP: True, False, or None where the clock phase decides.
+    """
+    cuts = dict(cuts or {})
+    records = []
+    outcomes = []
+    drop = False
+    phase_decides = False
+    start = 0
+    discarding = False
+
+    for n in range(len(tlast) + 1):
+        if n in cuts:
+            cut = cuts[n]
+            if cut == CORE_RESET:
+                if n > start and not discarding:
+                    outcomes.append("reset")
+                drop = False
+                phase_decides = False
+            elif n > start and not discarding:
+                if cut < DROP_CLEAR_CYCLES:
+                    outcomes.append("no trace")
+                elif cut >= DROP_SET_CYCLES:
+                    outcomes.append("cut")
+                    drop = True
+                else:
+                    outcomes.append("phase")
+                    phase_decides = True
+            start = n
+            discarding = False
+        if n == len(tlast):
+            break
+
+        if discarding:
+            if tlast[n]:
+                discarding = False
+                start = n + 1
+            continue
+        length = n - start + 1
+        if tlast[n] and length == RECORD_SAMPLES:
+            records.append((start, n))
+            outcomes.append("complete")
+            start = n + 1
+        elif tlast[n]:
+            outcomes.append("short")
+            drop = True
+            start = n + 1
+        elif length == RECORD_SAMPLES:
+            outcomes.append("long")
+            drop = True
+            discarding = True
+
+    if phase_decides and not drop:
+        drop = None
+    return records, outcomes, drop
+
+
 # CHANNEL
 def random_users(rng, amplitude_low=12, amplitude_high=40):
     registers = np.zeros((USERS, FIELDS), dtype=np.int64)

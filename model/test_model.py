@@ -203,3 +203,54 @@ def test_dump_files(tmp_path):
     words = model.pack_words(model.decisions(soft)).reshape(-1)
     expected = model.read_hex(model.DATA_PATH / "offsets" / "expected.hex")[2048:]
     assert words.tolist() == expected
+
+
+# FRAMING
+def record_flags(beats=model.RECORD_SAMPLES):
+    return [False] * (beats - 1) + [True]
+
+
+def test_framing_complete_short_and_long():
+    tlast = record_flags() + record_flags(100) + record_flags() + [False] * model.RECORD_SAMPLES + record_flags(28)
+    tlast += record_flags()
+    records, outcomes, drop = model.frame_stream(tlast)
+    long_end = 2 * model.RECORD_SAMPLES + 100 + model.RECORD_SAMPLES + 28
+    assert outcomes == ["complete", "short", "complete", "long", "complete"]
+    assert records == [(0, 3071), (3172, 6243), (long_end, long_end + 3071)]
+    assert drop is True
+
+
+def test_framing_cut_boundary():
+    first = model.RECORD_SAMPLES
+    for cycles, expected, outcome in ((0.25, False, "no trace"), (0.8, False, "no trace"), (0.9, False, "no trace"),
+                                      (1.0, None, "phase"), (3.2, None, "phase"), (6.9, None, "phase"),
+                                      (7.0, True, "cut"), (7.1, True, "cut"), (9.0, True, "cut")):
+        tlast = record_flags() + [False] * 3 + record_flags()
+        records, outcomes, drop = model.frame_stream(tlast, {first + 3: cycles})
+        assert drop is expected, cycles
+        assert outcomes == ["complete", outcome, "complete"]
+        assert records == [(0, 3071), (first + 3, first + 3 + 3071)]
+
+
+def test_framing_cut_between_records_leaves_nothing():
+    records, outcomes, drop = model.frame_stream(record_flags() * 2, {model.RECORD_SAMPLES: 5.0})
+    assert outcomes == ["complete", "complete"] and drop is False
+
+
+def test_framing_core_reset_clears_drop():
+    tlast = record_flags(10) + [False] * 40 + record_flags()
+    records, outcomes, drop = model.frame_stream(tlast, {50: model.CORE_RESET})
+    assert outcomes == ["short", "reset", "complete"]
+    assert records == [(50, 3121)]
+    assert drop is False
+
+
+def test_framing_bench_drop_boundary():
+    # The drop_boundary run: a lone beat and seven records cut after the first beat, then a whole record
+    cuts = {1: 7.5, 7: 7.1, 14: 7.5, 22: 9.0, 23: 0.25, 24: 0.5, 25: 0.8, 26: 0.9}
+    tlast = [False] * 26 + record_flags()
+    records, outcomes, drop = model.frame_stream(tlast, cuts)
+    assert outcomes == ["cut"] * 4 + ["no trace"] * 4 + ["complete"]
+    assert records == [(26, 26 + 3071)]
+    assert drop is True
+

@@ -42,6 +42,11 @@ module mud_axil_checker (
   int          data_open = 0;
   int          reads_open = 0;
 
+  logic [39:0] outputs_last;
+  logic        axil_edge_last = 0;
+  logic        settled_last = 0;
+  int          enabled_cycles = 0;
+
   initial violations = 0;
 
   task automatic violation(string text);
@@ -105,6 +110,20 @@ module mud_axil_checker (
       rdata_held <= rdata;
       rresp_held <= rresp;
     end
+  end
+
+  // OUTPUTS MOVE ONLY ON AXIL_CLK EDGES
+  // Outputs seen at this core edge were set by the previous one, which must have been an axil_clk edge if any of them
+  // changed. This holds axil_clk at 57.6 MHz through every reset but axil_rst_n, whose clear is asynchronous.
+  always @(posedge clk) begin
+    logic [39:0] outputs;
+    outputs = {awready, wready, arready, bvalid, bresp, rvalid, rresp, rdata};
+    enabled_cycles <= enable ? enabled_cycles + 1 : 0;
+    if (settled_last && axil_rst_n && enabled_cycles > 8 && !axil_edge_last && outputs !== outputs_last)
+      violation($sformatf("outputs changed on a core edge that is not an axil_clk edge (%h to %h)", outputs_last, outputs));
+    outputs_last <= outputs;
+    axil_edge_last <= axil_edge;
+    settled_last <= axil_rst_n;
   end
 
 endmodule

@@ -267,6 +267,7 @@ module mud_tb;
   bit          write_busy = 0;
   bit          read_busy = 0;
   int          response_stall_percent = 0;
+  bit          bready_hold = 0;                                      // bready high between writes too
   int          axil_timeout = 2000;                                  // core cycles
 
   logic    bvalid_last = 0;
@@ -312,7 +313,7 @@ module mud_tb;
     s_axil_wdata = data;
     s_axil_wstrb = strobe;
     s_axil_wvalid = 1;
-    s_axil_bready = random_percent(100 - response_stall_percent);
+    s_axil_bready = bready_hold || random_percent(100 - response_stall_percent);
     forever begin
       @(negedge clk);
       if (!axil_rst_n)
@@ -328,7 +329,7 @@ module mud_tb;
         answered = 1;
         break;
       end
-      s_axil_bready = random_percent(100 - response_stall_percent);
+      s_axil_bready = bready_hold || random_percent(100 - response_stall_percent);
       waited += 2;
       if (waited > axil_timeout) begin
         fail($sformatf("write of %h to 0x%03h has no response after %0d cycles", data, address, waited));
@@ -337,7 +338,7 @@ module mud_tb;
     end
     s_axil_awvalid = 0;
     s_axil_wvalid = 0;
-    s_axil_bready = 0;
+    s_axil_bready = bready_hold;
     write_busy = 0;
   endtask
 
@@ -474,11 +475,30 @@ module mud_tb;
   int   stream_gap_percent = 0;
   int   stream_release_edges = 0;
 
+  realtime beat_time = 0;
+  realtime clk_rise_time = 0;
+  realtime stream_rise_time = 0;
+  realtime stream_measured_period = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
   always @(posedge stream_clk) begin
     stream_taken <= s_axis_tvalid && s_axis_tready;
-    if (s_axis_tvalid && s_axis_tready)
+    if (s_axis_tvalid && s_axis_tready) begin
       beats_taken <= beats_taken + 1;
+      beat_time = $realtime;
+    end
+    stream_measured_period = $realtime - stream_rise_time;
+    stream_rise_time = $realtime;
   end
+
+  // Fraction of a core cycle from the next stream_clk edge to the core edge after it, from the last edges seen.
+  function automatic real next_edge_lead();
+    realtime next_stream = stream_rise_time + stream_measured_period;
+    real cycles_after = (next_stream - clk_rise_time) / clk_period;
+    return 1.0 - (cycles_after - $floor(cycles_after));
+  endfunction
 
   // s_axis_tready must stay low while either reset is asserted and for two stream edges after release.
   always @(posedge stream_clk) begin
@@ -491,11 +511,19 @@ module mud_tb;
   end
 
   // Beats from the first of the record on; a reset ends the record early. Gaps are only placed between beats.
-  task automatic stream_record(input int record, input int beats, output int sent);
+  // With a lead from 0 to 1 the first beat waits for a stream_clk edge that comes that fraction of a core cycle
+  // before a core edge, within 0.05.
+  task automatic stream_record(input int record, input int beats, output int sent, input real lead = -1.0);
     int first = record_first_beat[record];
     sent = 0;
     @(negedge stream_clk);
     s_axis_tvalid = 0;
+    if (lead >= 0.0)
+      while (!s_axis_tready || next_edge_lead() < lead - 0.05 || next_edge_lead() > lead + 0.05) begin
+        if (!stream_rst_n || !rst_n)
+          break;
+        @(negedge stream_clk);
+      end
     while (sent < beats) begin
       if (!stream_rst_n || !rst_n)
         break;
@@ -792,6 +820,252 @@ module mud_tb;
     play_records(1, 1);
     wait_idle("stream reset");
     expect_read(ADDR_RECORD_COUNT, 32'hFFFF_FFFF, 32'((cuts << 16) | 2), "RECORD_COUNT after the cuts");
+  endtask
+
+  // TEST: DROP ON EITHER SIDE OF THE CROSSING
+  // Each cut record starts with a beat taken 0.4 of a core cycle before a core edge, and stream_rst_n falls a
+  // given number of core cycles after that beat. Cuts under one cycle must leave no trace and cuts of seven
+  // or more must drop the record. The beats follow one another at full rate unless the record is a lone beat.
+  int drops_counted = 0;
+
+  task automatic cut_after_first_beat(int record, real cut_cycles, bit dropped, string what, bit lone = 0);
+    int sent;
+    int start = beats_taken;
+    int dropped_before;
+    logic [31:0] count;
+    logic [31:0] status;
+    logic [31:0] ready;
+    realtime first_beat;
+    realtime first_edge;
+    reg_read(ADDR_RECORD_COUNT, count);
+    dropped_before = int'(count[31:16]);
+    fork
+      stream_record(record, lone ? 1 : record_beats(record), sent, 0.4);
+      begin
+        wait (beats_taken > start);
+        first_beat = beat_time;
+        #(cut_cycles * clk_period);
+        stream_rst_n = 0;
+        #(RESET_MIN_CYCLES * clk_period);
+        stream_rst_n = 1;
+      end
+      begin
+        wait (beats_taken > start);
+        @(posedge clk);
+        first_edge = $realtime;
+      end
+    join
+    cycles(64);
+    $display("%s: %0d beats taken, cut %0.2f cycles after the first beat, which came %0.2f cycles before a core edge",
+             what, sent, cut_cycles, (first_edge - first_beat) / clk_period);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_READY, ready);
+    reg_read(ADDR_RECORD_COUNT, count);
+    if (status[DROP] !== dropped)
+      fail($sformatf("%s: DROP is %0d, expected %0d", what, status[DROP], dropped));
+    drops_counted = int'(count[31:16]);
+    if (int'(count[31:16]) != dropped_before + int'(dropped))
+      fail($sformatf("%s: RECORD_COUNT shows %0d drops, expected %0d", what, count[31:16], dropped_before + int'(dropped)));
+    if (status[FULL0] || status[FULL1] || status[NEXT_BUFFER] || status[BUSY])
+      fail($sformatf("%s: STATUS %h, expected both buffers free and buffer 0 next", what, status));
+    if (ready[0] !== !dropped)
+      fail($sformatf("%s: READY0 is %0d, expected %0d", what, ready[0], !dropped));
+    if (dropped) begin
+      reg_write(ADDR_STATUS, 32'(1 << DROP));
+      reg_write(ADDR_READY, 32'h1);
+    end
+  endtask
+
+  task automatic test_drop_boundary();
+    load_case("single");
+    startup();
+    write_params(0, 0);
+    reg_write(ADDR_READY, 32'h1);
+    cut_after_first_beat(0, 7.5, 1, "lone beat cut at 7.5 cycles", 1);
+    cut_after_first_beat(0, 7.1, 1, "cut at 7.1 cycles");
+    cut_after_first_beat(0, 7.5, 1, "cut at 7.5 cycles");
+    cut_after_first_beat(0, 9.0, 1, "cut at 9.0 cycles");
+    cut_after_first_beat(0, 0.25, 0, "cut at 0.25 cycles");
+    cut_after_first_beat(0, 0.5, 0, "cut at 0.5 cycles");
+    cut_after_first_beat(0, 0.8, 0, "cut at 0.8 cycles");
+    cut_after_first_beat(0, 0.9, 0, "cut at 0.9 cycles");
+    expect_read(ADDR_STATUS, 32'(1 << DROP), 0, "DROP before the good record");
+
+    // The record after the clear cuts must be framed from its own first beat
+    sink_queue.push_back(record_valid_index[0]);
+    records_expected++;
+    play_stream_only(0);
+    wait_idle("record after the cuts");
+    expect_read(ADDR_RECORD_COUNT, 32'hFFFF_FFFF, 32'((drops_counted << 16) | 1), "RECORD_COUNT after the record");
+  endtask
+
+  task automatic play_stream_only(int record);
+    int sent;
+    stream_record(record, record_beats(record), sent);
+    if (sent != record_beats(record))
+      fail($sformatf("record %0d: only %0d of %0d beats were taken", record, sent, record_beats(record)));
+    next_buffer ^= 1;
+  endtask
+
+  // TEST: CORE RESET IN MID-PASS UNDER A STREAM OF WRITES
+  // rst_n falls in the middle of the running record's stage 2 detection pass while writes to the idle set follow
+  // one another with bready held high. Every write gets one response. Core targets answer SLVERR from a few cycles
+  // after rst_n falls until it is released, and ID and unmapped writes OKAY throughout. With bready high, bvalid
+  // lasts exactly one axil_clk period, two core cycles. A complete record after the reset is checked.
+  localparam int RESET_HOLD_CYCLES = 200;
+
+  int   bvalid_run = 0;
+  logic bvalid_watch = 0;
+
+  always @(posedge clk) begin
+    if (s_axil_bvalid)
+      bvalid_run <= bvalid_run + 1;
+    else
+      bvalid_run <= 0;
+    if (bvalid_watch && axil_rst_n && bready_hold && !s_axil_bvalid && bvalid_run != 0 && bvalid_run != 2)
+      fail($sformatf("bvalid with bready held high lasted %0d core cycles, expected 2", bvalid_run));
+  end
+
+  int aw_handshakes = 0;
+  int w_handshakes = 0;
+  int b_handshakes = 0;
+
+  always @(posedge clk)
+    if (axil_gate && axil_rst_n) begin
+      aw_handshakes <= aw_handshakes + int'(s_axil_awvalid && s_axil_awready);
+      w_handshakes <= w_handshakes + int'(s_axil_wvalid && s_axil_wready);
+      b_handshakes <= b_handshakes + int'(s_axil_bvalid && s_axil_bready);
+    end
+
+  task automatic test_pass_reset();
+    logic [31:0] data;
+    logic [31:0] values [128];
+    logic [1:0]  responses [128];
+    bit          after_reset [128];
+    logic [11:0] addresses [$];
+    realtime     reset_fall = 0;
+    realtime     reset_rise = 0;
+    bit          traffic_done = 0;
+    int          writes = 0;
+    int          param_writes = 0;
+    int          slverr_in_reset = 0;
+    int          aw_before;
+    int          w_before;
+    int          b_before;
+    load_case("workload");
+    startup();
+
+    write_params(0, 0);
+    reg_write(ADDR_READY, 32'h1);
+    sink_queue.push_back(record_valid_index[0]);
+    records_expected++;
+    play_stream_only(0);
+    wait_status(BUSY, 1, 5000, "first record start");
+
+    cycles(3 * (PASS_CYCLES + PASS_TURNAROUND) + PASS_CYCLES / 2 - 400);
+    bready_hold = 1;
+    s_axil_bready = 1;
+    bvalid_watch = 1;
+    aw_before = aw_handshakes;
+    w_before = w_handshakes;
+    b_before = b_handshakes;
+    fork
+      begin
+        cycles(400);
+        reset_fall = $realtime;
+        rst_n = 0;
+        sink_forget();
+        #(RESET_HOLD_CYCLES * clk_period);
+        rst_n = 1;
+        reset_rise = $realtime;
+        cycles(600);
+        traffic_done = 1;
+      end
+      while (!traffic_done && param_writes < 128) begin
+        logic [11:0] address;
+        logic [31:0] value;
+        logic [1:0]  response;
+        bit          answered;
+        bit          core_target;
+        realtime     issue_time;
+        realtime     answer_time;
+        core_target = writes % 5 != 4;
+        if (core_target) begin
+          address = param_address(1, param_writes / 4, param_writes % 4);
+          value = (32'(param_writes) * 32'h0137 + 32'h0051) & field_mask(param_writes % 4);
+        end else begin
+          address = (writes / 5) % 2 == 0 ? ADDR_ID : 12'h100;
+          value = 32'hFFFF_FFFF;
+        end
+        drive_point();
+        issue_time = $realtime;
+        axil_write(address, value, 4'hF, response, answered, 1);
+        answer_time = $realtime;
+        writes++;
+        if (!answered) begin
+          fail($sformatf("write %0d to 0x%03h got no response", writes, address));
+          continue;
+        end
+        if (!core_target && response != OKAY)
+          fail($sformatf("write %0d to 0x%03h answered %0d, expected OKAY at all times", writes, address, response));
+        if (core_target) begin
+          values[param_writes] = value;
+          responses[param_writes] = response;
+          after_reset[param_writes] = reset_rise != 0;
+          addresses.push_back(address);
+          param_writes++;
+          if (reset_fall == 0 && response != OKAY)
+            fail($sformatf("write %0d to 0x%03h answered %0d before rst_n fell", writes, address, response));
+          if (reset_fall != 0 && issue_time > reset_fall + 4 * clk_period && (reset_rise == 0 || answer_time < reset_rise)) begin
+            if (response != SLVERR)
+              fail($sformatf("write %0d to 0x%03h issued inside rst_n answered %0d", writes, address, response));
+            slverr_in_reset++;
+          end
+          if (reset_rise != 0 && issue_time > reset_rise + 16 * clk_period && response != OKAY)
+            fail($sformatf("write %0d to 0x%03h issued after rst_n answered %0d", writes, address, response));
+          if (response == OKAY && reset_fall != 0 && bvalid_rise_time > reset_fall + 3 * clk_period
+              && (reset_rise == 0 || bvalid_rise_time < reset_rise))
+            fail($sformatf("write %0d: OKAY seen %0.1f cycles after rst_n fell", writes,
+                           (bvalid_rise_time - reset_fall) / clk_period));
+        end
+      end
+    join
+    cycles(8);
+    bvalid_watch = 0;
+    bready_hold = 0;
+    s_axil_bready = 0;
+
+    $display("%0d writes, %0d to PARAM, %0d answered SLVERR inside rst_n", writes, param_writes, slverr_in_reset);
+    if (aw_handshakes - aw_before != writes || w_handshakes - w_before != writes || b_handshakes - b_before != writes)
+      fail($sformatf("%0d writes took %0d addresses, %0d data and %0d responses", writes,
+                     aw_handshakes - aw_before, w_handshakes - w_before, b_handshakes - b_before));
+    if (slverr_in_reset < 8)
+      fail($sformatf("only %0d writes were answered inside rst_n", slverr_in_reset));
+
+    // rst_n clears every write answered before its release, and a refused write never lands later
+    foreach (addresses[index]) begin
+      logic [31:0] expected;
+      expected = responses[index] == OKAY && after_reset[index] ? values[index] : 0;
+      reg_read(addresses[index], data);
+      if (data !== expected)
+        fail($sformatf("0x%03h, written with %h and answered %0d %s the release of rst_n, reads %h, expected %h",
+                       addresses[index], values[index], responses[index], after_reset[index] ? "after" : "before",
+                       data, expected));
+    end
+    expect_read(ADDR_STATUS, 32'hFF & ~32'(1 << PHASE_ERROR), 32'(1 << CORE_RESET), "STATUS after rst_n in mid-pass");
+    expect_read(ADDR_READY, 32'h3, 0, "READY after rst_n in mid-pass");
+    expect_read(ADDR_RECORD_COUNT, 32'hFFFF_FFFF, 0, "RECORD_COUNT after rst_n in mid-pass");
+    for (int user = 0; user < USERS; user += 5)
+      expect_read(param_address(0, user, FIELD_PHASE), 32'hFFFF_FFFF, 0, "set 0 after rst_n in mid-pass");
+    reg_write(ADDR_STATUS, 32'h7);
+
+    // A complete record after the reset
+    records_expected = 0;
+    records_finished = 0;
+    next_buffer = 0;
+    play_records(1, 1);
+    wait_idle("record after rst_n in mid-pass");
+    expect_read(ADDR_RECORD_COUNT, 32'hFFFF_FFFF, 1, "RECORD_COUNT after the record");
   endtask
 
   // TEST: CORE RESET IN MID-READ-OUT, MID-RECORD AND MID-STREAM
@@ -1240,6 +1514,8 @@ module mud_tb;
       "backpressure":  budget_cycles = 450_000;
       "all_resets":    budget_cycles = 400_000;
       "registers":     budget_cycles = 200_000;
+      "drop_boundary": budget_cycles = 150_000;
+      "pass_reset":    budget_cycles = 250_000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1256,6 +1532,8 @@ module mud_tb;
       "backpressure":  test_backpressure();
       "all_resets":    test_all_resets();
       "registers":     test_registers();
+      "drop_boundary": test_drop_boundary();
+      "pass_reset":    test_pass_reset();
       default: ;
     endcase
     cycles(8);

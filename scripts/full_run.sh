@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Steps of the full run behind make signoff. The lane's sign-off runs beside
-# the top's flow, and the own checks beside the top's sign-off. Every step is
+# Steps of the full run behind make signoff. The top is placed and routed
+# beside the lane's routing, the lane's sign-off runs beside the top's ECO
+# rounds, and the own checks beside the top's sign-off. Every step is
 # timed, and the run ends with one line per step and the sign-off results.
 set -u
 cd "$(dirname "$0")/.."
@@ -30,13 +31,19 @@ step() {
   fi
 }
 
-# LANE FLOW AND TOP SYNTHESIS
+# LANE TO ITS CLOCK TREE AND TOP SYNTHESIS
 step synth-top make synth-top &
 top_synth=$!
-step lane-flow make lane-handoff || { wait; exit 1; }
+step lane-plan make lane-plan-views || { wait; exit 1; }
 wait $top_synth || exit 1
 
-# TOP FLOW BESIDE THE LANE'S SIGN-OFF
+# LANE ROUTING BESIDE THE TOP'S PLACEMENT AND ROUTING
+step lane-flow make lane-handoff &
+lane_flow=$!
+step top-route make top-drt || { wait; exit 1; }
+wait $lane_flow || exit 1
+
+# TOP ECO ROUNDS BESIDE THE LANE'S SIGN-OFF
 step signoff-lane signoff run signoff/mud_lane.toml -j 4 "${record_flag[@]}" --out build/signoff/mud_lane &
 lane_signoff=$!
 step top-flow make top-final top-handoff || { wait; exit 1; }

@@ -41,11 +41,6 @@ foreach inst [$block getInsts] {
   puts "[$gate getName] moved to [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 }
 
-# PORT BUFFERS
-# Every signal port gets a buffer of its own, as the sign-off electrical
-# check asks.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-
 # REPAIR
 # Slew and capacitance first (an SRAM output over its 64 fF), then hold at
 # every corner with the extracted parasitics.
@@ -68,12 +63,6 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
-  }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    dict set touched [$net getName] $net
   }
 }
 dict for {name net} $touched {

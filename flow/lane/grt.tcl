@@ -8,6 +8,13 @@ set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own, as the sign-off electrical
+# check asks. Added in the ECO, the buffers crowded the routed inner corner
+# and its incremental global route ended congested (DRT-0352), so they are
+# placed and routed with the rest.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
 # DIODES AT THE INPUT PINS
 # The abstract that the top reads carries no antenna values, so the top's
 # wire to a lane input is never counted against the gates behind it. A diode

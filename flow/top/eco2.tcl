@@ -74,7 +74,11 @@ proc add_pin_diodes {report} {
   }
   dict for {key unused} $flagged {
     lassign $key inst_name pin_name
+    # The report prints bus brackets bare, the database keeps them escaped.
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       fail "antenna report names $inst_name, which the database lacks"
     }

@@ -252,9 +252,11 @@ foreach {gate sram} $sram_gates {
 # The builder spreads the top's flops of one clock over more than a
 # nanosecond across the die. For up to four rounds, a leaf net whose flops
 # come more than 0.12 ns before the mean of the clock's flops gets a buffer
-# in front of them, and a leaf buffer whose flops come more than 0.20 ns
-# after it is moved one level up the tree. The gates and lanes follow the
-# new mean in the second pass.
+# in front of them. Then each leaf buffer whose flops come more than 0.20 ns
+# after the mean is moved one level up the tree. The buffers are inserted
+# first, because insert_buffer stopped with EST-0104 after pins had been
+# moved in the database. The gates and lanes follow the new mean in the
+# second pass.
 proc leaf_flops {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -266,60 +268,68 @@ proc leaf_flops {net} {
   return $pins
 }
 
-proc balance_leaves {port} {
+proc clock_leaves {port} {
   global root_nets unit_gates
+  set nets [tree_nets [dict get $root_nets $port]]
+  foreach gate [dict get $unit_gates $port] {
+    lappend nets {*}[tree_nets [output_net $gate]]
+  }
+  set leaves {}
+  set all_pins {}
+  foreach net $nets {
+    set pins [leaf_flops $net]
+    if {[llength $pins] > 0} {
+      lappend leaves [list $net $pins]
+      lappend all_pins {*}$pins
+    }
+  }
+  return [list $leaves [mean_arrival $all_pins]]
+}
+
+proc balance_leaves {port} {
   set delayed 0
-  set lifted 0
   for {set round 0} {$round < 4} {incr round} {
-    set nets [tree_nets [dict get $root_nets $port]]
-    foreach gate [dict get $unit_gates $port] {
-      lappend nets {*}[tree_nets [output_net $gate]]
-    }
-    set leaves {}
-    set all_pins {}
-    foreach net $nets {
-      set pins [leaf_flops $net]
-      if {[llength $pins] > 0} {
-        lappend leaves [list $net $pins]
-        lappend all_pins {*}$pins
-      }
-    }
-    set mean [mean_arrival $all_pins]
+    lassign [clock_leaves $port] leaves mean
     set early 0
-    set late 0
     foreach leaf $leaves {
       lassign $leaf net pins
       set leaf_mean [mean_arrival $pins]
-      if {$leaf_mean eq ""} {
-        continue
-      }
-      set driver [[$net getFirstOutput] getInst]
-      if {$leaf_mean < $mean - 0.12} {
+      if {$leaf_mean ne "" && $leaf_mean < $mean - 0.12} {
+        set driver [[$net getFirstOutput] getInst]
         buffer_on -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_4 \
           -buffer_name ${port}_leaf_delay -location [microns [$driver getLocation]]
         incr early
-      } elseif {$leaf_mean > $mean + 0.20 && [is_buffer $driver]} {
-        set input [$driver findITerm A]
-        set parent [[$input getNet] getFirstOutput]
-        if {$parent eq "NULL" || ![is_buffer [$parent getInst]]} {
-          continue
-        }
-        set grandparent [[[$parent getInst] findITerm A] getNet]
-        $input disconnect
-        $input connect $grandparent
-        incr late
       }
     }
-    puts [format "%s leaf balance round %d: mean %.3f ns, %d early leaf nets delayed, %d late leaf buffers moved up" \
-      $port $round $mean $early $late]
+    puts [format "%s leaf balance round %d: mean %.3f ns, %d early leaf nets delayed" $port $round $mean $early]
     incr delayed $early
-    incr lifted $late
-    if {$early == 0 && $late == 0} {
+    if {$early == 0} {
       break
     }
     estimate_parasitics -placement
   }
-  puts "$port leaf balance: $delayed delay buffers, $lifted buffers moved up"
+  lassign [clock_leaves $port] leaves mean
+  set lifted 0
+  foreach leaf $leaves {
+    lassign $leaf net pins
+    set leaf_mean [mean_arrival $pins]
+    set driver [[$net getFirstOutput] getInst]
+    if {$leaf_mean eq "" || $leaf_mean <= $mean + 0.20 || ![is_buffer $driver]} {
+      continue
+    }
+    set input [$driver findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![is_buffer [$parent getInst]]} {
+      continue
+    }
+    set grandparent [[[$parent getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $grandparent
+    incr lifted
+  }
+  estimate_parasitics -placement
+  lassign [clock_leaves $port] leaves after
+  puts [format "%s leaf balance: %d delay buffers, %d late leaf buffers moved up, mean %.3f ns" $port $delayed $lifted $after]
 }
 balance_leaves clk
 balance_leaves stream_clk

@@ -220,3 +220,4 @@ include flow/checks.mk
 .PHONY: signoff
 signoff:
 	scripts/full_run.sh
+include flow/handoff.mk

@@ -569,6 +569,8 @@ module mud_tb;
     logic last;
     if (checks_on && !rst_n && m_axis_tvalid)
       fail("m_axis_tvalid is high while rst_n is low");
+    if (checks_on && rst_n && m_axis_tvalid && sink_queue.size() == 0)
+      fail($sformatf("m_axis_tvalid is high with no record expected (word %h)", m_axis_tdata));
     if (checks_on && rst_n && sink_held && (!m_axis_tvalid || m_axis_tdata !== sink_held_data || m_axis_tlast !== sink_held_last))
       fail("m_axis_tdata, m_axis_tlast or m_axis_tvalid changed while m_axis_tready was low");
     sink_held <= rst_n && m_axis_tvalid && !m_axis_tready;
@@ -736,9 +738,8 @@ module mud_tb;
     rst_n = 1;
   endtask
 
-  // After rst_n every ready bit and parameter is clear, CORE_RESET is set and nothing is queued.
+  // After rst_n every ready bit, parameter and record count is clear, CORE_RESET is set and nothing is queued.
   task automatic check_after_core_reset(string what);
-    logic [31:0] count;
     cycles(16);
     expect_read(ADDR_STATUS, 32'hFF & ~32'(1 << DROP) & ~32'(1 << PHASE_ERROR), 32'(1 << CORE_RESET), what);
     expect_read(ADDR_READY, 32'h3, 0, what);
@@ -747,10 +748,10 @@ module mud_tb;
         expect_read(param_address(0, user, field), 32'hFFFF_FFFF, 0, what);
         expect_read(param_address(1, user, field), 32'hFFFF_FFFF, 0, what);
       end
+    expect_read(ADDR_RECORD_COUNT, 32'h0000_FFFF, 0, what);
     reg_write(ADDR_STATUS, 32'h7);
-    reg_read(ADDR_RECORD_COUNT, count);
-    records_finished = int'(count[15:0]);
-    records_expected = records_finished;
+    records_finished = 0;
+    records_expected = 0;
     next_buffer = 0;
   endtask
 

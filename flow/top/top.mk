@@ -100,6 +100,7 @@ $(TOP)/final/mud.gds: $(TOP)/final/mud.odb flow/stream.py $(TOP_GDS_INPUTS)
 # The top's netlist, one SPEF a corner and the SDC, beside the final
 # database.
 top-handoff: $(TOP)/final/mud.gds $(TOP)/handoff/mud.v
+handoff: top-handoff
 
 $(TOP)/handoff/mud.v: $(TOP)/final/mud.odb flow/top/handoff.tcl constraints/mud.func.sdc constraints/mud.shift.sdc
 	@mkdir -p $(@D)

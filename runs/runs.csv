@@ -39,3 +39,21 @@ mud_top_eco2_3,2026-12-23,af36cae,mud,eco2 (401 nets routed again; 0 markers; 0 
 mud_top_eco3_1,2026-12-23,6e729e1,mud,final after eco3 (three-corner hold -0.44 on axil_clk scan links),0.04,0.00,-0.44,0,0,11763096
 mud_top_signoff_1,2026-12-23,6e729e1,mud,signoff (FAIL: gatesim synth seed2 and hold -0.002 ns at one port; drc and lvs pass),0.250,0.00,-0.002,0,0,11763096
 mud_top_signoff_2,2026-12-23,dbf53b9,mud,signoff (OPEN: mutants gatesim slack levels; 26 checks pass),0.250,0.00,-0.002,0,0,11763096
+mud_lane_place_9,2026-12-23,1c86067,mud_lane,place (fitted layer RC),-0.23,-0.47,-0.66,not run,not run,1301307
+mud_lane_cts_4,2026-12-23,1c86067 with the engine gates on the clk net and the ungated tree delayed,mud_lane,cts (register spread 0.555 ns; 0.85 ns more insertion),not run,not run,not run,not run,not run,not recorded
+mud_lane_cts_5,2026-12-23,1c86067,mud_lane,cts (engine gates on taps at the aim; 60 leaf delay buffers; register spread 0.314 ns),0.05,0.00,0.05,not run,not run,not recorded
+mud_lane_grt_3,2026-12-23,1c86067,mud_lane,grt,-0.05,-0.18,0.05,0,not run,not recorded
+mud_lane_eco_2,2026-12-23,1c86067,mud_lane,eco (stopped: GRT-0232 in the incremental route after the port buffers),0.04,not run,-0.05,not run,not run,not recorded
+mud_lane_eco_3,2026-12-23,1c86067 with -allow_congestion,mud_lane,eco (stopped: DRT-0352 congested guides),0.04,not run,-0.05,not run,not run,not recorded
+mud_lane_grt_4,2026-12-23,1a00a92,mud_lane,grt (port buffers placed here),-0.06,-0.22,0.05,0,not run,not recorded
+mud_lane_eco_4,2026-12-23,1a00a92,mud_lane,eco (321 nets routed again; 0 markers; 0 antenna nets; extracted before it: setup +0.07 and hold -0.03),0.07,not run,-0.03,0,0,not recorded
+mud_lane_signoff_5,2026-12-23,1a00a92,mud_lane,signoff (FAIL: electrical only; 28 checks pass; record),0.068,0.00,0.049,0,0,2600850
+mud_place_4,2026-12-23,f702afb,mud,place (lane views after the lane's clock tree; banks 3.84 um apart),-3.93,-245.22,-0.69,not run,not run,not recorded
+mud_top_cts_3,2026-12-23,f702afb,mud,cts (stopped: EST-0104 in the leaf balance),not run,not run,not run,not run,not run,not recorded
+mud_top_cts_4,2026-12-23,bddc2ee,mud,cts (137 leaf delay buffers; ungated clk flops 4.124 to 4.678 ns at placement estimate),-0.07,-0.10,-1.08,not run,not run,11753728
+mud_top_grt_4,2026-12-23,bddc2ee,mud,grt,-0.31,-1.73,-0.17,0,not run,11761264
+mud_top_drt_2,2026-12-23,bddc2ee,mud,drt (0 markers; 1 antenna net; extracted: setup -2.32 and hold -0.77),-2.32,-30.47,-0.77,0,0,not recorded
+mud_top_eco_2,2026-12-23,1a00a92,mud,eco (stopped: an antenna report name with bus brackets),not run,not run,not run,not run,not run,not recorded
+mud_top_eco_3,2026-12-23,5a1bde0,mud,eco (783 nets routed again; 0 markers; 0 antenna nets),not run,not run,not run,0,0,not recorded
+mud_top_eco2_4,2026-12-23,5a1bde0,mud,eco2 (stopped: 1 antenna net after 4 rounds),not run,not run,not run,0,0,not recorded
+mud_top_eco2_5,2026-12-23,5a1bde0 with buffer rounds,mud,eco2 (stopped: 2 antenna nets after 5 rounds),not run,not run,not run,0,0,not recorded

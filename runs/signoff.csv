@@ -18,15 +18,15 @@ mud,wire_length_um,2.9279e+06
 mud_lane,bench_idle_end_ns,3.00114e+06
 mud_lane,bench_idle_start_ns,2.82338e+06
 mud_lane,bench_record_cycles,75528
-mud_lane,cell_area_um2,1.06284e+06
+mud_lane,cell_area_um2,1.05259e+06
 mud_lane,core_area_um2,2.57332e+06
 mud_lane,die_area_um2,2.60085e+06
 mud_lane,excepted_endpoints,0
 mud_lane,exceptions,4
-mud_lane,hold_slack_ns,0.022795
+mud_lane,hold_slack_ns,0.04914
 mud_lane,period_ns,8.6806
-mud_lane,power_mw,73.7229
-mud_lane,setup_slack_ns,0.169164
-mud_lane,synth_cells,56442
-mud_lane,timed_endpoints,29772
-mud_lane,wire_length_um,2.81975e+06
+mud_lane,power_mw,73.1826
+mud_lane,setup_slack_ns,0.068401
+mud_lane,synth_cells,56361
+mud_lane,timed_endpoints,29776
+mud_lane,wire_length_um,2.80652e+06

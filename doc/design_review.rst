@@ -181,3 +181,74 @@ Cases read against the plan
      - Bench run ``test=write_reset``: writes during ``rst_n`` get SLVERR,
        never a hang.
      - passes
+
+Closure review
+--------------
+
+These cases were read against the closure plan after the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 12
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - status
+   * - C1
+     - high
+     - A skew budget split as 0.30 ns a lane, 0.30 ns in the top and means
+       within 0.10 ns keeps every rule while one lane's late group and
+       another's early group spread 0.80 ns.
+     - One window around the top's aim: every core register, the lanes'
+       through their views, within 0.25 ns of it at each corner, with
+       0.10 ns left for the views' latency moving against the top's wires.
+     - ``make flat-timing`` at the slow and fast corner, with the window
+       of each lane and of the top.
+     - open: flat timing could not read the closure run's top SPEF; at the tree stages the lane's registers spread 0.314 ns and the top's bank 0 read registers stand 0.62 ns after its aim (``runs/closure_run_1.rst``)
+   * - C2
+     - high
+     - Opening every core gate in reset would include the ``axil_clk``
+       gate, so during ``rst_n`` alone ``axil_clk`` would run at
+       115.2 MHz, take a held ``awvalid`` twice and lose a ``bvalid`` to a
+       master holding ``bready``. Opening only the lane gates would leave
+       the top's other gates shut on random state.
+     - Every core gate but the ``axil_clk`` gate opens with the
+       synchronized core reset, every stream gate with the stream reset,
+       and the ``axil_clk`` toggle keeps no reset.
+     - Bench run ``test=pass_reset`` (``rst_n`` alone during back-to-back
+       writes with ``bready`` high: one response per write, SLVERR inside
+       the reset), the AXI4-Lite checker's rule that the slave's outputs
+       change only on ``axil_clk`` edges, and gatesim from every start at
+       both levels.
+     - bench passes (``pass_reset``, checker); gatesim from every start passes on the lane (``mud_lane_signoff_5``) and on the synthesized top, and on the final top it could not run (name clash, mud_top_signoff_3)
+   * - C3
+     - high
+     - Margins taken over each stage's worst endpoints alone pass a path
+       that had +0.04 ns at global route and -1.02 ns once extracted.
+     - The correlation follows each stage's worst endpoints and
+       extraction's worst endpoints together, and reports apart the
+       endpoints whose paths a later repair changed.
+     - ``make margin-table`` on three full runs.
+     - table written and run on one of three runs, which fails (``runs/margins/closure_run_1.txt``)
+   * - C4
+     - medium
+     - One RC table for every corner against corner-scaled extraction
+       (capacitance about 1.12 at slow and 0.88 at fast) cannot lie within
+       10% at both corners.
+     - A value per layer and corner (``set_layer_rc -corner``), each
+       corner compared with its own SPEF.
+     - ``make rc-fit`` at every corner of both routed levels.
+     - table per layer and corner in place and compared per corner; fails on Metal4 and Metal5 (``runs/rc_fit/closure_run_1``)
+   * - C5
+     - medium
+     - The measured critical path alone took about four hours, so a clean
+       run would overrun five hours and three runs could not share one
+       working session.
+     - The top is placed and routed beside the lane's routing on the
+       lane's views after its clock tree, the lane's sign-off runs beside
+       the top's ECO rounds, and the own checks beside the top's sign-off.
+     - Wall time of each clean ``make signoff`` in ``runs/``.
+     - open: the stages were run one by one, about three hours by their times; no clean ``make signoff`` timed yet

@@ -158,5 +158,7 @@ Not covered
 * The quarter table and the channel use floating-point sine and exponential
   functions. A different platform could in principle round one case sample
   differently, which the case comparison test would report.
-* The model covers the arithmetic only. Framing, drops, parameter set
-  selection and the decision stream handshake are left to the testbench.
+* The model covers the arithmetic and, in ``frame_stream``, which records
+  of a beat stream complete and whether a record cut by a reset sets
+  ``DROP``. Parameter set selection and the decision stream handshake are
+  left to the testbench.

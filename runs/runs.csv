@@ -57,3 +57,6 @@ mud_top_eco_2,2026-12-23,1a00a92,mud,eco (stopped: an antenna report name with b
 mud_top_eco_3,2026-12-23,5a1bde0,mud,eco (783 nets routed again; 0 markers; 0 antenna nets),not run,not run,not run,0,0,not recorded
 mud_top_eco2_4,2026-12-23,5a1bde0,mud,eco2 (stopped: 1 antenna net after 4 rounds),not run,not run,not run,0,0,not recorded
 mud_top_eco2_5,2026-12-23,5a1bde0 with buffer rounds,mud,eco2 (stopped: 2 antenna nets after 5 rounds),not run,not run,not run,0,0,not recorded
+mud_top_eco2_6,2026-12-23,4a09c55,mud,eco2 (2 antenna nets left to the next round; 0 markers; extracted after the first round: setup -3.91 and hold +0.03),-3.91,-17.19,0.03,0,0,not recorded
+mud_top_eco3_2,2026-12-23,4a09c55,mud,eco3 and final (11 drivers sized up; 28 delay cells; 0 markers; 0 antenna nets; extracted after eco2: setup +0.02 and hold -0.13),0.05,0.00,-0.14 (three corners in one session),0,0,11766178
+mud_top_signoff_3,2026-12-23,4a09c55,mud,signoff (FAIL: a net named as an instance stops the netlist readers and parasitics; electrical 3 pins; levels on the lane's FAIL; slack drc lvs pass; record),0.032,0.00,0.049,0,0,11766178

@@ -2,19 +2,18 @@ name,figure,value
 mud,bench_idle_end_ns,3.00114e+06
 mud,bench_idle_start_ns,2.82338e+06
 mud,bench_record_cycles,75528
-mud,cell_area_um2,309067
+mud,cell_area_um2,312070
 mud,core_area_um2,1.43335e+07
 mud,die_area_um2,1.43983e+07
-mud,excepted_endpoints,1158
+mud,excepted_endpoints,1170
 mud,exceptions,16
-mud,hold_slack_ns,-0.002032
+mud,hold_slack_ns,0.049111
 mud,max_delays_ns,8.68
 mud,period_ns,8.6806
-mud,power_mw,307.75
-mud,setup_slack_ns,0.249571
-mud,synth_cells,9316
-mud,timed_endpoints,12013
-mud,wire_length_um,2.9279e+06
+mud,setup_slack_ns,0.031895
+mud,synth_cells,9160
+mud,timed_endpoints,12053
+mud,wire_length_um,2.92688e+06
 mud_lane,bench_idle_end_ns,3.00114e+06
 mud_lane,bench_idle_start_ns,2.82338e+06
 mud_lane,bench_record_cycles,75528

@@ -45,6 +45,28 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first (an SRAM output over its 64 fF), then hold at
 # every corner with the extracted parasitics.
 repair_design
+
+# SRAM OUTPUTS
+# repair_design has no estimate of the routed wires here (EST-0027) and
+# left SRAM outputs over their 64 fF limit on the extraction. Each such
+# output gets a buffer at its pin, which then drives the long wire.
+set sram_buffers 0
+set channel [open $reports/electrical_before.rpt]
+set violators [split [read $channel] \n]
+close $channel
+foreach line $violators {
+  if {![regexp {^(\S+/A_DOUT\[\d+\])\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 2 * $tech(row_height)}]
+  insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 -buffer_name sram_output_buffer -location [list $x $y]
+  incr sram_buffers
+}
+puts "SRAM outputs buffered at their pins: $sram_buffers"
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -77,6 +77,9 @@ set_propagated_clock [all_clocks]
 
 
 # ROOT BUFFERS
+# Nets and buffers take different names, because insert_buffer numbers both
+# from one counter and a net named as an instance (clk_delay5674) made the
+# SPEF ambiguous to every reader of the final top.
 # The port's driver would otherwise drive the whole wire to the tree's
 # root, so a strong buffer is placed at each clock pin.
 set core [$block getCoreArea]
@@ -88,7 +91,7 @@ foreach port {clk stream_clk} {
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]
   set root [buffer_on -net $port -buffer_cell sg13g2_buf_16 -buffer_name ${port}_root \
-    -net_name ${port}_root -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    -net_name ${port}_root_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
   dict set root_nets $port [output_net $root]
   dict set root_buffers $port $root
 }
@@ -182,7 +185,7 @@ while {$lane_at_root - $top_mean > 0.05} {
   }
   set loads [lmap iterm $tree_roots {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   set delay [buffer_on -net [$clock_root getName] -load_pins $loads -buffer_cell sg13g2_buf_8 \
-    -buffer_name clk_delay -net_name clk_delay -location [microns $root_location]]
+    -buffer_name clk_delay -net_name clk_delay_net -location [microns $root_location]]
   set tree_roots [list [$delay findITerm A]]
   incr delay_count
   estimate_parasitics -placement

@@ -242,7 +242,9 @@ while {[check_antennas -report_file $reports/antenna_round.rpt] > 0 && $rounds <
     add_pin_fixes $reports/antenna_round.rpt [expr {$rounds == 2 ? "diodes" : "buffer"}]
     detailed_placement
     route_again $signatures
-    global_route -end_incremental
+    # Without a report file the router writes its congestion report under a
+    # garbled name in the working folder.
+    global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
     set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
   }
   filler_placement $tech(fill_cells)

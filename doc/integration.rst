@@ -192,7 +192,7 @@ Port budgets
 Every budget is the delay outside the block, counted from the mean clock
 arrival at the block's registers. The project SDC states it as
 ``set_input_delay`` or ``set_output_delay`` against the register nearest
-that mean (``-reference_pin``), found by the helper that the SDC sources.
+that mean (``-reference_pin``), found by a procedure of the file that the SDC sources.
 The hand-off SDC of each mode and corner states the same budgets as plain
 delays from the clock edge, with that register's latency at the corner
 added to an input delay and taken from an output delay. Reading it back

@@ -188,3 +188,45 @@ proc check_supplies {nets {floorplanning 0}} {
   }
   puts "check_supplies: every supply pin on [join $nets { or }], grid connected"
 }
+
+# EXTRACTION
+# The kit's rules hold one nominal model. The layout is extracted once, and
+# each corner's SPEF is the nominal one with its capacitance unit scaled by
+# 1.12 at the slow and 0.88 at the fast corner, resistance unchanged, as
+# sign-off scales the same rules. (adjust_rc between extractions in one
+# session scaled each corner by the ratio to the previous corner's factor,
+# which gave the typical corner 1/1.11 of nominal.) The writer's time stamp
+# is replaced by a fixed text, so that the same layout gives the same bytes.
+array set ::extraction_scale {
+  slow_1p08V_125C 1.12
+  typ_1p20V_25C   1
+  fast_1p32V_m40C 0.88
+}
+proc write_corner_spefs {prefix stamp} {
+  global tech corners
+  set rules $tech(platform)/rcx_patterns.rules
+  if {![file isfile $rules]} {
+    fail "extraction rules $rules not found"
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $rules
+  set nominal ${prefix}_nominal.spef
+  write_spef $nominal
+  set channel [open $nominal r]
+  set text [read $channel]
+  close $channel
+  file delete $nominal
+  if {![regsub {\*DATE "[^"\n]*"} $text "*DATE \"$stamp\"" text]} {
+    fail "$nominal has no *DATE line"
+  }
+  if {![regexp {\n\*C_UNIT 1 PF\n} $text]} {
+    fail "$nominal has no capacitance unit of 1 PF"
+  }
+  foreach corner $corners {
+    set scaled $text
+    regsub {\n\*C_UNIT 1 PF\n} $scaled "\n*C_UNIT $::extraction_scale($corner) PF\n" scaled
+    set channel [open ${prefix}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
+}

@@ -9,9 +9,10 @@ from collections import defaultdict
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 ROUTING_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 
-# Extraction scales nominal RC by these at the slow and fast corner, as the
-# final stage writes its SPEFs.
-CORNER_SCALE = {"slow_1p08V_125C": 1.11, "typ_1p20V_25C": 1.00, "fast_1p32V_m40C": 0.89}
+# Extraction scales nominal capacitance by these at the slow and fast
+# corner, and leaves resistance at nominal, as sign-off and the flow's
+# write_corner_spefs (flow/common.tcl) write their SPEFs.
+CORNER_SCALE = {"slow_1p08V_125C": 1.12, "typ_1p20V_25C": 1.00, "fast_1p32V_m40C": 0.88}
 
 NUMBER = r"[-+0-9.Ee]+"
 
@@ -126,16 +127,8 @@ def main():
     if arguments.measured_with:
         measured = read_table(arguments.measured_with)
     else:
-        # The kit's values were applied unchanged at every corner, and
-        # resistance follows extraction's scale.
-        measured = {}
-        for corner in CORNERS:
-            scale = CORNER_SCALE[corner]
-            measured[corner] = (
-                {layer: (r * scale, c) for layer, (r, c) in base_layers.items()},
-                {kind: (r * scale, c) for kind, (r, c) in base_wires.items()},
-                list(base_vias),
-            )
+        # The kit's values were applied unchanged at every corner.
+        measured = {corner: (dict(base_layers), dict(base_wires), list(base_vias)) for corner in CORNERS}
 
     grouped = defaultdict(list)
     seen = set()
@@ -147,40 +140,42 @@ def main():
         grouped[corner].append((level, errors))
 
     # Capacitance of each routing layer divided by the measured ratio of
-    # estimate to extraction for nets mostly on that layer. Metal1 stays at
-    # the kit's near-zero value, since its nets' capacitance lies on the
-    # layers above. The wire values follow the net-weighted mean. A corner
-    # without a report of its own is scaled from the typical fit.
+    # estimate to extraction for nets mostly on that layer, at the first
+    # corner in the order typical, slow, fast that has reports. Metal1 stays
+    # at the kit's near-zero value, since its nets' capacitance lies on the
+    # layers above. The wire values follow the net-weighted mean. The other
+    # corners take the fitted capacitance scaled as extraction scales it.
+    # Resistance is the kit's at every corner, taken from the typical lines
+    # of the measured table, since extraction leaves it at nominal.
+    fit_corner = next((corner for corner in ["typ_1p20V_25C", "slow_1p08V_125C", "fast_1p32V_m40C"]
+                       if corner in grouped), None)
+    if fit_corner is None:
+        fail("no report")
+    typ_layers, typ_wires, _ = measured["typ_1p20V_25C"]
+    layers, wires, vias = measured[fit_corner]
+    errors = combine(errors for level, errors in grouped[fit_corner])
+    nominal, weight, total = {}, 0.0, 0.0
+    for layer, (resistance, capacitance) in layers.items():
+        factor = 1.0
+        if layer in ROUTING_LAYERS and layer in errors:
+            nets, error = errors[layer]
+            factor = 1.0 / (1.0 + error)
+            weight += nets * factor
+            total += nets
+        nominal[layer] = (typ_layers[layer][0], capacitance * factor / CORNER_SCALE[fit_corner])
+    mean = weight / total if total else 1.0
+    nominal_wires = {kind: (typ_wires[kind][0], c * mean / CORNER_SCALE[fit_corner]) for kind, (r, c) in wires.items()}
+    levels = sorted(level for level, errors in grouped[fit_corner] if level)
     fitted = {}
-    for corner in ["typ_1p20V_25C"] + [corner for corner in CORNERS if corner != "typ_1p20V_25C"]:
-        if corner in grouped:
-            layers, wires, vias = measured[corner]
-            errors = combine(errors for level, errors in grouped[corner])
-            values, weight, total = {}, 0.0, 0.0
-            for layer, (resistance, capacitance) in layers.items():
-                factor = 1.0
-                if layer in ROUTING_LAYERS and layer in errors:
-                    nets, error = errors[layer]
-                    factor = 1.0 / (1.0 + error)
-                    weight += nets * factor
-                    total += nets
-                values[layer] = (resistance, capacitance * factor)
-            mean = weight / total if total else 1.0
-            wire = {kind: (r, c * mean) for kind, (r, c) in wires.items()}
-            levels = sorted(level for level, errors in grouped[corner] if level)
-            note = f"fit at {corner}, scaled by 1.000" + (f" ({', '.join(levels)})" if levels else "")
-            fitted[corner] = (values, wire, vias, note)
-        elif "typ_1p20V_25C" in fitted:
-            values, wire, vias, note = fitted["typ_1p20V_25C"]
-            scale = CORNER_SCALE[corner] / CORNER_SCALE["typ_1p20V_25C"]
-            fitted[corner] = (
-                {layer: (r * scale, c * scale) for layer, (r, c) in values.items()},
-                {kind: (r * scale, c * scale) for kind, (r, c) in wire.items()},
-                vias,
-                f"fit at typ_1p20V_25C, scaled by {scale:.3f}",
-            )
-        else:
-            fail(f"no report for {corner} and none at typical to scale from")
+    for corner in CORNERS:
+        scale = CORNER_SCALE[corner]
+        fitted[corner] = (
+            {layer: (r, c * scale) for layer, (r, c) in nominal.items()},
+            {kind: (r, c * scale) for kind, (r, c) in nominal_wires.items()},
+            vias,
+            f"fit at {fit_corner}" + (f" ({', '.join(levels)})" if levels else "")
+            + f", capacitance {scale:.2f} of nominal, resistance nominal",
+        )
 
     with open(arguments.out, "w") as out:
         out.write("# Generated by scripts/layer_rc_fit.py from " + " ".join(arguments.report) + "\n")

@@ -11,28 +11,11 @@ read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
 # EXTRACTION
-# The platform's rules hold one nominal model. The slow and fast corners get
-# it scaled to max and min RC, about 11% either side of nominal as sign-off
-# reads the same rules. Each corner is extracted afresh so that the scaling
-# never compounds.
-set rules $tech(platform)/rcx_patterns.rules
-if {![file isfile $rules]} {
-  fail "extraction rules $rules not found"
-}
-array set rc_scale {
-  slow_1p08V_125C 1.11
-  typ_1p20V_25C   1.00
-  fast_1p32V_m40C 0.89
-}
-define_process_corner -ext_model_index 0 nominal
-foreach corner $corners {
-  set start [clock seconds]
-  extract_parasitics -ext_model_file $rules
-  set scale $rc_scale($corner)
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-  write_spef $views/${level}_$corner.spef
-  puts [format "%s: extracted at %.2f of nominal in %d s" $corner $scale [expr {[clock seconds] - $start}]]
-}
+# One SPEF a corner, scaled from the kit's nominal rules as sign-off scales
+# them (write_corner_spefs in flow/common.tcl).
+set start [clock seconds]
+write_corner_spefs $views/$level "$level final"
+puts [format "extracted in %d s" [expr {[clock seconds] - $start}]]
 foreach corner $corners {
   read_spef -corner $corner $views/${level}_$corner.spef
 }

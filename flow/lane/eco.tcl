@@ -63,7 +63,7 @@ foreach line $violators {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {[$box yMax] / double($dbu) + 2 * $tech(row_height)}]
-  insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 -buffer_name sram_output_buffer -location [list $x $y]
+  insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 -buffer_name sram_output_buffer -net_name sram_output_net -location [list $x $y]
   incr sram_buffers
 }
 puts "SRAM outputs buffered at their pins: $sram_buffers"

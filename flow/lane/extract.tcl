@@ -7,35 +7,7 @@ file mkdir $out
 load_stage $level $stage
 
 # EXTRACTION
-# The platform's rules are nominal, so the slow and fast corners get their
-# capacitance scaled by 1.12 and 0.88, as sign-off reads the same rules.
-# This runs in a session of its own, because extraction drops the router's
-# patches from the database that holds it.
-set rules $tech(platform)/rcx_patterns.rules
-array set rc_scale {
-  slow_1p08V_125C 1.12
-  typ_1p20V_25C   1.00
-  fast_1p32V_m40C 0.88
-}
-# The writer stamps the time of day into the header, and the ECO stage is
-# redone when its inputs' bytes change: the stamp is replaced by the
-# stage's name, so that extracting the same database gives the same file.
-proc fix_spef_date {path} {
-  global level stage
-  set in [open $path r]
-  set text [read $in]
-  close $in
-  if {![regsub {\*DATE "[^"\n]*"} $text "*DATE \"$level $stage\"" text]} {
-    fail "$path has no *DATE line"
-  }
-  set out [open $path w]
-  puts -nonewline $out $text
-  close $out
-}
-define_process_corner -ext_model_index 0 nominal
-foreach corner $corners {
-  extract_parasitics -ext_model_file $rules
-  adjust_rc -res_factor 1.0 -cc_factor $rc_scale($corner) -gndc_factor $rc_scale($corner)
-  write_spef $out/${level}_$corner.spef
-  fix_spef_date $out/${level}_$corner.spef
-}
+# In a session of its own, because extraction drops the router's patches
+# from the database that holds it. The corners are scaled as sign-off
+# scales them (write_corner_spefs in flow/common.tcl).
+write_corner_spefs $out/$level "$level $stage"

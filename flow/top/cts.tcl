@@ -237,9 +237,24 @@ foreach {gate lane} $lane_gates {
 
 # SRAM CLOCK GATES
 # A bank should be clocked 0.6 to 0 ns ahead of the flops, aimed at 0.4 ns.
+# Each gate first moves beside its bank's A_CLK pin: placement had left one
+# gate 1,280 um from its bank, whose clock net then carried 345 fF against
+# the gate's limit of 300 fF. The gate's enable is a data path with a cycle.
 set top_mean [free_mean clk]
 set early_aim 0.4
 set clock_nets [tree_nets $clock_root]
+foreach {gate sram} $sram_gates {
+  set box [[$sram findITerm A_CLK] getBBox]
+  set sram_box [$sram getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] < ([$sram_box yMin] + [$sram_box yMax]) / 2} {
+    set y [expr {[$sram_box yMin] - 8 * $dbu}]
+  } else {
+    set y [expr {[$sram_box yMax] + 4 * $dbu}]
+  }
+  $gate setLocation $x $y
+}
+estimate_parasitics -placement
 foreach {gate sram} $sram_gates {
   set sram_pin [get_pins "[$sram getName]/A_CLK"]
   set tap [hang_gate $gate [list pin_arrival $sram_pin] [expr {$top_mean - $early_aim}] $clock_nets]

@@ -141,6 +141,8 @@ proc size_up {inst} {
   return ""
 }
 set resized 0
+set buffers 0
+set buffered [dict create]
 foreach check {-max_capacitance -max_slew} {
   sta::redirect_string_begin
   report_check_types $check -violators
@@ -155,11 +157,33 @@ foreach check {-max_capacitance -max_slew} {
       fail "no driver found for $pin_name"
     }
     set inst [$driver getInst]
-    set new [size_up $inst]
-    puts "eco3: $pin_name ($check) drive [$inst getName] -> $new"
-    if {$new ne ""} {
-      incr resized
+    if {[dict exists $buffered [[$pin getNet] getName]]} {
+      continue
     }
+    # A register's or clock gate's larger sizes keep the 0.3 pF limit, so a
+    # net over its capacitance limit, or one whose driver has no larger
+    # size, gets a strong buffer beside the driver that drives all its loads.
+    set new ""
+    if {$check eq "-max_slew"} {
+      set new [size_up $inst]
+    }
+    if {$new ne ""} {
+      puts "eco3: $pin_name ($check) drive [$inst getName] -> $new"
+      incr resized
+      continue
+    }
+    set net [$pin getNet]
+    dict set buffered [$net getName] 1
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name cap_buffer \
+      -net_name cap_buffer_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    puts "eco3: $pin_name ($check) net [$net getName] gets [get_full_name $buffer] beside [$inst getName]"
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set buffered [[$iterm getNet] getName] 1
+      }
+    }
+    incr buffers
   }
 }
 
@@ -202,7 +226,7 @@ foreach pin_name $endpoints {
   puts "eco3: delay cell before $pin_name"
   incr delay_cells
 }
-puts "eco3: $resized drivers sized up, $delay_cells delay cells"
+puts "eco3: $resized drivers sized up, $buffers nets buffered, $delay_cells delay cells"
 
 detailed_placement
 check_placement -verbose

@@ -20,36 +20,9 @@ write_verilog -include_pwr_gnd build/$level/final/${level}_power.v
 
 # EXTRACTION
 # One SPEF a corner, scaled from the kit's nominal rules as the lane's
-# hand-off SPEF is (1.11 and 0.89 of resistance and capacitance at the slow
-# and fast corners), so that flat timing reads both levels alike. Each
-# corner is extracted afresh so that the scaling never compounds, and the
-# writer's time stamp is replaced by the level's name.
-set rules $tech(platform)/rcx_patterns.rules
-if {![file isfile $rules]} {
-  fail "extraction rules $rules not found"
-}
-array set rc_scale {
-  slow_1p08V_125C 1.11
-  typ_1p20V_25C   1.00
-  fast_1p32V_m40C 0.89
-}
-define_process_corner -ext_model_index 0 nominal
-foreach corner $corners {
-  set spef build/$level/final/${level}_$corner.spef
-  extract_parasitics -ext_model_file $rules
-  set scale $rc_scale($corner)
-  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-  write_spef $spef
-  set channel [open $spef r]
-  set text [read $channel]
-  close $channel
-  if {![regsub {\*DATE "[^"\n]*"} $text "*DATE \"$level final\"" text]} {
-    fail "$spef has no *DATE line"
-  }
-  set channel [open $spef w]
-  puts -nonewline $channel $text
-  close $channel
-}
+# hand-off SPEF is and as sign-off scales them (write_corner_spefs in
+# flow/common.tcl), so that flat timing reads both levels alike.
+write_corner_spefs build/$level/final/$level "$level final"
 foreach corner $corners {
   read_spef -corner $corner build/$level/final/${level}_$corner.spef
 }

@@ -123,6 +123,94 @@ proc free_range {port} {
   return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
+# FAR TAPS
+# A gate whose sinks come more than 0.25 ns after the aim on every tap near
+# it (the west-end held gates of the stores spread 64 flops over 720 um,
+# and the only tree nets within 600 um are late leaves) is driven from an
+# earlier tree net up to 1,200 um away through a buf_8 halfway along. Each
+# of the three nets whose prediction lies nearest the aim is tried, and the
+# driver is kept only where it brings the sinks at least 0.1 ns nearer.
+proc far_tap {gate aim nets} {
+  global dbu
+  set measure [list gate_sinks_mean $gate]
+  set now [{*}$measure]
+  if {$now eq "" || $now - $aim <= 0.25} {
+    return ""
+  }
+  set pin [$gate findITerm CLK]
+  set current [$pin getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set through [expr {$now - [pin_arrival [get_pins "[$gate getName]/CLK"]]}]
+  set ranked {}
+  foreach net $nets {
+    if {$net eq $current} {
+      continue
+    }
+    set distance [net_distance $net $gate_x $gate_y]
+    if {$distance > 1200 * $dbu} {
+      continue
+    }
+    set predicted [expr {[net_arrival $net] + $through + 0.15 + 0.1 * $distance / (400.0 * $dbu)}]
+    lappend ranked [list $net [expr {abs($predicted - $aim)}]]
+  }
+  set best ""
+  set best_error [expr {$now - $aim}]
+  foreach entry [lrange [lsort -real -index 1 $ranked] 0 2] {
+    set net [lindex $entry 0]
+    set error [try_far_tap $gate $net $aim 0]
+    if {$error < $best_error - 0.1} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  try_far_tap $gate $best $aim 1
+  return $best
+}
+
+# Connects the gate through a driver halfway to the net's nearest pin and
+# returns the sinks' distance from the aim; the driver is removed again and
+# the gate put back on its tap unless keep is set.
+proc try_far_tap {gate net aim keep} {
+  global dbu
+  set pin [$gate findITerm CLK]
+  set current [$pin getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest ""
+  set nearest_distance 1e12
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [list $x $y]
+      set nearest_distance $distance
+    }
+  }
+  lassign $nearest x y
+  $pin disconnect
+  $pin connect $net
+  estimate_parasitics -placement
+  set driver [buffer_on -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell sg13g2_buf_8 \
+    -buffer_name gate_tap_driver -net_name gate_tap_net \
+    -location [microns [list [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]]]]
+  estimate_parasitics -placement
+  set error [expr {abs([gate_sinks_mean $gate] - $aim)}]
+  if {!$keep} {
+    set out [output_net $driver]
+    $pin disconnect
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $out
+    $pin connect $current
+    estimate_parasitics -placement
+  }
+  return $error
+}
+
 # LANE CLOCK GATES AND DRIVERS
 # The lane gates stand beside the clk pin, at the root of the tree. The
 # smallest gate cannot drive the wire to a lane's inner corner, so each
@@ -376,6 +464,21 @@ foreach port {clk stream_clk} {
       [$tap getName] [gate_sinks_mean $gate] $mean $aim]
   }
 }
+set far_taps 0
+foreach port {clk stream_clk} {
+  set aim [free_mean $port]
+  set nets [tree_nets [dict get $root_nets $port]]
+  foreach gate [dict get $unit_gates $port] {
+    set before [gate_sinks_mean $gate]
+    set net [far_tap $gate $aim $nets]
+    if {$net ne ""} {
+      incr far_taps
+      puts [format "far tap: %s driven from %s, flops %.3f ns (%.3f before) against %.3f ns" [$gate getName] \
+        [$net getName] [gate_sinks_mean $gate] $before $aim]
+    }
+  }
+}
+puts "far taps: $far_taps gates driven from an earlier net"
 set top_mean [free_mean clk]
 set clock_nets [tree_nets $clock_root]
 foreach {gate lane} $lane_gates {

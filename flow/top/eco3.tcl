@@ -142,7 +142,7 @@ proc size_up {inst} {
 }
 set resized 0
 set buffers 0
-set buffered [dict create]
+set handled [dict create]
 foreach check {-max_capacitance -max_slew} {
   sta::redirect_string_begin
   report_check_types $check -violators
@@ -157,14 +157,16 @@ foreach check {-max_capacitance -max_slew} {
       fail "no driver found for $pin_name"
     }
     set inst [$driver getInst]
-    if {[dict exists $buffered [[$pin getNet] getName]]} {
+    if {[dict exists $handled "$check [$inst getName]"] || [dict exists $handled "buffered [$inst getName]"]} {
       continue
     }
-    # A register's or clock gate's larger sizes keep the 0.3 pF limit, so a
-    # net over its capacitance limit, or one whose driver has no larger
-    # size, gets a strong buffer beside the driver that drives all its loads.
+    dict set handled "$check [$inst getName]" 1
+    # A register's or clock gate's larger sizes keep the 0.3 pF limit, so
+    # the net of such a driver, or of a cell with no larger size, gets a
+    # strong buffer beside the driver that drives all its loads.
+    set master [[$inst getMaster] getName]
     set new ""
-    if {$check eq "-max_slew"} {
+    if {![string match sg13g2_*df* $master] && ![string match sg13g2_*lgcp* $master]} {
       set new [size_up $inst]
     }
     if {$new ne ""} {
@@ -172,17 +174,13 @@ foreach check {-max_capacitance -max_slew} {
       incr resized
       continue
     }
-    set net [$pin getNet]
-    dict set buffered [$net getName] 1
+    set net [$driver getNet]
     lassign [$inst getLocation] x y
     set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name cap_buffer \
       -net_name cap_buffer_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-    puts "eco3: $pin_name ($check) net [$net getName] gets [get_full_name $buffer] beside [$inst getName]"
-    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set buffered [[$iterm getNet] getName] 1
-      }
-    }
+    dict set handled "buffered [$inst getName]" 1
+    dict set handled "buffered [get_full_name $buffer]" 1
+    puts "eco3: $pin_name ($check) net [$net getName] of [$inst getName] gets [get_full_name $buffer]"
     incr buffers
   }
 }

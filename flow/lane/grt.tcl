@@ -57,7 +57,79 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
+# REBUFFER CHAINS
+# repair_timing can string dozens of sg13g2_buf_1 in series on one path and
+# then fail on it: in the first closure run with the refitted layer RC, 41
+# in a row took g_engine[0].u_engine.u_rotation.low_q[4]_reg from a few ns
+# of slack to -0.14 ns. Runs of at least four rebuffer cells, each driving
+# the next alone, are listed here for removal.
+proc rebuffer_single_load {inst} {
+  set load ""
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        set load [$other getInst]
+        incr count
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+  }
+  if {$count != 1 || ![string match rebuffer* [$load getName]] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+    return ""
+  }
+  return $load
+}
+proc rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set load [rebuffer_single_load $inst]
+    if {$load ne ""} {
+      dict set next [$inst getName] $load
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set names {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $next $name] || [dict exists $has_previous $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $next $name]} {
+      set name [[dict get $next $name] getName]
+      lappend chain $name
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+      incr chains
+    }
+  }
+  return [list $chains $names]
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+lassign [rebuffer_chains 4] chain_count chain_cells
+puts "rebuffer chains of four or more: $chain_count, [llength $chain_cells] cells removed"
+if {[llength $chain_cells] > 0} {
+  remove_buffers {*}$chain_cells
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

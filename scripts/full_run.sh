@@ -12,6 +12,8 @@ rm -f $RUN/steps.txt
 RECORD=${RECORD:-}
 record_flag=()
 [ -n "$RECORD" ] && record_flag=(--record)
+# RELEASE=1 applies the release bars as well, under which an open item fails.
+[ -n "${RELEASE:-}" ] && record_flag+=(--release)
 start_all=$SECONDS
 date -u +"start %Y-%m-%d %H:%M:%S UTC" > $RUN/time.txt
 

@@ -18,8 +18,10 @@ report_worst_slack -min > $reports/hold_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical_before.rpt
 
 set locations [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
@@ -67,6 +69,15 @@ foreach line $violators {
   incr sram_buffers
 }
 puts "SRAM outputs buffered at their pins: $sram_buffers"
+
+# SETUP ON THE EXTRACTION
+# The routed lane of the first closure run with the refitted RC read 0.01 ns
+# short at the slow corner (addback_i[19]_reg into an engine's derotation,
+# through sg13g2_buf_1 cells at a fanout of eight). Cells are only sized
+# here: buffering, buffer removal, cloning and pin swaps would change nets
+# that keep their wires.
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap -skip_vt_swap
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
@@ -77,7 +88,8 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -94,7 +94,7 @@ $(DRT_SPEFS) &: $(LANE)/drt/mud_lane.odb flow/lane/extract.tcl
 	EXTRACT_STAGE=drt $(OPENROAD) -log $(LANE)/drt/extract.log flow/lane/extract.tcl
 
 $(LANE)/eco/inputs.sha: $(LANE)/drt/mud_lane.odb $(DRT_SPEFS) FORCE
-	$(call hash_inputs,$< $(DRT_SPEFS) flow/lane/eco.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< $(DRT_SPEFS) flow/lane/eco.tcl flow/lane/clock_slew.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
 $(LANE)/final/inputs.sha: $(LANE)/eco/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/final.tcl flow/stream_gds.py $(LANE_COMMON))

@@ -12,8 +12,10 @@ rm -f $RUN/steps.txt
 RECORD=${RECORD:-}
 record_flag=()
 [ -n "$RECORD" ] && record_flag=(--record)
-# RELEASE=1 applies the release bars as well, under which an open item fails.
-[ -n "${RELEASE:-}" ] && record_flag+=(--release)
+# RELEASE=1 runs both levels again under the release bars, under which an
+# open item fails, once the recorded runs have written runs/signoff.csv (a
+# release run compares its figures with the record and cannot write it).
+RELEASE=${RELEASE:-}
 start_all=$SECONDS
 date -u +"start %Y-%m-%d %H:%M:%S UTC" > $RUN/time.txt
 
@@ -59,6 +61,14 @@ for check in reset-x scan-shift scan-shift-top flat-timing margin-table rc-fit i
 done
 wait $lane_signoff
 wait $top_signoff
+
+# RELEASE
+if [ -n "$RELEASE" ]; then
+  step release-lane signoff run signoff/mud_lane.toml -j 6 --release --out build/signoff/mud_lane_release &
+  release_lane=$!
+  step release-mud signoff run signoff/mud.toml -j 8 --release --out build/signoff/mud_release
+  wait $release_lane
+fi
 
 # SUMMARY
 echo "wall time $((SECONDS - start_all)) s" >> $RUN/time.txt

@@ -50,25 +50,60 @@ repair_design
 
 # SRAM OUTPUTS
 # repair_design has no estimate of the routed wires here (EST-0027) and
-# left SRAM outputs over their 64 fF limit on the extraction. Each such
-# output gets a buffer at its pin, which then drives the long wire.
+# left SRAM outputs over their 64 fF limit on the extraction. Each output
+# that the extraction puts above 56 fF at the slow corner gets a buffer at
+# its pin, which then drives the long wire. With the limit itself as the
+# bound, A_DOUT[15] of engine 0's bank read 64.14 fF at sign-off.
 set sram_buffers 0
-set channel [open $reports/electrical_before.rpt]
-set violators [split [read $channel] \n]
-close $channel
-foreach line $violators {
-  if {![regexp {^(\S+/A_DOUT\[\d+\])\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+set sram_cap_aim 0.056
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $tech(sram)"] -filter "direction == output"] {
+  set net [get_nets -of_objects $pin]
+  if {[llength $net] != 1} {
     continue
   }
-  set pin [get_pins $pin_name]
-  set net [get_nets -of_objects $pin]
+  sta::redirect_string_begin
+  report_net -corner slow_1p08V_125C -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance:\s*([0-9.eE+]+)(?:-([0-9.eE+]+))?} $text -> low high]} {
+    fail "no capacitance reported for [get_full_name $net]"
+  }
+  set cap [expr {$high ne "" ? $high : $low}]
+  if {$cap <= $sram_cap_aim} {
+    continue
+  }
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {[$box yMax] / double($dbu) + 2 * $tech(row_height)}]
   insert_buffer -net [get_full_name $net] -buffer_cell sg13g2_buf_4 -buffer_name sram_output_buffer -net_name sram_output_net -location [list $x $y]
+  puts [format "%s at %.1f fF gets a buffer" [get_full_name $pin] [expr {$cap * 1000}]]
   incr sram_buffers
 }
 puts "SRAM outputs buffered at their pins: $sram_buffers"
+
+# CLOCK PIN SLEW
+# A register clock pin above 135 ps of slew at the typical corner, read in
+# a session of its own with that corner alone (flow/lane/clock_slew.tcl),
+# gets an sg13g2_buf_4 beside it, which drives its pin alone.
+if {[catch {exec env CORNERS=typ_1p20V_25C CLOCK_SLEW_AIM=0.135 openroad -no_init -threads 4 -exit \
+    -log build/$level/eco/clock_slew.log flow/lane/clock_slew.tcl} message]} {
+  fail "clock slew session stopped: [string range $message end-400 end]"
+}
+set channel [open $reports/clock_slew.txt]
+set slew_pins [split [string trim [read $channel]] \n]
+close $channel
+set slew_buffers 0
+foreach pin_name $slew_pins {
+  if {$pin_name eq ""} {
+    continue
+  }
+  set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_4 -buffer_name clock_slew_buffer \
+    -net_name clock_slew_net -location [list $x $y]
+  incr slew_buffers
+}
+puts "register clock pins given a buffer for slew: $slew_buffers"
 
 # SETUP ON THE EXTRACTION
 # The routed lane of the first closure run with the refitted RC read 0.01 ns

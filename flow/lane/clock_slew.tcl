@@ -1,0 +1,52 @@
+source flow/common.tcl
+set level mud_lane
+set reports build/$level/eco/reports
+file mkdir $reports
+
+# CLOCK PIN SLEW AT THE TYPICAL CORNER
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner, read with that corner alone. The first closure run with the
+# refitted RC left one flop hung on a level-six tree net 620 um from its
+# driver at 159 ps. This session loads the typical corner alone and lists
+# every flop clock pin above the ECO's aim of 135 ps, for the ECO to give
+# each a buffer beside it. SRAM clock pins are left to their own limit.
+if {$corners ne "typ_1p20V_25C"} {
+  fail "clock pin slew is read with the typical corner alone, not $corners"
+}
+load_stage $level drt
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner typ_1p20V_25C build/$level/drt/spef/${level}_typ_1p20V_25C.spef
+
+set aim $::env(CLOCK_SLEW_AIM)
+set pins {}
+set worst 0.0
+set worst_pin ""
+set flop_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_pins $pin
+  }
+}
+foreach pin $flop_pins {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} {
+    fail "no slew at [get_full_name $pin]"
+  }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > $aim} {
+    lappend pins [get_full_name $pin]
+    puts [format "clock slew %s %.3f ns" [get_full_name $pin] $slew]
+  }
+}
+set channel [open $reports/clock_slew.txt w]
+foreach pin $pins {
+  puts $channel $pin
+}
+close $channel
+puts [format "clock slew: %d of %d flop clock pins above %.3f ns at the typical corner, worst %.3f ns at %s" \
+  [llength $pins] [llength $flop_pins] $aim $worst $worst_pin]

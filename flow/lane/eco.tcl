@@ -105,6 +105,55 @@ foreach pin_name $slew_pins {
 }
 puts "register clock pins given a buffer for slew: $slew_buffers"
 
+# RESET INTO THE CLOCK GATES
+# Every core clock gate's test enable takes the core reset, so that the
+# gates open while rst_n is asserted. That path starts at the rst_n port
+# with its 3 ns budget and ends at the gate's setup check ahead of the
+# clock edge, and after the ECO's rerouting it read 0.02 ns short at
+# sign-off (an sg13g2_buf_2 driving 0.39 pF at 1.24 ns of slew). Each
+# buffer in the fan-in of a gate's SCE pin is sized to sg13g2_buf_8.
+set reset_sized 0
+set cone [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend frontier [[$inst findITerm SCE] getNet]
+  }
+}
+# Back through combinational cells, twelve levels at most.
+for {set level 0} {$level < 12 && [llength $frontier] > 0} {incr level} {
+  set next {}
+  foreach net $frontier {
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $cone [$inst getName]] || [string match sg13g2_*df* $master]
+        || [string match sg13g2_*lgcp* $master] || [$inst isBlock]} {
+      continue
+    }
+    dict set cone [$inst getName] $master
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend next [$iterm getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+dict for {name master} $cone {
+  if {[regexp {^sg13g2_buf_[124]$} $master]} {
+    replace_cell $name sg13g2_buf_8
+    incr reset_sized
+  }
+}
+puts "buffers sized up in the fan-in of the clock gates' test enables: $reset_sized"
+
 # SETUP ON THE EXTRACTION
 # The routed lane of the first closure run with the refitted RC read 0.01 ns
 # short at the slow corner (addback_i[19]_reg into an engine's derotation,

@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
   }
 }
 # Back through combinational cells, twelve levels at most.
-for {set level 0} {$level < 12 && [llength $frontier] > 0} {incr level} {
+for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
   set next {}
   foreach net $frontier {
     if {$net eq "NULL"} {

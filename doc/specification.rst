@@ -327,7 +327,10 @@ flops still come more than 0.12 ns before the mean of all flops gets an
 ``sg13g2_buf_4`` in front of them, for up to three rounds. Each SRAM's gate
 is hung on its engine's branch where the bank is clocked about 0.4 ns
 (0 to 0.6 ns) ahead of the registers. The lane's clock tree stage holds the
-register spread to 0.40 ns and reports it per branch.
+register spread to 0.40 ns and reports it per branch. The lane's ECO gives
+a flop whose clock pin reads over 135 ps of slew at the typical corner, on
+the extraction with that corner alone, an ``sg13g2_buf_4`` beside it,
+against sign-off's 150 ps.
 
 In the top, a ``sg13g2_buf_16`` stands at each clock pin. The four lane
 gates stand beside the ``clk`` root, and each lane's ``clk`` pin has its
@@ -393,10 +396,10 @@ since rc-fit compares capacitance. The fit holds when the mean estimate is
 within 10% of extraction on every layer at every corner of the next routed
 run.
 
-One table cannot hold Metal5 within 10% at both levels on the figures of
-the closure run: the lane's nets mostly on Metal5 read 19% under
-extraction and the top's 46% under, so any one value leaves one level or
-both outside. Metal1 keeps the kit's correlated capacitance of nearly
+One table cannot hold Metal5 within 10% at both levels: with the table
+fitted on closure run 1, closure run 2's lane nets mostly on Metal5 read
+1.7% over extraction and the top's 30.4% under, so any one value leaves one
+level or both outside. Metal1 keeps the kit's correlated capacitance of nearly
 zero, which a scale cannot move, so the few long nets that lie mostly on
 Metal1 (59 in the lane in the closure run) read about 75% under
 extraction; Metal1 needs a value of its own, fitted apart.

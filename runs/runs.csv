@@ -60,3 +60,20 @@ mud_top_eco2_5,2026-12-23,5a1bde0 with buffer rounds,mud,eco2 (stopped: 2 antenn
 mud_top_eco2_6,2026-12-23,4a09c55,mud,eco2 (2 antenna nets left to the next round; 0 markers; extracted after the first round: setup -3.91 and hold +0.03),-3.91,-17.19,0.03,0,0,not recorded
 mud_top_eco3_2,2026-12-23,4a09c55,mud,eco3 and final (11 drivers sized up; 28 delay cells; 0 markers; 0 antenna nets; extracted after eco2: setup +0.02 and hold -0.13),0.05,0.00,-0.14 (three corners in one session),0,0,11766178
 mud_top_signoff_3,2026-12-23,4a09c55,mud,signoff (FAIL: a net named as an instance stops the netlist readers and parasitics; electrical 3 pins; levels on the lane's FAIL; slack drc lvs pass; record),0.032,0.00,0.049,0,0,11766178
+mud_lane_place_10,2026-12-24,da4af03,mud_lane,place (empty build; refitted layer RC),-0.39,-0.84,-0.65,not run,not run,not recorded
+mud_lane_cts_6,2026-12-24,da4af03,mud_lane,cts (register spread 0.403 ns against 0.40),-0.12,-0.77,0.05,not run,not run,not recorded
+mud_lane_grt_5,2026-12-24,da4af03,mud_lane,grt (41 rebuffer cells in one chain on the worst path; repair log figures),-0.14,-0.2,0.06,0,not run,not recorded
+mud_lane_eco_5,2026-12-24,da4af03,mud_lane,eco and final (final -0.07 ns on the chained path),-0.07,not run,0.00,0,0,not recorded
+mud_lane_grt_6,2026-12-24,b7ea0f5,mud_lane,grt (one chain of 41 removed; repaired again without buffering),0.04,0.00,0.05,0,not run,not recorded
+mud_lane_eco_6,2026-12-24,b7ea0f5,mud_lane,eco and final (final -0.01 ns from addback_i[19]_reg),-0.01,not run,0.00,0,0,not recorded
+mud_lane_eco_7,2026-12-24,f0fc6b3,mud_lane,eco and final (2 cells sized on setup paths; 26 hold buffers),0.07,not run,0.01,0,0,not recorded
+mud_lane_signoff_6,2026-12-24,f0fc6b3,mud_lane,signoff (stopped after slack: slack passes; electrical A_DOUT[15] 64.14 fF; clocks 159.31 ps at typical),pass,pass,pass,0,not run,not recorded
+mud_lane_eco_8,2026-12-24,c6ea8ae,mud_lane,eco and final (9 SRAM output buffers; 1 clock pin buffer; final -0.00 ns on rst_n into a gate's SCE),-0.00,not run,0.01,0,0,not recorded
+mud_lane_signoff_7,2026-12-24,c6ea8ae,mud_lane,signoff (stopped after slack: setup -0.0197 ns rst_n to g_engine[0].u_clock_gate.u_gate/SCE; electrical passes),-0.020,-0.020,pass,0,not run,not recorded
+mud_lane_eco_9,2026-12-24,5104dca,mud_lane,eco and final (3 buffers in the gates' SCE fan-in sized; database written under build/5 and moved by hand),0.07,not run,0.01,0,0,not recorded
+mud_place_5,2026-12-24,da4af03,mud,place (plan views of closure run 2; refitted layer RC),-3.72,-101.43,-0.74,not run,not run,not recorded
+mud_top_cts_5,2026-12-24,9580cc2,mud,cts (SRAM gates beside their banks; no far tap needed),0.04,0.00,-1.12,not run,not run,not recorded
+mud_top_grt_5,2026-12-24,9580cc2,mud,grt,-0.21,-0.80,-0.28,0,not run,not recorded
+mud_top_drt_3,2026-12-24,9580cc2,mud,drt (extracted before the ECO rounds on the lane views of mud_lane_eco_9),-2.52,-39.13,-0.21,0,0,not recorded
+mud_top_eco_4,2026-12-24,1d9f997,mud,eco (447 nets routed again; 0 markers; 0 antenna nets; extracted after it: setup -0.03 and hold -0.15),-0.03,-0.03,-0.15,0,0,not recorded
+mud_top_eco3_3,2026-12-24,1d9f997,mud,eco2 eco3 and final (12 drivers sized up; 2 register nets buffered; 31 delay cells; 0 markers),-0.01,-0.01,-0.12 (three corners in one session),0,0,11764820

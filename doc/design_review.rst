@@ -207,7 +207,7 @@ These cases were read against the closure plan after the first full pass.
        0.10 ns left for the views' latency moving against the top's wires.
      - ``make flat-timing`` at the slow and fast corner, with the window
        of each lane and of the top.
-     - open: flat timing could not read the closure run's top SPEF; at the tree stages the lane's registers spread 0.314 ns and the top's bank 0 read registers stand 0.62 ns after its aim (``runs/closure_run_1.rst``)
+     - open: flat timing on closure run 2 gives 0.800 ns at the slow corner (top registers -0.252 to +0.507 ns and lane 2 +0.094 to +0.460 ns around the aim) and 0.274 ns at the fast corner, where the window passes (``runs/closure_run_2.rst``)
    * - C2
      - high
      - Opening every core gate in reset would include the ``axil_clk``
@@ -223,7 +223,7 @@ These cases were read against the closure plan after the first full pass.
        the reset), the AXI4-Lite checker's rule that the slave's outputs
        change only on ``axil_clk`` edges, and gatesim from every start at
        both levels.
-     - bench passes (``pass_reset``, checker); gatesim from every start passes on the lane (``mud_lane_signoff_5``) and on the synthesized top, and on the final top it could not run (name clash, mud_top_signoff_3)
+     - bench passes (``pass_reset``, checker); gatesim from every start passes on the final lane (``mud_lane_signoff_8``) and on the final top (``mud_top_signoff_4``)
    * - C3
      - high
      - Margins taken over each stage's worst endpoints alone pass a path
@@ -241,7 +241,7 @@ These cases were read against the closure plan after the first full pass.
      - A value per layer and corner (``set_layer_rc -corner``), each
        corner compared with its own SPEF.
      - ``make rc-fit`` at every corner of both routed levels.
-     - table per layer and corner in place and compared per corner; fails on Metal4 and Metal5 (``runs/rc_fit/closure_run_1``)
+     - table per layer and corner in place and compared per corner; the corners now read alike; on closure run 2 Metal2 to Metal4 pass at both levels and Metal5 at the lane, while Metal1 at both levels and Metal5 at the top (-30.4%) fail (``runs/rc_fit/closure_run_2``)
    * - C5
      - medium
      - The measured critical path alone took about four hours, so a clean
@@ -251,4 +251,4 @@ These cases were read against the closure plan after the first full pass.
        lane's views after its clock tree, the lane's sign-off runs beside
        the top's ECO rounds, and the own checks beside the top's sign-off.
      - Wall time of each clean ``make signoff`` in ``runs/``.
-     - open: the stages were run one by one, about three hours by their times; no clean ``make signoff`` timed yet
+     - open: closure run 2 started ``make signoff`` on an empty build but was stopped and restarted four times; its steps add up to about two hours without the stops (``runs/closure_run_2.rst``)

@@ -77,3 +77,5 @@ mud_top_grt_5,2026-12-24,9580cc2,mud,grt,-0.21,-0.80,-0.28,0,not run,not recorde
 mud_top_drt_3,2026-12-24,9580cc2,mud,drt (extracted before the ECO rounds on the lane views of mud_lane_eco_9),-2.52,-39.13,-0.21,0,0,not recorded
 mud_top_eco_4,2026-12-24,1d9f997,mud,eco (447 nets routed again; 0 markers; 0 antenna nets; extracted after it: setup -0.03 and hold -0.15),-0.03,-0.03,-0.15,0,0,not recorded
 mud_top_eco3_3,2026-12-24,1d9f997,mud,eco2 eco3 and final (12 drivers sized up; 2 register nets buffered; 31 delay cells; 0 markers),-0.01,-0.01,-0.12 (three corners in one session),0,0,11764820
+mud_lane_signoff_8,2026-12-24,1d9f997,mud_lane,signoff (SIGNOFF PASS: 29 passed; record),0.071,0.00,0.015,0,0,1354075
+mud_top_signoff_4,2026-12-24,1d9f997,mud,signoff (SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record; a first start was stopped when lvs found no passing lane run yet),0.024,0.00,0.063,0,0,11764820

@@ -11,23 +11,22 @@ over AXI4-Lite. The block is hierarchical: four copies of the hardened lane
 corners of the top `mud`, which holds the record store, the residual buffer,
 the adder tree, the sequencer and the registers, 15 SRAMs in all.
 
-![Routed top, run mud_top_eco3_2](runs/pictures/mud_top_final_2.png)
+![Routed top, closure run 2](runs/pictures/mud_top_final_3.png)
 
-The design is **not signed off**. Only SIGNOFF PASS from the `signoff`
-command signs a level off, and neither level has it yet. Both levels were rebuilt from an empty build with the
-closure changes (`runs/closure_run_1.rst`). The lane's whole sign-off run
-(`mud_lane_signoff_5`) fails on electrical alone: four SRAM outputs drive
-up to 89.2 fF against 64 fF. Its drc, lvs, slack, antenna, IR drop, gatesim
-and size checks pass. The top's run (`mud_top_signoff_3`) passes slack at
-every mode and corner, drc, lvs, antenna, clocks and bench. It fails
-because its clock tree stage gave two nets the names of instances, which
-stops every netlist reader of the sign-off command, and on three
-capacitance pins and the lane's result. The fix for the name clash is
-committed but has not been run.
+The block as a whole is **not signed off**. Only SIGNOFF PASS from the
+`signoff` command signs a level off. The lane `mud_lane` has it: its whole
+sign-off run `mud_lane_signoff_8` (commit 1d9f997, `--record`; its ECO database was made by the script of 5104dca) ends SIGNOFF
+PASS with 29 checks passed, drc, lvs, slack at every mode and corner,
+electrical, clocks, gatesim, IR drop and mutants among them. The top `mud` ends SIGNOFF OPEN in `mud_top_signoff_4` (commit 1d9f997, `--record`): 29 checks pass, drc, lvs, slack, electrical, gatesim, equiv, IR drop and levels among them, and the one open item is the mutant score, 24 of 30 caught against 26 (`signoff/pending`).
 
-The figures below come from commit 1a00a92 (lane) and 4a09c55 (top) and the runs it names, unless a
-row says otherwise. Open items, each with its figure and cause, are listed in
-`signoff/pending`.
+Both levels were built from an empty build in closure run 2
+(`runs/closure_run_2.rst`), but the run was stopped four times to fix the
+lane's flow and restarted, so it is not one clean `make signoff`, and the
+lane's last ECO database was moved into place by hand after a variable
+clash in its script (the corrected script has not been run).
+
+The figures below come from closure run 2 and the runs that each row names.
+Open items, each with its figure and cause, are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,33 +35,33 @@ commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| records through three stages | at most 90,000 cycles | 75,528 cycles | bench `test=workload`, 8299803 |
-| bench runs, self-checking against the model | all pass | 12 of 12 runs at `mud`, 6 of 6 at `mud_lane` | `signoff run --only bench`, ff60aa0; `mud_lane_signoff_5` |
-| coverage of lines and branches | 90% | passes at both levels | `mud_lane_signoff_5`; `mud_top_signoff_3` |
-| mutants caught | 85% of 30, 70% of 20 in control | `mud` 80% (24 of 30, open), 70% (14 of 20); `mud_lane` passes | `signoff run --only mutants`, ff60aa0; `mud_lane_signoff_5` |
-| gate-level bench from random starts | every start passes | `mud_lane` 12 of 12 items; `mud` synthesized netlist 12 of 12 runs | `mud_lane_signoff_5`; `signoff run --only gatesim`, 1a00a92 |
-| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL on electrical alone (4 SRAM outputs at up to 89.2 fF against 64 fF); 28 checks pass, drc, lvs, slack, antenna, ir, gatesim and size among them | `mud_lane_signoff_5`, 1a00a92 |
-| lane setup and hold at sign-off, all modes and corners, extracted | not negative | setup +0.068 ns, hold +0.049 ns | `mud_lane_signoff_5` |
-| lane cells | about 56,500 (sign-off size at most 113,000) | 56,361 | `mud_lane_signoff_5` |
-| lane die area | at most 2,601,000 um2 | 2,600,850 um2 (2,000.16 x 1,300.32 um) | `mud_lane_signoff_5` |
-| lane power on the workload | | 73.2 mW (sign-off's power figure) | `mud_lane_signoff_5` |
-| top cells | about 11,000 | 9,166 after synthesis | `make synth-top`, 1c86067 |
-| block cells | about 79,000 in the requirements; about 235,000 after the corrected plan | about 235,000 (4 x 56,361 + 9,166) | `mud_lane_signoff_5`, `make synth-top` |
-| block die area | at most 14,399,000 um2 | 14,398,266 um2 (4,600.32 x 3,129.84 um), goal passes | `mud_top_signoff_3`, 4a09c55 |
+| records through three stages | at most 90,000 cycles | 75,528 cycles | `mud_lane_signoff_8` (bench figure), 1d9f997 |
+| bench runs, self-checking against the model | all pass | 12 of 12 runs at `mud`, 6 of 6 at `mud_lane` | `mud_top_signoff_4`, 1d9f997; `mud_lane_signoff_8` |
+| coverage of lines and branches | 90% | passes at both levels | `mud_lane_signoff_8`; `mud_top_signoff_4`, 1d9f997 |
+| mutants caught | 85% of 30, 70% of 20 in control | `mud` 80% (24 of 30, open), 70% (14 of 20); `mud_lane` passes | `mud_top_signoff_4`, 1d9f997; `mud_lane_signoff_8` |
+| gate-level bench from random starts | every start passes | passes at both levels on the final netlists | `mud_lane_signoff_8`; `mud_top_signoff_4`, 1d9f997 |
+| lane sign-off, whole run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (frozen, rebuilt, levels, faults and record not applicable) | `mud_lane_signoff_8`, 1d9f997 |
+| lane setup and hold at sign-off, all modes and corners, extracted | not negative | setup +0.071 ns, hold +0.015 ns | `mud_lane_signoff_8` |
+| lane cells | about 56,500 (sign-off size at most 113,000) | 56,361 | `mud_lane_signoff_8` |
+| lane die area | at most 2,601,000 um2 | 2,600,850 um2 (2,000.16 x 1,300.32 um) | `mud_lane_signoff_8` |
+| lane power on the workload | | 73.2 mW (sign-off's power figure) | `mud_lane_signoff_8` |
+| top cells | about 11,000 | 9,166 after synthesis | `make synth-top`, da4af03 |
+| block cells | about 79,000 in the requirements; about 235,000 after the corrected plan | about 235,000 (4 x 56,361 + 9,166) | `mud_lane_signoff_8`, `make synth-top` |
+| block die area | at most 14,399,000 um2 | 14,398,266 um2 (4,600.32 x 3,129.84 um) | `mud_top_signoff_4`, 1d9f997 |
 | SRAMs | 15 | 15 | |
-| static IR drop, each rail | 2% in all: 1.2% lane, 0.8% top | lane VDD 0.069%, VSS 0.069%; top not measured (the IR check errored on the name clash); no sum yet | `mud_lane_signoff_5`; `mud_top_signoff_3`, 4a09c55 |
-| lane register spread at its clock tree stage | 0.40 ns | 0.314 ns (from 0.57 ns with the builder's tree alone) | `mud_lane_cts_5` |
-| core skew, every core register of the block | 0.6 ns at slow and fast | not measured on this run: flat timing could not read the top's SPEF (a net named as an instance). At the tree stages the top's ungated flops spread 4.124 to 4.678 ns, the lanes' registers sit at 4.25 to 4.28 ns, and the read registers of bank 0 of both stores at 4.97 ns (open); last flat-timing figure 1.202 ns on `mud_top_eco3_1` | `mud_top_cts_4`; `make flat-timing` on `mud_top_eco3_2` (could not run) |
-| insertion delay through the hierarchy | 5.1 ns | not measured on this run (see core skew); 4.560 ns on `mud_top_eco3_1` | `mud_top_cts_4`; `make flat-timing` on `mud_top_eco3_2` (could not run) |
-| per-layer RC fit, nets over 100 um | 10% at every corner, both levels | lane at slow and fast: Metal2 +1.3%, Metal3 +1.9%, Metal4 +18.1%, Metal5 -19.4%; top: Metal2 +12.6%, Metal3 -5.0%, Metal4 +10.2%, Metal5 -45.6% (open) | `make rc-fit`, `runs/rc_fit/closure_run_1` |
-| stage margins | each step inside its stage's margin on three full runs | one run of three; top global route to extraction -3.280 ns setup and -1.995 ns hold against 0.20 and 0.05 ns (open) | `make margin-table`, `runs/margins/closure_run_1.txt` |
-| idle power against load, standard cells | at most 15% | not measured on this run (netlist build failed on the same name clash); 10.7% on `mud_top_eco3_1`, where 94.6% of pins were annotated against the check's 95% rule (open) | not measured on this run (netlist build failed on the same name clash); 10.7% on `mud_top_eco3_1`, where 94.6% of pins were annotated against the check's 95% rule (open)RUN |
-| top setup and hold at sign-off, extracted | not negative | setup +0.032 ns, hold +0.049 ns at every mode and corner | `mud_top_signoff_3`, 4a09c55 |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (slack, drc, lvs, antenna, routing, clocks, bench, coverage, goals among them); gatesim, equiv, rtl, structure, crossings, power and ir stop on the name clash, parasitics fails on the same two nets, electrical on 3 pins, levels on the lane's FAIL; mutants open | `mud_top_signoff_3`, 4a09c55 |
-| scan shift through every lane chain | every chain shifts | 4 chains, 256 bits each, no error; the cut-chain fault case fails as required | `make scan-shift` on `mud_lane_place_9` |
-| scan shift through the top's chains | every chain shifts | not run on this layout (the netlist does not compile on the same name clash); 3 chains shifted on `mud_top_eco3_1` (open) | not run on this layout (the netlist does not compile on the same name clash); 3 chains shifted on `mud_top_eco3_1` (open)RUN |
-| no control output unknown after reset (Icarus) | none | every control output known for 600 cycles, on the committed RTL; the early-release fault case is caught | every control output known for 600 cycles, on the committed RTL; the early-release fault case is caughtRUN |
-| clean `make signoff` | within about five hours | not yet run end to end; the stages of this closure run took the times in `runs/closure_run_1.rst` | |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; open: mutants (24 of 30 caught against 26) | `mud_top_signoff_4`, 1d9f997 |
+| top setup and hold at sign-off, extracted | not negative | setup +0.024 ns, hold +0.063 ns at every mode and corner | `mud_top_signoff_4`, 1d9f997 |
+| static IR drop, each rail | 2% in all: 1.2% lane, 0.8% top | lane VDD 0.081%, VSS 0.069%; top VDD 0.086%, VSS 0.076%; sum 0.167% (VDD) and 0.145% (VSS) against 2% | `mud_lane_signoff_8`; `mud_top_signoff_4`, 1d9f997 |
+| lane register spread at its clock tree stage | 0.40 ns | 0.403 ns (missed by 3 ps) | `mud_lane_cts_6` |
+| core skew, every core register of the block, flat timing | 0.6 ns at slow and fast | 0.800 ns at slow (open; top registers -0.252 to +0.507 ns around the aim, lane 2 +0.094 to +0.460 ns), 0.274 ns at fast | `make flat-timing` on closure run 2, 1d9f997 |
+| insertion delay through the hierarchy | 5.1 ns | 4.783 ns at slow, 1.963 ns at fast | `make flat-timing` on closure run 2 |
+| per-layer RC fit, nets over 100 um | 10% at every corner, both levels | lane Metal2 -3.1%, Metal3 -0.6%, Metal4 +8.2%, Metal5 +1.7%, Metal1 -74.6% (50 nets); top Metal2 +6.6%, Metal3 -5.2%, Metal4 -5.2%, Metal5 -30.4%, Metal1 +41.1% (19 nets); the same at every corner (open) | `make rc-fit`, `runs/rc_fit/closure_run_2` |
+| stage margins | each step inside its stage's margin on three full runs | not run on closure run 2 (started after the sign-off runs and stopped); closure run 1 remains one of three and fails (top global route to extraction -3.280 ns setup) (open) | `runs/margins/closure_run_1.txt` |
+| idle power against load, standard cells | at most 15% | not measured on closure run 2: the gate-level build of `make idle-power` was stopped after 33 minutes; last figure 10.7% with 94.6% of pins annotated against the check's 95% rule (open) | `mud_top_eco3_1` |
+| scan shift through every lane chain | every chain shifts | 4 chains, 256 bits each, no error; the cut-chain fault case fails as required | `make scan-shift`, closure run 2 |
+| scan shift through the top's chains | every chain shifts | 3 chains (948 and 406 flops among them), 256 bits each, no error | `make scan-shift-top` on the final top of closure run 2 |
+| no control output unknown after reset (Icarus) | none | every control output known for 600 cycles on the committed RTL; the early-release fault case is caught | `make reset-x`, closure run 2 |
+| clean `make signoff` | within about five hours | not run end to end: closure run 2 started from an empty build and was stopped and restarted four times; its steps add up to about two hours to both levels' sign-off without the stops | `runs/closure_run_2.rst` |
 
 The lane's planned size was corrected after first synthesis: an engine
 needs 16 multipliers to keep one user-sample a cycle, and `ENGINES` is at
@@ -77,7 +76,14 @@ cancellation do not separate 32 users of comparable amplitude
 No release has been declared. Release 1.0 waits for a clean `make signoff`
 whose result the README can report: SIGNOFF PASS at both levels with the
 own checks passing, or only misses that three well-founded attempts have
-missed, each listed with its figure and cause.
+missed, each listed with its figure and cause. The lane alone has SIGNOFF
+PASS (`mud_lane_signoff_8`). The top's mutant score has had three attempts
+(stronger checks for four survivors, the `drop_boundary` run, and the reset
+checks of `RECORD_COUNT` and `m_axis_tvalid`, `tb/README.rst`); the other
+open items have had fewer. `signoff run --release` has not been run on
+either level. A fresh clone with an empty home ran `make ci` to `9 passed,
+0 failed` in 14.6 minutes (commit da4af03); `make handoff` in a fresh clone
+has not been tried.
 
 ## Documents
 
@@ -109,7 +115,11 @@ sign-off command at both levels and then the own checks. The top is
 placed, clock-tree built and routed on the lane's views after its clock
 tree (`build/mud_lane/plan_views`), beside the lane's routing; its ECO
 rounds, final stage and sign-off read the lane's final views. `RECORD=1`
-writes the sign-off figures to `runs/signoff.csv`.
+writes the sign-off figures to `runs/signoff.csv`, and `RELEASE=1` then
+runs both levels again under the release bars (a release run compares its
+figures with the record and cannot write it). A fresh clone needs only
+`make ci` and, for the layouts, `make signoff`; `make handoff` and `make
+handoff-folder` then work on the built databases in `build/`.
 
 Lane stages: `make lane-place`, `lane-cts`, `lane-grt`, `lane-drt`,
 `lane-eco` (the scripted ECO on the routed lane), `lane-final` (database,
@@ -129,7 +139,7 @@ target that must fail: `make flat-timing`, `margin-table`, `rc-fit`,
 `idle-power`, `reset-x`, `scan-shift`, `scan-shift-top` and
 `check-handoff`. The layer RC table `flow/tech/layer_rc.tcl` is generated
 by `scripts/layer_rc_fit.py` from rc-fit reports (the present table from
-`runs/rc_fit/mud_lane_eco_1.txt`).
+`runs/rc_fit/closure_run_1`, slow corner, both levels).
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off, version 1.6d), Yosys with `read_slang`, OpenROAD and

@@ -48,27 +48,33 @@ step top-route make top-drt || { wait; exit 1; }
 wait $lane_flow || exit 1
 
 # TOP ECO ROUNDS BESIDE THE LANE'S SIGN-OFF
-step signoff-lane signoff run signoff/mud_lane.toml -j 4 "${record_flag[@]}" --out build/signoff/mud_lane &
+step signoff-lane signoff run signoff/mud_lane.toml -j 8 "${record_flag[@]}" --out build/signoff/mud_lane &
 lane_signoff=$!
 step top-flow make top-final top-handoff || { wait; exit 1; }
 
 # TOP SIGN-OFF BESIDE THE OWN CHECKS
-step signoff-mud signoff run signoff/mud.toml -j 6 "${record_flag[@]}" --out build/signoff/mud &
-top_signoff=$!
-for check in reset-x scan-shift scan-shift-top flat-timing margin-table rc-fit idle-power; do
-  step $check make $check
-  step $check-fault make $check-fault
-done
+# The top's levels check reads the lane's finished run under build/signoff,
+# so the top's sign-off starts once the lane's has ended.
 wait $lane_signoff
+step signoff-mud signoff run signoff/mud.toml -j 8 "${record_flag[@]}" --out build/signoff/mud &
+top_signoff=$!
+(
+  for check in reset-x scan-shift scan-shift-top flat-timing margin-table rc-fit idle-power; do
+    step $check make $check
+    step $check-fault make $check-fault
+  done
+) &
+own_checks=$!
 wait $top_signoff
 
-# RELEASE
+# RELEASE, BESIDE THE OWN CHECKS THAT ARE STILL RUNNING
 if [ -n "$RELEASE" ]; then
-  step release-lane signoff run signoff/mud_lane.toml -j 6 --release --out build/signoff/mud_lane_release &
+  step release-lane signoff run signoff/mud_lane.toml -j 4 --release --out build/signoff/mud_lane_release &
   release_lane=$!
-  step release-mud signoff run signoff/mud.toml -j 8 --release --out build/signoff/mud_release
+  step release-mud signoff run signoff/mud.toml -j 6 --release --out build/signoff/mud_release
   wait $release_lane
 fi
+wait $own_checks
 
 # SUMMARY
 echo "wall time $((SECONDS - start_all)) s" >> $RUN/time.txt

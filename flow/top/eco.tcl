@@ -119,6 +119,8 @@ if {$antenna_before > 0 && [dict size $flagged] == 0} {
 
 global_connect
 
+source flow/top/clock_balance.tcl
+
 # REPAIR
 # Slew, capacitance and fanout first (long read-out nets and bank read
 # registers over their limits once extracted), then setup, then hold at

@@ -153,6 +153,8 @@ foreach inst [$block getInsts] {
   incr sram_buffers
 }
 
+source flow/top/clock_balance.tcl
+
 # REPAIR
 # The first round's repairs were timed on estimates and came out up to 10%
 # over the capacitance limit and 0.05 ns short of hold once extracted, so

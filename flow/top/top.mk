@@ -54,16 +54,21 @@ TOP_DRT_SPEFS := $(foreach corner,$(CORNERS),$(TOP)/drt/spef/mud_$(corner).spef)
 $(TOP_DRT_SPEFS) &: $(TOP)/drt/mud.odb flow/top/extract.tcl
 	EXTRACT_STAGE=drt $(TOP_OPENROAD) -log $(TOP)/drt/extract.log flow/top/extract.tcl
 
-$(TOP)/eco/inputs.sha: $(TOP)/drt/mud.odb $(TOP_DRT_SPEFS) FORCE
-	$(call hash_inputs,$< $(TOP_DRT_SPEFS) $(LANE_VIEW_FILES) flow/top/eco.tcl constraints/mud.func.sdc $(LANE_COMMON))
+# The clock balance of the first two rounds measures the lane's register
+# latency on its netlist and extraction.
+CLOCK_BALANCE := flow/top/clock_balance.tcl flow/top/lane_latency.tcl flow/clock_taps.tcl \
+	$(LANE_VIEWS)/mud_lane.v $(LANE_VIEWS)/mud_lane_slow_1p08V_125C.spef $(LANE_VIEWS)/mud_lane.view.sdc
+
+$(TOP)/eco/inputs.sha: $(TOP)/drt/mud.odb $(TOP_DRT_SPEFS) $(CLOCK_BALANCE) FORCE
+	$(call hash_inputs,$< $(TOP_DRT_SPEFS) $(LANE_VIEW_FILES) $(CLOCK_BALANCE) flow/top/eco.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 # A second round on the extraction of the first.
 TOP_ECO_SPEFS := $(foreach corner,$(CORNERS),$(TOP)/eco/spef/mud_$(corner).spef)
 $(TOP_ECO_SPEFS) &: $(TOP)/eco/mud.odb flow/top/extract.tcl
 	EXTRACT_STAGE=eco $(TOP_OPENROAD) -log $(TOP)/eco/extract.log flow/top/extract.tcl
 
-$(TOP)/eco2/inputs.sha: $(TOP)/eco/mud.odb $(TOP_ECO_SPEFS) FORCE
-	$(call hash_inputs,$< $(TOP_ECO_SPEFS) $(LANE_VIEW_FILES) flow/top/eco2.tcl constraints/mud.func.sdc $(LANE_COMMON))
+$(TOP)/eco2/inputs.sha: $(TOP)/eco/mud.odb $(TOP_ECO_SPEFS) $(CLOCK_BALANCE) FORCE
+	$(call hash_inputs,$< $(TOP_ECO_SPEFS) $(LANE_VIEW_FILES) $(CLOCK_BALANCE) flow/top/eco2.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 # A third round mends the last pins in place.
 TOP_ECO2_SPEFS := $(foreach corner,$(CORNERS),$(TOP)/eco2/spef/mud_$(corner).spef)

@@ -1,0 +1,300 @@
+# CLOCK BALANCE ON THE EXTRACTION
+# The tree stage balances clk on placement estimates, and the routed top
+# reads otherwise: on the extraction of closure run 2 at the slow corner,
+# lane 2's registers came 0.39 ns after lane 0's and the top's flops spread
+# from -0.25 to +0.51 ns about their mean, against a window of 0.25 ns.
+# So clk is balanced again in each of the first two ECO rounds, on the
+# extraction that the round reads and before any repair, by moves whose effect
+# the extracted arrivals predict. Each lane gate takes the tap on the delay
+# chain after the root that brings its lane's registers nearest the mean of
+# the top's flops. A leaf net whose flops come more than 0.20 ns late loses
+# its delay buffer (and moves one level up if still late), or else its
+# driver moves one level up the tree, at most twice, within the fanout
+# limit of 8, or is made one size stronger where no level has room. A leaf net whose flops come more than 0.20 ns early gets a delay
+# buffer. Arrivals are the latest over the loaded corners, which is the
+# slow corner's.
+source flow/clock_taps.tcl
+set balance_limit 0.20
+set balance_report $reports/clock_balance.rpt
+
+# LANE LATENCY
+# The lane view's clock tree paths run from its earliest SRAM to its latest
+# register, so the mean latency of the lane's registers is measured on its
+# own netlist and extraction at the slow corner, in a child session, with
+# the slew that the top gives its clk pins.
+set lane_slews {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mud_lane"} {
+    lappend lane_slews [get_property [get_pins [$inst getName]/clk] slew_max]
+  }
+}
+set lane_slew [expr {[tcl::mathfunc::max {*}$lane_slews]}]
+if {[catch {exec env LANE_VIEWS=$::env(LANE_VIEWS) CLOCK_SLEW=$lane_slew \
+    sta -no_init -no_splash -threads 4 -exit flow/top/lane_latency.tcl 2>@1} output]} {
+  fail "clock balance: lane latency session failed: [lindex [split $output \n] end]"
+}
+if {![regexp {lane registers (\d+) min ([0-9.]+) mean ([0-9.]+) max ([0-9.]+)} $output -> lane_count lane_min lane_latency lane_max]} {
+  fail "clock balance: no lane latency in [lindex [split $output \n] end]"
+}
+
+proc pin_time {inst pin} {
+  set arrival [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+    fail "clock balance: no arrival at [$inst getName]/$pin"
+  }
+  return $arrival
+}
+
+proc clock_input {inst} {
+  if {[is_gate $inst]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# TOP FLOPS BY LEAF NET
+# Edge-triggered registers of the top on clk alone, as flat timing counts
+# them. Each entry holds the leaf net's driver and its flops' arrivals.
+proc top_leaves {} {
+  global tech block
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_clock"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in [list $tech(sram) mud_lane]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+      fail "clock balance: no clk arrival at [get_full_name $pin]"
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      fail "clock balance: [get_full_name $pin] has no clock driver"
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    dict lappend leaves $name $arrival
+  }
+  return $leaves
+}
+
+set leaves [top_leaves]
+set total 0.0
+set count 0
+dict for {name arrivals} $leaves {
+  foreach arrival $arrivals {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+if {$count == 0} {
+  fail "clock balance: no flops of the top on clk"
+}
+set aim [expr {$total / $count}]
+set report [open $balance_report w]
+puts $report [format "aim %.3f ns, mean of %d flops of the top on clk, limit +-%.2f ns" $aim $count $balance_limit]
+puts $report [format "lane registers %d, clock latency %.3f to %.3f ns, mean %.3f ns, at a clk slew of %.3f ns" \
+  $lane_count $lane_min $lane_max $lane_latency $lane_slew]
+
+# LANE TAPS
+# The chain runs from the root buffer through the clk_delay buffers.
+set port_net [[$block findBTerm clk] getNet]
+set ladder {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+    lappend ladder [output_net [$iterm getInst]]
+  }
+}
+if {[llength $ladder] != 1} {
+  fail "clock balance: the clk port drives [llength $ladder] buffers, expected the root alone"
+}
+for {set index 0} {$index < [llength $ladder]} {incr index} {
+  foreach iterm [[lindex $ladder $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst] && [string match clk_delay* [$inst getName]]} {
+      lappend ladder [output_net $inst]
+    }
+  }
+}
+puts $report "delay chain: [llength $ladder] nets"
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mud_lane"} {
+    lappend lanes [$inst getName]
+  }
+}
+set lane_moves {}
+foreach lane [lsort $lanes] {
+  # From the lane's clk pin up through its driver and repeaters to the gate
+  set inst [[[[$block findInst $lane] findITerm clk] getNet] getFirstOutput]
+  set gate [$inst getInst]
+  while {[is_buffer $gate]} {
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![is_gate $gate]} {
+    fail "clock balance: $lane is not clocked through a clock gate"
+  }
+  set pin [$gate findITerm CLK]
+  set current [$pin getNet]
+  if {$current ni $ladder} {
+    fail "clock balance: [$gate getName] is not on the delay chain"
+  }
+  set registers [expr {[get_property [get_pins $lane/clk] arrival_max_rise] + $lane_latency}]
+  set best $current
+  set best_error [expr {abs($registers - $aim)}]
+  foreach net $ladder {
+    set predicted [expr {$registers + [net_arrival $net] - [net_arrival $current]}]
+    if {abs($predicted - $aim) < $best_error - 0.02} {
+      set best $net
+      set best_error [expr {abs($predicted - $aim)}]
+    }
+  }
+  set predicted [expr {$registers + [net_arrival $best] - [net_arrival $current]}]
+  puts $report [format "%s clk pin %.3f ns, registers %+.3f ns, gate from %s to %s, predicted %+.3f ns" $lane \
+    [get_property [get_pins $lane/clk] arrival_max_rise] [expr {$registers - $aim}] [$current getName] [$best getName] [expr {$predicted - $aim}]]
+  if {$best ne $current} {
+    lappend lane_moves [list $pin $best]
+  }
+}
+
+# LEAVES
+# Every move, the lanes' too, is decided on the arrivals before any of them.
+set removed 0
+set lifted 0
+set resized 0
+set delayed 0
+set moves {}
+# Loads that the lifts add to each net, against the Liberty fanout limit
+set added [dict create]
+proc net_loads {net} {
+  global added
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  if {[dict exists $added [$net getName]]} {
+    incr count [dict get $added [$net getName]]
+  }
+  return $count
+}
+dict for {name arrivals} $leaves {
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  # STA gives bus brackets bare, the database keeps them escaped.
+  set driver [$block findInst $name]
+  if {$driver eq "NULL"} {
+    set driver [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$driver eq "NULL"} {
+    fail "clock balance: leaf driver $name not in the database"
+  }
+  if {$latest > $aim + $balance_limit} {
+    if {[is_buffer $driver] && ([string match *_leaf_delay* $name] || [string match clk_balance_delay* $name])} {
+      # The flops go to the buffer's input net, or one level further up
+      set gain [expr {[pin_time $driver X] - [pin_time $driver A]}]
+      set target [[$driver findITerm A] getNet]
+      set parent [$target getFirstOutput]
+      set flops [llength $arrivals]
+      if {$latest - $gain > $aim + $balance_limit && $parent ne "NULL" && [is_buffer [$parent getInst]]} {
+        set step [expr {[pin_time [$parent getInst] X] - [pin_time [$parent getInst] A]}]
+        set next [[[$parent getInst] findITerm A] getNet]
+        if {$earliest - $gain - $step >= $aim - $balance_limit && [net_loads $next] + $flops <= 8} {
+          set gain [expr {$gain + $step}]
+          set target $next
+          dict incr added [$target getName] $flops
+        }
+      }
+      lappend moves [list remove $driver $gain $earliest $latest $target]
+      continue
+    }
+    # Up to two levels, while the flops stay on time
+    set input [clock_input $driver]
+    set target [$input getNet]
+    set gain 0.0
+    for {set level_up 0} {$level_up < 2 && $latest - $gain > $aim + $balance_limit} {incr level_up} {
+      set parent [$target getFirstOutput]
+      if {$parent eq "NULL" || ![is_buffer [$parent getInst]]} {
+        break
+      }
+      set step [expr {[pin_time [$parent getInst] X] - [pin_time [$parent getInst] A]}]
+      set next [[[$parent getInst] findITerm A] getNet]
+      if {$earliest - $gain - $step < $aim - $balance_limit || [net_loads $next] >= 8} {
+        break
+      }
+      set gain [expr {$gain + $step}]
+      set target $next
+    }
+    if {$target ne [$input getNet]} {
+      dict incr added [$target getName]
+      lappend moves [list lift $driver $gain $earliest $latest $target]
+    } elseif {[[$driver getMaster] getName] in {sg13g2_buf_4 sg13g2_buf_8}} {
+      # No room one level up, so the driver is made stronger
+      lappend moves [list resize $driver 0.0 $earliest $latest]
+    } else {
+      puts $report [format "%s late %+.3f ns, no move" $name [expr {$latest - $aim}]]
+    }
+  } elseif {$earliest < $aim - $balance_limit && $latest + 0.15 < $aim + $balance_limit} {
+    lappend moves [list delay $driver 0.15 $earliest $latest]
+  }
+}
+foreach move $lane_moves {
+  lassign $move pin net
+  $pin disconnect
+  $pin connect $net
+}
+foreach move $moves {
+  lassign $move kind driver gain earliest latest target
+  set name [$driver getName]
+  if {$kind eq "remove"} {
+    set upstream $target
+    set downstream [output_net $driver]
+    set loads {}
+    foreach iterm [$downstream getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $downstream
+    incr removed
+    puts $report [format "%s removed, flops on %s, %+.3f to %+.3f ns, predicted %+.3f to %+.3f ns" $name [$upstream getName] \
+      [expr {$earliest - $aim}] [expr {$latest - $aim}] [expr {$earliest - $gain - $aim}] [expr {$latest - $gain - $aim}]]
+  } elseif {$kind eq "lift"} {
+    set input [clock_input $driver]
+    $input disconnect
+    $input connect $target
+    incr lifted
+    puts $report [format "%s moved to %s, flops %+.3f to %+.3f ns, predicted %+.3f to %+.3f ns" $name [$target getName] \
+      [expr {$earliest - $aim}] [expr {$latest - $aim}] [expr {$earliest - $gain - $aim}] [expr {$latest - $gain - $aim}]]
+  } elseif {$kind eq "resize"} {
+    set master [expr {[[$driver getMaster] getName] eq "sg13g2_buf_4" ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    incr resized
+    puts $report [format "%s made %s, flops %+.3f to %+.3f ns" $name $master [expr {$earliest - $aim}] [expr {$latest - $aim}]]
+  } else {
+    set net [output_net $driver]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    buffer_on -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -buffer_name clk_balance_delay -net_name clk_balance_net -location [microns [$driver getLocation]]
+    incr delayed
+    puts $report [format "%s delayed, flops %+.3f to %+.3f ns" $name [expr {$earliest - $aim}] [expr {$latest - $aim}]]
+  }
+}
+puts $report "leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaf drivers resized $resized, leaves delayed $delayed"
+close $report
+puts "clock balance: [llength $moves] leaf moves, report in $balance_report"

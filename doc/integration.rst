@@ -371,37 +371,30 @@ checks has not run, because the top's final database was not yet built.
 Open items
 ----------
 
-The rows of the pending list, with the figures of the runs named there.
+The figures come from closure run 3 (commit 4d8c791), the clean
+``make signoff`` that release 1.0 rests on. The lane is signed off at its
+own level. The block is not.
 
 ================ ==========================================================================================
 item             state
 ================ ==========================================================================================
-mutants          24 of 30 mutants caught (26 needed), 14 of 20 in control logic, at 0d107b6
-gate simulation  the synthesized top stopped from the random start ``seed2`` in lane 1's combiner check on
-                 9 of 10 tests (``mud_top_signoff_1``), and the final netlist passes from every start. Clocking
-                 the lanes during reset is the RTL change for the next pass
-top slack        hold -0.002 ns in shift mode at the fast corner from ``s_axil_awaddr[9]``, 1 of 5,404
-                 endpoints (``mud_top_signoff_1``), setup +0.250 ns
-lane size        56,432 cells against at most 51,000 (``mud_lane_signoff_2``)
-block size       about 235,000 cells against the requirement's 79,000
-model            4 of 14 model tests fail
-layer RC fit     Metal1 to Metal5 over-estimate capacitance by 24.1, 24.4, 27.2, 19.2 and 5.1% against the
-                 routed lane's extraction, limit 10% (``mud_lane_eco_1``)
-flat timing      core skew 1.202 ns at the slow corner against 0.6 ns, and 0.427 ns at the fast corner. Setup
-                 +0.189 ns, hold +0.124 and +0.052 ns and insertion 4.560 ns pass (``mud_top_eco3_1``,
-                 ``mud_lane_eco_1``)
-idle power       idle 10.7% of load for the standard cells (43.5 mW against 407.0 mW, limit 15%), but only
-                 94.6% of the pins toggle in each window, under the check's 95% (``mud_top_eco3_1``,
-                 ``mud_lane_eco_1``)
-top layout       ``mud_top_signoff_1`` ends SIGNOFF FAIL on gate simulation and the 2 ps hold miss, and
-                 ``mud_top_signoff_2`` on the same layout SIGNOFF OPEN. DRC and LVS pass. The SRAM pairs of
-                 both strips need a gap between banks at the next floorplan for the kit's NW.b1 rule
+mutants          24 of 30 mutants caught at ``mud`` (26 needed), 14 of 20 in control logic (passes); the top's
+                 only open sign-off item (``mud_top_signoff_5``) and the reason its release run fails
+core skew        0.800 ns at the slow corner against 0.6 ns, 0.274 ns at the fast corner, by flat timing;
+                 insertion 4.783 ns passes. Lane 2 comes 0.39 ns after lane 0 and the top's latest flops
+                 0.51 ns after their mean, so hold-critical paths between lanes and the top are timed by
+                 sign-off on the layout as built (top hold +0.063 ns)
+stage margins    the top's global-route setup is 2.9 ns pessimistic against extraction, and hold steps exceed
+                 0.05 ns at both levels (``runs/margins/closure_run_3.txt``)
+layer RC fit     Metal1 at both levels and the top's Metal5 (-30.3%) lie outside 10%; Metal2 to Metal4
+                 pass at both levels
+lane view        the lane's Liberty reads ``rst_n`` recovery 0.18 to 0.21 ns worse than the netlist with SPEF,
+                 a pessimistic view; every other port, the LEF, netlists and SPEFs match
+model            4 of 19 model tests fail: three stages do not separate 32 users of comparable amplitude
 ================ ==========================================================================================
 
-Figures not yet measured for this hand-off:
-
-* the static IR drop of each level against its share,
-* the stage margins and their correlation data, until a full run keeps
-  them under ``runs/margins``,
-* the top's Liberty against its own netlist, which the view check does
-  for the lane only.
+Measured and passing in that run: setup +0.071 and +0.024 ns and hold
++0.015 and +0.063 ns at sign-off for the lane and the top, static IR drop
+0.081% and 0.069% (lane VDD, VSS) and 0.086% and 0.076% (top), idle power
+6.2% of load for the standard cells, and scan shift through every chain of
+both levels.

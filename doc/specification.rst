@@ -354,6 +354,15 @@ the aim from every tap near it is driven from an earlier tree net up to
 held gates at the west end of the record store and the residual buffer,
 whose flops spread over 720 um and whose only near taps are late leaves.
 
+.. figure:: ../runs/pictures/mud_clock_tree_3.png
+
+   The top's ``clk`` tree in closure run 3, drawn by
+   ``scripts/clock_tree_picture.py`` from the final DEF: root and delay
+   chain (red), lane gates, repeaters and drivers (purple), tree buffers
+   (blue), leaf delay buffers (cyan), unit gates (green), SRAM gates
+   (orange). Flops sit 25 to 32 cells deep, the lanes' ``clk`` pins 11 to
+   13.
+
 Stage margins and layer RC
 --------------------------
 

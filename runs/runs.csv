@@ -79,3 +79,9 @@ mud_top_eco_4,2026-12-24,1d9f997,mud,eco (447 nets routed again; 0 markers; 0 an
 mud_top_eco3_3,2026-12-24,1d9f997,mud,eco2 eco3 and final (12 drivers sized up; 2 register nets buffered; 31 delay cells; 0 markers),-0.01,-0.01,-0.12 (three corners in one session),0,0,11764820
 mud_lane_signoff_8,2026-12-24,1d9f997,mud_lane,signoff (SIGNOFF PASS: 29 passed; record),0.071,0.00,0.015,0,0,1354075
 mud_top_signoff_4,2026-12-24,1d9f997,mud,signoff (SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record; a first start was stopped when lvs found no passing lane run yet),0.024,0.00,0.063,0,0,11764820
+mud_lane_eco_10,2026-12-24,4d8c791,mud_lane,eco and final (closure run 3; clean make signoff from an empty build; final DEF equal to mud_lane_eco_9's),0.07,not run,0.01,0,0,not recorded
+mud_top_eco3_4,2026-12-24,4d8c791,mud,eco to final (closure run 3; final DEF equal to mud_top_eco3_3's),-0.01,-0.01,-0.12 (three corners in one session),0,0,11764820
+mud_lane_signoff_9,2026-12-24,4d8c791,mud_lane,signoff (closure run 3; SIGNOFF PASS: 29 passed; record),0.071,0.00,0.015,0,0,1354075
+mud_top_signoff_5,2026-12-24,4d8c791,mud,signoff (closure run 3; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.024,0.00,0.063,0,0,11764820
+mud_lane_release_1,2026-12-24,4d8c791,mud_lane,signoff --release (closure run 3; SIGNOFF PASS: 30 passed),0.071,0.00,0.015,0,0,1354075
+mud_top_release_1,2026-12-24,4d8c791,mud,signoff --release (closure run 3; SIGNOFF FAIL: 30 passed; failed: mutants 24 of 30),0.024,0.00,0.063,0,0,11764820

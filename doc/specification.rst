@@ -354,6 +354,31 @@ the aim from every tap near it is driven from an earlier tree net up to
 held gates at the west end of the record store and the residual buffer,
 whose flops spread over 720 um and whose only near taps are late leaves.
 
+The tree stage works on placement estimates, and the routed top reads
+differently. On the extraction of closure run 2, lane 2's registers came
+0.39 ns after lane 0's at the slow corner, because the wire from its gate
+to the first repeater carried 61 fF against 35 fF, and the top's flops
+spread from -0.25 to +0.51 ns about their mean. The first two ECO rounds
+therefore balance ``clk`` again on the extraction that each reads, before
+any repair, with moves whose effect the extracted arrivals predict:
+
+* Each lane gate takes the tap on the delay chain at which the lane's
+  registers meet the mean of the top's flops. The lane's register latency
+  (2.035 to 2.405 ns, mean 2.203 ns at the slow corner) is measured on its
+  own netlist and extraction with the slew that the top gives its ``clk``
+  pin, because the view's shortest clock path ends at an SRAM.
+* A leaf net whose flops come more than 0.20 ns late loses its delay
+  buffer, or its driver moves one or two levels up the tree where the net
+  above has room under the fanout limit of eight, or else the driver is
+  made one size stronger.
+* A leaf net whose flops come more than 0.20 ns early gets an
+  ``sg13g2_buf_4`` in front of them.
+
+Tried on closure run 2's routed top, the first round alone took core skew
+at the slow corner from 0.800 to 0.505 ns and put every lane inside its
+window, and left the top's own flops at -0.191 to +0.293 ns, the tail that
+the second round's moves aim at.
+
 .. figure:: ../runs/pictures/mud_clock_tree_3.png
 
    The top's ``clk`` tree in closure run 3, drawn by

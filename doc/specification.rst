@@ -369,8 +369,11 @@ any repair, with moves whose effect the extracted arrivals predict:
   pin, because the view's shortest clock path ends at an SRAM.
 * A leaf net whose flops come more than 0.20 ns late loses its delay
   buffer, or its driver moves one or two levels up the tree where the net
-  above has room under the fanout limit of eight, or else the driver is
-  made one size stronger.
+  above has room under the fanout limit of eight. Where no level has room,
+  the leaf is left and reported. Closure run 4 made such leaf buffers one
+  size stronger instead (``sg13g2_buf_8`` to ``sg13g2_buf_16``), and their
+  flops came 0.17 ns later, to +0.42 ns, because each drives two to five
+  flops at the end of a 340 um wire whose delay the larger input grows.
 * A leaf net whose flops come more than 0.20 ns early gets an
   ``sg13g2_buf_4`` in front of them.
 
@@ -378,6 +381,13 @@ Tried on closure run 2's routed top, the first round alone took core skew
 at the slow corner from 0.800 to 0.505 ns and put every lane inside its
 window, and left the top's own flops at -0.191 to +0.293 ns, the tail that
 the second round's moves aim at.
+
+In closure run 4, the first whole run with both rounds, core skew at the
+slow corner came to 0.627 ns (0.221 ns fast), every lane inside its window
+(-0.205 to +0.216 ns) and the top's flops at -0.180 to +0.422 ns. Only the
+ten flops under the three strengthened leaves lay beyond +0.25 ns, and the
+lifts of the second round gained about 0.06 ns against 0.17 ns predicted,
+because the prediction leaves out the wire to the new parent.
 
 .. figure:: ../runs/pictures/mud_clock_tree_3.png
 
@@ -581,6 +591,16 @@ review or a failing test:
 * The rule for a record cut by ``stream_rst_n`` is settled in the
   interface document (section Records in). The RTL already follows it,
   so no logic changed.
+* The add-back alignment check in ``mud_combiner`` is evaluated only while
+  the core reset is released, as every other check in the RTL is. The
+  reason is the top's gate-level run from the sign-off tool's random start
+  ``seed2`` on closure run 4 (``mud_top_signoff_6``): the check fired at the
+  first core edge, 4 ns into the run, on lane 1's random pass state, which
+  that edge clears, since the lane's reset input was low from time zero and
+  never fell. It is a simulation check only, so no logic changed; the same
+  gate-level bench with the guarded check passed the registers, workload,
+  core_reset and drop_boundary tests from random starts 1, 2 and 3 on
+  closure run 4's netlists.
 
 The lane's planned size is corrected after first synthesis. An engine
 needs 16 multipliers to keep one user-sample a cycle, and ``ENGINES`` is at

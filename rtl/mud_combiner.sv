@@ -83,8 +83,10 @@ module mud_combiner
     end
 
     // Sample 0 has no regenerated value, and every later sample must meet its own slot.
+    // Checked out of reset only, as the other checks are: a random start can hold a pass
+    // state until the first clock edge in reset clears it.
     always @(posedge clk) begin
-      if (addback_window) begin
+      if (rst_n && addback_window) begin
         assert (delayed_valid[ADDBACK_DELAY-1] == (addback_cycle >= 14'(SLOTS)))
           else $error("engine %0d regeneration is not aligned with residual cycle %0d", e, addback_cycle);
         assert (!delayed_valid[ADDBACK_DELAY-1] || delayed_slot[ADDBACK_DELAY-1] == addback_cycle[1:0])

@@ -10,8 +10,12 @@
 # the top's flops. A leaf net whose flops come more than 0.20 ns late loses
 # its delay buffer (and moves one level up if still late), or else its
 # driver moves one level up the tree, at most twice, within the fanout
-# limit of 8, or is made one size stronger where no level has room. A leaf net whose flops come more than 0.20 ns early gets a delay
-# buffer. Arrivals are the latest over the loaded corners, which is the
+# limit of 8. Where no level has room the leaf is reported and left: on
+# closure run 4, the three leaf buffers that were made one size stronger
+# instead (sg13g2_buf_8 to sg13g2_buf_16, each driving 2 to 5 flops at the
+# end of a 340 um wire) brought their flops 0.17 ns later, to +0.42 ns, which
+# alone set the core skew of 0.627 ns at the slow corner. A leaf net whose
+# flops come more than 0.20 ns early gets a delay buffer. Arrivals are the latest over the loaded corners, which is the
 # slow corner's.
 source flow/clock_taps.tcl
 set balance_limit 0.20
@@ -164,7 +168,6 @@ foreach lane [lsort $lanes] {
 # Every move, the lanes' too, is decided on the arrivals before any of them.
 set removed 0
 set lifted 0
-set resized 0
 set delayed 0
 set moves {}
 # Loads that the lifts add to each net, against the Liberty fanout limit
@@ -232,11 +235,8 @@ dict for {name arrivals} $leaves {
     if {$target ne [$input getNet]} {
       dict incr added [$target getName]
       lappend moves [list lift $driver $gain $earliest $latest $target]
-    } elseif {[[$driver getMaster] getName] in {sg13g2_buf_4 sg13g2_buf_8}} {
-      # No room one level up, so the driver is made stronger
-      lappend moves [list resize $driver 0.0 $earliest $latest]
     } else {
-      puts $report [format "%s late %+.3f ns, no move" $name [expr {$latest - $aim}]]
+      puts $report [format "%s late %+.3f ns, no level up with room that keeps its flops on time, no move" $name [expr {$latest - $aim}]]
     }
   } elseif {$earliest < $aim - $balance_limit && $latest + 0.15 < $aim + $balance_limit} {
     lappend moves [list delay $driver 0.15 $earliest $latest]
@@ -276,11 +276,6 @@ foreach move $moves {
     incr lifted
     puts $report [format "%s moved to %s, flops %+.3f to %+.3f ns, predicted %+.3f to %+.3f ns" $name [$target getName] \
       [expr {$earliest - $aim}] [expr {$latest - $aim}] [expr {$earliest - $gain - $aim}] [expr {$latest - $gain - $aim}]]
-  } elseif {$kind eq "resize"} {
-    set master [expr {[[$driver getMaster] getName] eq "sg13g2_buf_4" ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
-    $driver swapMaster [[ord::get_db] findMaster $master]
-    incr resized
-    puts $report [format "%s made %s, flops %+.3f to %+.3f ns" $name $master [expr {$earliest - $aim}] [expr {$latest - $aim}]]
   } else {
     set net [output_net $driver]
     set loads {}
@@ -295,6 +290,6 @@ foreach move $moves {
     puts $report [format "%s delayed, flops %+.3f to %+.3f ns" $name [expr {$earliest - $aim}] [expr {$latest - $aim}]]
   }
 }
-puts $report "leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaf drivers resized $resized, leaves delayed $delayed"
+puts $report "leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"
 close $report
 puts "clock balance: [llength $moves] leaf moves, report in $balance_report"

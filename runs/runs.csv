@@ -85,3 +85,7 @@ mud_lane_signoff_9,2026-12-24,4d8c791,mud_lane,signoff (closure run 3; SIGNOFF P
 mud_top_signoff_5,2026-12-24,4d8c791,mud,signoff (closure run 3; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.024,0.00,0.063,0,0,11764820
 mud_lane_release_1,2026-12-24,4d8c791,mud_lane,signoff --release (closure run 3; SIGNOFF PASS: 30 passed),0.071,0.00,0.015,0,0,1354075
 mud_top_release_1,2026-12-24,4d8c791,mud,signoff --release (closure run 3; SIGNOFF FAIL: 30 passed; failed: mutants 24 of 30),0.024,0.00,0.063,0,0,11764820
+mud_lane_eco_11,2026-12-24,eee822a,mud_lane,eco and final (closure run 4; clean make signoff from an empty build; final DEF equal to mud_lane_eco_10's),0.07,not run,0.01,0,0,not recorded
+mud_top_eco3_5,2026-12-24,eee822a,mud,eco to final (closure run 4; clk balanced on the extraction in ECO rounds 1 and 2; round 1 took 76 min),-0.14,-0.17,-0.06 (three corners in one session),0,0,11765536
+mud_lane_signoff_10,2026-12-24,eee822a,mud_lane,signoff (closure run 4; SIGNOFF PASS: 28 passed; lock not applicable in a work tree without the locked limits beside it; record),0.071,0.00,0.015,0,0,1354075
+mud_top_signoff_6,2026-12-24,eee822a,mud,signoff (closure run 4; SIGNOFF FAIL: 27 passed; failed: gatesim from seed2 on an unguarded RTL check; open: mutants 24 of 30; record),0.250,0.00,0.042,0,0,11765536

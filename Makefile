@@ -8,7 +8,7 @@ YOSYS := yosys -q
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 LANE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/mud_lane.json"))["files"]))' 2>/dev/null)
-TECH := build/tech/setup.tcl build/tech/tracks.tcl build/tech/rc.tcl build/tech/route_layers.tcl
+TECH := build/tech/setup.tcl build/tech/tracks.tcl build/tech/rc.tcl build/tech/rc_mud_lane.tcl build/tech/rc_mud.tcl build/tech/route_layers.tcl
 LANE := build/mud_lane
 ABSTRACT_STAGE ?= final
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

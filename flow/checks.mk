@@ -211,18 +211,21 @@ margin-table-fault:
 	@echo "margin-table-fault: worse extracted setup caught"
 
 # RC FIT
-# The flow's layer RC of each corner, on each level's global-routed
-# database, against that corner's SPEF of the routed level. Each corner is
-# estimated in a session of its own, which applies only that corner's lines
-# of the table. The routed lane's SPEFs are those of its hand-off and the
-# top's those of its final stage, both scaled from nominal by 1.11, 1.00
-# and 0.89. Each net over 100 um counts on the layer that holds most of its
-# length in the routed DEF. A report per level and corner keeps the layer
-# table that scripts/layer_rc_fit.py reads back, with --measured-with set
-# to the table that the run used.
+# Each level's lines of the flow's layer RC, at each corner, on the level's
+# global-routed database, against that corner's SPEF of the routed level.
+# Each level and corner is estimated in a session of its own, which applies
+# only those lines of the table and writes each net's estimated wire on
+# each layer as well. The routed lane's SPEFs are those of its hand-off and
+# the top's those of its final stage, both scaled from nominal by 1.12,
+# 1.00 and 0.88. Each net over 100 um of routed wire counts on the layer
+# that holds most of its estimated wire, and nets whose pins the ECO
+# changed are left out. A report per level and corner keeps the layer and
+# wire tables that scripts/layer_rc_fit.py reads back, with --measured-with
+# set to the table that the run used.
 OPENROAD_CHECK := openroad -no_init -threads 4 -exit
 RC_FIT := $(CHECKS)/rc_fit
-RC_FIT_RC ?= build/tech/rc.tcl
+RC_FIT_RC_mud_lane ?= build/tech/rc_mud_lane.tcl
+RC_FIT_RC_mud ?= build/tech/rc_mud.tcl
 RC_FIT_LEVELS := mud_lane mud
 RC_FIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 RC_FIT_ESTIMATE_DB_mud_lane ?= $(LANE)/grt/mud_lane.odb
@@ -232,18 +235,24 @@ RC_FIT_DEF_mud ?= $(TOP)/final/mud.def
 RC_FIT_SPEF_mud_lane ?= $(FLAT_LANE_SPEF)
 RC_FIT_SPEF_mud ?= $(FLAT_TOP_SPEF)
 
-# $(1) folder, $(2) level, $(3) corner, $(4) database, $(5) RC file, $(6) more settings
-rc_estimate = mkdir -p $(1) && LEVEL=$(2) CORNER=$(3) DATABASE=$(4) RC_FILE=$(5) OUT=$(1) LANE_VIEWS=$(LANE_VIEWS) $(6) \
+# The margin table's sessions name RC_FIT_RC inside their loop over levels,
+# so it expands to the lines of the level at hand.
+RC_FIT_RC = $(RC_FIT_RC_$(level))
+
+# $(1) folder, $(2) level, $(3) corner, $(4) database, $(5) RC file
+rc_estimate = mkdir -p $(1) && LEVEL=$(2) CORNER=$(3) DATABASE=$(4) RC_FILE=$(5) OUT=$(1) LANE_VIEWS=$(LANE_VIEWS) \
 	timeout 1800 $(OPENROAD_CHECK) -log $(1)/estimate.log flow/checks/rc_fit.tcl > /dev/null \
-	&& test -s $(1)/estimate.spef || { grep -h "FAIL\|ERROR" $(1)/estimate.log; echo "rc-fit: FAIL, $(2) $(3), the estimate session stopped"; false; }
+	&& test -s $(1)/estimate.spef && test -s $(1)/lengths.txt \
+	|| { grep -h "FAIL\|ERROR" $(1)/estimate.log; echo "rc-fit: FAIL, $(2) $(3), the estimate session stopped"; false; }
 
 # $(1) level, $(2) corner
 rc_fit_pair = \
-	if $(call rc_estimate,$(RC_FIT)/$(1)_$(2),$(1),$(2),$(RC_FIT_ESTIMATE_DB_$(1)),$(RC_FIT_RC)); then \
+	if $(call rc_estimate,$(RC_FIT)/$(1)_$(2),$(1),$(2),$(RC_FIT_ESTIMATE_DB_$(1)),$(RC_FIT_RC_$(1))); then \
 	  $(PYTHON) scripts/rc_fit.py $(RC_FIT)/$(1)_$(2).txt --level $(1) --corner $(2) \
 	    --estimate $(RC_FIT)/$(1)_$(2)/estimate.spef --reference $(subst CORNER,$(2),$(RC_FIT_SPEF_$(1))) \
-	    --def $(RC_FIT_DEF_$(1)) --title "global-route estimate of $(RC_FIT_ESTIMATE_DB_$(1)) with the $(2) lines of $(RC_FIT_RC)\
-	against $(subst CORNER,$(2),$(RC_FIT_SPEF_$(1))), layers from $(RC_FIT_DEF_$(1))" || status=1; \
+	    --lengths $(RC_FIT)/$(1)_$(2)/lengths.txt --def $(RC_FIT_DEF_$(1)) \
+	    --title "global-route estimate of $(RC_FIT_ESTIMATE_DB_$(1)) with the $(2) lines of $(RC_FIT_RC_$(1))\
+	against $(subst CORNER,$(2),$(RC_FIT_SPEF_$(1))), lengths from $(RC_FIT_DEF_$(1))" || status=1; \
 	else status=1; fi; echo;
 
 rc-fit:
@@ -254,18 +263,19 @@ rc-fit:
 	else echo "rc-fit: FAIL, see the reports in $(RC_FIT)"; exit 1; fi
 
 # Metal3 gets 30% more capacitance at the slow corner in a copy of the
-# layer RC, against the estimate with the flow's own. Metal3 must fail.
+# lane's layer RC, against the estimate with the flow's own. Metal3 must
+# fail.
 rc-fit-fault:
 	@rm -rf $(RC_FIT)_fault && mkdir -p $(RC_FIT)_fault
-	@test -f $(RC_FIT_RC) || { echo "rc-fit-fault: FAIL, no $(RC_FIT_RC)"; exit 1; }
+	@test -f $(RC_FIT_RC_mud_lane) || { echo "rc-fit-fault: FAIL, no $(RC_FIT_RC_mud_lane)"; exit 1; }
 	@awk '/^set_layer_rc -corner slow_1p08V_125C -layer Metal3 / { for (i = 1; i < NF; i++) if ($$i == "-capacitance") { $$(i + 1) = $$(i + 1) * 1.3; found = 1 } } \
-	  { print } END { exit !found }' $(RC_FIT_RC) > $(RC_FIT)_fault/rc.tcl \
-	  || { echo "rc-fit-fault: FAIL, no slow Metal3 capacitance in $(RC_FIT_RC)"; exit 1; }
-	@$(call rc_estimate,$(RC_FIT)_fault/reference,mud_lane,slow_1p08V_125C,$(RC_FIT_ESTIMATE_DB_mud_lane),$(RC_FIT_RC)) || exit 1
-	@$(call rc_estimate,$(RC_FIT)_fault/scaled,mud_lane,slow_1p08V_125C,$(RC_FIT_ESTIMATE_DB_mud_lane),$(RC_FIT)_fault/rc.tcl,GUIDES=1) || exit 1
+	  { print } END { exit !found }' $(RC_FIT_RC_mud_lane) > $(RC_FIT)_fault/rc.tcl \
+	  || { echo "rc-fit-fault: FAIL, no slow Metal3 capacitance in $(RC_FIT_RC_mud_lane)"; exit 1; }
+	@$(call rc_estimate,$(RC_FIT)_fault/reference,mud_lane,slow_1p08V_125C,$(RC_FIT_ESTIMATE_DB_mud_lane),$(RC_FIT_RC_mud_lane)) || exit 1
+	@$(call rc_estimate,$(RC_FIT)_fault/scaled,mud_lane,slow_1p08V_125C,$(RC_FIT_ESTIMATE_DB_mud_lane),$(RC_FIT)_fault/rc.tcl) || exit 1
 	@if $(PYTHON) scripts/rc_fit.py $(RC_FIT)_fault/report.txt --level mud_lane --corner slow_1p08V_125C \
 	  --estimate $(RC_FIT)_fault/scaled/estimate.spef --reference $(RC_FIT)_fault/reference/estimate.spef \
-	  --guides $(RC_FIT)_fault/scaled/guides.txt --units $$(cat $(RC_FIT)_fault/scaled/units.txt) > $(RC_FIT)_fault/check.log 2>&1; then \
+	  --lengths $(RC_FIT)_fault/scaled/lengths.txt > $(RC_FIT)_fault/check.log 2>&1; then \
 	  cat $(RC_FIT)_fault/check.log; echo "rc-fit-fault: the Metal3 error was not caught"; exit 1; fi
 	@grep -Eq "^Metal3 +[0-9]+ +\+[0-9.]+% +[0-9.]+% +10% +FAIL$$" $(RC_FIT)_fault/check.log || { \
 	  cat $(RC_FIT)_fault/check.log; echo "rc-fit-fault: the check failed for another reason"; exit 1; }

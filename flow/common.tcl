@@ -27,20 +27,22 @@ proc fail {message} {
   exit 1
 }
 
-# Only the lines of the loaded corners are applied.
+# Only the lines of the loaded design's level and corners are applied.
 proc apply_layer_rc {} {
   global tech corners
+  set level [[ord::get_db_block] getName]
   set channel [open $tech(rc)]
   set applied 0
   foreach line [split [read $channel] \n] {
-    if {[regexp {^set_\S+ -corner (\S+) } $line -> corner] && $corner in $corners} {
-      eval $line
+    if {[regexp {^(\S+) (set_\S+ -corner (\S+) .*)$} $line -> line_level command corner]
+        && $line_level eq $level && $corner in $corners} {
+      eval $command
       incr applied
     }
   }
   close $channel
   if {$applied != 13 * [llength $corners]} {
-    fail "$applied layer RC lines applied for [llength $corners] corners"
+    fail "$applied layer RC lines of $level applied for [llength $corners] corners"
   }
 }
 

@@ -67,15 +67,15 @@ flops came 0.8 ns later at the end than when the gates chose their taps::
    clk        1896 flops, mean 4.419 ns, 3.870 to 4.753 ns
    axil_clk    118 flops, mean 4.648 ns, 4.630 to 4.699 ns
 
-==================================== ================ ================
+==================================== ================= =================
 figure (slow corner, placement RC)   ``mud_top_cts_1`` ``mud_top_cts_2``
-==================================== ================ ================
-clk flops                            3.975 to 5.402   3.870 to 4.753
-lane registers (view latency)        4.52 to 4.61     4.22 to 4.33
-banks ahead of the flop mean         -0.02 to 0.48    0.27 to 0.55
-setup WNS after repair               -0.10            -0.07
-hold cells at the banks              21               3
-==================================== ================ ================
+==================================== ================= =================
+clk flops                            3.975 to 5.402    3.870 to 4.753
+lane registers (view latency)        4.52 to 4.61      4.22 to 4.33
+banks ahead of the flop mean         -0.02 to 0.48     0.27 to 0.55
+setup WNS after repair               -0.10             -0.07
+hold cells at the banks              21                3
+==================================== ================= =================
 
 The stage reports hold -1.22 ns over three corners, on scan links from a
 ``clk`` flop into an ``axil_clk`` flop. ``axil_clk`` is a generated clock,

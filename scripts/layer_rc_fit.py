@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Fit the per-layer, per-corner RC table that placement, clock tree and global route read."""
+"""Fit the per-level, per-layer, per-corner RC table that placement, clock tree and global route read."""
 
 import argparse
 import re
 import sys
-from collections import defaultdict
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+LEVELS = ["mud_lane", "mud"]
+TABLE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ROUTING_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Extraction scales nominal capacitance by these at the slow and fast
@@ -53,38 +54,40 @@ def read_base(path):
 
 
 def read_table(path):
-    """A table that this script wrote, as the values of each corner."""
-    tables = {corner: ({}, {}, []) for corner in CORNERS}
+    """A table that this script wrote, as the values of each level and
+    corner. A line without a level holds for every level."""
+    tables = {level: {corner: ({}, {}, []) for corner in CORNERS} for level in LEVELS}
     for line in read_lines(path):
         if not line or line.startswith("#"):
             continue
-        match = re.fullmatch(r"(set_(?:layer|wire)_rc) -corner (\S+) (.*)", line)
-        if not match or match.group(2) not in tables:
+        match = re.fullmatch(r"(?:(\S+) )?(set_(?:layer|wire)_rc) -corner (\S+) (.*)", line)
+        if not match or match.group(3) not in CORNERS or (match.group(1) and match.group(1) not in LEVELS):
             fail(f"{path}: unparsed line '{line}'")
-        layers, wires, vias = tables[match.group(2)]
-        plain = f"{match.group(1)} {match.group(3)}"
-        found = re.fullmatch(rf"set_layer_rc -layer (\S+) -resistance ({NUMBER}) -capacitance ({NUMBER})", plain)
-        if found:
-            layers[found.group(1)] = (float(found.group(2)), float(found.group(3)))
-            continue
-        found = re.fullmatch(rf"set_wire_rc -(signal|clock) -resistance ({NUMBER}) -capacitance ({NUMBER})", plain)
-        if found:
-            wires[found.group(1)] = (float(found.group(2)), float(found.group(3)))
-            continue
-        if re.fullmatch(r"set_layer_rc -via \S+ -resistance \S+", plain):
-            vias.append(plain)
-            continue
-        fail(f"{path}: unparsed line '{line}'")
-    for corner, (layers, wires, vias) in tables.items():
-        if set(ROUTING_LAYERS) - set(layers) or set(wires) != {"signal", "clock"}:
-            fail(f"{path}: layers or wire values of {corner} missing")
+        plain = f"{match.group(2)} {match.group(4)}"
+        for level in [match.group(1)] if match.group(1) else LEVELS:
+            layers, wires, vias = tables[level][match.group(3)]
+            found = re.fullmatch(rf"set_layer_rc -layer (\S+) -resistance ({NUMBER}) -capacitance ({NUMBER})", plain)
+            if found:
+                layers[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+                continue
+            found = re.fullmatch(rf"set_wire_rc -(signal|clock) -resistance ({NUMBER}) -capacitance ({NUMBER})", plain)
+            if found:
+                wires[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+                continue
+            if re.fullmatch(r"set_layer_rc -via \S+ -resistance \S+", plain):
+                vias.append(plain)
+                continue
+            fail(f"{path}: unparsed line '{line}'")
+    for level in LEVELS:
+        for corner, (layers, wires, vias) in tables[level].items():
+            if set(TABLE_LAYERS) - set(layers) or set(wires) != {"signal", "clock"}:
+                fail(f"{path}: layers or wire values of {level} at {corner} missing")
     return tables
 
 
 def read_report(path):
-    """Corner, level and layer errors of one rc-fit report. Reports written
-    before the check was run per level carry no level line."""
-    corner, level, errors = None, None, {}
+    """Level, corner, layer errors and wire table of one rc-fit report."""
+    corner, level, errors, wire, columns = None, None, {}, {}, None
     for line in read_lines(path):
         fields = line.split()
         if not fields or fields[0].startswith("#") or fields[0] == "layer":
@@ -95,30 +98,53 @@ def read_report(path):
             else:
                 level = fields[1]
             continue
-        match = re.fullmatch(r"([+-]\d+(?:\.\d+)?)%", fields[2]) if len(fields) >= 3 else None
-        if not match or not fields[1].isdigit():
+        if fields[0] == "wire":
+            columns = fields[1:]
+            continue
+        try:
+            if columns is not None:
+                if len(fields) != len(columns) + 1:
+                    raise ValueError
+                wire[fields[0]] = {layer: float(value) for layer, value in zip(columns, fields[1:])}
+                continue
+            match = re.fullmatch(r"([+-]\d+(?:\.\d+)?)%", fields[2])
+            if not match or not fields[1].isdigit():
+                raise ValueError
+            errors[fields[0]] = (int(fields[1]), float(match.group(1)) / 100.0)
+        except (ValueError, IndexError):
             fail(f"{path}: unparsed line '{line}'")
-        errors[fields[0]] = (int(fields[1]), float(match.group(1)) / 100.0)
-    if corner not in CORNERS or not errors:
-        fail(f"{path}: no corner or no layers")
-    return corner, level, errors
+    if corner not in CORNERS or level not in LEVELS or not errors:
+        fail(f"{path}: no level, no corner or no layers")
+    if set(errors) != set(wire):
+        fail(f"{path}: no wire table for every layer")
+    return level, corner, errors, wire
 
 
-def combine(reports):
-    """Net-weighted mean error of each layer over the levels of one corner."""
-    nets, weighted = defaultdict(int), defaultdict(float)
-    for errors in reports:
-        for layer, (count, error) in errors.items():
-            nets[layer] += count
-            weighted[layer] += count * error
-    return {layer: (nets[layer], weighted[layer] / nets[layer]) for layer in nets if nets[layer]}
+def solve(rows, weights, unknowns):
+    """Weighted least squares by the normal equations, which are at most
+    five by five here."""
+    size = len(unknowns)
+    matrix = [[sum(w * row[i] * row[j] for row, w in zip(rows, weights)) for j in range(size)] for i in range(size)]
+    vector = [sum(w * row[i] * row[size] for row, w in zip(rows, weights)) for i in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda index: abs(matrix[index][column]))
+        if abs(matrix[pivot][column]) < 1e-12 * max(1.0, abs(matrix[column][column])):
+            fail(f"no fit for {unknowns[column]}: too few nets on it")
+        matrix[column], matrix[pivot] = matrix[pivot], matrix[column]
+        vector[column], vector[pivot] = vector[pivot], vector[column]
+        for index in range(size):
+            if index != column:
+                factor = matrix[index][column] / matrix[column][column]
+                matrix[index] = [a - factor * b for a, b in zip(matrix[index], matrix[column])]
+                vector[index] -= factor * vector[column]
+    return {layer: vector[index] / matrix[index][index] for index, layer in enumerate(unknowns)}
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="the kit's correlated layer RC")
     parser.add_argument("--measured-with",
-                        help="the per-corner table that the reports were measured with, when not the kit's values")
+                        help="the table that the reports were measured with, when not the kit's values")
     parser.add_argument("--report", action="append", required=True, help="rc-fit report of one level and corner")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -128,68 +154,102 @@ def main():
         measured = read_table(arguments.measured_with)
     else:
         # The kit's values were applied unchanged at every corner.
-        measured = {corner: (dict(base_layers), dict(base_wires), list(base_vias)) for corner in CORNERS}
+        measured = {level: {corner: (dict(base_layers), dict(base_wires), list(base_vias)) for corner in CORNERS}
+                    for level in LEVELS}
 
-    grouped = defaultdict(list)
-    seen = set()
+    reports = {}
     for path in arguments.report:
-        corner, level, errors = read_report(path)
-        if (corner, level) in seen:
-            fail(f"two reports of {level or 'one level'} at {corner}")
-        seen.add((corner, level))
-        grouped[corner].append((level, errors))
+        level, corner, errors, wire = read_report(path)
+        if (level, corner) in reports:
+            fail(f"two reports of {level} at {corner}")
+        reports[level, corner] = (errors, wire)
 
-    # Capacitance of each routing layer divided by the measured ratio of
-    # estimate to extraction for nets mostly on that layer, at the first
-    # corner in the order typical, slow, fast that has reports. Metal1 stays
-    # at the kit's near-zero value, since its nets' capacitance lies on the
-    # layers above. The wire values follow the net-weighted mean. The other
-    # corners take the fitted capacitance scaled as extraction scales it.
-    # Resistance is the kit's at every corner, taken from the typical lines
-    # of the measured table, since extraction leaves it at nominal.
+    # FIT AT ONE CORNER
+    # The estimate of a net is linear in the layer capacitances, so the
+    # mean ratio of estimate to extraction over a layer's nets is the sum
+    # over layers of capacitance times the wire table's estimated um per fF.
+    # Each level solves for the capacitance of every table layer that has
+    # nets of its own there, so that each layer's mean error is zero, in
+    # least squares weighted by nets where layers outnumber values. Wire on
+    # layers outside the fit (TopMetal1, which the table leaves to the LEF)
+    # is kept at what the report measured.
     fit_corner = next((corner for corner in ["typ_1p20V_25C", "slow_1p08V_125C", "fast_1p32V_m40C"]
-                       if corner in grouped), None)
+                       if all((level, corner) in reports for level in LEVELS)), None)
     if fit_corner is None:
-        fail("no report")
-    typ_layers, typ_wires, _ = measured["typ_1p20V_25C"]
-    layers, wires, vias = measured[fit_corner]
-    errors = combine(errors for level, errors in grouped[fit_corner])
-    nominal, weight, total = {}, 0.0, 0.0
-    for layer, (resistance, capacitance) in layers.items():
-        factor = 1.0
-        if layer in ROUTING_LAYERS and layer in errors:
-            nets, error = errors[layer]
-            factor = 1.0 / (1.0 + error)
-            weight += nets * factor
-            total += nets
-        nominal[layer] = (typ_layers[layer][0], capacitance * factor / CORNER_SCALE[fit_corner])
-    mean = weight / total if total else 1.0
-    nominal_wires = {kind: (typ_wires[kind][0], c * mean / CORNER_SCALE[fit_corner]) for kind, (r, c) in wires.items()}
-    levels = sorted(level for level, errors in grouped[fit_corner] if level)
-    fitted = {}
-    for corner in CORNERS:
-        scale = CORNER_SCALE[corner]
-        fitted[corner] = (
-            {layer: (r, c * scale) for layer, (r, c) in nominal.items()},
-            {kind: (r, c * scale) for kind, (r, c) in nominal_wires.items()},
-            vias,
-            f"fit at {fit_corner}" + (f" ({', '.join(levels)})" if levels else "")
-            + f", capacitance {scale:.2f} of nominal, resistance nominal",
-        )
+        fail(f"no corner with a report of each of {', '.join(LEVELS)}")
+    scale = CORNER_SCALE[fit_corner]
+    solved, counts = {}, {}
+    for level in LEVELS:
+        errors, wire = reports[level, fit_corner]
+        layers = measured[level][fit_corner][0]
+        unknowns = [layer for layer in TABLE_LAYERS if layer in errors]
+        rows, weights = [], []
+        for group, (nets, error) in errors.items():
+            table_part = sum(1e3 * layers[layer][1] * wire[group].get(layer, 0.0) for layer in TABLE_LAYERS)
+            rest = 1.0 + error - table_part
+            if rest < -0.005:
+                fail(f"{level} {group}: the report reads {100 * error:+.1f}%, which the table measured with "
+                     f"cannot give ({100 * (table_part - 1):+.1f}% from its layers alone)")
+            held = rest + sum(1e3 * layers[layer][1] * wire[group].get(layer, 0.0)
+                              for layer in TABLE_LAYERS if layer not in unknowns)
+            rows.append([wire[group].get(layer, 0.0) for layer in unknowns] + [1.0 - held])
+            weights.append(nets)
+        solved[level] = solve(rows, weights, unknowns)
+        counts[level] = {layer: errors[layer][0] for layer in unknowns}
+        for layer, value in solved[level].items():
+            if value <= 0:
+                fail(f"{level} {layer}: fitted capacitance {value:.4g} fF/um")
+
+    # NOMINAL VALUES
+    # A layer without nets of its own at a level takes the value fitted at
+    # the other level. Resistance is the kit's at every corner, from the
+    # typical lines of the measured table, since extraction leaves it at
+    # nominal. The wire values follow the net-weighted mean change of
+    # Metal2 to Metal5.
+    nominal, nominal_wires, vias = {}, {}, {}
+    for level in LEVELS:
+        layers, wires, level_vias = measured[level][fit_corner]
+        typ_layers, typ_wires, _ = measured[level]["typ_1p20V_25C"]
+        values = {}
+        for layer, (resistance, capacitance) in layers.items():
+            others = [other for other in LEVELS if layer in solved[other]]
+            if layer in solved[level]:
+                value = solved[level][layer] * 1e-3
+            elif others:
+                value = sum(solved[other][layer] * counts[other][layer] for other in others) \
+                    / sum(counts[other][layer] for other in others) * 1e-3
+            else:
+                value = capacitance
+            values[layer] = (typ_layers[layer][0], value / scale)
+        nominal[level] = values
+        changed = [(counts[level][layer], values[layer][1] * scale / layers[layer][1])
+                   for layer in ROUTING_LAYERS if layer in solved[level]]
+        mean = sum(nets * ratio for nets, ratio in changed) / sum(nets for nets, ratio in changed) if changed else 1.0
+        nominal_wires[level] = {kind: (typ_wires[kind][0], capacitance * mean / scale)
+                                for kind, (resistance, capacitance) in wires.items()}
+        vias[level] = level_vias
 
     with open(arguments.out, "w") as out:
         out.write("# Generated by scripts/layer_rc_fit.py from " + " ".join(arguments.report) + "\n")
         source = arguments.measured_with or "the kit's correlated values"
         out.write(f"# and {source}. Do not edit.\n")
-        for corner in CORNERS:
-            values, wire, vias, note = fitted[corner]
-            out.write(f"\n# {corner}: {note}\n")
-            for layer, (resistance, capacitance) in values.items():
-                out.write(f"set_layer_rc -corner {corner} -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}\n")
-            for kind in ("signal", "clock"):
-                out.write(f"set_wire_rc -corner {corner} -{kind} -resistance {wire[kind][0]:.5E} -capacitance {wire[kind][1]:.5E}\n")
-            for line in vias:
-                out.write(line.replace("set_layer_rc ", f"set_layer_rc -corner {corner} ") + "\n")
+        for level in LEVELS:
+            note = f"fit at {fit_corner} on {sum(counts[level].values())} nets"
+            taken = [layer for layer in TABLE_LAYERS if layer not in solved[level]]
+            if taken:
+                note += f", {' and '.join(taken)} from the other level"
+            for corner in CORNERS:
+                factor = CORNER_SCALE[corner]
+                out.write(f"\n# {level} {corner}: {note}, capacitance {factor:.2f} of nominal, resistance nominal\n")
+                for layer, (resistance, capacitance) in nominal[level].items():
+                    out.write(f"{level} set_layer_rc -corner {corner} -layer {layer} "
+                              f"-resistance {resistance:.5E} -capacitance {capacitance * factor:.5E}\n")
+                for kind in ("signal", "clock"):
+                    resistance, capacitance = nominal_wires[level][kind]
+                    out.write(f"{level} set_wire_rc -corner {corner} -{kind} "
+                              f"-resistance {resistance:.5E} -capacitance {capacitance * factor:.5E}\n")
+                for line in vias[level]:
+                    out.write(f"{level} " + line.replace("set_layer_rc ", f"set_layer_rc -corner {corner} ") + "\n")
 
 
 if __name__ == "__main__":

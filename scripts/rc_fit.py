@@ -22,11 +22,14 @@ def plain(name):
 
 
 def read_spef(path):
-    """Total capacitance of each net in pF."""
+    """Total capacitance of each net in pF, and the pins of each net other
+    than antenna diodes."""
     names = {}
     totals = {}
+    pins = {}
     scale = None
     section = None
+    net = None
     try:
         handle = open(path)
     except OSError as error:
@@ -46,14 +49,21 @@ def read_spef(path):
                 if len(fields) != 3 or scale is None:
                     raise CheckError(f"{path}: unparsed line '{line.strip()}'")
                 name = fields[1]
-                name = names.get(name, name)
-                totals[plain(name)] = float(fields[2]) * scale
+                net = plain(names.get(name, name))
+                totals[net] = float(fields[2]) * scale
+                pins[net] = set()
+            elif section == "nets" and line.startswith(("*I ", "*P ")):
+                fields = line.split()
+                if "*D" in fields and "antenna" in fields[fields.index("*D") + 1]:
+                    continue
+                instance, colon, pin = fields[1].rpartition(":")
+                pins[net].add(plain(names.get(instance, instance) + colon + pin if colon else names.get(pin, pin)))
             elif section == "map" and line.startswith("*") and line[1:2].isdigit():
                 key, name = line.split(None, 1)
                 names[key] = name.strip()
     if not totals:
         raise CheckError(f"{path}: no nets")
-    return totals
+    return totals, pins
 
 
 def add_length(lengths, net, layer, length):
@@ -62,24 +72,20 @@ def add_length(lengths, net, layer, length):
     lengths[net][layer] += length
 
 
-def read_guides(path, units):
-    """Length of each net on each layer from global-route guides. A guide is
-    one gcell wide, so its length is its long side less its short side."""
-    lengths = defaultdict(lambda: defaultdict(float))
-    net = None
+def read_lengths(path):
+    """Estimated wire of each net on each layer, in um."""
+    lengths = {}
     with open(path) as handle:
+        header = handle.readline().split()
+        if header[:1] != ["net"] or not set(header[1:]) <= set(LAYERS) or len(header) < 2:
+            raise CheckError(f"{path}: no layer header")
         for line in handle:
             fields = line.split()
-            if not fields:
-                continue
-            if len(fields) == 1 and fields[0] not in "()":
-                net = plain(fields[0])
-            elif len(fields) == 5 and net:
-                x1, y1, x2, y2 = (int(value) for value in fields[:4])
-                width, height = abs(x2 - x1), abs(y2 - y1)
-                add_length(lengths, net, fields[4], (max(width, height) - min(width, height)) / units)
-            elif fields[0] not in "()":
+            if len(fields) != len(header):
                 raise CheckError(f"{path}: unparsed line '{line.strip()}'")
+            lengths[plain(fields[0])] = {layer: float(value) for layer, value in zip(header[1:], fields[1:])}
+    if not lengths:
+        raise CheckError(f"{path}: no nets")
     return lengths
 
 
@@ -149,66 +155,84 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--estimate", required=True, help="SPEF of the estimate")
     parser.add_argument("--reference", required=True, help="SPEF of the extraction")
-    parser.add_argument("--def", dest="def_file", help="routed DEF that gives each net's layer")
-    parser.add_argument("--guides", help="global-route guides that give each net's layer")
-    parser.add_argument("--units", type=float, default=1000.0, help="database units per micron of the guides")
+    parser.add_argument("--lengths", required=True, help="estimated wire of each net on each layer")
+    parser.add_argument("--def", dest="def_file", help="routed DEF that gives each net's length")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
     name = f"{args.level} {args.corner}"
 
     try:
-        estimate = read_spef(args.estimate)
-        reference = read_spef(args.reference)
-        if args.def_file:
-            lengths = read_def(args.def_file)
-        elif args.guides:
-            lengths = read_guides(args.guides, args.units)
-        else:
-            raise CheckError("no DEF or guides for the layers")
+        estimate, estimate_pins = read_spef(args.estimate)
+        reference, reference_pins = read_spef(args.reference)
+        estimated = read_lengths(args.lengths)
+        routed = read_def(args.def_file) if args.def_file else estimated
 
-        errors = defaultdict(list)
+        # A net whose pins differ between the two databases was rebuilt after
+        # global route (a buffer, a split or a move in the ECO), so its
+        # extraction is of another wire and it is left out.
+        groups = defaultdict(list)
         long_nets = 0
         unmatched = []
-        for net, layers in lengths.items():
-            total = sum(layers.values())
-            if total <= LONG_NET_UM:
+        rebuilt = []
+        for net, layers in routed.items():
+            if sum(layers.values()) <= LONG_NET_UM:
                 continue
             long_nets += 1
-            if net not in estimate or net not in reference or reference[net] <= 0:
+            if net not in estimate or net not in reference or net not in estimated or reference[net] <= 0:
                 unmatched.append(net)
                 continue
-            layer = max(layers, key=layers.get)
-            errors[layer].append((estimate[net] - reference[net]) / reference[net])
+            if estimate_pins[net] != reference_pins[net]:
+                rebuilt.append(net)
+                continue
+            wire = estimated[net]
+            if sum(wire.values()) <= 0:
+                unmatched.append(net)
+                continue
+            groups[max(wire, key=wire.get)].append(net)
         if long_nets == 0:
             raise CheckError("no net over 100 um")
         if len(unmatched) > (1 - MATCHED_SHARE) * long_nets:
-            raise CheckError(f"{len(unmatched)} of {long_nets} long nets missing from a SPEF, first {unmatched[:3]}")
+            raise CheckError(f"{len(unmatched)} of {long_nets} long nets missing from a SPEF or the estimate, "
+                             f"first {unmatched[:3]}")
+        compared = long_nets - len(unmatched)
+        if len(rebuilt) > (1 - MATCHED_SHARE) * compared:
+            raise CheckError(f"{len(rebuilt)} of {compared} long nets with other pins in the extraction, "
+                             f"first {rebuilt[:3]}")
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"rc-fit: FAIL, {name}: {error}")
         return 1
 
-    # The report keeps the layer table that scripts/layer_rc_fit.py reads.
+    # The report keeps the layer table and the wire table that
+    # scripts/layer_rc_fit.py reads. A wire row gives, for the nets of one
+    # layer, the mean estimated wire on each layer per fF of extraction.
     rows = [("layer", "nets", "mean_error", "mean_abs_error", "limit", "result")]
+    wire_rows = [("wire",) + tuple(LAYERS)]
     misses = []
     for layer in LAYERS:
-        values = errors.get(layer)
-        if not values:
+        nets = groups.get(layer)
+        if not nets:
             continue
-        mean = sum(values) / len(values)
-        mean_abs = sum(abs(value) for value in values) / len(values)
+        errors = [(estimate[net] - reference[net]) / reference[net] for net in nets]
+        mean = sum(errors) / len(errors)
+        mean_abs = sum(abs(error) for error in errors) / len(errors)
         passed = abs(mean) <= LIMIT
-        rows.append((layer, str(len(values)), f"{100 * mean:+.1f}%", f"{100 * mean_abs:.1f}%",
+        rows.append((layer, str(len(nets)), f"{100 * mean:+.1f}%", f"{100 * mean_abs:.1f}%",
                      f"{100 * LIMIT:.0f}%", "PASS" if passed else "FAIL"))
         if not passed:
             misses.append(f"{layer} {100 * mean:+.1f}%")
-    widths = [max(len(row[index]) for row in rows) for index in range(len(rows[0]))]
+        per_fF = [sum(estimated[net].get(other, 0.0) / (1e3 * reference[net]) for net in nets) / len(nets)
+                  for other in LAYERS]
+        wire_rows.append((layer,) + tuple(f"{value:.5g}" for value in per_fF))
     lines = [f"# {line}" for line in args.title.splitlines()]
     lines.append(f"# {long_nets} nets over {LONG_NET_UM:.0f} um, {len(unmatched)} not in both SPEFs, "
-                 "each on the layer that holds most of its length")
+                 f"{len(rebuilt)} with other pins in the extraction, "
+                 "each on the layer that holds most of its estimated wire")
     lines.append(f"level {args.level}")
     lines.append(f"corner {args.corner}")
-    for row in rows:
-        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    for table in (rows, wire_rows):
+        widths = [max(len(row[index]) for row in table) for index in range(len(table[0]))]
+        for row in table:
+            lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     verdict = f"rc-fit: FAIL, {name}: " + ", ".join(misses) if misses else f"rc-fit: PASS, {name}"
     lines.append(f"# {verdict}")
     text = "\n".join(lines) + "\n"

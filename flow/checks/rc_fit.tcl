@@ -51,9 +51,33 @@ if {$applied != 13} {
 
 # ESTIMATE
 estimate_parasitics -global_routing -spef_file $out/estimate.spef
-if {[info exists ::env(GUIDES)]} {
-  write_guides $out/guides.txt
-  set channel [open $out/units.txt w]
-  puts $channel [[ord::get_db_block] getDbUnitsPerMicron]
-  close $channel
+
+# ESTIMATED WIRE BY LAYER
+# The global route is estimated once more for each layer, with 1 fF/um on
+# that layer and next to nothing on the others, so that each net's wire
+# capacitance reads as its estimated length on the layer in um.
+set scene [sta::find_scene $corner]
+set layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend layers [$layer getName]
+  }
 }
+set nets [get_nets *]
+foreach layer $layers {
+  foreach other $layers {
+    set capacitance [expr {$other eq $layer ? 1e-3 : 1e-12}]
+    set_layer_rc -corner $corner -layer $other -resistance 1e-3 -capacitance $capacitance
+  }
+  estimate_parasitics -global_routing
+  foreach net $nets {
+    lappend wire([get_full_name $net]) [format %.1f [expr {[$net wire_capacitance $scene max] * 1e15}]]
+  }
+}
+set channel [open $out/lengths.txt w]
+puts $channel "net $layers"
+foreach net $nets {
+  set name [get_full_name $net]
+  puts $channel "$name $wire($name)"
+}
+close $channel

@@ -173,17 +173,27 @@ if {[llength $tracks] != 7} {
 write_lines $out/tracks.tcl $tracks
 
 # LAYER RC
-# The table fitted on this block's extraction, one value a layer and corner.
+# The table fitted on this block's extraction, one value a level, layer and
+# corner, each line led by its level. The stages read rc.tcl, and the own
+# checks, which take one level at a time, read that level's lines alone.
+set levels {mud_lane mud}
 set rc {}
+foreach level $levels {
+  set level_rc($level) {}
+}
 set channel [open flow/tech/layer_rc.tcl]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^set_(layer|wire)_rc -corner } $line]} {
+  if {[regexp {^(\S+) (set_(layer|wire)_rc -corner .*)$} $line -> level command] && $level in $levels} {
     lappend rc $line
+    lappend level_rc($level) $command
   }
 }
 close $channel
-if {[llength $rc] != 3 * 13} {
-  fail "[llength $rc] RC lines in flow/tech/layer_rc.tcl, expected 13 for each of 3 corners"
+foreach level $levels {
+  if {[llength $level_rc($level)] != 3 * 13} {
+    fail "[llength $level_rc($level)] RC lines of $level in flow/tech/layer_rc.tcl, expected 13 for each of 3 corners"
+  }
+  write_lines $out/rc_$level.tcl $level_rc($level)
 }
 write_lines $out/rc.tcl $rc
 

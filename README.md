@@ -165,8 +165,9 @@ target that must fail: `make flat-timing`, `margin-table`, `rc-fit`,
 `idle-power`, `reset-x`, `scan-shift`, `scan-shift-top` and
 `check-handoff`. `scripts/clock_tree_picture.py` draws a routed level's
 clock tree from its DEF. The layer RC table `flow/tech/layer_rc.tcl` is generated
-by `scripts/layer_rc_fit.py` from rc-fit reports (the present table from
-`runs/rc_fit/closure_run_1`, slow corner, both levels).
+by `scripts/layer_rc_fit.py` from rc-fit reports, with one set of values for
+each level (the present table from `runs/rc_fit/closure_run_4`, typical
+corner; no full run has read it yet).
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off, version 1.6d), Yosys with `read_slang`, OpenROAD and

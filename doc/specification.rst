@@ -655,7 +655,10 @@ review or a failing test:
   never fell. It is a simulation check only, so no logic changed; the same
   gate-level bench with the guarded check passed the registers, workload,
   core_reset and drop_boundary tests from random starts 1, 2 and 3 on
-  closure run 4's netlists.
+  closure run 4's netlists. Synthesis still gives another netlist of the
+  same function (56,498 lane cells against 56,361), because any change of
+  the RTL text reorders the mapper's work, so closure run 5 has new
+  layouts throughout.
 
 The lane's planned size is corrected after first synthesis. An engine
 needs 16 multipliers to keep one user-sample a cycle, and ``ENGINES`` is at

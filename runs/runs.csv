@@ -89,3 +89,8 @@ mud_lane_eco_11,2026-12-24,eee822a,mud_lane,eco and final (closure run 4; clean 
 mud_top_eco3_5,2026-12-24,eee822a,mud,eco to final (closure run 4; clk balanced on the extraction in ECO rounds 1 and 2; round 1 took 76 min),-0.14,-0.17,-0.06 (three corners in one session),0,0,11765536
 mud_lane_signoff_10,2026-12-24,eee822a,mud_lane,signoff (closure run 4; SIGNOFF PASS: 28 passed; lock not applicable in a work tree without the locked limits beside it; record),0.071,0.00,0.015,0,0,1354075
 mud_top_signoff_6,2026-12-24,eee822a,mud,signoff (closure run 4; SIGNOFF FAIL: 27 passed; failed: gatesim from seed2 on an unguarded RTL check; open: mutants 24 of 30; record),0.250,0.00,0.042,0,0,11765536
+mud_lane_eco_12,2026-12-24,c0506be,mud_lane,eco and final (closure run 5; clean start from an empty build; new lane netlist of 56,498 cells),see signoff,not run,see signoff,0,0,not recorded
+mud_top_eco_6,2026-12-24,c0506be,mud,eco (closure run 5; FAIL: round 1 left 2 antenna nets after its two antenna rounds and stopped the run),not run,not run,not run,0,0,not recorded
+mud_lane_signoff_11,2026-12-24,c0506be,mud_lane,signoff (closure run 5; SIGNOFF PASS: 29 passed; record),0.055,0.00,0.055,0,0,1359386
+mud_top_eco3_7,2026-12-24,c0506be+14e860c,mud,eco to final (closure run 5 resumed from the top's ECO round 1 with round 1 leaving antenna nets to round 2),see signoff,see signoff,see signoff,0,0,not recorded
+mud_top_signoff_7,2026-12-24,c0506be+14e860c,mud,signoff (closure run 5 resumed; SIGNOFF FAIL: 28 passed; failed: slack -0.017 ns at one endpoint; open: mutants 24 of 30; record),-0.017,-0.02,0.050,0,0,not recorded

@@ -25,6 +25,11 @@ item. Of the project's own checks, flat timing (core skew 0.800 ns against
 0.6 ns), the margin table and the RC fit fail. Each open item is listed
 with its figure, cause and attempts in `signoff/pending` and below.
 
+The table below gives release 1.0's figures. Main has moved on since
+(section After release 1.0): closure run 5 at c0506be+14e860c, the latest
+run, ends the lane SIGNOFF PASS and the top SIGNOFF FAIL on one setup
+endpoint at -0.017 ns besides the open mutant score.
+
 ## Targets and results
 
 Figures name their run (table `runs/runs.csv`, records in `runs/`) and
@@ -108,6 +113,28 @@ them. No flow stage was redone. The extractions and the top's GDS stream,
 whose rules go by file dates, ran again in about five minutes. The folder
 `build/handoff` listed 130 files. `make ci` passes in CI on every landing
 and was not repeated in that clone.
+
+## After release 1.0
+
+Two further full runs were made on main, each recorded in `runs/`. Neither
+is a release.
+
+| figure | closure run 4 (eee822a) | closure run 5 (c0506be+14e860c) |
+|---|---|---|
+| how it ran | clean `RECORD=1 make signoff`, 3 h 27 min | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min |
+| lane sign-off | SIGNOFF PASS, setup +0.071 ns, hold +0.015 ns (layout of closure run 3) | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% |
+| top sign-off | SIGNOFF FAIL on gatesim from `seed2` (an RTL check without a reset guard, fixed in c0506be); setup +0.250 ns | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass |
+| core skew at slow (flat timing) | 0.627 ns (every lane in its window) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early |
+| margin table | layouts of closure run 3 | third run with its own layouts; fails, top global route to extraction -2.041 ns setup |
+| RC fit | top Metal5 -29.1%, lane Metal1 -74.6% | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) |
+| idle power | 6.2%, 95.6% of pins active | 6.1%, 95.6% of pins active |
+
+Layouts of closure run 5: `runs/pictures/mud_top_final_4.png`,
+`runs/pictures/mud_lane_final_4.png`, and the top's clock tree
+`runs/pictures/mud_clock_tree_5.png`. Main also carries a layer RC table
+per level (6a3344f), which no full run has read yet. The next steps are a
+setup repair after the last hold repair on the routed top, balancing `clk`
+once more after the last repair, and a clean run with the new table.
 
 ## Documents
 

@@ -422,7 +422,13 @@ global route  0.20       0.05      the detailed route's detours and coupling, wh
 
 The hold margins are smaller because hold is repaired at every stage from
 the clock tree on, and a path short of hold after the tree moves only with
-the skew between its two registers. The figures are held in the margin
+the skew between its two registers. At the top every hold repair keeps the
+same 0.05 ns of setup that the stage's setup repair aims for
+(``-setup_margin 0.05``): without it the repair may spend a path's setup
+slack down to zero at the stage's own estimate. On closure run 5 four
+delay cells from successive rounds sat on the AXI4-Lite read path from
+``u_axil_regs.ack_reg`` (2.6 ns) and left ``ack_rdata[12]`` 0.017 ns short
+of setup at sign-off. The figures are held in the margin
 table's script, which names them in its report.
 
 Placement, the clock tree and global route estimate wires with a table of

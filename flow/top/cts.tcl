@@ -573,7 +573,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 detailed_placement
 check_placement -verbose
 global_connect

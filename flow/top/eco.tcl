@@ -127,7 +127,7 @@ source flow/top/clock_balance.tcl
 # every corner.
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 detailed_placement
 check_placement -verbose
 

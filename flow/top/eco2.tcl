@@ -161,7 +161,7 @@ source flow/top/clock_balance.tcl
 # this round keeps margins of 15% and 0.1 ns.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.10
+repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
 detailed_placement
 check_placement -verbose
 

@@ -87,7 +87,7 @@ report_worst_slack -min > $reports/hold_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose

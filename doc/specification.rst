@@ -428,7 +428,22 @@ same 0.05 ns of setup that the stage's setup repair aims for
 slack down to zero at the stage's own estimate. On closure run 5 four
 delay cells from successive rounds sat on the AXI4-Lite read path from
 ``u_axil_regs.ack_reg`` (2.6 ns) and left ``ack_rdata[12]`` 0.017 ns short
-of setup at sign-off. The figures are held in the margin
+of setup at sign-off.
+
+The top's third ECO round, which runs no repair command, then mends setup
+on the second round's extraction. A session with the slow corner alone
+(``flow/top/setup_list.tcl``) lists the endpoints under 0.05 ns of setup;
+with the three corners in one session the capture clock of a path into
+``axil_clk`` takes the fast corner's delays and reads up to 1.75 ns short.
+On the worst path to each listed endpoint, a cell of drive 1 or 2 whose
+stage takes more than 0.25 ns, or that drives more than 20 fF per unit of
+drive, is sized up one step; registers, clock gates, delay cells, lanes and
+SRAMs are left alone, and the hold step that follows sees any endpoint
+that a stronger driver brought under its hold margin. Tried on closure run
+5's second-round database: the two listed endpoints, ``ack_rdata[12]`` at
+-0.017 ns and ``ack_rdata[11]`` at +0.043 ns, came to +1.114 and +1.172 ns
+on nine sized cells (timed on the same extraction, before the round's
+routing), and the round routed clean. The figures are held in the margin
 table's script, which names them in its report.
 
 Placement, the clock tree and global route estimate wires with a table of

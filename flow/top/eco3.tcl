@@ -185,6 +185,122 @@ foreach check {-max_capacitance -max_slew} {
   }
 }
 
+# SETUP
+# The second round's hold repair keeps 0.05 ns of setup at its estimate,
+# and its extraction can take that away. A session with the slow corner
+# alone lists the endpoints under this round's setup margin (with the three
+# corners here, paths into axil_clk read short, see setup_list.tcl). Each
+# gets the weak drivers of its worst path sized up: a buffer, inverter or
+# gate of drive 1 or 2 whose stage takes more than 0.25 ns, or that drives
+# more than 20 fF per unit of drive, takes the next size of the same
+# function. Registers, clock gates, delay cells, the lanes and the SRAMs
+# are left alone. The wires stay as extracted and only the pins'
+# capacitance changes, so the slack after each pass is read on the same
+# parasitics. Up to three passes, each on the endpoints still under the
+# margin here; an endpoint left under it is written to the log and the
+# summary. This comes before the hold step, which then sees any hold
+# endpoint that a stronger driver brought under its margin.
+set setup_margin 0.05
+set setup_sized 0
+if {[catch {exec env CORNERS=slow_1p08V_125C SETUP_MARGIN=$setup_margin openroad -no_init -threads 4 -exit \
+    -log build/$level/eco3/setup_list.log flow/top/setup_list.tcl} message]} {
+  fail "slow-corner setup session stopped: [string range $message end-400 end]"
+}
+set channel [open build/$level/eco3/setup_short.txt]
+set setup_listed [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
+close $channel
+proc end_object {name} {
+  if {[string first / $name] >= 0} {
+    return [get_pins $name]
+  }
+  return [get_ports $name]
+}
+# The worst path to an endpoint as the stages after its startpoint: cell,
+# master, fanout, load in fF and stage delay in ns, from the timing report.
+proc path_stages {end_name} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -to [end_object $end_name] -fields {fanout cap slew} -digits 4
+  set text [sta::redirect_string_end]
+  if {![regexp {Startpoint: (\S+)} $text -> start]} {
+    fail "no startpoint in the path report to $end_name"
+  }
+  set stages {}
+  set in_data 0
+  foreach line [split $text \n] {
+    if {[string match "*data arrival time*" $line]} {
+      break
+    }
+    if {!$in_data} {
+      if {[regexp {\s[v^]\s(\S+)} $line -> point] && ($point eq $start || [string first "$start/" $point] == 0)} {
+        set in_data 1
+      }
+      continue
+    }
+    if {[regexp {^\s+(\d+)\s+([\d.]+)\s+[\d.]+\s+([-\d.]+)\s+[-\d.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)} $line \
+        -> fanout load delay inst_name pin master]} {
+      set load_ff [expr {[sta::capacitance_ui_sta $load] * 1e15}]
+      lappend stages [list $inst_name $master $fanout $load_ff $delay]
+    }
+  }
+  if {!$in_data} {
+    fail "startpoint $start not found in the path report to $end_name"
+  }
+  return $stages
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set sized_this_pass 0
+  set sized_names [dict create]
+  foreach end_name $setup_listed {
+    set before [get_property [end_object $end_name] slack_max]
+    if {$before >= $setup_margin} {
+      continue
+    }
+    foreach stage [path_stages $end_name] {
+      lassign $stage inst_name master_name fanout load stage_delay
+      if {[dict exists $sized_names $inst_name]} {
+        continue
+      }
+      if {![regexp {^sg13g2_(.*)_(\d+)$} $master_name -> function drive] || $drive > 2} {
+        continue
+      }
+      if {[string match *df* $function] || [string match *lgcp* $function] || [string match dly* $function]
+          || [string match e*n $function]} {
+        continue
+      }
+      if {$stage_delay > 0.25 || $load > 20.0 * $drive} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+          fail "path report names $inst_name, which the database lacks"
+        }
+        set new [size_up $inst]
+        if {$new ne ""} {
+          puts [format "eco3: setup pass %d at %s (%.3f ns): %s %s -> %s (stage %.3f ns, load %.1f fF)" \
+            $pass $end_name $before $inst_name $master_name $new $stage_delay $load]
+          dict set sized_names $inst_name 1
+          incr setup_sized
+          incr sized_this_pass
+        }
+      }
+    }
+  }
+  if {$sized_this_pass == 0} {
+    break
+  }
+}
+set setup_left {}
+foreach end_name $setup_listed {
+  set after [get_property [end_object $end_name] slack_max]
+  puts "eco3: $end_name at $after ns of setup with the three corners"
+  if {$after < $setup_margin} {
+    lappend setup_left $end_name
+  }
+}
+puts "eco3: [llength $setup_listed] endpoints under the setup margin at the slow corner, $setup_sized drivers sized up, [llength $setup_left] still under it with the three corners"
+report_worst_slack -max > $reports/wns_after_setup.rpt
+
 # HOLD
 # Each endpoint under the round's hold margin at any corner, with at least
 # 1 ns of setup, gets a delay cell in front of its pin. With the three
@@ -298,6 +414,8 @@ foreach net [$block getNets] {
 set channel [open $reports/summary.rpt w]
 puts $channel "drivers sized up $resized"
 puts $channel "delay cells $delay_cells"
+puts $channel "setup drivers sized up $setup_sized"
+puts $channel "setup endpoints left under margin [llength $setup_left]"
 puts $channel "nets routed again $touched"
 puts $channel "antenna rounds $rounds"
 puts $channel "diodes beside pins $::pin_diodes"

@@ -150,7 +150,8 @@ $(VIEWS)/mud_lane_%.lib: $(VIEWS)/inputs.sha $(VIEWS)/mud_lane.view.sdc $(VIEW_P
 # PLANNING VIEWS
 # The top's floorplan, placement, clock tree and global route read views of
 # the lane after its clock tree, so that they run beside the lane's routing.
-# The LEF carries the same pins and fully blocked layers as the final one,
+# The LEF carries the same pins and fully blocked layers as the final one
+# (obstructions over the whole die, flow/lane/abstract_lef.tcl),
 # and the top's ECO rounds, final stage and sign-off read the final views.
 PLAN_VIEWS := $(LANE)/plan_views
 PLAN_VIEW_LIBS := $(foreach corner,$(CORNERS),$(PLAN_VIEWS)/mud_lane_$(corner).lib)

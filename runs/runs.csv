@@ -94,3 +94,7 @@ mud_top_eco_6,2026-12-24,c0506be,mud,eco (closure run 5; FAIL: round 1 left 2 an
 mud_lane_signoff_11,2026-12-24,c0506be,mud_lane,signoff (closure run 5; SIGNOFF PASS: 29 passed; record),0.055,0.00,0.055,0,0,1359386
 mud_top_eco3_7,2026-12-24,c0506be+14e860c,mud,eco to final (closure run 5 resumed from the top's ECO round 1 with round 1 leaving antenna nets to round 2),see signoff,see signoff,see signoff,0,0,not recorded
 mud_top_signoff_7,2026-12-24,c0506be+14e860c,mud,signoff (closure run 5 resumed; SIGNOFF FAIL: 28 passed; failed: slack -0.017 ns at one endpoint; open: mutants 24 of 30; record),-0.017,-0.02,0.050,0,0,not recorded
+mud_lane_eco_13,2026-12-24,0d83b3e,mud_lane,eco and final (closure run 6; clean make signoff from an empty build; first run with the layer RC table per level),see signoff,not run,see signoff,0,0,not recorded
+mud_top_eco3_8,2026-12-24,0d83b3e→f982a7a,mud,eco to final (closure run 6; work tree moved to f982a7a after the top's detailed route; round 3's setup step sized 8 drivers on one endpoint),see signoff,see signoff,see signoff,0,0,not recorded
+mud_lane_signoff_12,2026-12-24,0d83b3e→f982a7a,mud_lane,signoff (closure run 6; SIGNOFF PASS: 29 passed; record),0.119,0.00,0.052,0,0,not recorded
+mud_top_signoff_8,2026-12-24,0d83b3e→f982a7a,mud,signoff (closure run 6; SIGNOFF FAIL: 28 passed; failed: macros on six lane LEF obstruction differences; open: mutants 24 of 30; record),0.183,0.00,0.016,0,0,not recorded

@@ -17,6 +17,14 @@
 # alone set the core skew of 0.627 ns at the slow corner. A leaf net whose
 # flops come more than 0.20 ns early gets a delay buffer. Arrivals are the latest over the loaded corners, which is the
 # slow corner's.
+#
+# A unit clock gate whose flops all come late moves its clock input up the
+# tree instead, one or two buffer levels, and the leaves below it then stay
+# as they are in that round. No move puts a load on a net that a clock
+# gate drives: on closure run 7 the second round lifted two sg13g2_buf_16
+# leaf drivers of the residual buffer's held-sample gate onto the gate's
+# own output, whose slew rose to 0.52 ns, and the gate's 56 flops came
+# +0.42 to +0.77 ns late in the final database (core skew 1.116 ns).
 source flow/clock_taps.tcl
 set balance_limit 0.20
 set balance_report $reports/clock_balance.rpt
@@ -47,6 +55,12 @@ proc pin_time {inst pin} {
     fail "clock balance: no arrival at [$inst getName]/$pin"
   }
   return $arrival
+}
+
+# A net that a clock gate drives takes no further load from a move.
+proc gate_driven {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [is_gate [$driver getInst]]}]
 }
 
 proc clock_input {inst} {
@@ -164,12 +178,6 @@ foreach lane [lsort $lanes] {
   }
 }
 
-# LEAVES
-# Every move, the lanes' too, is decided on the arrivals before any of them.
-set removed 0
-set lifted 0
-set delayed 0
-set moves {}
 # Loads that the lifts add to each net, against the Liberty fanout limit
 set added [dict create]
 proc net_loads {net} {
@@ -185,7 +193,83 @@ proc net_loads {net} {
   }
   return $count
 }
+
+# UNIT GATES
+# A clock gate of the top (not a lane's gate on the delay chain) whose flops
+# on clk all come after the aim, the latest beyond the limit, moves its CLK
+# pin up to two buffer levels up the tree, while its earliest flop stays
+# within the limit and the new net keeps the fanout limit of 8. The gain of
+# a level is the arrival step across that buffer.
+set gate_moves {}
+set gated_leaves [dict create]
+foreach gate [$block getInsts] {
+  if {![is_gate $gate] || [[$gate findITerm CLK] getNet] in $ladder} {
+    continue
+  }
+  set out [output_net $gate]
+  if {$out eq "NULL"} {
+    continue
+  }
+  set under {}
+  foreach net [tree_nets $out] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set name [string map {\\[ [ \\] ]} [[$driver getInst] getName]]
+      if {[dict exists $leaves $name]} {
+        lappend under $name
+      }
+    }
+  }
+  if {[llength $under] == 0} {
+    continue
+  }
+  set arrivals {}
+  foreach name $under {
+    lappend arrivals {*}[dict get $leaves $name]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  if {$earliest <= $aim || $latest <= $aim + $balance_limit} {
+    continue
+  }
+  set input [$gate findITerm CLK]
+  set target [$input getNet]
+  set gain 0.0
+  for {set level_up 0} {$level_up < 2 && $latest - $gain > $aim + $balance_limit} {incr level_up} {
+    set parent [$target getFirstOutput]
+    if {$parent eq "NULL" || ![is_buffer [$parent getInst]]} {
+      break
+    }
+    set step [expr {[pin_time [$parent getInst] X] - [pin_time [$parent getInst] A]}]
+    set next [[[$parent getInst] findITerm A] getNet]
+    if {$earliest - $gain - $step < $aim - $balance_limit || [net_loads $next] >= 8 || [gate_driven $next]} {
+      break
+    }
+    set gain [expr {$gain + $step}]
+    set target $next
+  }
+  if {$target eq [$input getNet]} {
+    puts $report [format "gate %s late %+.3f to %+.3f ns over %d leaves, no level up with room, no move" \
+      [$gate getName] [expr {$earliest - $aim}] [expr {$latest - $aim}] [llength $under]]
+    continue
+  }
+  dict incr added [$target getName]
+  lappend gate_moves [list $gate $target $gain $earliest $latest [llength $under]]
+  foreach name $under {
+    dict set gated_leaves $name 1
+  }
+}
+
+# LEAVES
+# Every move, the lanes' too, is decided on the arrivals before any of them.
+set removed 0
+set lifted 0
+set delayed 0
+set moves {}
 dict for {name arrivals} $leaves {
+  if {[dict exists $gated_leaves $name]} {
+    continue
+  }
   set latest [tcl::mathfunc::max {*}$arrivals]
   set earliest [tcl::mathfunc::min {*}$arrivals]
   # STA gives bus brackets bare, the database keeps them escaped.
@@ -206,7 +290,7 @@ dict for {name arrivals} $leaves {
       if {$latest - $gain > $aim + $balance_limit && $parent ne "NULL" && [is_buffer [$parent getInst]]} {
         set step [expr {[pin_time [$parent getInst] X] - [pin_time [$parent getInst] A]}]
         set next [[[$parent getInst] findITerm A] getNet]
-        if {$earliest - $gain - $step >= $aim - $balance_limit && [net_loads $next] + $flops <= 8} {
+        if {$earliest - $gain - $step >= $aim - $balance_limit && [net_loads $next] + $flops <= 8 && ![gate_driven $next]} {
           set gain [expr {$gain + $step}]
           set target $next
           dict incr added [$target getName] $flops
@@ -226,7 +310,7 @@ dict for {name arrivals} $leaves {
       }
       set step [expr {[pin_time [$parent getInst] X] - [pin_time [$parent getInst] A]}]
       set next [[[$parent getInst] findITerm A] getNet]
-      if {$earliest - $gain - $step < $aim - $balance_limit || [net_loads $next] >= 8} {
+      if {$earliest - $gain - $step < $aim - $balance_limit || [net_loads $next] >= 8 || [gate_driven $next]} {
         break
       }
       set gain [expr {$gain + $step}]
@@ -246,6 +330,16 @@ foreach move $lane_moves {
   lassign $move pin net
   $pin disconnect
   $pin connect $net
+}
+foreach move $gate_moves {
+  lassign $move gate target gain earliest latest count
+  set pin [$gate findITerm CLK]
+  set from [[$pin getNet] getName]
+  $pin disconnect
+  $pin connect $target
+  puts $report [format "gate %s moved from %s to %s, flops of %d leaves %+.3f to %+.3f ns, predicted %+.3f to %+.3f ns" \
+    [$gate getName] $from [$target getName] $count [expr {$earliest - $aim}] [expr {$latest - $aim}] \
+    [expr {$earliest - $gain - $aim}] [expr {$latest - $gain - $aim}]]
 }
 foreach move $moves {
   lassign $move kind driver gain earliest latest target
@@ -290,6 +384,6 @@ foreach move $moves {
     puts $report [format "%s delayed, flops %+.3f to %+.3f ns" $name [expr {$earliest - $aim}] [expr {$latest - $aim}]]
   }
 }
-puts $report "leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"
+puts $report "unit gates moved up [llength $gate_moves], leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"
 close $report
 puts "clock balance: [llength $moves] leaf moves, report in $balance_report"

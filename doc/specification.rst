@@ -376,6 +376,17 @@ any repair, with moves whose effect the extracted arrivals predict:
   flops at the end of a 340 um wire whose delay the larger input grows.
 * A leaf net whose flops come more than 0.20 ns early gets an
   ``sg13g2_buf_4`` in front of them.
+* A unit clock gate whose flops all come after the aim, the latest more
+  than 0.20 ns, moves its ``CLK`` pin one or two buffer levels up the tree
+  (the gain of a level is the arrival step across its buffer), while its
+  earliest flop stays within 0.20 ns of the aim and the new net keeps the
+  fanout limit; its leaves are then left alone in that round.
+* No move puts a load on a net that a clock gate drives. A gate is an
+  ``sg13g2_slgcp_1``: in closure run 7 the second round lifted two
+  ``sg13g2_buf_16`` leaf drivers of the residual buffer's held-sample gate
+  onto the gate's output, which then slewed at 0.52 ns, and the gate's 56
+  flops came +0.42 to +0.77 ns late in the final database, a core skew of
+  1.116 ns at the slow corner.
 
 Tried on closure run 2's routed top, the first round alone took core skew
 at the slow corner from 0.800 to 0.505 ns and put every lane inside its

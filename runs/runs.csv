@@ -98,3 +98,7 @@ mud_lane_eco_13,2026-12-24,0d83b3e,mud_lane,eco and final (closure run 6; clean 
 mud_top_eco3_8,2026-12-24,0d83b3e→f982a7a,mud,eco to final (closure run 6; work tree moved to f982a7a after the top's detailed route; round 3's setup step sized 8 drivers on one endpoint),see signoff,see signoff,see signoff,0,0,not recorded
 mud_lane_signoff_12,2026-12-24,0d83b3e→f982a7a,mud_lane,signoff (closure run 6; SIGNOFF PASS: 29 passed; record),0.119,0.00,0.052,0,0,not recorded
 mud_top_signoff_8,2026-12-24,0d83b3e→f982a7a,mud,signoff (closure run 6; SIGNOFF FAIL: 28 passed; failed: macros on six lane LEF obstruction differences; open: mutants 24 of 30; record),0.183,0.00,0.016,0,0,not recorded
+mud_lane_eco_14,2026-12-24,7f563d3,mud_lane,eco and final (closure run 7; clean make signoff from an empty build; planning and final LEF equal),see signoff,not run,see signoff,0,0,not recorded
+mud_top_eco3_9,2026-12-24,7f563d3,mud,eco to final (closure run 7; round 3 sized 8 drivers on its setup step and left no endpoint under 0.05 ns),see signoff,see signoff,see signoff,0,0,not recorded
+mud_lane_signoff_13,2026-12-24,7f563d3,mud_lane,signoff (closure run 7; SIGNOFF PASS: 29 passed; figures equal to mud_lane_signoff_12; record),0.119,0.00,0.052,0,0,not recorded
+mud_top_signoff_9,2026-12-24,7f563d3,mud,signoff (closure run 7; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.181,0.00,0.033,0,0,not recorded

@@ -26,9 +26,11 @@ item. Of the project's own checks, flat timing (core skew 0.800 ns against
 with its figure, cause and attempts in `signoff/pending` and below.
 
 The table below gives release 1.0's figures. Main has moved on since
-(section After release 1.0): closure run 5 at c0506be+14e860c, the latest
-run, ends the lane SIGNOFF PASS and the top SIGNOFF FAIL on one setup
-endpoint at -0.017 ns besides the open mutant score.
+(section After release 1.0): closure run 7 at 7f563d3, the latest clean
+`make signoff` from an empty build, ends the lane SIGNOFF PASS
+(`mud_lane_signoff_13`) and the top SIGNOFF OPEN (`mud_top_signoff_9`, 29
+checks passed) on the open mutant score alone; of the own checks, flat
+timing, the margin table and the RC fit (on one layer) fail there.
 
 ## Targets and results
 
@@ -116,25 +118,28 @@ and was not repeated in that clone.
 
 ## After release 1.0
 
-Two further full runs were made on main, each recorded in `runs/`. Neither
+Four further full runs were made on main, each recorded in `runs/`. None
 is a release.
 
-| figure | closure run 4 (eee822a) | closure run 5 (c0506be+14e860c) |
-|---|---|---|
-| how it ran | clean `RECORD=1 make signoff`, 3 h 27 min | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min |
-| lane sign-off | SIGNOFF PASS, setup +0.071 ns, hold +0.015 ns (layout of closure run 3) | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% |
-| top sign-off | SIGNOFF FAIL on gatesim from `seed2` (an RTL check without a reset guard, fixed in c0506be); setup +0.250 ns | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass |
-| core skew at slow (flat timing) | 0.627 ns (every lane in its window) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early |
-| margin table | layouts of closure run 3 | third run with its own layouts; fails, top global route to extraction -2.041 ns setup |
-| RC fit | top Metal5 -29.1%, lane Metal1 -74.6% | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) |
-| idle power | 6.2%, 95.6% of pins active | 6.1%, 95.6% of pins active |
+| figure | closure run 4 (eee822a) | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) |
+|---|---|---|---|---|
+| how it ran | clean `RECORD=1 make signoff`, 3 h 27 min | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks |
+| lane sign-off | SIGNOFF PASS, setup +0.071 ns, hold +0.015 ns (layout of closure run 3) | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% |
+| top sign-off | SIGNOFF FAIL on gatesim from `seed2` (an RTL check without a reset guard, fixed in c0506be); setup +0.250 ns | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW |
+| core skew at slow (flat timing) | 0.627 ns (every lane in its window) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns on a recovery check into lane 2 |
+| margin table | layouts of closure run 3 | third run with its own layouts; fails, top global route to extraction -2.041 ns setup | no result | fails; top global route to extraction -0.661 ns setup (`runs/margins/closure_run_7.txt`) |
+| RC fit | top Metal5 -29.1%, lane Metal1 -74.6% | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) | no result | table per level: every lane layer and the top's Metal2 to Metal5 within 2.3%; the top's TopMetal1 (one net) -22.3% at slow, -14.1% typical |
+| idle power | 6.2%, 95.6% of pins active | 6.1%, 95.6% of pins active | no result | 6.2% (23.3 of 377.9 mW), 95.5% of pins active |
 
-Layouts of closure run 5: `runs/pictures/mud_top_final_4.png`,
-`runs/pictures/mud_lane_final_4.png`, and the top's clock tree
-`runs/pictures/mud_clock_tree_5.png`. Main also carries a layer RC table
-per level (6a3344f), which no full run has read yet. The next steps are a
-setup repair after the last hold repair on the routed top, balancing `clk`
-once more after the last repair, and a clean run with the new table.
+Layouts of closure run 7: `runs/pictures/mud_top_final_7.png`,
+`runs/pictures/mud_lane_final_7.png`, and the top's clock tree
+`runs/pictures/mud_clock_tree_7.png`.
+
+![Routed top, closure run 7](runs/pictures/mud_top_final_7.png)
+
+Main carries one change that no clean run has read yet: the top's clock
+balance moves a late unit clock gate up the tree and puts no load on a
+gate's output (704914f), the cause of closure run 7's core skew.
 
 ## Documents
 

@@ -3,7 +3,7 @@
 # reads otherwise: on the extraction of closure run 2 at the slow corner,
 # lane 2's registers came 0.39 ns after lane 0's and the top's flops spread
 # from -0.25 to +0.51 ns about their mean, against a window of 0.25 ns.
-# So clk is balanced again in each of the first two ECO rounds, on the
+# So clk is balanced again in each of the three ECO rounds, on the
 # extraction that the round reads and before any repair, by moves whose effect
 # the extracted arrivals predict. Each lane gate takes the tap on the delay
 # chain after the root that brings its lane's registers nearest the mean of

@@ -125,6 +125,16 @@ source $tech(route_layers)
 set_global_routing_layer_adjustment Metal3 0.30
 global_route -start_incremental
 
+# CLOCK BALANCE
+# The second round's repairs and its moved gates load the tree after its
+# balance has measured it: on the run that first moved unit gates (closure
+# run 7b) eight leaf delay buffers that round 2 had left in their window
+# came +0.27 to +0.30 ns late in the final database and one delayed leaf
+# stayed at -0.31 ns, for a core skew of 0.615 ns against 0.6 ns. So clk is
+# balanced once more here, on the second round's extraction, with the same
+# moves, ahead of this round's sizing, setup and hold steps.
+source flow/top/clock_balance.tcl
+
 # DRIVERS OVER THEIR LIMITS
 # The next drive strength of the same function, from the cell's name.
 proc size_up {inst} {

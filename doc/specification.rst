@@ -358,9 +358,11 @@ The tree stage works on placement estimates, and the routed top reads
 differently. On the extraction of closure run 2, lane 2's registers came
 0.39 ns after lane 0's at the slow corner, because the wire from its gate
 to the first repeater carried 61 fF against 35 fF, and the top's flops
-spread from -0.25 to +0.51 ns about their mean. The first two ECO rounds
+spread from -0.25 to +0.51 ns about their mean. The three ECO rounds
 therefore balance ``clk`` again on the extraction that each reads, before
-any repair, with moves whose effect the extracted arrivals predict:
+any repair, with moves whose effect the extracted arrivals predict (the
+third round since 24a6895, after the second round's repairs had left
+leaves +0.30 ns late on closure run 7b):
 
 * Each lane gate takes the tap on the delay chain at which the lane's
   registers meet the mean of the top's flops. The lane's register latency

@@ -102,3 +102,5 @@ mud_lane_eco_14,2026-12-24,7f563d3,mud_lane,eco and final (closure run 7; clean 
 mud_top_eco3_9,2026-12-24,7f563d3,mud,eco to final (closure run 7; round 3 sized 8 drivers on its setup step and left no endpoint under 0.05 ns),see signoff,see signoff,see signoff,0,0,not recorded
 mud_lane_signoff_13,2026-12-24,7f563d3,mud_lane,signoff (closure run 7; SIGNOFF PASS: 29 passed; figures equal to mud_lane_signoff_12; record),0.119,0.00,0.052,0,0,not recorded
 mud_top_signoff_9,2026-12-24,7f563d3,mud,signoff (closure run 7; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.181,0.00,0.033,0,0,not recorded
+mud_top_eco3_10,2026-12-25,704914f,mud,eco to final (closure run 7b; the top's ECO rounds again on closure run 7's build; three unit gates moved up the tree),see signoff,see signoff,see signoff,0,0,not recorded
+mud_top_signoff_10,2026-12-25,704914f,mud,signoff (closure run 7b; not a clean run; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.286,0.00,0.046,0,0,not recorded

@@ -137,9 +137,17 @@ Layouts of closure run 7: `runs/pictures/mud_top_final_7.png`,
 
 ![Routed top, closure run 7](runs/pictures/mud_top_final_7.png)
 
-Main carries one change that no clean run has read yet: the top's clock
-balance moves a late unit clock gate up the tree and puts no load on a
-gate's output (704914f), the cause of closure run 7's core skew.
+Closure run 7b (`runs/closure_run_7b.rst`) is not a clean run: the top's
+three ECO rounds, final stage, sign-off and flat timing ran again on a copy
+of closure run 7's build at 704914f, whose clock balance moves a late unit
+clock gate up the tree and puts no load on a gate's output. The top ends
+SIGNOFF OPEN (`mud_top_signoff_10`, 29 checks passed, open: mutants) with
+setup +0.286 ns and hold +0.046 ns; flat timing reads core skew 0.615 ns at
+the slow corner against 0.6 ns (closure run 7: 1.116 ns) and setup
++0.017 ns (closure run 7: -0.054 ns). The top's flops span -0.312 to
++0.303 ns there; eight leaf delay buffers came late after the second
+round's repairs. Main balances once more in the third round (24a6895),
+which no run has finished yet.
 
 ## Documents
 

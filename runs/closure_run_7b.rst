@@ -50,7 +50,8 @@ flat-timing    FAIL: core skew 0.615 ns at the slow corner against
                lane 3 -0.290 to +0.139 ns
 rc-fit         FAIL as on closure run 7: the top's TopMetal1 (one net)
                -22.3% slow and -14.0% typical; every other layer passes
-idle-power     see the README
+idle-power     PASS: 23.3 mW idle against 377.9 mW under load (6.2%),
+               932,587 of 976,160 pins active in the idle window (95.5%)
 ============== ========================================================
 
 A probe of the final top at the slow corner (mean of the top's flops

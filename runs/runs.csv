@@ -104,3 +104,5 @@ mud_lane_signoff_13,2026-12-24,7f563d3,mud_lane,signoff (closure run 7; SIGNOFF 
 mud_top_signoff_9,2026-12-24,7f563d3,mud,signoff (closure run 7; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.181,0.00,0.033,0,0,not recorded
 mud_top_eco3_10,2026-12-25,704914f,mud,eco to final (closure run 7b; the top's ECO rounds again on closure run 7's build; three unit gates moved up the tree),see signoff,see signoff,see signoff,0,0,not recorded
 mud_top_signoff_10,2026-12-25,704914f,mud,signoff (closure run 7b; not a clean run; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.286,0.00,0.046,0,0,not recorded
+mud_top_eco3_11,2026-12-25,24a6895,mud,eco to final (closure run 7c; the top's ECO rounds again on closure run 7b's build with a third clock balance in round 3),see signoff,see signoff,see signoff,0,0,not recorded
+mud_top_signoff_11,2026-12-25,24a6895,mud,signoff (closure run 7c; not a clean run; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.280,0.00,0.046,0,0,not recorded

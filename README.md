@@ -146,8 +146,17 @@ setup +0.286 ns and hold +0.046 ns; flat timing reads core skew 0.615 ns at
 the slow corner against 0.6 ns (closure run 7: 1.116 ns) and setup
 +0.017 ns (closure run 7: -0.054 ns). The top's flops span -0.312 to
 +0.303 ns there; eight leaf delay buffers came late after the second
-round's repairs. Main balances once more in the third round (24a6895),
-which no run has finished yet.
+round's repairs. Closure run 7c (`runs/closure_run_7c.rst`), again not a
+clean run, repeated the top's ECO rounds on that build at 24a6895, whose
+third round balances `clk` once more: the top ends SIGNOFF OPEN
+(`mud_top_signoff_11`, 29 checks passed, open: mutants) with setup
++0.280 ns and hold +0.046 ns, and flat timing reads core skew 0.503 ns at
+the slow corner (0.193 ns fast) with setup +0.019 ns and hold +0.074 ns.
+Flat timing's register window still fails on two lanes at the slow corner
+(lane 0 down to -0.266 ns, lane 3 to -0.285 ns against 0.25 ns). No clean
+run has read 704914f and 24a6895 yet.
+
+![Routed top, closure run 7c](runs/pictures/mud_top_final_7c.png)
 
 ## Documents
 

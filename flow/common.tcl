@@ -41,7 +41,7 @@ proc apply_layer_rc {} {
     }
   }
   close $channel
-  if {$applied != 13 * [llength $corners]} {
+  if {$applied != 14 * [llength $corners]} {
     fail "$applied layer RC lines of $level applied for [llength $corners] corners"
   }
 }

@@ -7,7 +7,10 @@ import sys
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 LEVELS = ["mud_lane", "mud"]
-TABLE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+TABLE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+# A table from before TopMetal1 had lines of its own leaves that layer to the
+# technology LEF, whose value then applied at every corner.
+LEF_LAYERS = ["TopMetal1"]
 ROUTING_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Extraction scales nominal capacitance by these at the slow and fast
@@ -53,6 +56,26 @@ def read_base(path):
     return layers, wires, vias
 
 
+def read_lef_layers(path):
+    """Resistance (kOhm/um) and capacitance (pF/um) that OpenROAD derives from
+    the technology LEF for each layer of LEF_LAYERS: RPERSQ over the width, and
+    CPERSQDIST times the width plus both edges' EDGECAPACITANCE."""
+    text = "\n".join(read_lines(path))
+    values = {}
+    for layer in LEF_LAYERS:
+        match = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", text, re.S | re.M)
+        if not match:
+            fail(f"{path}: no layer {layer}")
+        body = match.group(1)
+        found = [re.search(rf"^\s*{key}\s+({NUMBER})\s*;", body, re.M)
+                 for key in ("WIDTH", "RESISTANCE RPERSQ", "CAPACITANCE\s+CPERSQDIST", "EDGECAPACITANCE")]
+        if not all(found):
+            fail(f"{path}: width, resistance or capacitance of {layer} missing")
+        width, rpersq, cpersq, edge = (float(item.group(1)) for item in found)
+        values[layer] = (rpersq / width * 1e-3, cpersq * width + 2 * edge)
+    return values
+
+
 def read_table(path):
     """A table that this script wrote, as the values of each level and
     corner. A line without a level holds for every level."""
@@ -80,7 +103,7 @@ def read_table(path):
             fail(f"{path}: unparsed line '{line}'")
     for level in LEVELS:
         for corner, (layers, wires, vias) in tables[level].items():
-            if set(TABLE_LAYERS) - set(layers) or set(wires) != {"signal", "clock"}:
+            if set(TABLE_LAYERS) - set(LEF_LAYERS) - set(layers) or set(wires) != {"signal", "clock"}:
                 fail(f"{path}: layers or wire values of {level} at {corner} missing")
     return tables
 
@@ -146,16 +169,29 @@ def main():
     parser.add_argument("--measured-with",
                         help="the table that the reports were measured with, when not the kit's values")
     parser.add_argument("--report", action="append", required=True, help="rc-fit report of one level and corner")
+    parser.add_argument("--tech-lef", required=True,
+                        help="technology LEF, for the layers that a table may leave to it")
+    parser.add_argument("--refit", action="append", choices=LEVELS,
+                        help="fit this level again (default every level); any other level keeps the lines of "
+                             "the measured table and takes only the layers that table lacks")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    refit = arguments.refit or LEVELS
 
     base_layers, base_wires, base_vias = read_base(arguments.base)
+    lef_layers = read_lef_layers(arguments.tech_lef)
     if arguments.measured_with:
         measured = read_table(arguments.measured_with)
     else:
         # The kit's values were applied unchanged at every corner.
         measured = {level: {corner: (dict(base_layers), dict(base_wires), list(base_vias)) for corner in CORNERS}
                     for level in LEVELS}
+    # Layers that the measured table has lines for, by level and corner
+    explicit = {level: {corner: set(measured[level][corner][0]) for corner in CORNERS} for level in LEVELS}
+    for level in LEVELS:
+        for corner in CORNERS:
+            for layer, value in lef_layers.items():
+                measured[level][corner][0].setdefault(layer, value)
 
     reports = {}
     for path in arguments.report:
@@ -178,8 +214,8 @@ def main():
     if fit_corner is None:
         fail(f"no corner with a report of each of {', '.join(LEVELS)}")
     scale = CORNER_SCALE[fit_corner]
-    solved, counts = {}, {}
-    for level in LEVELS:
+    solved, counts = {level: {} for level in LEVELS}, {level: {} for level in LEVELS}
+    for level in refit:
         errors, wire = reports[level, fit_corner]
         layers = measured[level][fit_corner][0]
         unknowns = [layer for layer in TABLE_LAYERS if layer in errors]
@@ -207,7 +243,7 @@ def main():
     # nominal. The wire values follow the net-weighted mean change of
     # Metal2 to Metal5.
     nominal, nominal_wires, vias = {}, {}, {}
-    for level in LEVELS:
+    for level in refit:
         layers, wires, level_vias = measured[level][fit_corner]
         typ_layers, typ_wires, _ = measured[level]["typ_1p20V_25C"]
         values = {}
@@ -229,19 +265,61 @@ def main():
                                 for kind, (resistance, capacitance) in wires.items()}
         vias[level] = level_vias
 
+    # A level that is not fitted again keeps every line of the measured
+    # table, and a layer that the table leaves to the LEF takes the value
+    # fitted at the other level (or else the LEF's) at every corner.
+    kept = {}
+    for level in LEVELS:
+        if level in refit:
+            continue
+        kept[level] = {}
+        for corner in CORNERS:
+            layers, wires, level_vias = measured[level][corner]
+            values = {}
+            for layer in TABLE_LAYERS:
+                if layer in explicit[level][corner]:
+                    values[layer] = layers[layer]
+                    continue
+                others = [other for other in refit if layer in nominal[other]]
+                if others:
+                    values[layer] = (lef_layers[layer][0],
+                                     nominal[others[0]][layer][1] * CORNER_SCALE[corner])
+                else:
+                    values[layer] = layers[layer]
+            kept[level][corner] = (values, wires, level_vias)
+
     with open(arguments.out, "w") as out:
         out.write("# Generated by scripts/layer_rc_fit.py from " + " ".join(arguments.report) + "\n")
         source = arguments.measured_with or "the kit's correlated values"
         out.write(f"# and {source}. Do not edit.\n")
         for level in LEVELS:
-            note = f"fit at {fit_corner} on {sum(counts[level].values())} nets"
-            taken = [layer for layer in TABLE_LAYERS if layer not in solved[level]]
-            if taken:
-                note += f", {' and '.join(taken)} from the other level"
             for corner in CORNERS:
                 factor = CORNER_SCALE[corner]
+                if level in kept:
+                    values, wires, level_vias = kept[level][corner]
+                    taken = [layer for layer in TABLE_LAYERS if layer not in explicit[level][corner]]
+                    note = "lines of the measured table kept"
+                    if taken:
+                        note += f", {' and '.join(taken)} from the other level"
+                    out.write(f"\n# {level} {corner}: {note}\n")
+                    for layer in TABLE_LAYERS:
+                        resistance, capacitance = values[layer]
+                        out.write(f"{level} set_layer_rc -corner {corner} -layer {layer} "
+                                  f"-resistance {resistance:.5E} -capacitance {capacitance:.5E}\n")
+                    for kind in ("signal", "clock"):
+                        resistance, capacitance = wires[kind]
+                        out.write(f"{level} set_wire_rc -corner {corner} -{kind} "
+                                  f"-resistance {resistance:.5E} -capacitance {capacitance:.5E}\n")
+                    for line in level_vias:
+                        out.write(f"{level} " + line.replace("set_layer_rc ", f"set_layer_rc -corner {corner} ") + "\n")
+                    continue
+                note = f"fit at {fit_corner} on {sum(counts[level].values())} nets"
+                taken = [layer for layer in TABLE_LAYERS if layer not in solved[level]]
+                if taken:
+                    note += f", {' and '.join(taken)} from the other level"
                 out.write(f"\n# {level} {corner}: {note}, capacitance {factor:.2f} of nominal, resistance nominal\n")
-                for layer, (resistance, capacitance) in nominal[level].items():
+                for layer in TABLE_LAYERS:
+                    resistance, capacitance = nominal[level][layer]
                     out.write(f"{level} set_layer_rc -corner {corner} -layer {layer} "
                               f"-resistance {resistance:.5E} -capacitance {capacitance * factor:.5E}\n")
                 for kind in ("signal", "clock"):
@@ -250,7 +328,6 @@ def main():
                               f"-resistance {resistance:.5E} -capacitance {capacitance * factor:.5E}\n")
                 for line in vias[level]:
                     out.write(f"{level} " + line.replace("set_layer_rc ", f"set_layer_rc -corner {corner} ") + "\n")
-
 
 if __name__ == "__main__":
     main()

@@ -45,8 +45,8 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-if {$applied != 13} {
-  fail "$applied layer RC lines for $corner in $::env(RC_FILE), expected 13"
+if {$applied != 14} {
+  fail "$applied layer RC lines for $corner in $::env(RC_FILE), expected 14"
 }
 
 # ESTIMATE

@@ -190,8 +190,8 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 foreach level $levels {
-  if {[llength $level_rc($level)] != 3 * 13} {
-    fail "[llength $level_rc($level)] RC lines of $level in flow/tech/layer_rc.tcl, expected 13 for each of 3 corners"
+  if {[llength $level_rc($level)] != 3 * 14} {
+    fail "[llength $level_rc($level)] RC lines of $level in flow/tech/layer_rc.tcl, expected 14 for each of 3 corners"
   }
   write_lines $out/rc_$level.tcl $level_rc($level)
 }

@@ -18,6 +18,20 @@
 # flops come more than 0.20 ns early gets a delay buffer. Arrivals are the latest over the loaded corners, which is the
 # slow corner's.
 #
+# A lane is placed by the middle of its registers' clock arrivals, timed
+# flat, not by their mean through the view: its own registers spread over
+# 0.43 ns at the slow corner, so they fit the window of 0.25 ns about the
+# aim only when the middle lands within about 0.03 ns of it. Flat timing of
+# closure run 7c put lanes 0 and 3 at -0.266 to +0.162 and -0.285 to
+# +0.144 ns, 0.036 to 0.043 ns earlier than that round had predicted from
+# the view's clk pin and the lane's latency alone (see
+# flow/top/lane_arrivals.tcl). A tap on the delay chain is about 0.11 ns,
+# so after the tap one repeater on the lane's clock path takes the size of
+# sg13g2_buf_4, _8 or _16 that brings the middle nearest the aim, each size
+# tried in STA on the round's extraction and put back, where that gains
+# more than 0.01 ns and no pin on the path gets a slower slew than the
+# path's slowest before.
+#
 # A unit clock gate whose flops all come late moves its clock input up the
 # tree instead, one or two buffer levels, and the leaves below it then stay
 # as they are in that round. No move puts a load on a net that a clock
@@ -29,24 +43,55 @@ source flow/clock_taps.tcl
 set balance_limit 0.20
 set balance_report $reports/clock_balance.rpt
 
-# LANE LATENCY
-# The lane view's clock tree paths run from its earliest SRAM to its latest
-# register, so the mean latency of the lane's registers is measured on its
-# own netlist and extraction at the slow corner, in a child session, with
-# the slew that the top gives its clk pins.
-set lane_slews {}
+# LANE ARRIVALS
+# Each lane's gate, from its clk pin up through its driver and repeaters.
+# The lane's registers are timed flat in a child session on the round's
+# netlist and extraction (flow/top/lane_arrivals.tcl), since the view's
+# lumped clk pin reads the lane's driver 0.03 ns slow. Each round that
+# sources this file names its slow-corner SPEF in balance_spef.
+if {![info exists balance_spef] || ![file isfile $balance_spef]} {
+  fail "clock balance: no balance_spef of the round"
+}
+set lane_gates [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mud_lane"} {
-    lappend lane_slews [get_property [get_pins [$inst getName]/clk] slew_max]
+  if {[[$inst getMaster] getName] ne "mud_lane"} {
+    continue
+  }
+  set lane [$inst getName]
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  while {[is_buffer $gate]} {
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![is_gate $gate]} {
+    fail "clock balance: $lane is not clocked through a clock gate"
+  }
+  dict set lane_gates $lane $gate
+}
+if {[dict size $lane_gates] == 0} {
+  fail "clock balance: no lanes"
+}
+set balance_netlist $reports/clock_balance_netlist.v
+write_verilog $balance_netlist
+set gate_pins {}
+dict for {lane gate} $lane_gates {
+  lappend gate_pins $lane "[$gate getName]/GCLK"
+}
+if {[catch {exec env LANE_VIEWS=$::env(LANE_VIEWS) TOP_NETLIST=$balance_netlist TOP_SPEF=$balance_spef \
+    LANE_GATES=$gate_pins sta -no_init -no_splash -threads 4 -exit flow/top/lane_arrivals.tcl 2>@1} output]} {
+  fail "clock balance: lane arrival session failed: [lindex [split $output \n] end]"
+}
+file delete $balance_netlist
+set lane_flat [dict create]
+foreach line [split $output \n] {
+  if {[regexp {^lane (\S+) gate ([0-9.]+) registers (\d+) min ([0-9.]+) mean ([0-9.]+) max ([0-9.]+)$} $line \
+      -> lane gate_time lane_count lane_min lane_mean lane_max]} {
+    dict set lane_flat $lane [list $gate_time $lane_count $lane_min $lane_mean $lane_max]
+  } elseif {[string match "lane arrivals: FAIL*" $line]} {
+    fail "clock balance: $line"
   }
 }
-set lane_slew [expr {[tcl::mathfunc::max {*}$lane_slews]}]
-if {[catch {exec env LANE_VIEWS=$::env(LANE_VIEWS) CLOCK_SLEW=$lane_slew \
-    sta -no_init -no_splash -threads 4 -exit flow/top/lane_latency.tcl 2>@1} output]} {
-  fail "clock balance: lane latency session failed: [lindex [split $output \n] end]"
-}
-if {![regexp {lane registers (\d+) min ([0-9.]+) mean ([0-9.]+) max ([0-9.]+)} $output -> lane_count lane_min lane_latency lane_max]} {
-  fail "clock balance: no lane latency in [lindex [split $output \n] end]"
+if {[lsort [dict keys $lane_flat]] ne [lsort [dict keys $lane_gates]]} {
+  fail "clock balance: lane arrivals for [dict keys $lane_flat], lanes [dict keys $lane_gates]"
 }
 
 proc pin_time {inst pin} {
@@ -114,8 +159,11 @@ if {$count == 0} {
 set aim [expr {$total / $count}]
 set report [open $balance_report w]
 puts $report [format "aim %.3f ns, mean of %d flops of the top on clk, limit +-%.2f ns" $aim $count $balance_limit]
-puts $report [format "lane registers %d, clock latency %.3f to %.3f ns, mean %.3f ns, at a clk slew of %.3f ns" \
-  $lane_count $lane_min $lane_max $lane_latency $lane_slew]
+dict for {lane values} $lane_flat {
+  lassign $values gate_time lane_count lane_min lane_mean lane_max
+  puts $report [format "%s flat: gate %.3f ns, %d registers %+.3f to %+.3f ns after it, mean %+.3f ns" \
+    $lane $gate_time $lane_count [expr {$lane_min - $gate_time}] [expr {$lane_max - $gate_time}] [expr {$lane_mean - $gate_time}]]
+}
 
 # LANE TAPS
 # The chain runs from the root buffer through the clk_delay buffers.
@@ -138,29 +186,35 @@ for {set index 0} {$index < [llength $ladder]} {incr index} {
   }
 }
 puts $report "delay chain: [llength $ladder] nets"
-set lanes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mud_lane"} {
-    lappend lanes [$inst getName]
+# The slowest slew over a list of pins
+proc path_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      fail "clock balance: no slew at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $slew)}]
   }
+  return $worst
 }
 set lane_moves {}
-foreach lane [lsort $lanes] {
-  # From the lane's clk pin up through its driver and repeaters to the gate
-  set inst [[[[$block findInst $lane] findITerm clk] getNet] getFirstOutput]
-  set gate [$inst getInst]
-  while {[is_buffer $gate]} {
-    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
-  }
-  if {![is_gate $gate]} {
-    fail "clock balance: $lane is not clocked through a clock gate"
-  }
+set lane_trims {}
+foreach lane [lsort [dict keys $lane_gates]] {
+  set gate [dict get $lane_gates $lane]
   set pin [$gate findITerm CLK]
   set current [$pin getNet]
   if {$current ni $ladder} {
     fail "clock balance: [$gate getName] is not on the delay chain"
   }
-  set registers [expr {[get_property [get_pins $lane/clk] arrival_max_rise] + $lane_latency}]
+  # The middle of the lane's registers, from the gate's output on as timed
+  # flat; the gate's own arrival here and there must agree.
+  lassign [dict get $lane_flat $lane] flat_gate lane_count lane_min lane_mean lane_max
+  set gate_time [pin_time $gate GCLK]
+  if {abs($gate_time - $flat_gate) > 0.02} {
+    fail [format "clock balance: %s gate at %.3f ns here and %.3f ns flat" $lane $gate_time $flat_gate]
+  }
+  set registers [expr {$gate_time + ($lane_min + $lane_max) / 2.0 - $flat_gate}]
   set best $current
   set best_error [expr {abs($registers - $aim)}]
   foreach net $ladder {
@@ -171,10 +225,59 @@ foreach lane [lsort $lanes] {
     }
   }
   set predicted [expr {$registers + [net_arrival $best] - [net_arrival $current]}]
-  puts $report [format "%s clk pin %.3f ns, registers %+.3f ns, gate from %s to %s, predicted %+.3f ns" $lane \
+  puts $report [format "%s clk pin %.3f ns, middle of registers %+.3f ns, gate from %s to %s, predicted %+.3f ns" $lane \
     [get_property [get_pins $lane/clk] arrival_max_rise] [expr {$registers - $aim}] [$current getName] [$best getName] [expr {$predicted - $aim}]]
   if {$best ne $current} {
     lappend lane_moves [list $pin $best]
+  }
+  # TRIM
+  # The repeaters from the gate to the lane's driver, each tried at the
+  # other sizes for the change of arrival at the lane's clk pin. The driver
+  # itself is not tried, since its delay is where the view and flat timing
+  # differ.
+  set path {}
+  set inst [[[[$block findInst $lane] findITerm clk] getNet] getFirstOutput]
+  set inst [$inst getInst]
+  while {[is_buffer $inst]} {
+    lappend path $inst
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set path_pins [list [get_pins $lane/clk]]
+  foreach buffer $path {
+    lappend path_pins [get_pins "[$buffer getName]/A"]
+  }
+  set path [lrange $path 1 end]
+  set before [get_property [get_pins $lane/clk] arrival_max_rise]
+  set slew_before [path_slew $path_pins]
+  set residual [expr {$predicted - $aim}]
+  set trim ""
+  set trim_error [expr {abs($residual) - 0.01}]
+  foreach buffer $path {
+    set master [[$buffer getMaster] getName]
+    foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      if {$size eq $master} {
+        continue
+      }
+      replace_cell [$buffer getName] $size
+      set change [expr {[get_property [get_pins $lane/clk] arrival_max_rise] - $before}]
+      set slew [path_slew $path_pins]
+      replace_cell [$buffer getName] $master
+      if {$slew <= $slew_before && abs($residual + $change) < $trim_error} {
+        set trim [list $buffer $size $change]
+        set trim_error [expr {abs($residual + $change)}]
+      }
+    }
+  }
+  if {abs([get_property [get_pins $lane/clk] arrival_max_rise] - $before) > 1e-4} {
+    fail "clock balance: $lane clk arrival not restored after the trim trials"
+  }
+  if {$trim ne ""} {
+    lassign $trim buffer size change
+    lappend lane_trims [list $buffer $size]
+    puts $report [format "%s trim %s from %s to %s, %+.3f ns, predicted %+.3f ns" $lane [$buffer getName] \
+      [[$buffer getMaster] getName] $size $change [expr {$residual + $change}]]
+  } else {
+    puts $report [format "%s no trim, predicted %+.3f ns" $lane $residual]
   }
 }
 
@@ -331,6 +434,10 @@ foreach move $lane_moves {
   $pin disconnect
   $pin connect $net
 }
+foreach trim $lane_trims {
+  lassign $trim buffer size
+  replace_cell [$buffer getName] $size
+}
 foreach move $gate_moves {
   lassign $move gate target gain earliest latest count
   set pin [$gate findITerm CLK]
@@ -384,6 +491,6 @@ foreach move $moves {
     puts $report [format "%s delayed, flops %+.3f to %+.3f ns" $name [expr {$earliest - $aim}] [expr {$latest - $aim}]]
   }
 }
-puts $report "unit gates moved up [llength $gate_moves], leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"
+puts $report "lane buffers trimmed [llength $lane_trims], unit gates moved up [llength $gate_moves], leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"
 close $report
 puts "clock balance: [llength $moves] leaf moves, report in $balance_report"

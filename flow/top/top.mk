@@ -54,9 +54,9 @@ TOP_DRT_SPEFS := $(foreach corner,$(CORNERS),$(TOP)/drt/spef/mud_$(corner).spef)
 $(TOP_DRT_SPEFS) &: $(TOP)/drt/mud.odb flow/top/extract.tcl
 	EXTRACT_STAGE=drt $(TOP_OPENROAD) -log $(TOP)/drt/extract.log flow/top/extract.tcl
 
-# The clock balance of the first two rounds measures the lane's register
-# latency on its netlist and extraction.
-CLOCK_BALANCE := flow/top/clock_balance.tcl flow/top/lane_latency.tcl flow/clock_taps.tcl \
+# The clock balance of each ECO round times the lanes' registers flat, on
+# the lane's netlist and extraction beside the round's own.
+CLOCK_BALANCE := flow/top/clock_balance.tcl flow/top/lane_arrivals.tcl flow/clock_taps.tcl \
 	$(LANE_VIEWS)/mud_lane.v $(LANE_VIEWS)/mud_lane_slow_1p08V_125C.spef $(LANE_VIEWS)/mud_lane.view.sdc
 
 $(TOP)/eco/inputs.sha: $(TOP)/drt/mud.odb $(TOP_DRT_SPEFS) $(CLOCK_BALANCE) FORCE

@@ -364,11 +364,29 @@ any repair, with moves whose effect the extracted arrivals predict (the
 third round since 24a6895, after the second round's repairs had left
 leaves +0.30 ns late on closure run 7b):
 
-* Each lane gate takes the tap on the delay chain at which the lane's
-  registers meet the mean of the top's flops. The lane's register latency
-  (2.035 to 2.405 ns, mean 2.203 ns at the slow corner) is measured on its
-  own netlist and extraction with the slew that the top gives its ``clk``
-  pin, because the view's shortest clock path ends at an SRAM.
+* Each lane gate takes the tap on the delay chain at which the middle of
+  the lane's register arrivals meets the mean of the top's flops. The
+  lane's own registers spread over about 0.43 ns at the slow corner, so
+  they fit the window of 0.25 ns about the aim only when their middle lands
+  within about 0.03 ns of it; the middle, not the mean, is aimed at. The
+  arrivals are timed flat in a child session on the round's netlist and
+  extraction, each lane read as its netlist and extraction, and taken
+  after the lane gate's output, whose arrival must agree with the round's
+  own within 0.02 ns (``flow/top/lane_arrivals.tcl``). The round itself
+  times the lane by its view, whose ``clk`` pin carries the lane's clock
+  input net as one lumped capacitance; that reads the lane's clock driver
+  about 0.03 ns slow, and in closure run 7c lanes 0 and 3 came 0.036 to
+  0.043 ns earlier in flat timing than that round's prediction from the
+  view and the lane's latency alone, at -0.266 to +0.162 and -0.285 to
+  +0.144 ns about the aim. Since 14bdcbf, after the tap, one repeater on
+  the lane's clock path between the gate and the lane's driver takes the
+  size of ``sg13g2_buf_4``, ``_8`` or ``_16`` that brings the middle
+  nearest the aim, each size tried in STA on the round's extraction and
+  put back, where that gains more than 0.01 ns and no pin on the path gets
+  a slower slew than the path's slowest before; a tap is about 0.11 ns.
+  Tried on closure run 7c's second-round database, the third round's
+  balance predicted the four lanes at +0.005, +0.014, +0.011 and
+  -0.007 ns.
 * A leaf net whose flops come more than 0.20 ns late loses its delay
   buffer, or its driver moves one or two levels up the tree where the net
   above has room under the fanout limit of eight. Where no level has room,
@@ -536,6 +554,18 @@ layer and every matched net counted, where the top also failed Metal1
 (+16.6%) and TopMetal1 (+20.6%). Read that way, the new table passes the
 lane but fails the top's Metal1 (+57.8%), Metal3 (+11.3%) and TopMetal1
 (+25.3%), for the reasons above.
+
+Until 3b7aba4 the table had no TopMetal1 line, so that layer kept the
+technology LEF's one value (0.111 fF/um, from its area and edge
+capacitance) at every corner while extraction scales by corner. On closure
+run 7 the top's one TopMetal1 net over 100 um then read -22.3% at the slow
+corner, -14.1% typical and -3.6% fast. ``scripts/layer_rc_fit.py`` now
+takes the LEF's value for a layer that the measured table lacks and fits
+TopMetal1 like the other layers; the table of 3b7aba4 was fitted on
+closure run 7's reports with ``--refit mud``, so the top's lines were
+fitted again (TopMetal1 0.131 fF/um at nominal, Metal2 to Metal5 within
+2% of before) and the lane's were kept as they were. The lane routes up to
+Metal5 only, and its TopMetal1 line, the top's value, enters no estimate.
 
 Modes and test
 --------------

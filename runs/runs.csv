@@ -106,3 +106,7 @@ mud_top_eco3_10,2026-12-25,704914f,mud,eco to final (closure run 7b; the top's E
 mud_top_signoff_10,2026-12-25,704914f,mud,signoff (closure run 7b; not a clean run; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.286,0.00,0.046,0,0,not recorded
 mud_top_eco3_11,2026-12-25,24a6895,mud,eco to final (closure run 7c; the top's ECO rounds again on closure run 7b's build with a third clock balance in round 3),see signoff,see signoff,see signoff,0,0,not recorded
 mud_top_signoff_11,2026-12-25,24a6895,mud,signoff (closure run 7c; not a clean run; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.280,0.00,0.046,0,0,not recorded
+mud_lane_eco_15,2026-12-25,14bdcbf,mud_lane,eco and final (closure run 8; clean make signoff from an empty build; lane RC lines unchanged but for TopMetal1),see signoff,not run,see signoff,0,0,not recorded
+mud_top_eco3_12,2026-12-25,14bdcbf,mud,eco to final (closure run 8; lanes balanced by the middle of their flat-timed registers with a repeater trim; round 3 sized 13 drivers on its setup step and placed 44 hold delay cells),see signoff,see signoff,see signoff,0,0,not recorded
+mud_lane_signoff_14,2026-12-25,14bdcbf,mud_lane,signoff (closure run 8; SIGNOFF PASS: 29 passed; figures equal to mud_lane_signoff_13; record),0.119,0.00,0.052,0,0,not recorded
+mud_top_signoff_12,2026-12-25,14bdcbf,mud,signoff (closure run 8; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.081,0.00,0.055,0,0,not recorded

@@ -26,11 +26,13 @@ item. Of the project's own checks, flat timing (core skew 0.800 ns against
 with its figure, cause and attempts in `signoff/pending` and below.
 
 The table below gives release 1.0's figures. Main has moved on since
-(section After release 1.0): closure run 7 at 7f563d3, the latest clean
+(section After release 1.0): closure run 8 at 14bdcbf, the latest clean
 `make signoff` from an empty build, ends the lane SIGNOFF PASS
-(`mud_lane_signoff_13`) and the top SIGNOFF OPEN (`mud_top_signoff_9`, 29
-checks passed) on the open mutant score alone; of the own checks, flat
-timing, the margin table and the RC fit (on one layer) fail there.
+(`mud_lane_signoff_14`) and the top SIGNOFF OPEN (`mud_top_signoff_12`, 29
+checks passed) on the open mutant score alone; of the own checks, the
+margin table fails there, and flat timing fails on two lanes' register
+windows alone (by 0.009 and 0.013 ns), with core skew passing at
+0.522 ns.
 
 ## Targets and results
 
@@ -118,24 +120,28 @@ and was not repeated in that clone.
 
 ## After release 1.0
 
-Four further full runs were made on main, each recorded in `runs/`. None
-is a release.
+Five further full runs were made on main, each recorded in `runs/`. None
+is a release. The table gives closure runs 5 to 8; closure run 4 is in
+`runs/closure_run_4.rst`.
 
-| figure | closure run 4 (eee822a) | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) |
+| figure | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) | closure run 8 (14bdcbf) |
 |---|---|---|---|---|
-| how it ran | clean `RECORD=1 make signoff`, 3 h 27 min | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks |
-| lane sign-off | SIGNOFF PASS, setup +0.071 ns, hold +0.015 ns (layout of closure run 3) | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% |
-| top sign-off | SIGNOFF FAIL on gatesim from `seed2` (an RTL check without a reset guard, fixed in c0506be); setup +0.250 ns | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW |
-| core skew at slow (flat timing) | 0.627 ns (every lane in its window) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns on a recovery check into lane 2 |
-| margin table | layouts of closure run 3 | third run with its own layouts; fails, top global route to extraction -2.041 ns setup | no result | fails; top global route to extraction -0.661 ns setup (`runs/margins/closure_run_7.txt`) |
-| RC fit | top Metal5 -29.1%, lane Metal1 -74.6% | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) | no result | table per level: every lane layer and the top's Metal2 to Metal5 within 2.3%; the top's TopMetal1 (one net) -22.3% at slow, -14.1% typical |
-| idle power | 6.2%, 95.6% of pins active | 6.1%, 95.6% of pins active | no result | 6.2% (23.3 of 377.9 mW), 95.5% of pins active |
+| how it ran | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks | clean `RECORD=1 make signoff`, 2 h 18 min to both sign-offs |
+| lane sign-off | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_14`), 29 passed, the figures of closure run 7; IR 0.071% / 0.074% |
+| top sign-off | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_12`), 29 passed, open: mutants; setup +0.081 ns, hold +0.055 ns; IR 0.102% / 0.080%; 308.15 mW |
+| core skew at slow (flat timing) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns on a recovery check into lane 2 | 0.522 ns (0.193 ns fast), setup +0.081 ns, hold +0.161 ns; fails on the windows of lanes 0 (+0.259 ns) and 3 (-0.263 ns) against 0.25 ns |
+| margin table | third run with its own layouts; fails, top global route to extraction -2.041 ns setup | no result | fails; top global route to extraction -0.661 ns setup (`runs/margins/closure_run_7.txt`) | fails; top global route to extraction -0.848 ns setup, hold -1.080 ns at placement (`runs/margins/closure_run_8.txt`) |
+| RC fit | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) | no result | table per level: every lane layer and the top's Metal2 to Metal5 within 2.3%; the top's TopMetal1 (one net) -22.3% at slow, -14.1% typical | passes: every layer of both levels within 2.3% at every corner; no TopMetal1 net over 100 um at the top |
+| idle power | 6.1%, 95.6% of pins active | no result | 6.2% (23.3 of 377.9 mW), 95.5% of pins active | 6.2% (23.3 of 377.8 mW), 95.5% of pins active |
 
-Layouts of closure run 7: `runs/pictures/mud_top_final_7.png`,
-`runs/pictures/mud_lane_final_7.png`, and the top's clock tree
-`runs/pictures/mud_clock_tree_7.png`.
+Layouts of closure run 8: `runs/pictures/mud_top_final_8.png`,
+`runs/pictures/mud_lane_final_8.png`, and the top's clock tree
+`runs/pictures/mud_clock_tree_8.png` (closure run 7's beside them with the
+suffix `_7`).
 
-![Routed top, closure run 7](runs/pictures/mud_top_final_7.png)
+![Routed top, closure run 8](runs/pictures/mud_top_final_8.png)
+
+![Routed lane, closure run 8](runs/pictures/mud_lane_final_8.png)
 
 Closure run 7b (`runs/closure_run_7b.rst`) is not a clean run: the top's
 three ECO rounds, final stage, sign-off and flat timing ran again on a copy
@@ -153,8 +159,17 @@ third round balances `clk` once more: the top ends SIGNOFF OPEN
 +0.280 ns and hold +0.046 ns, and flat timing reads core skew 0.503 ns at
 the slow corner (0.193 ns fast) with setup +0.019 ns and hold +0.074 ns.
 Flat timing's register window still fails on two lanes at the slow corner
-(lane 0 down to -0.266 ns, lane 3 to -0.285 ns against 0.25 ns). No clean
-run has read 704914f and 24a6895 yet.
+(lane 0 down to -0.266 ns, lane 3 to -0.285 ns against 0.25 ns).
+
+Closure run 8 (`runs/closure_run_8.rst`) is the first clean run of
+704914f and 24a6895, of the TopMetal1 line of the layer RC table (3b7aba4)
+and of 14bdcbf, which places each lane by the middle of its registers timed
+flat (timed through the view's lumped `clk` pin, the lanes had come 0.036
+to 0.043 ns earlier in flat timing than predicted) and trims it by resizing one repeater of its clock path. Core skew
+passes at 0.522 ns and flat setup at +0.081 ns, and the lanes' windows at
+the slow corner miss by 0.009 ns (lane 0) and 0.013 ns (lane 3): the
+resized repeaters sit between long nets that are laid again after the
+trial that timed them.
 
 ![Routed top, closure run 7c](runs/pictures/mud_top_final_7c.png)
 
@@ -215,8 +230,9 @@ target that must fail: `make flat-timing`, `margin-table`, `rc-fit`,
 `check-handoff`. `scripts/clock_tree_picture.py` draws a routed level's
 clock tree from its DEF. The layer RC table `flow/tech/layer_rc.tcl` is generated
 by `scripts/layer_rc_fit.py` from rc-fit reports, with one set of values for
-each level (the present table from `runs/rc_fit/closure_run_4`, typical
-corner; no full run has read it yet).
+each level (the present table from `runs/rc_fit/closure_run_7`, typical
+corner, with the top fitted again and a TopMetal1 line per level and
+corner; closure run 8 read it, and its rc-fit passes).
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off, version 1.6d), Yosys with `read_slang`, OpenROAD and

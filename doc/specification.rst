@@ -386,7 +386,15 @@ leaves +0.30 ns late on closure run 7b):
   a slower slew than the path's slowest before; a tap is about 0.11 ns.
   Tried on closure run 7c's second-round database, the third round's
   balance predicted the four lanes at +0.005, +0.014, +0.011 and
-  -0.007 ns.
+  -0.007 ns. In closure run 8, the first clean run with it, the third
+  round predicted the middles within 0.007 ns of its aim, and flat timing
+  put them at +0.045, +0.006, -0.033 and -0.049 ns about the final aim:
+  lane 1, with no move in that round, came within 0.008 ns of its
+  prediction, and the three lanes whose repeater was resized came 0.016
+  to 0.044 ns off, because a repeater sits between two long nets (about
+  980 um before lane 0's), which the router lays again after the trial
+  that timed the resize on the old wires. Lanes 0 and 3 then missed the
+  window by 0.009 and 0.013 ns at the slow corner.
 * A leaf net whose flops come more than 0.20 ns late loses its delay
   buffer, or its driver moves one or two levels up the tree where the net
   above has room under the fanout limit of eight. Where no level has room,

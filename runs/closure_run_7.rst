@@ -64,8 +64,14 @@ scan-shift     PASS, and its fault case is caught
 scan-shift-top PASS, and its fault case is caught
 flat-timing    FAIL: core skew 1.116 ns at the slow corner (0.429 ns
                fast), insertion 4.980 ns (2.116 ns fast); setup
-               -0.054 ns at the slow corner, a recovery check at
-               ``u_lane_2/u_user_params.phase_store[174]_reg/RESET_B``;
+               -0.054 ns at the slow corner, at the enable of an SRAM
+               in lane 2
+               (``u_lane_2/g_engine[0].u_engine.u_soft_bank.u_sram.u_sram/A_MEN``;
+               the report named a recovery endpoint,
+               ``u_lane_2/u_user_params.phase_store[174]_reg/RESET_B``,
+               the first path group's worst path, until the report took
+               the worst path of all groups: read again on this build on
+               2026-12-25);
                windows at slow: top -0.343 to +0.773 ns, lane 2 -0.252
                to +0.177 ns; the fault case is caught
 margin-table   FAIL (``runs/margins/closure_run_7.txt``): the top's setup

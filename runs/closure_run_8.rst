@@ -76,7 +76,10 @@ flat-timing    FAIL on the register window alone. Core skew 0.522 ns at
                the slow corner and 0.193 ns fast (limit 0.6 ns),
                insertion 4.444 ns (1.879 ns fast), setup +0.081 ns and
                hold +0.161 ns at slow, +3.253 and +0.060 ns fast, all
-               pass. Windows at slow about the aim of 4.185 ns: top
+               pass. The worst setup endpoint at slow is
+               ``u_adder_tree.record_q[2]_reg/D``, read again with the
+               corrected report; the run's own report named the first
+               path group's worst path instead. Windows at slow about the aim of 4.185 ns: top
                -0.202 to +0.178 ns, lane 0 -0.169 to +0.259 ns (FAIL),
                lane 1 -0.208 to +0.220 ns, lane 2 -0.247 to +0.182 ns,
                lane 3 -0.263 to +0.166 ns (FAIL), against 0.25 ns; every

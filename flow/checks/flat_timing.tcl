@@ -93,8 +93,11 @@ set_propagated_clock [all_clocks]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set setup_path [get_full_name [get_property [lindex [find_timing_paths -path_delay max] 0] endpoint]]
-set hold_path [get_full_name [get_property [lindex [find_timing_paths -path_delay min] 0] endpoint]]
+# The worst path over every path group: unsorted, the first path is the
+# first group's, which named a recovery endpoint in a lane on closure runs 7
+# and 8 while the worst path was a clock-gating check.
+set setup_path [get_full_name [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] endpoint]]
+set hold_path [get_full_name [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] endpoint]]
 
 # CORE CLOCK ARRIVALS
 # Every edge-triggered register on clk counts, in the top and in the lanes.

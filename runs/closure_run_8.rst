@@ -12,8 +12,9 @@ repeater of its clock path resized to trim it (14bdcbf). The run was not
 stopped or moved; a first start at 3b7aba4 was stopped after eight minutes
 in the lane's synthesis, and its build was emptied, so that the run reads
 14bdcbf from the start. Both sign-off runs had ended at 05:54:34 UTC,
-2 h 18 min after the start, and the idle check at 06:16:41 UTC. The
-landing checks ran at d9287f2 (nine steps
+2 h 18 min after the start, and the own checks at 06:20:28 UTC: 9,833 s
+(2 h 44 min) in all. ``make signoff`` ended with exit status 1, because
+own checks failed (below). The landing checks ran at d9287f2 (nine steps
 passed) from 03:37 to 03:56 UTC, beside the lane's synthesis and planning
 stages and the first five minutes of the top's placement.
 
@@ -97,11 +98,9 @@ rc-fit         PASS (``runs/rc_fit/closure_run_8``): the lane's Metal1 to
                100 um at the top, so the new TopMetal1 line was not
                compared. The fault case is caught
 idle-power     PASS: 23.3 mW idle against 377.8 mW under load (6.2%),
-               932,594 of 976,203 pins active in the idle window (95.5%)
+               932,594 of 976,203 pins active in the idle window (95.5%);
+               the fault case is caught
 ============== ========================================================
-
-The idle check's fault case was still running when this record was
-written.
 
 ``make check-handoff`` was then run on this build at 14bdcbf, after
 ``make handoff-folder``: the lane's Liberty gives ``rst_n`` 0.598, 0.320

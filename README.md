@@ -126,7 +126,7 @@ is a release. The table gives closure runs 5 to 8; closure run 4 is in
 
 | figure | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) | closure run 8 (14bdcbf) |
 |---|---|---|---|---|
-| how it ran | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks | clean `RECORD=1 make signoff`, 2 h 18 min to both sign-offs |
+| how it ran | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks | clean `RECORD=1 make signoff`, 2 h 18 min to both sign-offs, 2 h 44 min with the own checks |
 | lane sign-off | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_14`), 29 passed, the figures of closure run 7; IR 0.071% / 0.074% |
 | top sign-off | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_12`), 29 passed, open: mutants; setup +0.081 ns, hold +0.055 ns; IR 0.102% / 0.080%; 308.15 mW |
 | core skew at slow (flat timing) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns at the enable of an SRAM in lane 2 | 0.522 ns (0.193 ns fast), setup +0.081 ns, hold +0.161 ns; fails on the windows of lanes 0 (+0.259 ns) and 3 (-0.263 ns) against 0.25 ns |

@@ -26,11 +26,16 @@
 # +0.144 ns, 0.036 to 0.043 ns earlier than that round had predicted from
 # the view's clk pin and the lane's latency alone (see
 # flow/top/lane_arrivals.tcl). A tap on the delay chain is about 0.11 ns,
-# so after the tap one repeater on the lane's clock path takes the size of
-# sg13g2_buf_4, _8 or _16 that brings the middle nearest the aim, each size
-# tried in STA on the round's extraction and put back, where that gains
-# more than 0.01 ns and no pin on the path gets a slower slew than the
-# path's slowest before.
+# so the lane takes the tap and the sizes of the two trim buffers after its
+# gate (sg13g2_buf_1 to _16 each, every pair tried in STA on the round's
+# extraction and put back) that bring the middle nearest the aim. Where the
+# first two rounds still leave the middle more than 0.015 ns off, one
+# repeater on the lane's clock path takes the size of sg13g2_buf_4, _8 or
+# _16 that brings it nearest, where that gains more than 0.01 ns and no pin
+# on the path gets a slower slew than the path's slowest before. The last
+# round resizes no repeater: a repeater lies between two nets of 400 to
+# 1,000 um, which the router lays again after a resize, and on closure run
+# 8 the third round's resizes came 0.016 to 0.044 ns off their trial.
 #
 # A unit clock gate whose flops all come late moves its clock input up the
 # tree instead, one or two buffer levels, and the leaves below it then stay
@@ -198,8 +203,43 @@ proc path_slew {pins} {
   }
   return $worst
 }
+# GATE TRIMS
+# The two trim buffers between each lane gate and its fixed driver, which
+# the clock tree stage puts beside the gate (flow/top/cts.tcl). On closure
+# run 8's second-round database, one sg13g2_buf_1 to _16 at the gate took
+# 0.097 to 0.126 ns at the slow corner, so a pair spans about 0.06 ns and a
+# tap and a pair reach within about 0.03 ns of any point of the chain.
+set trim_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    return "NULL"
+  }
+  return [lindex $loads 0]
+}
+proc gate_trims {gate} {
+  set first [single_load [output_net $gate]]
+  if {$first eq "NULL" || ![string match clk_lane_trim* [$first getName]]} {
+    fail "clock balance: [$gate getName] does not drive a trim buffer alone"
+  }
+  set second [single_load [output_net $first]]
+  if {$second eq "NULL" || ![string match clk_lane_trim* [$second getName]]} {
+    fail "clock balance: [$first getName] does not drive a second trim buffer alone"
+  }
+  return [list $first $second]
+}
+if {![info exists balance_long_trims]} {
+  fail "clock balance: balance_long_trims not set by the round"
+}
+
 set lane_moves {}
 set lane_trims {}
+set gate_sizes {}
 foreach lane [lsort [dict keys $lane_gates]] {
   set gate [dict get $lane_gates $lane]
   set pin [$gate findITerm CLK]
@@ -215,22 +255,56 @@ foreach lane [lsort [dict keys $lane_gates]] {
     fail [format "clock balance: %s gate at %.3f ns here and %.3f ns flat" $lane $gate_time $flat_gate]
   }
   set registers [expr {$gate_time + ($lane_min + $lane_max) / 2.0 - $flat_gate}]
-  set best $current
-  set best_error [expr {abs($registers - $aim)}]
-  foreach net $ladder {
-    set predicted [expr {$registers + [net_arrival $net] - [net_arrival $current]}]
-    if {abs($predicted - $aim) < $best_error - 0.02} {
-      set best $net
-      set best_error [expr {abs($predicted - $aim)}]
+  # Every pair of trim sizes, tried for the change at the lane's clk pin
+  lassign [gate_trims $gate] first second
+  set first_size [[$first getMaster] getName]
+  set second_size [[$second getMaster] getName]
+  set clk_pin [get_pins $lane/clk]
+  set at_clk [get_property $clk_pin arrival_max_rise]
+  set pairs {}
+  foreach size_a $trim_sizes {
+    foreach size_b $trim_sizes {
+      replace_cell [$first getName] $size_a
+      replace_cell [$second getName] $size_b
+      lappend pairs [list $size_a $size_b [expr {[get_property $clk_pin arrival_max_rise] - $at_clk}]]
     }
   }
-  set predicted [expr {$registers + [net_arrival $best] - [net_arrival $current]}]
-  puts $report [format "%s clk pin %.3f ns, middle of registers %+.3f ns, gate from %s to %s, predicted %+.3f ns" $lane \
-    [get_property [get_pins $lane/clk] arrival_max_rise] [expr {$registers - $aim}] [$current getName] [$best getName] [expr {$predicted - $aim}]]
-  if {$best ne $current} {
-    lappend lane_moves [list $pin $best]
+  replace_cell [$first getName] $first_size
+  replace_cell [$second getName] $second_size
+  if {abs([get_property $clk_pin arrival_max_rise] - $at_clk) > 1e-4} {
+    fail "clock balance: $lane clk arrival not restored after the trim trials"
   }
-  # TRIM
+  # The tap and pair nearest the aim; a change must gain 0.005 ns
+  set best [list $current $first_size $second_size 0.0]
+  set best_error [expr {abs($registers - $aim)}]
+  foreach net $ladder {
+    foreach pair $pairs {
+      lassign $pair size_a size_b change
+      set predicted [expr {$registers + [net_arrival $net] - [net_arrival $current] + $change}]
+      if {abs($predicted - $aim) < $best_error - 0.005} {
+        set best [list $net $size_a $size_b $change]
+        set best_error [expr {abs($predicted - $aim)}]
+      }
+    }
+  }
+  lassign $best net size_a size_b change
+  set predicted [expr {$registers + [net_arrival $net] - [net_arrival $current] + $change}]
+  puts $report [format "%s clk pin %.3f ns, middle of registers %+.3f ns, gate from %s to %s, trims %s %s to %s %s, predicted %+.3f ns" \
+    $lane $at_clk [expr {$registers - $aim}] [$current getName] [$net getName] \
+    $first_size $second_size $size_a $size_b [expr {$predicted - $aim}]]
+  if {$net ne $current} {
+    lappend lane_moves [list $pin $net]
+  }
+  lappend gate_sizes [list $first $size_a] [list $second $size_b]
+  if {!$balance_long_trims} {
+    puts $report [format "%s no repeater trim in this round, predicted %+.3f ns" $lane [expr {$predicted - $aim}]]
+    continue
+  }
+  if {abs($predicted - $aim) <= 0.015} {
+    puts $report [format "%s no repeater trim, predicted %+.3f ns" $lane [expr {$predicted - $aim}]]
+    continue
+  }
+  # REPEATER TRIM
   # The repeaters from the gate to the lane's driver, each tried at the
   # other sizes for the change of arrival at the lane's clk pin. The driver
   # itself is not tried, since its delay is where the view and flat timing
@@ -246,7 +320,9 @@ foreach lane [lsort [dict keys $lane_gates]] {
   foreach buffer $path {
     lappend path_pins [get_pins "[$buffer getName]/A"]
   }
-  set path [lrange $path 1 end]
+  set path [lmap buffer [lrange $path 1 end] {
+    expr {[string match clk_lane_trim* [$buffer getName]] ? [continue] : $buffer}
+  }]
   set before [get_property [get_pins $lane/clk] arrival_max_rise]
   set slew_before [path_slew $path_pins]
   set residual [expr {$predicted - $aim}]
@@ -277,7 +353,7 @@ foreach lane [lsort [dict keys $lane_gates]] {
     puts $report [format "%s trim %s from %s to %s, %+.3f ns, predicted %+.3f ns" $lane [$buffer getName] \
       [[$buffer getMaster] getName] $size $change [expr {$residual + $change}]]
   } else {
-    puts $report [format "%s no trim, predicted %+.3f ns" $lane $residual]
+    puts $report [format "%s no repeater trim, predicted %+.3f ns" $lane $residual]
   }
 }
 
@@ -434,9 +510,11 @@ foreach move $lane_moves {
   $pin disconnect
   $pin connect $net
 }
-foreach trim $lane_trims {
+foreach trim [concat $gate_sizes $lane_trims] {
   lassign $trim buffer size
-  replace_cell [$buffer getName] $size
+  if {[[$buffer getMaster] getName] ne $size} {
+    replace_cell [$buffer getName] $size
+  }
 }
 foreach move $gate_moves {
   lassign $move gate target gain earliest latest count
@@ -491,6 +569,6 @@ foreach move $moves {
     puts $report [format "%s delayed, flops %+.3f to %+.3f ns" $name [expr {$earliest - $aim}] [expr {$latest - $aim}]]
   }
 }
-puts $report "lane buffers trimmed [llength $lane_trims], unit gates moved up [llength $gate_moves], leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"
+puts $report "lane repeaters resized [llength $lane_trims], unit gates moved up [llength $gate_moves], leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"
 close $report
 puts "clock balance: [llength $moves] leaf moves, report in $balance_report"

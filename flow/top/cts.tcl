@@ -243,6 +243,104 @@ foreach {gate lane} $lane_gates {
     set driver [buffer_on -load_pins $load \
       -buffer_cell sg13g2_buf_8 -buffer_name [$lane getName]_clock_repeater -location [microns $point]]
   }
+  # GATE DRIVER AND TRIMS
+  # The gate drives two trim buffers and a fixed sg13g2_buf_16 beside it,
+  # and that buffer drives the wire to the first repeater. On closure run 8
+  # the gate itself drove that wire, about 294 um, and lane 1's gate stage
+  # moved by 0.05 ns between ECO rounds with no move of its own. The trims
+  # take the sizes that the clock balance of each ECO round chooses (see
+  # flow/top/clock_balance.tcl); every net that their sizes change is a few
+  # microns long, so the router does not lay a long net again after a trim.
+  set gate_driver [buffer_on -load_pins [get_pins [$driver getName]/A] \
+    -buffer_cell sg13g2_buf_16 -buffer_name [$lane getName]_clock_gate_driver -location [microns $root_location]]
+  set second [buffer_on -load_pins [get_pins [$gate_driver getName]/A] \
+    -buffer_cell sg13g2_buf_2 -buffer_name clk_lane_trim -net_name clk_lane_trim_net -location [microns $root_location]]
+  set first [buffer_on -load_pins [get_pins [$second getName]/A] \
+    -buffer_cell sg13g2_buf_2 -buffer_name clk_lane_trim -net_name clk_lane_trim_net -location [microns $root_location]]
+  if {[[[$gate findITerm GCLK] getNet] getName] ne [[[$first findITerm A] getNet] getName]} {
+    fail "[$gate getName] does not drive its first trim buffer"
+  }
+}
+
+# LANE GATE ENABLES
+# Placement put each lane gate beside its enable register, about 1,300 um
+# from the clock root, and the reset-open enable (SCE) of all four on the
+# leaves of the core reset's fanout tree there. Once the gates stand at the
+# root, those leaves stretch to them: on closure run 8 the second ECO
+# round's design repair laid lanes 1 and 3 at the end of a chain of ten
+# buffers that ran out to x = 3,400 um and back (4.4 ns of data path), and
+# the clock-gating check at SCE came to +0.26 ns at sign-off. So the SCE
+# pins of the lane gates leave that tree and take a line of their own from
+# the tree's logic driver: an sg13g2_buf_8 beside the gates and repeaters
+# every 400 um back to the driver.
+proc logic_source {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      fail "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+    }
+    if {![is_buffer [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+# A buffer left with no load goes, and so on up the tree.
+proc drop_unloaded {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set up [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $up
+  }
+}
+set enable_sources [dict create]
+foreach {gate lane} $lane_gates {
+  set iterm [$gate findITerm SCE]
+  dict lappend enable_sources [[logic_source $iterm] getName] $iterm
+}
+set enable_repeaters 0
+dict for {source iterms} $enable_sources {
+  set source_net [$block findNet $source]
+  foreach iterm $iterms {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $source_net
+    drop_unloaded $old
+  }
+  set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/SCE"}]
+  set driver [buffer_on -net [$source_net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+    -buffer_name lane_enable_driver -net_name lane_enable_net -location [microns $root_location]]
+  lassign [[[$source_net getFirstOutput] getInst] getLocation] source_x source_y
+  lassign $root_location root_x root_y
+  set length [expr {abs($source_x - $root_x) + abs($source_y - $root_y)}]
+  set step [expr {400 * $dbu}]
+  for {set distance $step} {$distance < $length - $step / 2} {incr distance $step} {
+    # Along y from the gates, then along x to the source
+    set rise [expr {abs($source_y - $root_y)}]
+    if {$distance <= $rise} {
+      set point [list $root_x [expr {$root_y + ($source_y > $root_y ? $distance : -$distance)}]]
+    } else {
+      set point [list [expr {$root_x + ($source_x > $root_x ? 1 : -1) * ($distance - $rise)}] $source_y]
+    }
+    set driver [buffer_on -load_pins [get_pins [$driver getName]/A] -buffer_cell sg13g2_buf_8 \
+      -buffer_name lane_enable_repeater -net_name lane_enable_net -location [microns $point]]
+    incr enable_repeaters
+  }
+  puts [format "lane gate SCE: %d pins on a line from %s, %.0f um, %d repeaters" [llength $iterms] \
+    $source [expr {double($length) / $dbu}] $enable_repeaters]
 }
 estimate_parasitics -placement
 

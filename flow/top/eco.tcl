@@ -119,6 +119,7 @@ if {$antenna_before > 0 && [dict size $flagged] == 0} {
 
 global_connect
 
+set balance_long_trims 1
 set balance_spef build/$level/drt/spef/${level}_slow_1p08V_125C.spef
 source flow/top/clock_balance.tcl
 

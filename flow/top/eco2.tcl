@@ -153,6 +153,7 @@ foreach inst [$block getInsts] {
   incr sram_buffers
 }
 
+set balance_long_trims 1
 set balance_spef build/$level/eco/spef/${level}_slow_1p08V_125C.spef
 source flow/top/clock_balance.tcl
 

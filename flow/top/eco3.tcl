@@ -133,6 +133,7 @@ global_route -start_incremental
 # stayed at -0.31 ns, for a core skew of 0.615 ns against 0.6 ns. So clk is
 # balanced once more here, on the second round's extraction, with the same
 # moves, ahead of this round's sizing, setup and hold steps.
+set balance_long_trims 0
 set balance_spef build/$level/eco2/spef/${level}_slow_1p08V_125C.spef
 source flow/top/clock_balance.tcl
 

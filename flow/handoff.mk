@@ -95,8 +95,9 @@ handoff-folder:
 # left out with HANDOFF_LEVELS=mud_lane.
 HANDOFF_CHECKS := $(HANDOFF)/checks
 
-# The final lane's views came within 1 ps of its netlist on every port but
-# rst_n, whose recovery the view gives 0.78 ns less slack at the slow corner.
+# Each side takes a port's worst path over every path group. Taken as the
+# first group's worst, the netlist side read rst_n by a recovery check while
+# the view's arc holds a setup check at an SRAM enable, up to 0.6 ns apart.
 HANDOFF_VIEW_TOLERANCE := 0.010
 HANDOFF_VIEW_PORTS := --port sum_valid --port sum_i[0] --port cfg_rdata[0] --port dec_valid --port dec_data[0] \
 	--port seq_start --port res_i[0] --port cfg_write --port dec_req

@@ -57,9 +57,9 @@ foreach port [concat $data_inputs [lmap port [all_outputs] {get_full_name $port}
   foreach delay {max min} {
     set direction [get_property [get_ports $port] direction]
     if {$direction eq "input"} {
-      set paths [find_timing_paths -from [get_ports $port] -path_delay $delay]
+      set paths [find_timing_paths -from [get_ports $port] -path_delay $delay -sort_by_slack]
     } else {
-      set paths [find_timing_paths -to [get_ports $port] -path_delay $delay]
+      set paths [find_timing_paths -to [get_ports $port] -path_delay $delay -sort_by_slack]
     }
     set slack none
     if {[llength $paths] > 0} {

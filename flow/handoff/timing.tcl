@@ -73,9 +73,9 @@ foreach port [get_ports *] {
   set slacks {}
   foreach delay {max min} {
     if {[get_property $port direction] eq "input"} {
-      set paths [find_timing_paths -from $port -path_delay $delay]
+      set paths [find_timing_paths -from $port -path_delay $delay -sort_by_slack]
     } else {
-      set paths [find_timing_paths -to $port -path_delay $delay]
+      set paths [find_timing_paths -to $port -path_delay $delay -sort_by_slack]
     }
     lappend slacks [expr {[llength $paths] > 0 ? [format %.4f [get_property [lindex $paths 0] slack]] : "none"}]
   }

@@ -270,18 +270,28 @@ foreach {gate lane} $lane_gates {
 # round's design repair laid lanes 1 and 3 at the end of a chain of ten
 # buffers that ran out to x = 3,400 um and back (4.4 ns of data path), and
 # the clock-gating check at SCE came to +0.26 ns at sign-off. So the SCE
-# pins of the lane gates leave that tree and take a line of their own from
-# the tree's logic driver: an sg13g2_buf_8 beside the gates and repeaters
-# every 400 um back to the driver.
-proc logic_source {iterm} {
+# pins of the lane gates leave their leaves and take a line of their own:
+# an sg13g2_buf_8 beside the gates, repeaters every 400 um, and an
+# sg13g2_buf_4 beside the driver of the lowest tree net that the four
+# gates share, which takes the line as one short load.
+#
+# The line hangs on that shared net and not on the tree's logic driver.
+# In a trial that hung it on the driver's output, the hold repair of the
+# global route stage found a load there to leave out, and put a delay cell
+# of 0.66 ns in front of the whole reset tree for the hold of the core
+# reset's synchronizer into axil_clk, which left the lanes' rst_n 0.4 to
+# 0.6 ns short of setup.
+proc source_nets {iterm} {
+  set nets {}
   set net [$iterm getNet]
   while {1} {
+    lappend nets $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       fail "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
     }
     if {![is_buffer [$driver getInst]]} {
-      return $net
+      return $nets
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
@@ -306,42 +316,60 @@ proc drop_unloaded {net} {
     set net $up
   }
 }
-set enable_sources [dict create]
+set enable_pins {}
+set chains {}
 foreach {gate lane} $lane_gates {
   set iterm [$gate findITerm SCE]
-  dict lappend enable_sources [[logic_source $iterm] getName] $iterm
+  lappend enable_pins $iterm
+  lappend chains [lmap net [source_nets $iterm] {$net getName}]
 }
-set enable_repeaters 0
-dict for {source iterms} $enable_sources {
-  set source_net [$block findNet $source]
-  foreach iterm $iterms {
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $source_net
-    drop_unloaded $old
-  }
-  set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/SCE"}]
-  set driver [buffer_on -net [$source_net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
-    -buffer_name lane_enable_driver -net_name lane_enable_net -location [microns $root_location]]
-  lassign [[[$source_net getFirstOutput] getInst] getLocation] source_x source_y
-  lassign $root_location root_x root_y
-  set length [expr {abs($source_x - $root_x) + abs($source_y - $root_y)}]
-  set step [expr {400 * $dbu}]
-  for {set distance $step} {$distance < $length - $step / 2} {incr distance $step} {
-    # Along y from the gates, then along x to the source
-    set rise [expr {abs($source_y - $root_y)}]
-    if {$distance <= $rise} {
-      set point [list $root_x [expr {$root_y + ($source_y > $root_y ? $distance : -$distance)}]]
-    } else {
-      set point [list [expr {$root_x + ($source_x > $root_x ? 1 : -1) * ($distance - $rise)}] $source_y]
+set shared ""
+foreach name [lindex $chains 0] {
+  set everywhere 1
+  foreach chain $chains {
+    if {$name ni $chain} {
+      set everywhere 0
     }
-    set driver [buffer_on -load_pins [get_pins [$driver getName]/A] -buffer_cell sg13g2_buf_8 \
-      -buffer_name lane_enable_repeater -net_name lane_enable_net -location [microns $point]]
-    incr enable_repeaters
   }
-  puts [format "lane gate SCE: %d pins on a line from %s, %.0f um, %d repeaters" [llength $iterms] \
-    $source [expr {double($length) / $dbu}] $enable_repeaters]
+  if {$everywhere} {
+    set shared $name
+    break
+  }
 }
+if {$shared eq ""} {
+  fail "the lane gates' SCE pins share no net of their tree"
+}
+set shared_net [$block findNet $shared]
+foreach iterm $enable_pins {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $shared_net
+  drop_unloaded $old
+}
+set pins [lmap iterm $enable_pins {get_pins "[[$iterm getInst] getName]/SCE"}]
+set driver [buffer_on -net $shared -load_pins $pins -buffer_cell sg13g2_buf_8 \
+  -buffer_name lane_enable_driver -net_name lane_enable_net -location [microns $root_location]]
+lassign [[[$shared_net getFirstOutput] getInst] getLocation] source_x source_y
+lassign $root_location root_x root_y
+set length [expr {abs($source_x - $root_x) + abs($source_y - $root_y)}]
+set step [expr {400 * $dbu}]
+set enable_repeaters 0
+for {set distance $step} {$distance < $length - $step / 2} {incr distance $step} {
+  # Along y from the gates, then along x to the source
+  set rise [expr {abs($source_y - $root_y)}]
+  if {$distance <= $rise} {
+    set point [list $root_x [expr {$root_y + ($source_y > $root_y ? $distance : -$distance)}]]
+  } else {
+    set point [list [expr {$root_x + ($source_x > $root_x ? 1 : -1) * ($distance - $rise)}] $source_y]
+  }
+  set driver [buffer_on -load_pins [get_pins [$driver getName]/A] -buffer_cell sg13g2_buf_8 \
+    -buffer_name lane_enable_repeater -net_name lane_enable_net -location [microns $point]]
+  incr enable_repeaters
+}
+buffer_on -load_pins [get_pins [$driver getName]/A] -buffer_cell sg13g2_buf_4 \
+  -buffer_name lane_enable_tap -net_name lane_enable_net -location [microns [list $source_x $source_y]]
+puts [format "lane gate SCE: %d pins on a line from %s (driven by %s), %.0f um, %d repeaters" [llength $enable_pins] \
+  $shared [[[$shared_net getFirstOutput] getInst] getName] [expr {double($length) / $dbu}] $enable_repeaters]
 estimate_parasitics -placement
 
 # LANE BALANCE
@@ -364,8 +392,16 @@ set top_mean [free_mean clk]
 puts [format "top flops %.3f ns, lane registers up to %.3f ns with the gates on the root" $top_mean $lane_at_root]
 # The SDC that is read again below counts its scan chains in a variable
 # named chain, so this count has a name of its own.
+# The chain is made long enough that the latest lane would come 0.25 ns
+# ahead of the top's flops with its gate on the root, about two taps, so
+# that the ECO rounds have taps on both sides. The tree stage's estimate
+# puts the lanes early against the extraction: in a trial with the gate
+# trims, the first ECO round found the lanes 0.12 to 0.39 ns late on the
+# four-buffer chain that the old rule (0.05 ns late) had built, and moved
+# two lane gates onto the root itself.
+set chain_room 0.25
 set delay_count 0
-while {$lane_at_root - $top_mean > 0.05} {
+while {$lane_at_root - $top_mean > -$chain_room} {
   if {$delay_count >= 40} {
     fail [format "40 buffers after the root leave the top's flops %.3f ns ahead of the lanes" [expr {$lane_at_root - $top_mean}]]
   }

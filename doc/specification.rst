@@ -335,7 +335,16 @@ against sign-off's 150 ps.
 In the top, a ``sg13g2_buf_16`` stands at each clock pin. The four lane
 gates stand beside the ``clk`` root, and each lane's ``clk`` pin has its
 own ``sg13g2_buf_16`` with ``sg13g2_buf_8`` repeaters every 400 um back to
-its gate. A lane's registers are clocked at its ``clk`` pin plus the mean
+its gate. Beside the gate, the gate drives two trim buffers in series
+(``clk_lane_trim``, ``sg13g2_buf_2`` as the tree stage puts them) and a
+fixed ``sg13g2_buf_16`` (``<lane>_clock_gate_driver``), which drives the
+wire to the first repeater. Until closure run 8 the gate, an
+``sg13g2_slgcp_1``, drove that wire itself, about 294 um, and lane 1's gate
+stage moved by 0.05 ns between two ECO rounds with no move of its own. The
+trims are the fine step of the lane balance below; every net whose load a
+trim's size changes is a few microns long. On closure run 8's placement
+the lanes read 0.152 ns earlier from the root with them at the tree stage
+(4.129 against 4.281 ns, placement estimates). A lane's registers are clocked at its ``clk`` pin plus the mean
 of the shortest and longest clock paths that its view gives, and the lane
 gate takes the tap at which that sum meets the top's flops. If the lanes
 come later than the top's flops even from the root, a chain of
@@ -353,6 +362,40 @@ the aim from every tap near it is driven from an earlier tree net up to
 1,200 um away, through an ``sg13g2_buf_8`` halfway along; this serves the
 held gates at the west end of the record store and the residual buffer,
 whose flops spread over 720 um and whose only near taps are late leaves.
+
+The reset-open enable (``SCE``) of the four lane gates takes a line of its
+own: an ``sg13g2_buf_8`` beside the gates, ``sg13g2_buf_8`` repeaters
+every 400 um, and an ``sg13g2_buf_4`` beside the driver of the lowest net
+of the core reset's fanout tree that the four gates share. Placement puts
+each lane gate beside its enable register, about 1,300 um from the clock
+root, and the gates' ``SCE`` pins on the leaves of that tree there. Once
+the tree stage had moved the gates to the root, those leaves stretched to
+them, and on closure run 8 the second ECO round's design repair laid the
+``SCE`` pins of lanes 1 and 3 at the end of ten buffers that ran out to
+x = 3,400 um and back, 4.4 ns of data path, against a capture clock at
+the gate about 3.6 ns before the launch at the reset synchronizer. The
+clock-gating check there came to +0.26 ns at sign-off, and any lane
+balance that moved a gate earlier on the chain spent it: a trial with two
+trim buffers ahead of the gate failed it by 0.053 ns.
+
+The line hangs on that shared net, not on the tree's logic driver. A trial
+on closure run 8's placement hung it on the driver's output. The hold
+repair of the global route stage then found a load to leave out there, and
+put a delay cell of 0.66 ns in front of the whole reset tree for the hold
+of the core reset's synchronizer into ``axil_clk``
+(``u_axil_regs.u_core_reset_view``). Behind it and an ``sg13g2_buf_1``
+that a later design repair added (1.31 ns), the lanes' ``rst_n`` came 0.4
+to 0.6 ns short of setup after the third ECO round. The gates' ``GATE`` pins
+are driven from their enable registers and had 3.17 ns of setup slack or
+more on closure run 8's extraction before any ECO.
+
+The chain after the root is made long enough that the latest lane would
+come 0.25 ns, about two taps, ahead of the top's flops with its gate on
+the root. The tree stage's estimate puts the lanes early against the
+extraction. In the same trial, whose chain had four buffers under the
+earlier rule (the latest lane at most 0.05 ns after the flops), the first
+ECO round found the lanes 0.12 to 0.39 ns late and moved two lane gates
+onto the root itself, so no earlier tap was left.
 
 The tree stage works on placement estimates, and the routed top reads
 differently. On the extraction of closure run 2, lane 2's registers came
@@ -378,12 +421,12 @@ leaves +0.30 ns late on closure run 7b):
   about 0.03 ns slow, and in closure run 7c lanes 0 and 3 came 0.036 to
   0.043 ns earlier in flat timing than that round's prediction from the
   view and the lane's latency alone, at -0.266 to +0.162 and -0.285 to
-  +0.144 ns about the aim. Since 14bdcbf, after the tap, one repeater on
-  the lane's clock path between the gate and the lane's driver takes the
-  size of ``sg13g2_buf_4``, ``_8`` or ``_16`` that brings the middle
-  nearest the aim, each size tried in STA on the round's extraction and
-  put back, where that gains more than 0.01 ns and no pin on the path gets
-  a slower slew than the path's slowest before; a tap is about 0.11 ns.
+  +0.144 ns about the aim. A tap is about 0.11 ns. Since 14bdcbf, after
+  the tap, one repeater on the lane's clock path between the gate and the
+  lane's driver takes the size of ``sg13g2_buf_4``, ``_8`` or ``_16`` that
+  brings the middle nearest the aim, each size tried in STA on the round's
+  extraction and put back, where that gains more than 0.01 ns and no pin
+  on the path gets a slower slew than the path's slowest before.
   Tried on closure run 7c's second-round database, the third round's
   balance predicted the four lanes at +0.005, +0.014, +0.011 and
   -0.007 ns. In closure run 8, the first clean run with it, the third
@@ -395,6 +438,18 @@ leaves +0.30 ns late on closure run 7b):
   980 um before lane 0's), which the router lays again after the trial
   that timed the resize on the old wires. Lanes 0 and 3 then missed the
   window by 0.009 and 0.013 ns at the slow corner.
+
+  So the tap is now chosen together with the sizes of the gate's two trim
+  buffers: every pair of ``sg13g2_buf_1`` to ``_16`` is tried in STA on the
+  round's extraction for the change at the lane's ``clk`` pin and put
+  back, and the tap and pair whose prediction lies nearest the aim are
+  taken where they gain at least 0.005 ns. On closure run 8's second-round
+  database one buffer ahead of the gate (on a trial) took 0.097 to 0.126 ns at the slow
+  corner, so a pair spans about 0.06 ns and a tap and a pair reach within
+  about 0.03 ns of any point of the chain. The first two rounds still
+  resize one repeater where the middle is then predicted more than
+  0.015 ns off, since the next round measures it again; the third round
+  resizes none.
 * A leaf net whose flops come more than 0.20 ns late loses its delay
   buffer, or its driver moves one or two levels up the tree where the net
   above has room under the fanout limit of eight. Where no level has room,

@@ -229,9 +229,13 @@ proc end_object {name} {
 }
 # The worst path to an endpoint as the stages after its startpoint: cell,
 # master, fanout, load in fF and stage delay in ns, from the timing report.
+# The report is sorted by slack over every path group. Unsorted, it led
+# with the first group's path, and for a lane's rst_n that is the path
+# from the rst_n port under its max_delay, so the step sized that path's
+# cells while the reset synchronizer's path stayed 0.4 to 0.6 ns short.
 proc path_stages {end_name} {
   sta::redirect_string_begin
-  report_checks -path_delay max -to [end_object $end_name] -fields {fanout cap slew} -digits 4
+  report_checks -path_delay max -to [end_object $end_name] -sort_by_slack -fields {fanout cap slew} -digits 4
   set text [sta::redirect_string_end]
   if {![regexp {Startpoint: (\S+)} $text -> start]} {
     fail "no startpoint in the path report to $end_name"

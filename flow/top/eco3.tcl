@@ -306,6 +306,95 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
+# DETOURS
+# Where a listed endpoint is still under the margin, a buffer on its worst
+# path that stands within 30 um of an earlier driver of the same signal on
+# that path (only buffers between them) takes its input from that driver's
+# net, the earliest such driver first. A change stays if the endpoint
+# gains 0.1 ns. On the trial of 3c272b8 the design repair of the earlier
+# stages had laid the lanes' rst_n from fanout4903 through four buffers
+# (1.66 ns) that ran away and came back to fanout4902, 4 um beside it, and
+# the lanes' rst_n stayed 0.40 to 0.61 ns short after the sizing above.
+proc path_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    fail "path report names $name, which the database lacks"
+  }
+  return $inst
+}
+# A buffer left with no load goes, and so on up the path.
+proc drop_unloaded {net} {
+  set count 0
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $count
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return $count
+    }
+    set inst [$driver getInst]
+    set up [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr count
+    set net $up
+  }
+  return $count
+}
+set shortcuts 0
+foreach end_name $setup_listed {
+  set before [get_property [end_object $end_name] slack_max]
+  if {$before >= $setup_margin} {
+    continue
+  }
+  set stages [path_stages $end_name]
+  for {set index 2} {$index < [llength $stages]} {incr index} {
+    if {![string match sg13g2_buf_* [lindex $stages $index 1]]} {
+      continue
+    }
+    set inst [path_inst [lindex $stages $index 0]]
+    lassign [$inst getLocation] x y
+    set source ""
+    for {set earlier [expr {$index - 2}]} {$earlier >= 0} {incr earlier -1} {
+      if {![string match sg13g2_buf_* [lindex $stages [expr {$earlier + 1}] 1]]} {
+        break
+      }
+      set candidate [path_inst [lindex $stages $earlier 0]]
+      lassign [$candidate getLocation] source_x source_y
+      if {abs($source_x - $x) + abs($source_y - $y) <= 30 * $dbu} {
+        set source $candidate
+      }
+    }
+    if {$source eq ""} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set old_net [$input getNet]
+    set new_net [output_net $source]
+    $input disconnect
+    $input connect $new_net
+    set after [get_property [end_object $end_name] slack_max]
+    if {$after < $before + 0.1} {
+      $input disconnect
+      $input connect $old_net
+      continue
+    }
+    set dropped [drop_unloaded $old_net]
+    puts [format "eco3: detour at %s (%.3f ns): %s takes its input from %s, %.3f ns, %d buffers left without load removed" \
+      $end_name $before [$inst getName] [$source getName] $after $dropped]
+    incr shortcuts
+    break
+  }
+}
+puts "eco3: $shortcuts detours cut"
+
 set setup_left {}
 foreach end_name $setup_listed {
   set after [get_property [end_object $end_name] slack_max]
@@ -432,6 +521,7 @@ puts $channel "drivers sized up $resized"
 puts $channel "delay cells $delay_cells"
 puts $channel "setup drivers sized up $setup_sized"
 puts $channel "setup endpoints left under margin [llength $setup_left]"
+puts $channel "setup detours cut $shortcuts"
 puts $channel "nets routed again $touched"
 puts $channel "antenna rounds $rounds"
 puts $channel "diodes beside pins $::pin_diodes"

@@ -46,6 +46,12 @@
 # +0.42 to +0.77 ns late in the final database (core skew 1.116 ns).
 source flow/clock_taps.tcl
 set balance_limit 0.20
+# The last round delays a leaf from 0.15 ns early. On the trial of
+# c75af2f, a leaf of the residual buffer that the third round read inside
+# 0.20 ns came 0.257 ns early in the final database.
+if {![info exists balance_early]} {
+  set balance_early $balance_limit
+}
 set balance_report $reports/clock_balance.rpt
 
 # LANE ARRIVALS
@@ -501,7 +507,7 @@ dict for {name arrivals} $leaves {
     } else {
       puts $report [format "%s late %+.3f ns, no level up with room that keeps its flops on time, no move" $name [expr {$latest - $aim}]]
     }
-  } elseif {$earliest < $aim - $balance_limit && $latest + 0.15 < $aim + $balance_limit} {
+  } elseif {$earliest < $aim - $balance_early && $latest + 0.15 < $aim + $balance_limit} {
     lappend moves [list delay $driver 0.15 $earliest $latest]
   }
 }

@@ -134,6 +134,7 @@ global_route -start_incremental
 # balanced once more here, on the second round's extraction, with the same
 # moves, ahead of this round's sizing, setup and hold steps.
 set balance_long_trims 0
+set balance_early 0.15
 set balance_spef build/$level/eco2/spef/${level}_slow_1p08V_125C.spef
 source flow/top/clock_balance.tcl
 

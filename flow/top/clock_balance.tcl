@@ -46,9 +46,10 @@
 # +0.42 to +0.77 ns late in the final database (core skew 1.116 ns).
 source flow/clock_taps.tcl
 set balance_limit 0.20
-# The last round delays a leaf from 0.15 ns early. On the trial of
-# c75af2f, a leaf of the residual buffer that the third round read inside
-# 0.20 ns came 0.257 ns early in the final database.
+# The last round delays a leaf from 0.15 ns early, with two buffers where
+# one leaves it 0.15 ns early. On the trials of c75af2f and 3ef97f9, a
+# leaf of the residual buffer that the third round read at -0.378 ns got
+# one buffer and came 0.257 and 0.261 ns early in the final database.
 if {![info exists balance_early]} {
   set balance_early $balance_limit
 }
@@ -508,7 +509,12 @@ dict for {name arrivals} $leaves {
       puts $report [format "%s late %+.3f ns, no level up with room that keeps its flops on time, no move" $name [expr {$latest - $aim}]]
     }
   } elseif {$earliest < $aim - $balance_early && $latest + 0.15 < $aim + $balance_limit} {
-    lappend moves [list delay $driver 0.15 $earliest $latest]
+    # In the last round a leaf still 0.15 ns early after one buffer gets two
+    set count 1
+    if {$balance_early < $balance_limit && $earliest + 0.15 < $aim - $balance_early && $latest + 0.30 < $aim + $balance_limit} {
+      set count 2
+    }
+    lappend moves [list delay $driver 0.15 $earliest $latest $count]
   }
 }
 foreach move $lane_moves {
@@ -569,10 +575,13 @@ foreach move $moves {
         lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
     }
-    buffer_on -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_4 \
-      -buffer_name clk_balance_delay -net_name clk_balance_net -location [microns [$driver getLocation]]
+    for {set step 0} {$step < $target} {incr step} {
+      set delay [buffer_on -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+        -buffer_name clk_balance_delay -net_name clk_balance_net -location [microns [$driver getLocation]]]
+      set net [output_net $delay]
+    }
     incr delayed
-    puts $report [format "%s delayed, flops %+.3f to %+.3f ns" $name [expr {$earliest - $aim}] [expr {$latest - $aim}]]
+    puts $report [format "%s delayed by %d buffers, flops %+.3f to %+.3f ns" $name $target [expr {$earliest - $aim}] [expr {$latest - $aim}]]
   }
 }
 puts $report "lane repeaters resized [llength $lane_trims], unit gates moved up [llength $gate_moves], leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"

@@ -457,8 +457,11 @@ leaves +0.30 ns late on closure run 7b):
   size stronger instead (``sg13g2_buf_8`` to ``sg13g2_buf_16``), and their
   flops came 0.17 ns later, to +0.42 ns, because each drives two to five
   flops at the end of a 340 um wire whose delay the larger input grows.
-* A leaf net whose flops come more than 0.20 ns early gets an
-  ``sg13g2_buf_4`` in front of them.
+* A leaf net whose flops come more than 0.20 ns early (0.15 ns in the
+  third round) gets an ``sg13g2_buf_4`` in front of them, where its latest
+  flop stays inside the limit. In the trial above, a leaf of the residual
+  buffer that the third round had read inside 0.20 ns came 0.257 ns early
+  in the final database, 0.007 ns outside the window.
 * A unit clock gate whose flops all come after the aim, the latest more
   than 0.20 ns, moves its ``CLK`` pin one or two buffer levels up the tree
   (the gain of a level is the arrival step across its buffer), while its
@@ -539,6 +542,22 @@ that a stronger driver brought under its hold margin. Tried on closure run
 on nine sized cells (timed on the same extraction, before the round's
 routing), and the round routed clean. The figures are held in the margin
 table's script, which names them in its report.
+
+The worst path to a listed endpoint is taken over every path group. Taken
+as the first group's path, it was, for a lane's ``rst_n``, the path from
+the ``rst_n`` port under its ``max_delay``, so the step sized that path's
+cells while the reset synchronizer's path stayed short. Where an endpoint
+is still under the margin after the sizing, a buffer on its worst path that
+stands within 30 um of an earlier driver of the same signal on that path,
+with only buffers between them, takes its input from the earliest such
+driver, where the endpoint gains at least 0.1 ns, and any buffer left
+without load is removed. In a trial on closure run 8's placement, the
+design repair of the global route stage had split the core reset's tree
+below ``fanout4903``, and the lanes' ``rst_n`` ran through four buffers
+(1.66 ns) out and back to ``fanout4902``, 4 um beside ``fanout4903``. They
+stayed 0.40 to 0.61 ns short after the sizing, and read +1.28 to +1.45 ns
+at the slow corner on the final extraction once the step had cut the
+detour.
 
 Placement, the clock tree and global route estimate wires with a table of
 layer resistance and capacitance fitted on this block's own extraction, one

@@ -459,9 +459,11 @@ leaves +0.30 ns late on closure run 7b):
   flops at the end of a 340 um wire whose delay the larger input grows.
 * A leaf net whose flops come more than 0.20 ns early (0.15 ns in the
   third round) gets an ``sg13g2_buf_4`` in front of them, where its latest
-  flop stays inside the limit. In the trial above, a leaf of the residual
-  buffer that the third round had read inside 0.20 ns came 0.257 ns early
-  in the final database, 0.007 ns outside the window.
+  flop stays inside the limit, and in the third round two where one would
+  leave it 0.15 ns early. In the trials above, a leaf of the residual
+  buffer that the third round read at -0.378 ns got one buffer and came
+  0.257 ns early in the final database, the one register outside the
+  top's window.
 * A unit clock gate whose flops all come after the aim, the latest more
   than 0.20 ns, moves its ``CLK`` pin one or two buffer levels up the tree
   (the gain of a level is the arrival step across its buffer), while its

@@ -207,7 +207,7 @@ These cases were read against the closure plan after the first full pass.
        0.10 ns left for the views' latency moving against the top's wires.
      - ``make flat-timing`` at the slow and fast corner, with the window
        of each lane and of the top.
-     - open: flat timing on closure run 2 gives 0.800 ns at the slow corner (top registers -0.252 to +0.507 ns and lane 2 +0.094 to +0.460 ns around the aim) and 0.274 ns at the fast corner, where the window passes (``runs/closure_run_2.rst``)
+     - passes on closure run 9: core skew 0.466 ns at the slow corner and 0.222 ns fast, every window inside 0.25 ns at both corners (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns at slow, ``runs/closure_run_9.rst``); closure run 2 had read 0.800 ns
    * - C2
      - high
      - Opening every core gate in reset would include the ``axil_clk``
@@ -232,7 +232,7 @@ These cases were read against the closure plan after the first full pass.
        extraction's worst endpoints together, and reports apart the
        endpoints whose paths a later repair changed.
      - ``make margin-table`` on three full runs.
-     - table written and run on one of three runs, which fails (``runs/margins/closure_run_1.txt``)
+     - open: fails on closure runs 7, 8 and 9 at both levels (``runs/margins/closure_run_9.txt``: top setup step from global route to extraction -0.969 ns, hold -1.324 ns at placement); causes read and listed in ``signoff/pending``
    * - C4
      - medium
      - One RC table for every corner against corner-scaled extraction
@@ -241,7 +241,7 @@ These cases were read against the closure plan after the first full pass.
      - A value per layer and corner (``set_layer_rc -corner``), each
        corner compared with its own SPEF.
      - ``make rc-fit`` at every corner of both routed levels.
-     - table per layer and corner in place and compared per corner; the corners now read alike; on closure run 2 Metal2 to Metal4 pass at both levels and Metal5 at the lane, while Metal1 at both levels and Metal5 at the top (-30.4%) fail (``runs/rc_fit/closure_run_2``)
+     - passes on closure runs 8 and 9: every layer of both levels within 2.3% at every corner (``runs/rc_fit/closure_run_9``); closure run 2 had failed on Metal1 and the top's Metal5
    * - C5
      - medium
      - The measured critical path alone took about four hours, so a clean
@@ -251,4 +251,4 @@ These cases were read against the closure plan after the first full pass.
        lane's views after its clock tree, the lane's sign-off runs beside
        the top's ECO rounds, and the own checks beside the top's sign-off.
      - Wall time of each clean ``make signoff`` in ``runs/``.
-     - open: closure run 2 started ``make signoff`` on an empty build but was stopped and restarted four times; its steps add up to about two hours without the stops (``runs/closure_run_2.rst``)
+     - clean runs take 2 h 14 min to 2 h 18 min to both sign-offs and 2 h 42 to 2 h 44 min with the own checks (closure runs 7 and 8); closure run 9, beside trials, 2 h 31 min to both sign-offs

@@ -363,8 +363,12 @@ typ_1p20V_25C   7.174   7.673   0.500 ns
 fast_1p32V_m40C 7.710   8.094   0.384 ns
 =============== ======= ======= ========
 
-The view is pessimistic there, and that port fails the check until the view
-models it closer. The lef, netlist and spef checks pass on the lane, and
+That gap came from the check and not from the view. The netlist side took
+the first path group's worst path from ``rst_n``, a recovery check, while
+the view's arc holds the worst check over every group, a setup check at an
+SRAM enable in engine 0. Since 615993c both sides take the worst path over
+every group, and on the views of closure runs 8 and 9 every port agrees
+within 0.01 ns at every corner. The lef, netlist and spef checks pass on the lane, and
 every fault case fails as it must. The top's part of the folder and of the
 checks has not run, because the top's final database was not yet built.
 
@@ -388,8 +392,9 @@ stage margins    the top's global-route setup is 2.9 ns pessimistic against extr
                  0.05 ns at both levels (``runs/margins/closure_run_3.txt``)
 layer RC fit     Metal1 at both levels and the top's Metal5 (-30.3%) lie outside 10%; Metal2 to Metal4
                  pass at both levels
-lane view        the lane's Liberty reads ``rst_n`` recovery 0.18 to 0.21 ns worse than the netlist with SPEF,
-                 a pessimistic view; every other port, the LEF, netlists and SPEFs match
+lane view        the check read the lane's ``rst_n`` 0.18 to 0.21 ns worse in the Liberty view than in the
+                 netlist with SPEF; every other port, the LEF, netlists and SPEFs match (the gap was the
+                 check's own reading, corrected in 615993c)
 model            4 of 19 model tests fail: three stages do not separate 32 users of comparable amplitude
 ================ ==========================================================================================
 

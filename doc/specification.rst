@@ -449,7 +449,10 @@ leaves +0.30 ns late on closure run 7b):
   about 0.03 ns of any point of the chain. The first two rounds still
   resize one repeater where the middle is then predicted more than
   0.015 ns off, since the next round measures it again; the third round
-  resizes none.
+  resizes none. In closure run 9 the third round predicted the four
+  middles within 0.008 ns of its aim, flat timing put them at -0.022,
+  -0.003, +0.016 and -0.022 ns about the final aim, and every lane's
+  window passed (-0.237 to +0.230 ns at the slow corner).
 * A leaf net whose flops come more than 0.20 ns late loses its delay
   buffer, or its driver moves one or two levels up the tree where the net
   above has room under the fanout limit of eight. Where no level has room,

@@ -110,3 +110,7 @@ mud_lane_eco_15,2026-12-25,14bdcbf,mud_lane,eco and final (closure run 8; clean 
 mud_top_eco3_12,2026-12-25,14bdcbf,mud,eco to final (closure run 8; lanes balanced by the middle of their flat-timed registers with a repeater trim; round 3 sized 13 drivers on its setup step and placed 44 hold delay cells),see signoff,see signoff,see signoff,0,0,not recorded
 mud_lane_signoff_14,2026-12-25,14bdcbf,mud_lane,signoff (closure run 8; SIGNOFF PASS: 29 passed; figures equal to mud_lane_signoff_13; record),0.119,0.00,0.052,0,0,not recorded
 mud_top_signoff_12,2026-12-25,14bdcbf,mud,signoff (closure run 8; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.081,0.00,0.055,0,0,not recorded
+mud_lane_eco_16,2026-12-25,6fd61bc,mud_lane,eco and final (closure run 9; empty build; lane inputs unchanged since closure run 8),see signoff,not run,see signoff,0,0,not recorded
+mud_top_eco3_13,2026-12-25,319ff0a,mud,eco to final (closure run 9; empty build at 6fd61bc with the ECO scripts of 319ff0a from round 2 on; lane gate trims sized with the tap; round 3 cut 2 detours on its setup step and delayed 25 leaves),see signoff,see signoff,see signoff,0,0,not recorded
+mud_lane_signoff_15,2026-12-25,6fd61bc,mud_lane,signoff (closure run 9; SIGNOFF PASS: 29 passed; figures equal to mud_lane_signoff_14; record),0.119,0.00,0.052,0,0,not recorded
+mud_top_signoff_13,2026-12-25,319ff0a,mud,signoff (closure run 9; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.122,0.00,0.049,0,0,not recorded

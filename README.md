@@ -26,13 +26,14 @@ item. Of the project's own checks, flat timing (core skew 0.800 ns against
 with its figure, cause and attempts in `signoff/pending` and below.
 
 The table below gives release 1.0's figures. Main has moved on since
-(section After release 1.0): closure run 8 at 14bdcbf, the latest clean
-`make signoff` from an empty build, ends the lane SIGNOFF PASS
-(`mud_lane_signoff_14`) and the top SIGNOFF OPEN (`mud_top_signoff_12`, 29
-checks passed) on the open mutant score alone; of the own checks, the
-margin table fails there, and flat timing fails on two lanes' register
-windows alone (by 0.009 and 0.013 ns), with core skew passing at
-0.522 ns.
+(section After release 1.0). Closure run 9 (`runs/closure_run_9.rst`), a
+`make signoff` from an empty build at 6fd61bc whose work tree moved to
+319ff0a before the top's second ECO round (only the ECO scripts changed),
+ends the lane SIGNOFF PASS (`mud_lane_signoff_15`) and the top SIGNOFF OPEN
+(`mud_top_signoff_13`, 29 checks passed) on the open mutant score alone.
+Of the own checks, flat timing now passes (core skew 0.466 ns at the slow
+corner, every register window inside 0.25 ns), and the margin table alone
+fails.
 
 ## Targets and results
 
@@ -105,8 +106,10 @@ mutant score alone.
 - RC fit: Metal1 at both levels and the top's Metal5 (-30.3%) lie outside
   10%, because the table keeps the kit's Metal1 capacitance and one value
   cannot fit Metal5 at both levels.
-- The lane's Liberty view is 0.18 to 0.21 ns pessimistic on `rst_n`
-  recovery against its netlist with SPEF. Every other view check passes.
+- The view check read the lane's `rst_n` 0.18 to 0.21 ns worse in the
+  Liberty view than in its netlist with SPEF. Every other view check
+  passes. The gap was later found in the check itself, which read a
+  different path group on each side (corrected in 615993c).
 - Four model tests fail, because three stages do not separate 32 users of
   comparable amplitude (`doc/model.rst`).
 
@@ -120,28 +123,40 @@ and was not repeated in that clone.
 
 ## After release 1.0
 
-Five further full runs were made on main, each recorded in `runs/`. None
-is a release. The table gives closure runs 5 to 8; closure run 4 is in
+Six further full runs were made on main, each recorded in `runs/`. None
+is a release. The table gives closure runs 5 to 9; closure run 4 is in
 `runs/closure_run_4.rst`.
 
-| figure | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) | closure run 8 (14bdcbf) |
-|---|---|---|---|---|
-| how it ran | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks | clean `RECORD=1 make signoff`, 2 h 18 min to both sign-offs, 2 h 44 min with the own checks |
-| lane sign-off | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_14`), 29 passed, the figures of closure run 7; IR 0.071% / 0.074% |
-| top sign-off | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_12`), 29 passed, open: mutants; setup +0.081 ns, hold +0.055 ns; IR 0.102% / 0.080%; 308.15 mW |
-| core skew at slow (flat timing) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns at the enable of an SRAM in lane 2 | 0.522 ns (0.193 ns fast), setup +0.081 ns, hold +0.161 ns; fails on the windows of lanes 0 (+0.259 ns) and 3 (-0.263 ns) against 0.25 ns |
-| margin table | third run with its own layouts; fails, top global route to extraction -2.041 ns setup | no result | fails; top global route to extraction -0.661 ns setup (`runs/margins/closure_run_7.txt`) | fails; top global route to extraction -0.848 ns setup, hold -1.080 ns at placement (`runs/margins/closure_run_8.txt`) |
-| RC fit | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) | no result | table per level: every lane layer and the top's Metal2 to Metal5 within 2.3%; the top's TopMetal1 (one net) -22.3% at slow, -14.1% typical | passes: every layer of both levels within 2.3% at every corner; no TopMetal1 net over 100 um at the top |
-| idle power | 6.1%, 95.6% of pins active | no result | 6.2% (23.3 of 377.9 mW), 95.5% of pins active | 6.2% (23.3 of 377.8 mW), 95.5% of pins active |
+| figure | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) | closure run 8 (14bdcbf) | closure run 9 (6fd61bc→319ff0a) |
+|---|---|---|---|---|---|
+| how it ran | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks | clean `RECORD=1 make signoff`, 2 h 18 min to both sign-offs, 2 h 44 min with the own checks | empty build at 6fd61bc; work tree moved to c75af2f, 3ef97f9 and 319ff0a, each ahead of the ECO stages that read the changed ECO scripts (ECO rounds 2 and 3 at 319ff0a); beside trials; 2 h 31 min to both sign-offs |
+| lane sign-off | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_14`), 29 passed, the figures of closure run 7; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_15`), 29 passed, the figures of closure run 8 |
+| top sign-off | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_12`), 29 passed, open: mutants; setup +0.081 ns, hold +0.055 ns; IR 0.102% / 0.080%; 308.15 mW | SIGNOFF OPEN (`mud_top_signoff_13`), 29 passed, open: mutants; setup +0.122 ns, hold +0.049 ns; IR 0.092% / 0.078%; 308.25 mW |
+| core skew at slow (flat timing) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns at the enable of an SRAM in lane 2 | 0.522 ns (0.193 ns fast), setup +0.081 ns, hold +0.161 ns; fails on the windows of lanes 0 (+0.259 ns) and 3 (-0.263 ns) against 0.25 ns | **passes**: 0.466 ns (0.222 ns fast), every register window inside 0.25 ns (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns), setup +0.122 ns, hold +0.187 ns |
+| margin table | third run with its own layouts; fails, top global route to extraction -2.041 ns setup | no result | fails; top global route to extraction -0.661 ns setup (`runs/margins/closure_run_7.txt`) | fails; top global route to extraction -0.848 ns setup, hold -1.080 ns at placement (`runs/margins/closure_run_8.txt`) | fails; top global route to extraction -0.969 ns setup, hold -1.324 ns at placement (`runs/margins/closure_run_9.txt`) |
+| RC fit | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) | no result | table per level: every lane layer and the top's Metal2 to Metal5 within 2.3%; the top's TopMetal1 (one net) -22.3% at slow, -14.1% typical | passes: every layer of both levels within 2.3% at every corner; no TopMetal1 net over 100 um at the top | passes: every layer of both levels within 2.3% at every corner; the top's one TopMetal1 net +1.5% |
+| idle power | 6.1%, 95.6% of pins active | no result | 6.2% (23.3 of 377.9 mW), 95.5% of pins active | 6.2% (23.3 of 377.8 mW), 95.5% of pins active | 6.2% (23.4 of 377.9 mW), 95.5% of pins active |
 
-Layouts of closure run 8: `runs/pictures/mud_top_final_8.png`,
-`runs/pictures/mud_lane_final_8.png`, and the top's clock tree
-`runs/pictures/mud_clock_tree_8.png` (closure run 7's beside them with the
-suffix `_7`).
+Layouts of closure run 9: `runs/pictures/mud_top_final_9.png`,
+`runs/pictures/mud_lane_final_9.png`, and the top's clock tree
+`runs/pictures/mud_clock_tree_9.png` (closure runs 7 and 8 beside them with
+the suffixes `_7` and `_8`).
 
-![Routed top, closure run 8](runs/pictures/mud_top_final_8.png)
+![Routed top, closure run 9](runs/pictures/mud_top_final_9.png)
 
-![Routed lane, closure run 8](runs/pictures/mud_lane_final_8.png)
+![Routed lane, closure run 9](runs/pictures/mud_lane_final_9.png)
+
+Closure run 9 (`runs/closure_run_9.rst`) is the first full run of the lane
+gate trims: each lane gate drives two trim buffers and a fixed
+`sg13g2_buf_16` beside it, and each ECO round takes the tap and the pair of
+trim sizes that bring the lane's registers nearest the aim, so that no long
+net is laid again for a lane's balance (specification, section Clock
+trees). The lane gates' `SCE` pins take a line of their own off the core
+reset's tree, the delay chain leaves the lanes room toward the root, and
+the third ECO round cuts a detour that design repair had laid in the reset
+tree and gives a leaf still 0.15 ns early a second delay buffer. Every
+register window passes and flat timing passes. The run's history and the
+trials behind each change are in its record.
 
 Closure run 7b (`runs/closure_run_7b.rst`) is not a clean run: the top's
 three ECO rounds, final stage, sign-off and flat timing ran again on a copy

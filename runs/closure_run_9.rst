@@ -30,6 +30,11 @@ stopped in the top's first ECO round at 09:43, and the second, at 3c272b8
 (09:46:36), in the top's clock tree stage at 10:18, each when a trial
 showed the lanes' ``rst_n`` short of setup. Their builds were emptied.
 
+The own checks ended at 13:18:26 UTC, 10,759 s (2 h 59 min) after the
+start; ``make signoff`` ended with exit status 1 because the margin table
+failed. Both sign-off runs had ended at 12:50:32 UTC, 2 h 31 min after the
+start.
+
 Steps
 -----
 
@@ -148,8 +153,7 @@ rc-fit         PASS (``runs/rc_fit/closure_run_9``): the lane's Metal1 to
                corner. The fault case is caught
 idle-power     PASS: 23.4 mW idle against 377.9 mW under load (6.2%),
                932,591 of 976,263 pins active in the idle window
-               (95.5%); its fault case ran after this record was
-               written
+               (95.5%); the fault case is caught
 ============== ========================================================
 
 ``make handoff-folder`` and ``make check-handoff`` were then run on this

@@ -262,25 +262,25 @@ rc-fit:
 	if [ $$status -eq 0 ]; then echo "rc-fit: PASS, every layer within 10% at every corner of $(RC_FIT_LEVELS)"; \
 	else echo "rc-fit: FAIL, see the reports in $(RC_FIT)"; exit 1; fi
 
-# Metal3 gets 30% more capacitance at the slow corner in a copy of the
-# lane's layer RC, against the estimate with the flow's own. Metal3 must
-# fail.
+# Metal3 gets 30% more capacitance and 30% more resistance at the slow
+# corner in a copy of the lane's layer RC, against the estimate with the
+# flow's own. Metal3 must fail in both tables.
 rc-fit-fault:
 	@rm -rf $(RC_FIT)_fault && mkdir -p $(RC_FIT)_fault
 	@test -f $(RC_FIT_RC_mud_lane) || { echo "rc-fit-fault: FAIL, no $(RC_FIT_RC_mud_lane)"; exit 1; }
-	@awk '/^set_layer_rc -corner slow_1p08V_125C -layer Metal3 / { for (i = 1; i < NF; i++) if ($$i == "-capacitance") { $$(i + 1) = $$(i + 1) * 1.3; found = 1 } } \
-	  { print } END { exit !found }' $(RC_FIT_RC_mud_lane) > $(RC_FIT)_fault/rc.tcl \
-	  || { echo "rc-fit-fault: FAIL, no slow Metal3 capacitance in $(RC_FIT_RC_mud_lane)"; exit 1; }
+	@awk '/^set_layer_rc -corner slow_1p08V_125C -layer Metal3 / { for (i = 1; i < NF; i++) if ($$i == "-capacitance" || $$i == "-resistance") { $$(i + 1) = $$(i + 1) * 1.3; found++ } } \
+	  { print } END { exit found != 2 }' $(RC_FIT_RC_mud_lane) > $(RC_FIT)_fault/rc.tcl \
+	  || { echo "rc-fit-fault: FAIL, no slow Metal3 capacitance and resistance in $(RC_FIT_RC_mud_lane)"; exit 1; }
 	@$(call rc_estimate,$(RC_FIT)_fault/reference,mud_lane,slow_1p08V_125C,$(RC_FIT_ESTIMATE_DB_mud_lane),$(RC_FIT_RC_mud_lane)) || exit 1
 	@$(call rc_estimate,$(RC_FIT)_fault/scaled,mud_lane,slow_1p08V_125C,$(RC_FIT_ESTIMATE_DB_mud_lane),$(RC_FIT)_fault/rc.tcl) || exit 1
 	@if $(PYTHON) scripts/rc_fit.py $(RC_FIT)_fault/report.txt --level mud_lane --corner slow_1p08V_125C \
 	  --estimate $(RC_FIT)_fault/scaled/estimate.spef --reference $(RC_FIT)_fault/reference/estimate.spef \
 	  --lengths $(RC_FIT)_fault/scaled/lengths.txt > $(RC_FIT)_fault/check.log 2>&1; then \
 	  cat $(RC_FIT)_fault/check.log; echo "rc-fit-fault: the Metal3 error was not caught"; exit 1; fi
-	@grep -Eq "^Metal3 +[0-9]+ +\+[0-9.]+% +[0-9.]+% +10% +FAIL$$" $(RC_FIT)_fault/check.log || { \
+	@test "$$(grep -Ec "^Metal3 +[0-9]+ +\+[0-9.]+% +[0-9.]+% +10% +FAIL$$" $(RC_FIT)_fault/check.log)" = 2 || { \
 	  cat $(RC_FIT)_fault/check.log; echo "rc-fit-fault: the check failed for another reason"; exit 1; }
 	@cat $(RC_FIT)_fault/check.log
-	@echo "rc-fit-fault: Metal3 capacitance error caught"
+	@echo "rc-fit-fault: Metal3 capacitance and resistance errors caught"
 
 # IDLE POWER
 # The workload run of the top-level bench, on the netlists of both levels

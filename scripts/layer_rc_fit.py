@@ -109,11 +109,14 @@ def read_table(path):
 
 
 def read_report(path):
-    """Level, corner, layer errors and wire table of one rc-fit report."""
-    corner, level, errors, wire, columns = None, None, {}, {}, None
+    """Level, corner, and the layer errors and wire tables of capacitance and
+    of resistance of one rc-fit report. A report from before resistance was
+    compared has empty resistance tables."""
+    corner, level, table, columns = None, None, None, None
+    tables = {"layer": {}, "wire": {}, "resistance": {}, "rwire": {}, "rkind": {}}
     for line in read_lines(path):
         fields = line.split()
-        if not fields or fields[0].startswith("#") or fields[0] == "layer":
+        if not fields or fields[0].startswith("#"):
             continue
         if fields[0] in ("corner", "level") and len(fields) == 2:
             if fields[0] == "corner":
@@ -121,26 +124,36 @@ def read_report(path):
             else:
                 level = fields[1]
             continue
-        if fields[0] == "wire":
-            columns = fields[1:]
+        if fields[0] in tables:
+            table = fields[0]
+            columns = fields[1:] if table in ("wire", "rwire") else None
             continue
         try:
-            if columns is not None:
+            if table == "rkind":
+                if len(fields) != 3 or fields[0] not in ("signal", "clock") or not fields[1].isdigit():
+                    raise ValueError
+                tables[table][fields[0]] = (int(fields[1]), float(fields[2]))
+                continue
+            if table in ("wire", "rwire"):
                 if len(fields) != len(columns) + 1:
                     raise ValueError
-                wire[fields[0]] = {layer: float(value) for layer, value in zip(columns, fields[1:])}
+                tables[table][fields[0]] = {layer: float(value) for layer, value in zip(columns, fields[1:])}
                 continue
             match = re.fullmatch(r"([+-]\d+(?:\.\d+)?)%", fields[2])
-            if not match or not fields[1].isdigit():
+            if table is None or not match or not fields[1].isdigit():
                 raise ValueError
-            errors[fields[0]] = (int(fields[1]), float(match.group(1)) / 100.0)
+            tables[table][fields[0]] = (int(fields[1]), float(match.group(1)) / 100.0)
         except (ValueError, IndexError):
             fail(f"{path}: unparsed line '{line}'")
+    errors, wire = tables["layer"], tables["wire"]
+    r_errors, r_wire = tables["resistance"], tables["rwire"]
     if corner not in CORNERS or level not in LEVELS or not errors:
         fail(f"{path}: no level, no corner or no layers")
-    if set(errors) != set(wire):
+    if set(errors) != set(wire) or set(r_errors) != set(r_wire) or (r_errors and set(r_errors) != set(errors)):
         fail(f"{path}: no wire table for every layer")
-    return level, corner, errors, wire
+    if r_errors and set(tables["rkind"]) != {"signal", "clock"}:
+        fail(f"{path}: no resistance of signal and clock nets")
+    return level, corner, errors, wire, r_errors, r_wire, tables["rkind"]
 
 
 def solve(rows, weights, unknowns):
@@ -195,10 +208,10 @@ def main():
 
     reports = {}
     for path in arguments.report:
-        level, corner, errors, wire = read_report(path)
+        level, corner, errors, wire, r_errors, r_wire, r_kinds = read_report(path)
         if (level, corner) in reports:
             fail(f"two reports of {level} at {corner}")
-        reports[level, corner] = (errors, wire)
+        reports[level, corner] = (errors, wire, r_errors, r_wire, r_kinds)
 
     # FIT AT ONE CORNER
     # The estimate of a net is linear in the layer capacitances, so the
@@ -216,7 +229,7 @@ def main():
     scale = CORNER_SCALE[fit_corner]
     solved, counts = {level: {} for level in LEVELS}, {level: {} for level in LEVELS}
     for level in refit:
-        errors, wire = reports[level, fit_corner]
+        errors, wire = reports[level, fit_corner][:2]
         layers = measured[level][fit_corner][0]
         unknowns = [layer for layer in TABLE_LAYERS if layer in errors]
         rows, weights = [], []
@@ -236,12 +249,44 @@ def main():
             if value <= 0:
                 fail(f"{level} {layer}: fitted capacitance {value:.4g} fF/um")
 
+    # RESISTANCE
+    # Extraction leaves resistance at nominal, so one fit serves every
+    # corner. The estimate of a net's resistance is linear in the layer
+    # resistances too, plus the estimate's vias, which the fit keeps: the
+    # mean ratio over a layer's nets is the sum over layers of resistance
+    # times the rwire table's estimated um per kOhm of extraction, and what
+    # the report reads beyond that is the vias' share. A level whose report
+    # has no resistance table keeps the measured resistance.
+    r_solved, r_counts = {level: {} for level in LEVELS}, {level: {} for level in LEVELS}
+    for level in refit:
+        r_errors, r_wire = reports[level, fit_corner][2:4]
+        if not r_errors:
+            continue
+        layers = measured[level][fit_corner][0]
+        unknowns = [layer for layer in TABLE_LAYERS if layer in r_errors]
+        rows, weights = [], []
+        for group, (nets, error) in r_errors.items():
+            table_part = sum(layers[layer][0] * r_wire[group].get(layer, 0.0) for layer in TABLE_LAYERS)
+            vias = 1.0 + error - table_part
+            if vias < -0.005:
+                fail(f"{level} {group}: the report reads resistance {100 * error:+.1f}%, which the table measured "
+                     f"with cannot give ({100 * (table_part - 1):+.1f}% from its layers alone)")
+            held = vias + sum(layers[layer][0] * r_wire[group].get(layer, 0.0)
+                              for layer in TABLE_LAYERS if layer not in unknowns)
+            rows.append([r_wire[group].get(layer, 0.0) for layer in unknowns] + [1.0 - held])
+            weights.append(nets)
+        r_solved[level] = solve(rows, weights, unknowns)
+        r_counts[level] = {layer: r_errors[layer][0] for layer in unknowns}
+        for layer, value in r_solved[level].items():
+            if value <= 0:
+                fail(f"{level} {layer}: fitted resistance {value:.4g} kOhm/um")
+
     # NOMINAL VALUES
     # A layer without nets of its own at a level takes the value fitted at
-    # the other level. Resistance is the kit's at every corner, from the
-    # typical lines of the measured table, since extraction leaves it at
-    # nominal. The wire values follow the net-weighted mean change of
-    # Metal2 to Metal5.
+    # the other level. Resistance is the same at every corner, since
+    # extraction leaves it at nominal; without a fit it stays at the typical
+    # line of the measured table. The wire values follow the net-weighted
+    # mean change of Metal2 to Metal5, capacitance and resistance each.
     nominal, nominal_wires, vias = {}, {}, {}
     for level in refit:
         layers, wires, level_vias = measured[level][fit_corner]
@@ -256,12 +301,24 @@ def main():
                     / sum(counts[other][layer] for other in others) * 1e-3
             else:
                 value = capacitance
-            values[layer] = (typ_layers[layer][0], value / scale)
+            r_others = [other for other in LEVELS if layer in r_solved[other]]
+            if layer in r_solved[level]:
+                r_value = r_solved[level][layer]
+            elif r_others and any(r_solved[level].values()):
+                r_value = sum(r_solved[other][layer] * r_counts[other][layer] for other in r_others) \
+                    / sum(r_counts[other][layer] for other in r_others)
+            else:
+                r_value = typ_layers[layer][0]
+            values[layer] = (r_value, value / scale)
         nominal[level] = values
         changed = [(counts[level][layer], values[layer][1] * scale / layers[layer][1])
                    for layer in ROUTING_LAYERS if layer in solved[level]]
         mean = sum(nets * ratio for nets, ratio in changed) / sum(nets for nets, ratio in changed) if changed else 1.0
-        nominal_wires[level] = {kind: (typ_wires[kind][0], capacitance * mean / scale)
+        # The placement estimate's resistance, which has no vias, is each
+        # kind's extracted resistance over its estimated wire.
+        r_kinds = reports[level, fit_corner][4]
+        nominal_wires[level] = {kind: (1.0 / r_kinds[kind][1] if r_solved[level] else typ_wires[kind][0],
+                                       capacitance * mean / scale)
                                 for kind, (resistance, capacitance) in wires.items()}
         vias[level] = level_vias
 
@@ -317,7 +374,9 @@ def main():
                 taken = [layer for layer in TABLE_LAYERS if layer not in solved[level]]
                 if taken:
                     note += f", {' and '.join(taken)} from the other level"
-                out.write(f"\n# {level} {corner}: {note}, capacitance {factor:.2f} of nominal, resistance nominal\n")
+                r_note = f"resistance fit on {sum(r_counts[level].values())} nets" if r_solved[level] \
+                    else "resistance of the measured table"
+                out.write(f"\n# {level} {corner}: {note}, capacitance {factor:.2f} of nominal, {r_note}\n")
                 for layer in TABLE_LAYERS:
                     resistance, capacitance = nominal[level][layer]
                     out.write(f"{level} set_layer_rc -corner {corner} -layer {layer} "

@@ -85,7 +85,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $reports/wns_before_repair.rpt
 report_worst_slack -min > $reports/hold_before_repair.rpt
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length 600
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
 detailed_placement

@@ -98,9 +98,16 @@ source flow/scan/stitch.tcl
 # REPAIR AND LEGALIZATION
 # Every signal port gets a buffer of its own: the read-out's m_axis_tready
 # drove 0.42 pF of wire from the east edge unbuffered and missed by 0.8 ns.
+# A wire longer than 600 um gets repeaters. On closure run 9 the worst
+# setup step from global route to extraction (-0.97 ns at res_q[5]_reg/D)
+# lay on two gates of drive 1 and 2 that each drove about 900 um of bus
+# wire across the spine alone, where 82% of the extracted capacitance is
+# coupling and the extraction read 35% more than the estimate: a gate's
+# delay there follows the whole wire's error, and a repeater cuts the wire
+# that the error acts on.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-repair_design
+repair_design -max_wire_length 600
 detailed_placement
 check_placement -verbose
 global_connect

@@ -81,6 +81,14 @@ foreach line [split $log \n] {
     fail "$::env(SDC): $line"
   }
 }
+# The top's placement is timed with the lanes' planned clock latency, as
+# its stage reports.
+if {$level eq "mud" && $stage eq "place"} {
+  source flow/top/lane_latency.tcl
+  if {[catch {set_planned_lane_latency $::env(LANE_VIEWS)} message]} {
+    fail "planned lane latency: $message"
+  }
+}
 
 # ENDPOINTS
 # Every constrained endpoint's worst slack, and the cells on the worst

@@ -9,6 +9,8 @@ foreach corner $corners {
 }
 load_stage $level pdn
 read_constraints constraints/$level.func.sdc
+source flow/top/lane_latency.tcl
+set_planned_lane_latency $::env(LANE_VIEWS)
 
 # Scan enable and test mode are left free while the design is repaired, so
 # that their nets get buffered like any other. Timing is then read with the

@@ -564,6 +564,32 @@ stayed 0.40 to 0.61 ns short after the sizing, and read +1.28 to +1.45 ns
 at the slow corner on the final extraction once the step had cut the
 detour.
 
+With ideal clocks the timer clocks a lane's registers at its ``clk`` pin
+less the view's longest clock tree path, so at placement the lanes' ports
+read against their latest register, while the tree aims the middle of
+the view's shortest and longest path at the top's registers. The top's
+placement stage, and the margin table's session of it, therefore give
+each lane ``clk`` pin half the difference of the two paths as ideal
+latency (``flow/top/lane_latency.tcl``), from the view at the slow corner
+as the tree takes it: 0.472 ns with closure run 9's final view (1.201 and
+2.144 ns). Placement is driven by wire length, so this moves the stage's
+report and the margin table, not the placement. Timed offline on closure
+run 9's placement with the fitted resistance, the top's worst hold step
+from placement to extraction at the slow corner went from -1.324 to
+-0.740 ns, at ``u_lane_2/scan_in[3]`` both times; the rest is the input
+port's budget, which follows the top registers' mean arrival once the tree
+is built and the ideal edge before.
+
+The top's placement and global-route repair put repeaters on every wire
+over 600 um (``repair_design -max_wire_length 600``). Closure run 9's worst
+setup step from global route to extraction, -0.969 ns at
+``res_q[5]_reg/D``, lay on a ``sg13g2_nand2_1`` and a ``sg13g2_nor2_2``
+that each drove about 900 um of bus wire along the spine alone: 0.176 and
+0.147 pF estimated against 0.237 and 0.194 pF extracted, 82% of it
+coupling. Such a gate's delay follows the whole wire's error, and a
+repeater cuts the wire that the error acts on. Of the top's nets, 1,404
+had more than 600 um of estimated wire on closure run 9.
+
 Placement, the clock tree and global route estimate wires with a table of
 layer resistance and capacitance fitted on this block's own extraction, one
 value a level, layer and corner (``set_layer_rc -corner``, each line led by
@@ -572,8 +598,9 @@ holds one nominal extraction model. The flow extracts each layout once and
 writes each corner's SPEF with its capacitance unit scaled to 1.12 of
 nominal at the slow and 0.88 at the fast corner, resistance unchanged, as
 sign-off scales the same rules. The table follows the same scale, so one
-fit serves every corner, and resistance stays at the kit's correlated
-values.
+fit serves every corner. Resistance, which extraction leaves at nominal,
+is fitted once per level and layer and holds at every corner (see
+Resistance below).
 
 rc-fit compares each level's global-route estimate with its extraction over
 the nets of more than 100 um of routed wire. A net counts on the layer that
@@ -653,6 +680,59 @@ closure run 7's reports with ``--refit mud``, so the top's lines were
 fitted again (TopMetal1 0.131 fF/um at nominal, Metal2 to Metal5 within
 2% of before) and the lane's were kept as they were. The lane routes up to
 Metal5 only, and its TopMetal1 line, the top's value, enters no estimate.
+
+Resistance
+~~~~~~~~~~
+
+Until 063f98f the table kept the platform's resistance on every layer
+(Metal1 8.55, Metal2 2.54, Metal3 1.54, Metal4 0.63 and Metal5 0.68
+Ohm/um, and 2.07 and 2.49 Ohm/um for the placement estimate's signal and
+clock wire), and rc-fit compared capacitance alone. The capacitance fit
+then hid part of the timing error: on closure run 8's databases, read with
+Metal2 and Metal3 at 0.75 and 0.80 Ohm/um, the top's hold steps came to
+-0.15 and -0.19 ns at global route and the tree stage, while the setup
+step at ``u_adder_tree.record_i[2]_reg/D`` grew to -1.13 ns.
+
+rc-fit now reads each net's resistance as well, the sum of its resistors
+in each SPEF, and reports the mean error per layer against the same 10%,
+with an ``rwire`` table: for the nets of each layer, the mean estimated
+wire on each layer per kOhm of extraction. The estimate of a net's
+resistance is its wire on each layer times that layer's value plus its
+vias, so ``scripts/layer_rc_fit.py`` solves each level's layer values for
+a mean error of zero on every layer, and keeps the vias' share at what the
+report measured. The placement estimate has no vias and one value for
+signal and one for clock wire: each is the kind's extracted resistance
+over its estimated wire, over the long nets that the routed DEF marks as
+signal or clock.
+
+On the estimate sessions of closure run 9 (``runs/rc_fit/closure_run_9/
+resistance``, the reports that ``scripts/rc_fit.py`` wrote from that run's
+estimates and extraction once it read resistance), the platform's values
+read:
+
+======== ========= ====== ================ ==============
+level    layer     nets   resistance error fitted (Ohm/um)
+======== ========= ====== ================ ==============
+mud_lane Metal1    92     +280.2%          1.27
+mud_lane Metal2    2,304  +13.0%           3.18
+mud_lane Metal3    3,093  +16.5%           1.14
+mud_lane Metal4    827    -6.8%            0.85
+mud_lane Metal5    879    -20.9%           1.03
+mud      Metal2    895    +59.2%           1.56
+mud      Metal3    2,218  +78.7%           0.79
+mud      Metal4    553    +18.4%           0.66
+mud      Metal5    1,033  +9.0%            0.70
+======== ========= ====== ================ ==============
+
+The lane's Metal2 value rises although its nets read +13%, because a
+third of its Metal2 nets' estimated resistance lay on Metal1 at the
+platform's 8.55 Ohm/um. The top's one TopMetal1 net over 100 um gives that
+layer 0.47 Ohm/um, its vias included, and the lane takes it too. The
+placement estimate's signal and clock wire come to 1.79 and 2.13 Ohm/um in
+the lane and 0.85 and 1.33 Ohm/um at the top. Timed offline on closure run
+9's tree database with the fitted top lines, the top registers' mean clock
+arrival, which the port budgets follow, came 0.30 ns earlier, and the hold
+step at ``u_lane_2/scan_in[3]`` went from -0.81 to -0.53 ns.
 
 Modes and test
 --------------

@@ -245,9 +245,12 @@ target that must fail: `make flat-timing`, `margin-table`, `rc-fit`,
 `check-handoff`. `scripts/clock_tree_picture.py` draws a routed level's
 clock tree from its DEF. The layer RC table `flow/tech/layer_rc.tcl` is generated
 by `scripts/layer_rc_fit.py` from rc-fit reports, with one set of values for
-each level (the present table from `runs/rc_fit/closure_run_7`, typical
-corner, with the top fitted again and a TopMetal1 line per level and
-corner; closure run 8 read it, and its rc-fit passes).
+each level. The present table is fitted on closure run 9's reports with
+resistance (`runs/rc_fit/closure_run_9/resistance`, typical corner):
+capacitance and resistance of both levels fitted again, resistance for the
+first time in place of the platform's values. rc-fit now checks
+resistance as well as capacitance; closure run 9's own rc-fit, which read
+capacitance only, passed.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off, version 1.6d), Yosys with `read_slang`, OpenROAD and

@@ -514,7 +514,7 @@ whose paths a later repair changed.
 ============= ========== ========= ==================================================
 stage         setup (ns) hold (ns) what the margin covers
 ============= ========== ========= ==================================================
-placement     0.60       0.10      ideal clocks: the core skew of up to 0.6 ns, and
+placement     0.60       0.60      ideal clocks: the core skew of up to 0.6 ns, and
                                    Steiner wires without their detours
 clock tree    0.30       0.05      placement-estimated wires: detours and the
                                    repeaters that global route still adds
@@ -522,10 +522,18 @@ global route  0.20       0.05      the detailed route's detours and coupling, wh
                                    the fitted layer RC leaves to within 10%
 ============= ========== ========= ==================================================
 
-The hold margins are smaller because hold is repaired at every stage from
-the clock tree on, and a path short of hold after the tree moves only with
-the skew between its two registers. At the top every hold repair keeps the
-same 0.05 ns of setup that the stage's setup repair aims for
+The hold margins after the tree are smaller because hold is repaired at
+every stage from the clock tree on, and a path short of hold after the
+tree moves only with the wires' error. Before the tree no stage repairs
+hold, and a hold check with ideal clocks moves with the skew between its
+two registers as a setup check does, so placement keeps the same 0.6 ns
+for hold as for setup. Through closure run 9 the placement hold margin
+was 0.10 ns, which left the skew that ideal clocks leave out to a margin
+of a tenth of it; the top's placement hold steps of closure runs 7 to 9
+(-1.010, -1.080 and -1.324 ns at the slow corner) fail under either.
+
+At the top every hold repair keeps the same 0.05 ns of setup that the
+stage's setup repair aims for
 (``-setup_margin 0.05``): without it the repair may spend a path's setup
 slack down to zero at the stage's own estimate. On closure run 5 four
 delay cells from successive rounds sat on the AXI4-Lite read path from

@@ -13,10 +13,12 @@ CHECKS = {"setup": "setup", "hold": "hold"}
 # estimates, so setup keeps most of the tree's skew and the detour of the
 # routed wires. After the tree only the wires remain, and global route
 # leaves the detailed route's detours and coupling. Hold moves with the
-# tree's skew, which is ideal at placement only.
+# tree's skew, which is ideal at placement only: there hold keeps the same
+# core skew of up to 0.6 ns as setup, since no stage repairs hold before
+# the tree; after it, hold keeps 0.05 ns for the wires.
 MARGINS = {
     "setup": {"place": 0.6, "cts": 0.3, "grt": 0.2},
-    "hold": {"place": 0.1, "cts": 0.05, "grt": 0.05},
+    "hold": {"place": 0.6, "cts": 0.05, "grt": 0.05},
 }
 
 

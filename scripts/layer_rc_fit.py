@@ -20,6 +20,12 @@ CORNER_SCALE = {"slow_1p08V_125C": 1.12, "typ_1p20V_25C": 1.00, "fast_1p32V_m40C
 
 NUMBER = r"[-+0-9.Ee]+"
 
+# A layer is fitted only on at least this many nets of its own; with fewer
+# it keeps the value of the table that the reports were measured with. On
+# closure run 10 the top's one TopMetal1 net over 100 um would have given
+# that layer 0.034 fF/um, against 0.129 from closure run 9's one net.
+MIN_FIT_NETS = 20
+
 
 def fail(message):
     print(f"layer-rc-fit: FAIL, {message}")
@@ -231,7 +237,7 @@ def main():
     for level in refit:
         errors, wire = reports[level, fit_corner][:2]
         layers = measured[level][fit_corner][0]
-        unknowns = [layer for layer in TABLE_LAYERS if layer in errors]
+        unknowns = [layer for layer in TABLE_LAYERS if layer in errors and errors[layer][0] >= MIN_FIT_NETS]
         rows, weights = [], []
         for group, (nets, error) in errors.items():
             table_part = sum(1e3 * layers[layer][1] * wire[group].get(layer, 0.0) for layer in TABLE_LAYERS)
@@ -263,7 +269,7 @@ def main():
         if not r_errors:
             continue
         layers = measured[level][fit_corner][0]
-        unknowns = [layer for layer in TABLE_LAYERS if layer in r_errors]
+        unknowns = [layer for layer in TABLE_LAYERS if layer in r_errors and r_errors[layer][0] >= MIN_FIT_NETS]
         rows, weights = [], []
         for group, (nets, error) in r_errors.items():
             table_part = sum(layers[layer][0] * r_wire[group].get(layer, 0.0) for layer in TABLE_LAYERS)
@@ -371,9 +377,13 @@ def main():
                         out.write(f"{level} " + line.replace("set_layer_rc ", f"set_layer_rc -corner {corner} ") + "\n")
                     continue
                 note = f"fit at {fit_corner} on {sum(counts[level].values())} nets"
-                taken = [layer for layer in TABLE_LAYERS if layer not in solved[level]]
+                taken = [layer for layer in TABLE_LAYERS if layer not in solved[level]
+                         and any(layer in solved[other] for other in LEVELS)]
+                held = [layer for layer in TABLE_LAYERS if layer not in solved[level] and layer not in taken]
                 if taken:
                     note += f", {' and '.join(taken)} from the other level"
+                if held:
+                    note += f", {' and '.join(held)} as measured (too few nets to fit)"
                 r_note = f"resistance fit on {sum(r_counts[level].values())} nets" if r_solved[level] \
                     else "resistance of the measured table"
                 out.write(f"\n# {level} {corner}: {note}, capacitance {factor:.2f} of nominal, {r_note}\n")

@@ -207,7 +207,7 @@ These cases were read against the closure plan after the first full pass.
        0.10 ns left for the views' latency moving against the top's wires.
      - ``make flat-timing`` at the slow and fast corner, with the window
        of each lane and of the top.
-     - passes on closure run 9: core skew 0.466 ns at the slow corner and 0.222 ns fast, every window inside 0.25 ns at both corners (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns at slow, ``runs/closure_run_9.rst``); closure run 2 had read 0.800 ns
+     - passed on closure run 9: core skew 0.466 ns at the slow corner and 0.222 ns fast, every window inside 0.25 ns at both corners (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns at slow, ``runs/closure_run_9.rst``); fails on closure run 10 on the top's window alone (-0.156 to +0.307 ns at slow; core skew 0.463 ns, ``runs/closure_run_10.rst``), listed in ``signoff/pending``; closure run 2 had read 0.800 ns
    * - C2
      - high
      - Opening every core gate in reset would include the ``axil_clk``
@@ -232,7 +232,7 @@ These cases were read against the closure plan after the first full pass.
        extraction's worst endpoints together, and reports apart the
        endpoints whose paths a later repair changed.
      - ``make margin-table`` on three full runs.
-     - open: fails on closure runs 7, 8 and 9 at both levels (``runs/margins/closure_run_9.txt``: top setup step from global route to extraction -0.969 ns, hold -1.324 ns at placement); causes read and listed in ``signoff/pending``
+     - open: fails on closure runs 8, 9 and 10 at both levels; closure run 10, the first attempt at the causes (fitted resistance, repeaters on long top wires, planned lane latency at placement), brought the top's hold steps after the tree to -0.211 and -0.077 ns and its global-route setup step to -0.742 ns, and the lane's setup steps grew to -0.893 ns at global route (``runs/margins/closure_run_10.txt``); figures, causes and next steps in ``signoff/pending``
    * - C4
      - medium
      - One RC table for every corner against corner-scaled extraction
@@ -241,7 +241,7 @@ These cases were read against the closure plan after the first full pass.
      - A value per layer and corner (``set_layer_rc -corner``), each
        corner compared with its own SPEF.
      - ``make rc-fit`` at every corner of both routed levels.
-     - passes on closure runs 8 and 9: every layer of both levels within 2.3% at every corner (``runs/rc_fit/closure_run_9``); closure run 2 had failed on Metal1 and the top's Metal5
+     - capacitance passed on closure runs 8 and 9 (every layer of both levels within 2.3% at every corner, ``runs/rc_fit/closure_run_9``); closure run 10, the first with resistance fitted and checked, fails on resistance (lane Metal1 +14.5%, top Metal2 +16.9% and Metal5 -10.7%) and on the top's one TopMetal1 net, capacitance elsewhere within 5.4% (``runs/rc_fit/closure_run_10``); closure run 2 had failed on Metal1 and the top's Metal5
    * - C5
      - medium
      - The measured critical path alone took about four hours, so a clean
@@ -251,4 +251,4 @@ These cases were read against the closure plan after the first full pass.
        lane's views after its clock tree, the lane's sign-off runs beside
        the top's ECO rounds, and the own checks beside the top's sign-off.
      - Wall time of each clean ``make signoff`` in ``runs/``.
-     - clean runs take 2 h 14 min to 2 h 18 min to both sign-offs and 2 h 42 to 2 h 44 min with the own checks (closure runs 7 and 8); closure run 9, beside trials, 2 h 31 min to both sign-offs
+     - clean runs take 2 h 14 min to 2 h 18 min to both sign-offs and 2 h 42 to 2 h 44 min with the own checks (closure runs 7 and 8); closure run 9, beside trials, 2 h 31 min to both sign-offs; closure run 10, 1 h 58 min to both sign-offs and 2 h 23 min with the own checks

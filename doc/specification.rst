@@ -742,6 +742,13 @@ the lane and 0.85 and 1.33 Ohm/um at the top. Timed offline on closure run
 arrival, which the port budgets follow, came 0.30 ns earlier, and the hold
 step at ``u_lane_2/scan_in[3]`` went from -0.81 to -0.53 ns.
 
+Closure run 10 read that table (its rc-fit and margin table are in its
+record). The table has since been fitted on closure run 10's reports. A
+layer with fewer than 20 nets over 100 um is no longer fitted and keeps
+the measured table's value, since the top's one TopMetal1 net would have
+given that layer 0.034 fF/um on closure run 10 against 0.129 fF/um on
+closure run 9.
+
 Modes and test
 --------------
 

@@ -114,3 +114,7 @@ mud_lane_eco_16,2026-12-25,6fd61bc,mud_lane,eco and final (closure run 9; empty 
 mud_top_eco3_13,2026-12-25,319ff0a,mud,eco to final (closure run 9; empty build at 6fd61bc with the ECO scripts of 319ff0a from round 2 on; lane gate trims sized with the tap; round 3 cut 2 detours on its setup step and delayed 25 leaves),see signoff,see signoff,see signoff,0,0,not recorded
 mud_lane_signoff_15,2026-12-25,6fd61bc,mud_lane,signoff (closure run 9; SIGNOFF PASS: 29 passed; figures equal to mud_lane_signoff_14; record),0.119,0.00,0.052,0,0,not recorded
 mud_top_signoff_13,2026-12-25,319ff0a,mud,signoff (closure run 9; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.122,0.00,0.049,0,0,not recorded
+mud_lane_eco_17,2026-12-25,4d9650e,mud_lane,eco and final (closure run 10; empty build; layer resistance fitted per layer),see signoff,not run,see signoff,0,0,not recorded
+mud_top_eco3_14,2026-12-25,4d9650e,mud,eco to final (closure run 10; empty build; fitted layer resistance; repeaters on top wires over 600 um; planned lane latency at placement; round 3 sized 6 drivers and cut no detour),see signoff,see signoff,see signoff,0,0,not recorded
+mud_lane_signoff_16,2026-12-25,4d9650e,mud_lane,signoff (closure run 10; SIGNOFF PASS: 29 passed; record),0.098,0.00,0.038,0,0,not recorded
+mud_top_signoff_14,2026-12-25,4d9650e,mud,signoff (closure run 10; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.143,0.00,0.087,0,0,not recorded

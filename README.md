@@ -26,14 +26,16 @@ item. Of the project's own checks, flat timing (core skew 0.800 ns against
 with its figure, cause and attempts in `signoff/pending` and below.
 
 The table below gives release 1.0's figures. Main has moved on since
-(section After release 1.0). Closure run 9 (`runs/closure_run_9.rst`), a
-`make signoff` from an empty build at 6fd61bc whose work tree moved to
-319ff0a before the top's second ECO round (only the ECO scripts changed),
-ends the lane SIGNOFF PASS (`mud_lane_signoff_15`) and the top SIGNOFF OPEN
-(`mud_top_signoff_13`, 29 checks passed) on the open mutant score alone.
-Of the own checks, flat timing now passes (core skew 0.466 ns at the slow
-corner, every register window inside 0.25 ns), and the margin table alone
-fails.
+(section After release 1.0). Closure run 10 (`runs/closure_run_10.rst`), a
+clean `RECORD=1 make signoff` at 4d9650e, ends the lane SIGNOFF PASS
+(`mud_lane_signoff_16`) and the top SIGNOFF OPEN (`mud_top_signoff_14`, 29
+checks passed) on the open mutant score alone, with setup +0.143 ns and
+hold +0.087 ns at the top. It is the first attempt at the margin table's
+causes (fitted layer resistance, repeaters on long top wires, planned lane
+latency at placement). Of the own checks, the margin table, rc-fit (now
+checking resistance too) and flat timing's register window (the top at
++0.307 ns against 0.25 ns; core skew 0.463 ns passes) fail. Closure run 9
+had passed every own check but the margin table.
 
 ## Targets and results
 
@@ -123,28 +125,39 @@ and was not repeated in that clone.
 
 ## After release 1.0
 
-Six further full runs were made on main, each recorded in `runs/`. None
-is a release. The table gives closure runs 5 to 9; closure run 4 is in
-`runs/closure_run_4.rst`.
+Seven further full runs were made on main, each recorded in `runs/`.
+None is a release. The table gives closure runs 5 to 10; closure run 4 is
+in `runs/closure_run_4.rst`.
 
-| figure | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) | closure run 8 (14bdcbf) | closure run 9 (6fd61bc→319ff0a) |
-|---|---|---|---|---|---|
-| how it ran | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks | clean `RECORD=1 make signoff`, 2 h 18 min to both sign-offs, 2 h 44 min with the own checks | empty build at 6fd61bc; work tree moved to c75af2f, 3ef97f9 and 319ff0a, each ahead of the ECO stages that read the changed ECO scripts (ECO rounds 2 and 3 at 319ff0a); beside trials; 2 h 31 min to both sign-offs |
-| lane sign-off | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_14`), 29 passed, the figures of closure run 7; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_15`), 29 passed, the figures of closure run 8 |
-| top sign-off | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_12`), 29 passed, open: mutants; setup +0.081 ns, hold +0.055 ns; IR 0.102% / 0.080%; 308.15 mW | SIGNOFF OPEN (`mud_top_signoff_13`), 29 passed, open: mutants; setup +0.122 ns, hold +0.049 ns; IR 0.092% / 0.078%; 308.25 mW |
-| core skew at slow (flat timing) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns at the enable of an SRAM in lane 2 | 0.522 ns (0.193 ns fast), setup +0.081 ns, hold +0.161 ns; fails on the windows of lanes 0 (+0.259 ns) and 3 (-0.263 ns) against 0.25 ns | **passes**: 0.466 ns (0.222 ns fast), every register window inside 0.25 ns (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns), setup +0.122 ns, hold +0.187 ns |
-| margin table | third run with its own layouts; fails, top global route to extraction -2.041 ns setup | no result | fails; top global route to extraction -0.661 ns setup (`runs/margins/closure_run_7.txt`) | fails; top global route to extraction -0.848 ns setup, hold -1.080 ns at placement (`runs/margins/closure_run_8.txt`) | fails; top global route to extraction -0.969 ns setup, hold -1.324 ns at placement (`runs/margins/closure_run_9.txt`) |
-| RC fit | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) | no result | table per level: every lane layer and the top's Metal2 to Metal5 within 2.3%; the top's TopMetal1 (one net) -22.3% at slow, -14.1% typical | passes: every layer of both levels within 2.3% at every corner; no TopMetal1 net over 100 um at the top | passes: every layer of both levels within 2.3% at every corner; the top's one TopMetal1 net +1.5% |
-| idle power | 6.1%, 95.6% of pins active | no result | 6.2% (23.3 of 377.9 mW), 95.5% of pins active | 6.2% (23.3 of 377.8 mW), 95.5% of pins active | 6.2% (23.4 of 377.9 mW), 95.5% of pins active |
+| figure | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) | closure run 8 (14bdcbf) | closure run 9 (6fd61bc→319ff0a) |closure run 10 (4d9650e) |
+|---|---|---|---|---|---|---|
+| how it ran | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks | clean `RECORD=1 make signoff`, 2 h 18 min to both sign-offs, 2 h 44 min with the own checks | empty build at 6fd61bc; work tree moved to c75af2f, 3ef97f9 and 319ff0a, each ahead of the ECO stages that read the changed ECO scripts (ECO rounds 2 and 3 at 319ff0a); beside trials; 2 h 31 min to both sign-offs |clean `RECORD=1 make signoff`, 1 h 58 min to both sign-offs, 2 h 23 min with the own checks |
+| lane sign-off | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_14`), 29 passed, the figures of closure run 7; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_15`), 29 passed, the figures of closure run 8 |SIGNOFF PASS (`mud_lane_signoff_16`), 29 passed, setup +0.098 ns, hold +0.038 ns, 73.66 mW, IR 0.094% / 0.081% |
+| top sign-off | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_12`), 29 passed, open: mutants; setup +0.081 ns, hold +0.055 ns; IR 0.102% / 0.080%; 308.15 mW | SIGNOFF OPEN (`mud_top_signoff_13`), 29 passed, open: mutants; setup +0.122 ns, hold +0.049 ns; IR 0.092% / 0.078%; 308.25 mW |SIGNOFF OPEN (`mud_top_signoff_14`), 29 passed, open: mutants; setup +0.143 ns, hold +0.087 ns; IR 0.075% / 0.077%; 308.54 mW |
+| core skew at slow (flat timing) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns at the enable of an SRAM in lane 2 | 0.522 ns (0.193 ns fast), setup +0.081 ns, hold +0.161 ns; fails on the windows of lanes 0 (+0.259 ns) and 3 (-0.263 ns) against 0.25 ns | **passes**: 0.466 ns (0.222 ns fast), every register window inside 0.25 ns (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns), setup +0.122 ns, hold +0.187 ns |0.463 ns (0.189 ns fast), setup +0.143 ns, hold +0.225 ns; fails on the top's window (-0.156 to +0.307 ns against 0.25 ns, two late leaves), lanes -0.150 to +0.132 ns |
+| margin table | third run with its own layouts; fails, top global route to extraction -2.041 ns setup | no result | fails; top global route to extraction -0.661 ns setup (`runs/margins/closure_run_7.txt`) | fails; top global route to extraction -0.848 ns setup, hold -1.080 ns at placement (`runs/margins/closure_run_8.txt`) | fails; top global route to extraction -0.969 ns setup, hold -1.324 ns at placement (`runs/margins/closure_run_9.txt`) |fails; first attempt at the causes: top hold after the tree -0.211 and -0.077 ns, top global route to extraction -0.742 ns setup, lane -0.893 ns setup at global route (`runs/margins/closure_run_10.txt`) |
+| RC fit | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) | no result | table per level: every lane layer and the top's Metal2 to Metal5 within 2.3%; the top's TopMetal1 (one net) -22.3% at slow, -14.1% typical | passes: every layer of both levels within 2.3% at every corner; no TopMetal1 net over 100 um at the top | passes: every layer of both levels within 2.3% at every corner; the top's one TopMetal1 net +1.5% |resistance fitted and checked for the first time: fails on the lane's Metal1 (+14.5%) and the top's Metal2 (+16.9%) and Metal5 (-10.7%) resistance and the top's one TopMetal1 net; capacitance elsewhere within 5.4% |
+| idle power | 6.1%, 95.6% of pins active | no result | 6.2% (23.3 of 377.9 mW), 95.5% of pins active | 6.2% (23.3 of 377.8 mW), 95.5% of pins active | 6.2% (23.4 of 377.9 mW), 95.5% of pins active |6.5% (24.9 of 379.9 mW), 95.2% of pins active |
 
-Layouts of closure run 9: `runs/pictures/mud_top_final_9.png`,
-`runs/pictures/mud_lane_final_9.png`, and the top's clock tree
-`runs/pictures/mud_clock_tree_9.png` (closure runs 7 and 8 beside them with
-the suffixes `_7` and `_8`).
+Layouts of closure run 10: `runs/pictures/mud_top_final_10.png`,
+`runs/pictures/mud_lane_final_10.png`, and the top's clock tree
+`runs/pictures/mud_clock_tree_10.png` (closure runs 7 to 9 beside them with
+the suffixes `_7` to `_9`).
 
-![Routed top, closure run 9](runs/pictures/mud_top_final_9.png)
+![Routed top, closure run 10](runs/pictures/mud_top_final_10.png)
 
-![Routed lane, closure run 9](runs/pictures/mud_lane_final_9.png)
+![Routed lane, closure run 10](runs/pictures/mud_lane_final_10.png)
+
+Closure run 10 (`runs/closure_run_10.rst`) is the first run of the layer
+table's fitted resistance (rc-fit now checks resistance as well), of
+repeaters on the top's wires over 600 um, and of the lanes' planned clock
+latency at the top's placement: the first attempt at the margin table's
+causes. The top's hold steps after the tree fell to -0.211 and -0.077 ns
+(closure run 9: -0.812 and -0.514 ns) and its global-route setup step to
+-0.742 ns (-0.969 ns), while the top's placement setup step on the stream
+FIFO's clock gate enables (-1.770 ns) and the lane's setup steps on one
+weakly driven Metal5 path (-0.893 ns at global route) grew. The run took
+1 h 58 min to both sign-offs.
 
 Closure run 9 (`runs/closure_run_9.rst`) is the first full run of the lane
 gate trims: each lane gate drives two trim buffers and a fixed
@@ -245,12 +258,14 @@ target that must fail: `make flat-timing`, `margin-table`, `rc-fit`,
 `check-handoff`. `scripts/clock_tree_picture.py` draws a routed level's
 clock tree from its DEF. The layer RC table `flow/tech/layer_rc.tcl` is generated
 by `scripts/layer_rc_fit.py` from rc-fit reports, with one set of values for
-each level. The present table is fitted on closure run 9's reports with
-resistance (`runs/rc_fit/closure_run_9/resistance`, typical corner):
-capacitance and resistance of both levels fitted again, resistance for the
-first time in place of the platform's values. rc-fit now checks
-resistance as well as capacitance; closure run 9's own rc-fit, which read
-capacitance only, passed.
+each level. Closure run 10 read a table fitted on closure run 9's reports
+with resistance (`runs/rc_fit/closure_run_9/resistance`, typical corner),
+the first with fitted resistance in place of the platform's values, and
+rc-fit now checks resistance as well as capacitance (closure run 9's
+rc-fit, on capacitance alone, passed; closure run 10's fails on
+resistance). The present table is fitted on closure run 10's reports
+(`runs/rc_fit/closure_run_10`), a layer of fewer than 20 nets keeping its
+measured value; no run has read it yet.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off, version 1.6d), Yosys with `read_slang`, OpenROAD and

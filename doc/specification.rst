@@ -472,6 +472,20 @@ leaves +0.30 ns late on closure run 7b):
   (the gain of a level is the arrival step across its buffer), while its
   earliest flop stays within 0.20 ns of the aim and the new net keeps the
   fanout limit; its leaves are then left alone in that round.
+* A buffer of the tree above the leaves (a ``clkbuf_*`` of the tree
+  builder) whose every sink below is a top flop on ``clk``, and whose
+  flops all come after the aim, the latest more than 0.20 ns, moves its
+  input one or two levels up in the same way; the buffers with the most
+  leaves below are taken first, and the leaves below a moved buffer are
+  left alone in that round. In closure run 10 the third round lifted five
+  late leaves below ``clknet_4_9_1_clk`` one at a time and then found no
+  room there for two more (+0.249 and +0.237 ns), which came +0.307 ns
+  late in the final database, the one miss of the top's window. Tried on
+  a copy of closure run 10's build from the first ECO round on, the
+  rounds moved three, one and one tree buffers, and flat timing of the
+  final database put the top's flops at -0.148 to +0.190 ns about the aim
+  at the slow corner and core skew at 0.338 ns (0.209 ns fast), with
+  every lane's window inside 0.16 ns.
 * No move puts a load on a net that a clock gate drives. A gate is an
   ``sg13g2_slgcp_1``: in closure run 7 the second round lifted two
   ``sg13g2_buf_16`` leaf drivers of the residual buffer's held-sample gate

@@ -446,6 +446,104 @@ foreach gate [$block getInsts] {
   }
 }
 
+# TREE BUFFERS
+# A buffer of the tree above the leaves whose flops all come after the aim,
+# the latest beyond the limit, moves its input up the tree in the same way,
+# where every sink below it is a top flop on clk. Leaves lift one at a time
+# within the fanout limit of their parent's parent, and on closure run 10
+# the third round lifted five late leaves below clknet_4_9_1_clk and left
+# two (+0.249 and +0.237 ns) for want of room there, which came +0.307 ns
+# late in the final database. The buffers with the most leaves below are
+# taken first, and the leaves below a moved buffer stay as they are in
+# that round.
+proc only_flops_below {net} {
+  global tech
+  foreach tree_net [tree_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_buffer $inst]} {
+        continue
+      }
+      if {[is_gate $inst] || $master eq $tech(sram) || $master eq "mud_lane"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set tree_candidates {}
+foreach buffer [$block getInsts] {
+  if {![is_buffer $buffer] || ![string match clkbuf_* [$buffer getName]]} {
+    continue
+  }
+  set name [string map {\\[ [ \\] ]} [$buffer getName]]
+  set out [output_net $buffer]
+  if {[dict exists $leaves $name] || $out eq "NULL"} {
+    continue
+  }
+  set under {}
+  foreach net [tree_nets $out] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set leaf [string map {\\[ [ \\] ]} [[$driver getInst] getName]]
+      if {[dict exists $leaves $leaf]} {
+        lappend under $leaf
+      }
+    }
+  }
+  if {[llength $under] < 2 || ![only_flops_below $out]} {
+    continue
+  }
+  lappend tree_candidates [list [llength $under] $buffer $under]
+}
+set tree_moves {}
+foreach candidate [lsort -integer -decreasing -index 0 $tree_candidates] {
+  lassign $candidate count buffer under
+  if {[llength [lmap name $under {expr {[dict exists $gated_leaves $name] ? $name : [continue]}}]] > 0} {
+    continue
+  }
+  set arrivals {}
+  foreach name $under {
+    lappend arrivals {*}[dict get $leaves $name]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  if {$earliest <= $aim || $latest <= $aim + $balance_limit} {
+    continue
+  }
+  set input [$buffer findITerm A]
+  set target [$input getNet]
+  set gain 0.0
+  for {set level_up 0} {$level_up < 2 && $latest - $gain > $aim + $balance_limit} {incr level_up} {
+    set parent [$target getFirstOutput]
+    if {$parent eq "NULL" || ![is_buffer [$parent getInst]]} {
+      break
+    }
+    set step [expr {[pin_time [$parent getInst] X] - [pin_time [$parent getInst] A]}]
+    set next [[[$parent getInst] findITerm A] getNet]
+    if {$earliest - $gain - $step < $aim - $balance_limit || [net_loads $next] >= 8 || [gate_driven $next]
+        || $next in $ladder} {
+      break
+    }
+    set gain [expr {$gain + $step}]
+    set target $next
+  }
+  if {$target eq [$input getNet]} {
+    puts $report [format "tree buffer %s late %+.3f to %+.3f ns over %d leaves, no level up with room, no move" \
+      [$buffer getName] [expr {$earliest - $aim}] [expr {$latest - $aim}] $count]
+    continue
+  }
+  dict incr added [$target getName]
+  lappend tree_moves [list $buffer $target $gain $earliest $latest $count]
+  foreach name $under {
+    dict set gated_leaves $name 1
+  }
+}
+
 # LEAVES
 # Every move, the lanes' too, is decided on the arrivals before any of them.
 set removed 0
@@ -538,6 +636,16 @@ foreach move $gate_moves {
     [$gate getName] $from [$target getName] $count [expr {$earliest - $aim}] [expr {$latest - $aim}] \
     [expr {$earliest - $gain - $aim}] [expr {$latest - $gain - $aim}]]
 }
+foreach move $tree_moves {
+  lassign $move buffer target gain earliest latest count
+  set pin [$buffer findITerm A]
+  set from [[$pin getNet] getName]
+  $pin disconnect
+  $pin connect $target
+  puts $report [format "tree buffer %s moved from %s to %s, flops of %d leaves %+.3f to %+.3f ns, predicted %+.3f to %+.3f ns" \
+    [$buffer getName] $from [$target getName] $count [expr {$earliest - $aim}] [expr {$latest - $aim}] \
+    [expr {$earliest - $gain - $aim}] [expr {$latest - $gain - $aim}]]
+}
 foreach move $moves {
   lassign $move kind driver gain earliest latest target
   set name [$driver getName]
@@ -584,6 +692,6 @@ foreach move $moves {
     puts $report [format "%s delayed by %d buffers, flops %+.3f to %+.3f ns" $name $target [expr {$earliest - $aim}] [expr {$latest - $aim}]]
   }
 }
-puts $report "lane repeaters resized [llength $lane_trims], unit gates moved up [llength $gate_moves], leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"
+puts $report "lane repeaters resized [llength $lane_trims], unit gates moved up [llength $gate_moves], tree buffers moved up [llength $tree_moves], leaf delay buffers removed $removed, leaf drivers moved up $lifted, leaves delayed $delayed"
 close $report
 puts "clock balance: [llength $moves] leaf moves, report in $balance_report"

@@ -74,13 +74,13 @@ $(LANE)/pdn/inputs.sha: $(LANE)/floorplan/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/pdn.tcl $(LANE_COMMON))
 
 $(LANE)/place/inputs.sha: $(LANE)/pdn/mud_lane.odb FORCE
-	$(call hash_inputs,$< flow/lane/place.tcl flow/scan/stitch.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< flow/lane/place.tcl flow/drive_rule.tcl flow/scan/stitch.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
 $(LANE)/cts/inputs.sha: $(LANE)/place/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/cts.tcl flow/clock_taps.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
 $(LANE)/grt/inputs.sha: $(LANE)/cts/mud_lane.odb FORCE
-	$(call hash_inputs,$< flow/lane/grt.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< flow/lane/grt.tcl flow/drive_rule.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
 $(LANE)/drt/inputs.sha: $(LANE)/grt/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/drt.tcl $(LANE_COMMON))

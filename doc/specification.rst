@@ -612,6 +612,23 @@ coupling. Such a gate's delay follows the whole wire's error, and a
 repeater cuts the wire that the error acts on. Of the top's nets, 1,404
 had more than 600 um of estimated wire on closure run 9.
 
+At both levels, placement and global route then size every logic gate of
+drive 1 whose net spans at least 100 um (the half perimeter of its pins,
+about 20 fF of wire) up to drive 2 (``flow/drive_rule.tcl``), on global
+route after setup repair and before hold repair. Closure run 10's worst
+setup steps of the lane, -1.288, -1.120 and -0.893 ns at placement, tree
+and global route, all lay on one path to ``entry_phase[18]_reg/D``, where
+an ``sg13g2_nor2b_1`` drove 131 um of densely packed Metal5, 0.042 pF
+extracted against 0.020 pF estimated with 85% coupling, and an
+``sg13g2_nor3_1`` 0.058 against 0.039 pF. The lane's Metal5 table is right
+on average (+0.5%) but 22% off per net on average, and a weak driver's
+delay takes all of its one net's error; drive 2 halves the resistance that
+the error acts on. Registers, clock gates, delay cells, hold repair's
+buffers and fixed cells are left alone, and a gate with no drive-2 cell in
+the kit (``a221oi``, ``a22oi``, ``nand3``, ``nand3b``, ``nand4``,
+``o21ai``, ``mux4``, ``xor2``, ``xnor2``) is counted in the stage's log and
+kept. No run had read this rule before closure run 11.
+
 Placement, the clock tree and global route estimate wires with a table of
 layer resistance and capacitance fitted on this block's own extraction, one
 value a level, layer and corner (``set_layer_rc -corner``, each line led by

@@ -130,6 +130,10 @@ if {[llength $chain_cells] > 0} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
 }
+# Weak gates on long wires are sized up again on the routed estimate
+# (flow/drive_rule.tcl), before hold is repaired.
+source flow/drive_rule.tcl
+size_up_weak_drivers 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement

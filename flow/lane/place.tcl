@@ -59,6 +59,9 @@ source flow/scan/stitch.tcl
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+# Weak gates on long wires are sized up (flow/drive_rule.tcl).
+source flow/drive_rule.tcl
+size_up_weak_drivers 100
 detailed_placement
 check_placement -verbose
 global_connect

@@ -87,6 +87,10 @@ report_worst_slack -min > $reports/hold_before_repair.rpt
 global_route -start_incremental
 repair_design -max_wire_length 600
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Weak gates on long wires are sized up again (flow/drive_rule.tcl),
+# before hold is repaired.
+source flow/drive_rule.tcl
+size_up_weak_drivers 100
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

@@ -110,6 +110,9 @@ source flow/scan/stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 repair_design -max_wire_length 600
+# Weak gates on long wires are sized up (flow/drive_rule.tcl).
+source flow/drive_rule.tcl
+size_up_weak_drivers 100
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,0 +1,73 @@
+# DRIVE RULE FOR WEAK GATES ON LONG WIRES
+# A logic gate of drive 1 whose net spans at least min_length um (the half
+# perimeter of its pins' box, about 20 fF of wire at 100 um) is sized up to
+# the same function at drive 2. Closure run 10's worst setup steps of the
+# lane from placement, tree and global route to extraction (-1.288, -1.120
+# and -0.893 ns) lay on one path where an sg13g2_nor2b_1 drove 131 um of
+# densely packed Metal5: 0.042 pF extracted against 0.020 pF estimated, 85%
+# of it coupling. The fitted layer table is right on average there (+0.5%)
+# but 22% off per net, and a weak driver's delay takes all of one net's
+# error; drive 2 halves the driver resistance that the error acts on.
+# Registers, clock gates, delay cells, tie cells, clock nets, hold repair's
+# buffers and cells of a fixed placement are left alone, as are gates with
+# no drive-2 cell in the kit (a221oi, a22oi, nand3, nand3b, nand4, o21ai,
+# mux4, xor2, xnor2), which are counted and reported.
+proc size_up_weak_drivers {min_length} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set min_dbu [expr {$min_length * $dbu}]
+  set sized 0
+  set unsized 0
+  set unsized_names [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$driver eq "" || [llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span < $min_dbu} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_([a-z0-9]+)_1$} $master -> function]} {
+      continue
+    }
+    if {[regexp {^(dfrbp|dfrbpq|sdfrbp|sdfrbpq|sdfbbp|dlhq|dlhr|dlhrq|dllr|dllrq|slgcp|lgcp|dlygate4sd1|dlygate4sd2|dlygate4sd3|sighold)$} $function]
+        || [string match hold* [$driver getName]] || [$driver isFixed]} {
+      continue
+    }
+    set stronger [$db findMaster sg13g2_${function}_2]
+    if {$stronger eq "NULL"} {
+      incr unsized
+      dict incr unsized_names $master
+      continue
+    }
+    replace_cell [$driver getName] sg13g2_${function}_2
+    incr sized
+  }
+  puts "drive rule: $sized drive-1 gates on nets over $min_length um sized to drive 2, $unsized left with no drive-2 cell ($unsized_names)"
+  return $sized
+}

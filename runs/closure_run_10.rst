@@ -199,7 +199,11 @@ Left alone
 * The top's flat register window misses by 0.057 ns on two leaves that
   the third ECO round read 0.237 and 0.249 ns late and could not move up
   a level; the balance has no step that speeds a late leaf in place (a
-  larger leaf buffer, or a leaf split).
+  larger leaf buffer, or a leaf split). After the run the balance gained
+  a step that moves a late tree buffer above the leaves up a level
+  (d800501); tried on a copy of this run's build from the first ECO round
+  on, flat timing put the top's window at -0.148 to +0.190 ns. The top's
+  sign-off of that trial was not run.
 * The next attempt at the margin table would take its causes as read
   above: a setup margin or a drive rule for weak gates on long coupled
   wires in the lane (for instance the top's 600 um repeater rule at a

@@ -88,6 +88,10 @@ if {$level eq "mud" && $stage eq "place"} {
   if {[catch {set_planned_lane_latency $::env(LANE_VIEWS)} message]} {
     fail "planned lane latency: $message"
   }
+  source flow/top/gate_latency.tcl
+  if {[catch {set_planned_gate_latency $corner} message]} {
+    fail "planned gate latency: $message"
+  }
 }
 
 # ENDPOINTS

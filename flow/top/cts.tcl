@@ -706,6 +706,13 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# A gate hung on the tree has left the logic that drives its enable: on
+# closure run 11 each stream FIFO entry gate moved to the stream root, and
+# an sg13g2_nor3_1 drove its enable over 0.073 pF (0.016 pF at placement)
+# at 1.44 ns of slew. Weak gates on long wires are sized up again here
+# (flow/drive_rule.tcl) before the repair.
+source flow/drive_rule.tcl
+size_up_weak_drivers 100
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 detailed_placement

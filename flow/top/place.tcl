@@ -11,6 +11,9 @@ load_stage $level pdn
 read_constraints constraints/$level.func.sdc
 source flow/top/lane_latency.tcl
 set_planned_lane_latency $::env(LANE_VIEWS)
+# Clock gates are planned at the slow corner, where setup is read.
+source flow/top/gate_latency.tcl
+set_planned_gate_latency slow_1p08V_125C
 
 # Scan enable and test mode are left free while the design is repaired, so
 # that their nets get buffered like any other. Timing is then read with the

@@ -75,7 +75,13 @@ source $tech(route_layers)
 # overflowed 370 gcells in place of 884. A route that ends with overflow
 # stops the stage below.
 set_global_routing_layer_adjustment Metal3 0.30
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# The router gets 50 rounds to clear overflow, as in the lane. On closure
+# run 11 the route of the placed top ended after 30 with one gcell over on
+# Metal5 (15 tracks used of 14), on the bank pin edge beside the gap
+# between the record store's banks 2 and 3, where the write data nets of
+# bank 3 come in along the edge; timed again on that run's tree database,
+# the router cleared it in its 46th round.
+global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/congestion.rpt
 
 # REPAIR

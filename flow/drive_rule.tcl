@@ -8,20 +8,67 @@
 # of it coupling. The fitted layer table is right on average there (+0.5%)
 # but 22% off per net, and a weak driver's delay takes all of one net's
 # error; drive 2 halves the driver resistance that the error acts on.
-# Registers, clock gates, delay cells, tie cells, clock nets, hold repair's
+# Registers, clock gates, delay cells, tie cells, the clock network, hold repair's
 # buffers and cells of a fixed placement are left alone, as are gates with
 # no drive-2 cell in the kit (a221oi, a22oi, nand3, nand3b, nand4, o21ai,
 # mux4, xor2, xnor2), which are counted and reported.
+# The clock network: every net from a register's, gate's, bank's or lane's
+# clock pin back through buffers, inverters and gates to a port. The tree's
+# own inserted buffers do not always carry the CLOCK signal type.
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A_CLK clk}} {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          lappend queue $net
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set name [$net getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+            set upstream [$input getNet]
+            if {$upstream ne "NULL"} {
+              lappend queue $upstream
+            }
+          }
+        }
+      }
+    }
+  }
+  return $seen
+}
+
 proc size_up_weak_drivers {min_length} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set min_dbu [expr {$min_length * $dbu}]
+  set clock_nets [clock_network_nets]
   set sized 0
   set unsized 0
   set unsized_names [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
       continue
     }
     set driver ""
@@ -68,6 +115,7 @@ proc size_up_weak_drivers {min_length} {
     replace_cell [$driver getName] sg13g2_${function}_2
     incr sized
   }
+  puts "drive rule: [dict size $clock_nets] clock network nets left alone"
   puts "drive rule: $sized drive-1 gates on nets over $min_length um sized to drive 2, $unsized left with no drive-2 cell ($unsized_names)"
   return $sized
 }

@@ -713,6 +713,7 @@ foreach inst [$block getInsts] {
 # (flow/drive_rule.tcl) before the repair.
 source flow/drive_rule.tcl
 size_up_weak_drivers 100
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 detailed_placement

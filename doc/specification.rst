@@ -602,6 +602,35 @@ from placement to extraction at the slow corner went from -1.324 to
 port's budget, which follows the top registers' mean arrival once the tree
 is built and the ideal edge before.
 
+The tree stage hangs each clock gate of the top's units, and each stream
+FIFO entry gate, at the tap where its own flops meet its clock's aim, so
+once the tree is built the gate's clock pin comes ahead of the aim by the
+delay of the gate and the tree below it, and its enable has that much less
+time than ideal clocks give it. The top's placement stage, and the margin
+table's placement session, therefore give each such gate's clock pin minus
+that delay as ideal latency and its flops' clock pins zero
+(``flow/top/gate_latency.tcl``). The delay below a gate of *n* flops is
+planned as *a* + *b* log8 *n*, fitted on closure run 11's tree stage timed
+with placement parasitics: *a* = -0.13 ns and *b* = 0.485 ns at the slow
+corner (0.59 ns for the stream FIFO's gates of 22 flops, 0.72 to 1.21 ns
+for gates of 56 to 64 flops, 1.24 ns for the adder tree's 356), and
+-0.047 and 0.20 ns at the fast corner. The stage's report reads the slow
+values. Lane gates, bank gates and the ``axil_clk`` gate, which sources a
+generated clock, stay at the ideal edge. The timer took the zero latency
+of a gate's flops only when it was given one pin at a time: given the
+adder tree gate's 357 sink pins in one command, it left
+``u_adder_tree.slot[1]_reg/CLK`` at the gate's -1.24 ns. On closure run
+11's placement the stream FIFO entry gate ``gen_entry[11]`` read +1.863 ns
+of setup without the planned latency and +1.272 ns with it, against
++0.098 ns at its tree stage.
+
+The rest of that entry gate's step lay in its enable's last net: the tree
+stage moved all sixteen entry gates to the stream root, and the
+``sg13g2_nor3_1`` that drives the enable then drove 0.073 pF (0.016 pF at
+placement) at 1.44 ns of slew, 1.20 ns of delay against 0.37 ns. The tree
+stage therefore applies the drive rule below once more after the gates are
+hung, before its repair.
+
 The top's placement and global-route repair put repeaters on every wire
 over 600 um (``repair_design -max_wire_length 600``). Closure run 9's worst
 setup step from global route to extraction, -0.969 ns at
@@ -615,7 +644,8 @@ had more than 600 um of estimated wire on closure run 9.
 At both levels, placement and global route then size every logic gate of
 drive 1 whose net spans at least 100 um (the half perimeter of its pins,
 about 20 fF of wire) up to drive 2 (``flow/drive_rule.tcl``), on global
-route after setup repair and before hold repair. Closure run 10's worst
+route after setup repair and before hold repair; the top's tree stage
+does the same once its gates are hung. Closure run 10's worst
 setup steps of the lane, -1.288, -1.120 and -0.893 ns at placement, tree
 and global route, all lay on one path to ``entry_phase[18]_reg/D``, where
 an ``sg13g2_nor2b_1`` drove 131 um of densely packed Metal5, 0.042 pF
@@ -628,6 +658,18 @@ buffers and fixed cells are left alone, and a gate with no drive-2 cell in
 the kit (``a221oi``, ``a22oi``, ``nand3``, ``nand3b``, ``nand4``,
 ``o21ai``, ``mux4``, ``xor2``, ``xnor2``) is counted in the stage's log and
 kept. No run had read this rule before closure run 11.
+
+The drive rule leaves the clock network alone, every net traced back from
+a register's, gate's, bank's or lane's clock pin through buffers,
+inverters and gates (1,104 nets on closure run 11's tree database), since
+the tree's inserted buffers do not all carry the ``CLOCK`` signal type.
+
+The top's global route gives the router 50 rounds to clear overflow, as
+the lane's does. Closure run 11 stopped at the top's global route after 30
+rounds with one gcell over on Metal5 (15 tracks used of 14), on bank 3's
+pin edge beside the gap between the record store's banks 2 and 3, where
+bank 3's write data nets come in along the edge. Routed again from that
+run's tree database, the router cleared it in its 46th round.
 
 Placement, the clock tree and global route estimate wires with a table of
 layer resistance and capacitance fitted on this block's own extraction, one

@@ -118,3 +118,8 @@ mud_lane_eco_17,2026-12-25,4d9650e,mud_lane,eco and final (closure run 10; empty
 mud_top_eco3_14,2026-12-25,4d9650e,mud,eco to final (closure run 10; empty build; fitted layer resistance; repeaters on top wires over 600 um; planned lane latency at placement; round 3 sized 6 drivers and cut no detour),see signoff,see signoff,see signoff,0,0,not recorded
 mud_lane_signoff_16,2026-12-25,4d9650e,mud_lane,signoff (closure run 10; SIGNOFF PASS: 29 passed; record),0.098,0.00,0.038,0,0,not recorded
 mud_top_signoff_14,2026-12-25,4d9650e,mud,signoff (closure run 10; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.143,0.00,0.087,0,0,not recorded
+mud_top_grt_6,2026-12-25,213ea0f,mud,grt (closure run 11; empty build; drive rule; stopped: GRT-0232 after 30 rounds with one Metal5 gcell over at bank 3's pin edge),not run,not run,not run,1,not run,not recorded
+mud_lane_eco_18,2026-12-25,213ea0f,mud_lane,eco and final (closure run 11; empty build; drive rule sized 2949 gates at placement and 63 at global route),see signoff,not run,see signoff,0,0,not recorded
+mud_top_eco3_15,2026-12-25,213ea0f+01cc7f9 grt.tcl,mud,eco to final (closure run 11 resumed at the top's global route with 50 rounds; round 1 moved 3 tree buffers and 1 unit gate up; round 3 sized 6 drivers and cut no detour),see signoff,see signoff,see signoff,0,0,not recorded
+mud_lane_signoff_17,2026-12-25,213ea0f,mud_lane,signoff (closure run 11; SIGNOFF PASS: 29 passed; record),0.059,0.00,0.019,0,0,not recorded
+mud_top_signoff_15,2026-12-25,213ea0f+01cc7f9 grt.tcl,mud,signoff (closure run 11; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.124,0.00,0.061,0,0,not recorded

@@ -485,7 +485,10 @@ leaves +0.30 ns late on closure run 7b):
   rounds moved three, one and one tree buffers, and flat timing of the
   final database put the top's flops at -0.148 to +0.190 ns about the aim
   at the slow corner and core skew at 0.338 ns (0.209 ns fast), with
-  every lane's window inside 0.16 ns.
+  every lane's window inside 0.16 ns. In closure runs 11 and 12 the
+  rounds moved three, none and none, and two, three and one tree
+  buffers, and flat timing passed with the top's window at -0.153 to
+  +0.190 and -0.148 to +0.158 ns.
 * No move puts a load on a net that a clock gate drives. A gate is an
   ``sg13g2_slgcp_1``: in closure run 7 the second round lifted two
   ``sg13g2_buf_16`` leaf drivers of the residual buffer's held-sample gate
@@ -820,7 +823,10 @@ record). The table has since been fitted on closure run 10's reports. A
 layer with fewer than 20 nets over 100 um is no longer fitted and keeps
 the measured table's value, since the top's one TopMetal1 net would have
 given that layer 0.034 fF/um on closure run 10 against 0.129 fF/um on
-closure run 9.
+closure run 9. Closure runs 11 and 12 read this table: every layer of both
+levels came within 10% in capacitance and resistance at every corner but
+the top's TopMetal1 resistance, kept at the measured value, which their two
+and three nets over 100 um read 73% and 42% below (``runs/rc_fit``).
 
 Modes and test
 --------------

@@ -123,3 +123,7 @@ mud_lane_eco_18,2026-12-25,213ea0f,mud_lane,eco and final (closure run 11; empty
 mud_top_eco3_15,2026-12-25,213ea0f+01cc7f9 grt.tcl,mud,eco to final (closure run 11 resumed at the top's global route with 50 rounds; round 1 moved 3 tree buffers and 1 unit gate up; round 3 sized 6 drivers and cut no detour),see signoff,see signoff,see signoff,0,0,not recorded
 mud_lane_signoff_17,2026-12-25,213ea0f,mud_lane,signoff (closure run 11; SIGNOFF PASS: 29 passed; record),0.059,0.00,0.019,0,0,not recorded
 mud_top_signoff_15,2026-12-25,213ea0f+01cc7f9 grt.tcl,mud,signoff (closure run 11; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.124,0.00,0.061,0,0,not recorded
+mud_lane_eco_19,2026-12-25,6ddbdee,mud_lane,eco and final (closure run 12; empty build; the lane's databases and figures equal to closure run 11's),see signoff,not run,see signoff,0,0,not recorded
+mud_top_eco3_16,2026-12-25,6ddbdee,mud,eco to final (closure run 12; empty build; planned gate latency at placement; drive rule after the tree hangs its gates; 50 global-route rounds; rounds moved 2 3 and 1 tree buffers; round 3 sized 7 drivers and cut no detour),see signoff,see signoff,see signoff,0,0,not recorded
+mud_lane_signoff_18,2026-12-25,6ddbdee,mud_lane,signoff (closure run 12; SIGNOFF PASS: 29 passed; figures equal to mud_lane_signoff_17; record),0.059,0.00,0.019,0,0,not recorded
+mud_top_signoff_16,2026-12-25,6ddbdee,mud,signoff (closure run 12; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.427,0.00,0.068,0,0,not recorded

@@ -2,19 +2,19 @@ name,figure,value
 mud,bench_idle_end_ns,3.00114e+06
 mud,bench_idle_start_ns,2.82338e+06
 mud,bench_record_cycles,75528
-mud,cell_area_um2,359708
+mud,cell_area_um2,359565
 mud,core_area_um2,1.43335e+07
 mud,die_area_um2,1.43983e+07
-mud,excepted_endpoints,1168
+mud,excepted_endpoints,1174
 mud,exceptions,16
-mud,hold_slack_ns,0.060683
+mud,hold_slack_ns,0.067937
 mud,max_delays_ns,8.68
 mud,period_ns,8.6806
-mud,power_mw,309.226
-mud,setup_slack_ns,0.124363
+mud,power_mw,309.278
+mud,setup_slack_ns,0.426819
 mud,synth_cells,9160
-mud,timed_endpoints,12052
-mud,wire_length_um,2.93823e+06
+mud,timed_endpoints,12055
+mud,wire_length_um,2.93937e+06
 mud_lane,bench_idle_end_ns,3.00114e+06
 mud_lane,bench_idle_start_ns,2.82338e+06
 mud_lane,bench_record_cycles,75528

@@ -74,7 +74,7 @@ $(LANE)/pdn/inputs.sha: $(LANE)/floorplan/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/pdn.tcl $(LANE_COMMON))
 
 $(LANE)/place/inputs.sha: $(LANE)/pdn/mud_lane.odb FORCE
-	$(call hash_inputs,$< flow/lane/place.tcl flow/drive_rule.tcl flow/scan/stitch.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< flow/lane/place.tcl flow/gate_latency.tcl flow/drive_rule.tcl flow/scan/stitch.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))
 
 $(LANE)/cts/inputs.sha: $(LANE)/place/mud_lane.odb FORCE
 	$(call hash_inputs,$< flow/lane/cts.tcl flow/clock_taps.tcl constraints/mud_lane.func.sdc $(LANE_COMMON))

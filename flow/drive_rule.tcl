@@ -9,9 +9,18 @@
 # but 22% off per net, and a weak driver's delay takes all of one net's
 # error; drive 2 halves the driver resistance that the error acts on.
 # Registers, clock gates, delay cells, tie cells, the clock network, hold repair's
-# buffers and cells of a fixed placement are left alone, as are gates with
-# no drive-2 cell in the kit (a221oi, a22oi, nand3, nand3b, nand4, o21ai,
-# mux4, xor2, xnor2), which are counted and reported.
+# buffers and cells of a fixed placement are left alone.
+#
+# A gate with no drive-2 cell in the kit (a221oi, a22oi, nand3, nand3b,
+# nand4, o21ai, mux4, xor2, xnor2) gets a buffer of drive 2 beside it that
+# takes over the whole net, where the stage calls the rule with a buffer
+# cell and legalizes afterwards; elsewhere such gates are counted and
+# reported. Closure run 12's worst setup steps of the top from placement,
+# tree and global route to extraction (-1.672, -1.272 and -0.818 ns) lay on
+# one path where an sg13g2_nand3_1 drove a wire of 0.114 pF placed and
+# 0.172 pF extracted (1.446 and 2.038 ns of stage delay); behind a buffer
+# beside it the gate drives a few femtofarads and the wire's error acts on
+# the buffer's drive.
 # The clock network: every net from a register's, gate's, bank's or lane's
 # clock pin back through buffers, inverters and gates to a port. The tree's
 # own inserted buffers do not always carry the CLOCK signal type.
@@ -58,7 +67,7 @@ proc clock_network_nets {} {
   return $seen
 }
 
-proc size_up_weak_drivers {min_length} {
+proc size_up_weak_drivers {min_length {buffer_cell ""}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -67,6 +76,7 @@ proc size_up_weak_drivers {min_length} {
   set sized 0
   set unsized 0
   set unsized_names [dict create]
+  set buffer_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
       continue
@@ -110,12 +120,27 @@ proc size_up_weak_drivers {min_length} {
     if {$stronger eq "NULL"} {
       incr unsized
       dict incr unsized_names $master
+      if {$buffer_cell ne ""} {
+        lappend buffer_nets [list [$net getName] [$driver getLocation]]
+      }
       continue
     }
     replace_cell [$driver getName] sg13g2_${function}_2
     incr sized
   }
+  # Buffers are inserted once the nets have all been read, so that the
+  # loop above never sees a net that the rule made.
+  set buffered 0
+  foreach entry $buffer_nets {
+    lassign $entry net_name location
+    set point [lmap value $location {expr {double($value) / $dbu}}]
+    insert_buffer -net $net_name -buffer_cell $buffer_cell -buffer_name drive_buf -location $point
+    incr buffered
+  }
   puts "drive rule: [dict size $clock_nets] clock network nets left alone"
-  puts "drive rule: $sized drive-1 gates on nets over $min_length um sized to drive 2, $unsized left with no drive-2 cell ($unsized_names)"
+  puts "drive rule: $sized drive-1 gates on nets over $min_length um sized to drive 2, $unsized with no drive-2 cell ($unsized_names), $buffered of them given an $buffer_cell beside them"
+  if {$buffer_cell ne "" && $buffered != $unsized} {
+    error "drive rule: $unsized gates with no drive-2 cell but $buffered buffers inserted"
+  }
   return $sized
 }

@@ -81,14 +81,17 @@ foreach line [split $log \n] {
     fail "$::env(SDC): $line"
   }
 }
-# The top's placement is timed with the lanes' planned clock latency, as
-# its stage reports.
-if {$level eq "mud" && $stage eq "place"} {
-  source flow/top/lane_latency.tcl
-  if {[catch {set_planned_lane_latency $::env(LANE_VIEWS)} message]} {
-    fail "planned lane latency: $message"
+# Placement is timed with the planned clock gate latency at both levels,
+# and the top's with the lanes' planned clock latency too, as the stages
+# report.
+if {$stage eq "place"} {
+  if {$level eq "mud"} {
+    source flow/top/lane_latency.tcl
+    if {[catch {set_planned_lane_latency $::env(LANE_VIEWS)} message]} {
+      fail "planned lane latency: $message"
+    }
   }
-  source flow/top/gate_latency.tcl
+  source flow/gate_latency.tcl
   if {[catch {set_planned_gate_latency $corner} message]} {
     fail "planned gate latency: $message"
   }

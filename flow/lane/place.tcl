@@ -5,6 +5,11 @@ file mkdir $reports
 
 load_stage $level pdn
 read_constraints constraints/$level.func.sdc
+# Each engine's clock gate is planned at the slow corner, where setup is
+# read, ahead of its flops by the tree that the gate will drive
+# (flow/gate_latency.tcl).
+source flow/gate_latency.tcl
+set_planned_gate_latency slow_1p08V_125C
 
 # Scan enable and test mode are left free while the design is repaired,
 # so that their nets get buffered like any other. Timing is then read with
@@ -59,9 +64,10 @@ source flow/scan/stitch.tcl
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
-# Weak gates on long wires are sized up (flow/drive_rule.tcl).
+# Weak gates on long wires are sized up, or buffered where the kit has no
+# stronger cell (flow/drive_rule.tcl).
 source flow/drive_rule.tcl
-size_up_weak_drivers 100
+size_up_weak_drivers 100 sg13g2_buf_2
 detailed_placement
 check_placement -verbose
 global_connect

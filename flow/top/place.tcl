@@ -12,7 +12,7 @@ read_constraints constraints/$level.func.sdc
 source flow/top/lane_latency.tcl
 set_planned_lane_latency $::env(LANE_VIEWS)
 # Clock gates are planned at the slow corner, where setup is read.
-source flow/top/gate_latency.tcl
+source flow/gate_latency.tcl
 set_planned_gate_latency slow_1p08V_125C
 
 # Scan enable and test mode are left free while the design is repaired, so
@@ -113,9 +113,10 @@ source flow/scan/stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 repair_design -max_wire_length 600
-# Weak gates on long wires are sized up (flow/drive_rule.tcl).
+# Weak gates on long wires are sized up, or buffered where the kit has no
+# stronger cell (flow/drive_rule.tcl).
 source flow/drive_rule.tcl
-size_up_weak_drivers 100
+size_up_weak_drivers 100 sg13g2_buf_2
 detailed_placement
 check_placement -verbose
 global_connect

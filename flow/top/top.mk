@@ -38,7 +38,7 @@ $(TOP)/pdn/inputs.sha: $(TOP)/floorplan/mud.odb FORCE
 	$(call hash_inputs,$< flow/top/pdn.tcl $(LANE_COMMON))
 
 $(TOP)/place/inputs.sha: $(TOP)/pdn/mud.odb FORCE
-	$(call hash_inputs,$< $(LANE_PLAN_VIEW_FILES) flow/top/place.tcl flow/top/lane_latency.tcl flow/top/gate_latency.tcl flow/drive_rule.tcl flow/scan/stitch.tcl constraints/mud.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< $(LANE_PLAN_VIEW_FILES) flow/top/place.tcl flow/top/lane_latency.tcl flow/gate_latency.tcl flow/drive_rule.tcl flow/scan/stitch.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 $(TOP)/cts/inputs.sha: $(TOP)/place/mud.odb FORCE
 	$(call hash_inputs,$< $(LANE_PLAN_VIEW_FILES) flow/top/cts.tcl flow/clock_taps.tcl flow/drive_rule.tcl constraints/mud.func.sdc $(LANE_COMMON))

@@ -1,7 +1,8 @@
 # PLANNED GATE LATENCY AT PLACEMENT
-# The tree stage hangs each clock gate of the top's units, and each stream
-# FIFO entry gate, at the tap where its own flops meet its clock's aim
-# (flow/top/cts.tcl), so once the tree is built a gate's clock pin comes
+# The tree stage hangs each clock gate at the tap where its own flops meet
+# its clock's aim: at the top each clock gate of the top's units and each
+# stream FIFO entry gate (flow/top/cts.tcl), in the lane each engine's gate
+# (flow/lane/cts.tcl). Once the tree is built a gate's clock pin comes
 # ahead of the aim by the delay of the gate and the tree below it. With
 # ideal clocks placement clocks the gate at the ideal edge, so its enable
 # reads that much better than after the tree. Here each such gate's clock
@@ -9,11 +10,15 @@
 # that it drives get zero, so that they stay at the ideal edge.
 #
 # The delay below a gate of n register clock pins is planned as
-# a + b * log8(n) per corner, fitted on closure run 11's tree stage (timed
-# with placement parasitics, as the margin table times that stage): at the
-# slow corner 0.59 ns for the stream FIFO's gates of 22 flops, 0.72 to
+# a + b * log8(n) per corner, fitted on closure run 11's top tree stage
+# (timed with placement parasitics, as the margin table times that stage):
+# at the slow corner 0.59 ns for the stream FIFO's gates of 22 flops, 0.72 to
 # 1.21 ns for the gates of 56 to 64 flops and 1.24 ns for the adder tree's
-# gate of 356; at the fast corner 0.25, 0.31 to 0.51 and 0.52 ns.
+# gate of 356; at the fast corner 0.25, 0.31 to 0.51 and 0.52 ns. The
+# lane's engine gates of 2,625 flops each, on closure run 12's lane tree
+# stage, came 1.872 and 1.593 ns ahead of their flops at the slow corner
+# and 0.806 and 0.683 ns at the fast one, where the fit plans 1.707 and
+# 0.710 ns, so both levels take the same fit.
 # Lane gates (whose sink is a lane's clk pin, planned by
 # flow/top/lane_latency.tcl), SRAM gates (whose sink is a bank) and the gate
 # that is the source of a generated clock (axil_clk) are left at the ideal

@@ -549,6 +549,31 @@ was 0.10 ns, which left the skew that ideal clocks leave out to a margin
 of a tenth of it; the top's placement hold steps of closure runs 7 to 9
 (-1.010, -1.080 and -1.324 ns at the slow corner) fail under either.
 
+The hold steps after the tree come from the tree stage's estimate of its
+own branches. Read offline on closure run 12's databases at the slow
+corner, the lane's tree stage, timed with placement parasitics, put the
+engines' flops 0.081 and 0.139 ns after the ungated flops (mean clock
+arrival 2.797 and 2.855 ns against 2.716 ns), and the routed extraction
+puts them 0.097 and 0.031 ns before (2.677 and 2.743 ns against 2.774 ns);
+at the fast corner 0.10 and 0.12 ns after, against 0.04 and 0.01 ns
+before. A path from an engine's register to an ungated one thus loses
+about 0.17 ns of hold from the stage to extraction:
+``addback_q[9]_reg/SCD``, launched by
+``g_engine[0].u_engine.u_regen.axis_i[7]_reg``, read +0.408 ns at the
+tree stage and +0.165 ns extracted. At the top the registers' mean
+arrival came 0.234 ns earlier extracted than at the tree stage (4.606 to
+4.372 ns), while banks 0 and 1 of the record store and of the residual
+buffer came only 0.016 to 0.083 ns earlier, so that their inputs lost up
+to 0.2 ns of hold (worst step -0.341 ns at
+``u_record_store.u_bank_1.u_sram/A_DIN[54]``), and banks 2 and 3 came
+0.24 to 0.55 ns earlier. The placement estimate of the tree's wires errs
+by branch, by more than the 0.05 ns hold margin after the tree. Raising
+that margin is no cure: at 0.25 ns, 9,008 of the lane's 14,790 hold
+endpoints would lie under it at the fast corner at the tree stage
+(closure run 12). The next step is to balance the tree on its clock nets
+routed globally, so that the gates, banks and lanes are hung on the
+estimate that routing keeps.
+
 At the top every hold repair keeps the same 0.05 ns of setup that the
 stage's setup repair aims for
 (``-setup_margin 0.05``): without it the repair may spend a path's setup
@@ -612,7 +637,7 @@ delay of the gate and the tree below it, and its enable has that much less
 time than ideal clocks give it. The top's placement stage, and the margin
 table's placement session, therefore give each such gate's clock pin minus
 that delay as ideal latency and its flops' clock pins zero
-(``flow/top/gate_latency.tcl``). The delay below a gate of *n* flops is
+(``flow/gate_latency.tcl``). The delay below a gate of *n* flops is
 planned as *a* + *b* log8 *n*, fitted on closure run 11's tree stage timed
 with placement parasitics: *a* = -0.13 ns and *b* = 0.485 ns at the slow
 corner (0.59 ns for the stream FIFO's gates of 22 flops, 0.72 to 1.21 ns
@@ -626,6 +651,17 @@ adder tree gate's 357 sink pins in one command, it left
 11's placement the stream FIFO entry gate ``gen_entry[11]`` read +1.863 ns
 of setup without the planned latency and +1.272 ns with it, against
 +0.098 ns at its tree stage.
+
+The lane's tree stage hangs each engine's gate the same way, at the tap
+where its 2,625 flops meet the aim, and closure run 12's worst lane step
+was -2.269 ns at placement on ``g_engine[0].u_clock_gate.u_gate/SCE``,
+the reset-open enable, clocked at the ideal edge there. On closure run
+12's lane tree stage, timed with placement parasitics, the two engine
+gates came 1.872 and 1.593 ns ahead of their flops at the slow corner and
+0.806 and 0.683 ns at the fast corner, where the top's fit plans 1.707 and
+0.710 ns. The lane's placement stage, and the margin table's session of
+it, therefore take the same planned gate latency from closure run 13 on;
+its two bank gates, whose sink is a bank, stay at the ideal edge.
 
 The rest of that entry gate's step lay in its enable's last net: the tree
 stage moved all sixteen entry gates to the stream root, and the
@@ -657,10 +693,23 @@ extracted against 0.020 pF estimated with 85% coupling, and an
 on average (+0.5%) but 22% off per net on average, and a weak driver's
 delay takes all of its one net's error; drive 2 halves the resistance that
 the error acts on. Registers, clock gates, delay cells, hold repair's
-buffers and fixed cells are left alone, and a gate with no drive-2 cell in
-the kit (``a221oi``, ``a22oi``, ``nand3``, ``nand3b``, ``nand4``,
-``o21ai``, ``mux4``, ``xor2``, ``xnor2``) is counted in the stage's log and
-kept. No run had read this rule before closure run 11.
+buffers and fixed cells are left alone. No run had read this rule before
+closure run 11.
+
+A gate with no drive-2 cell in the kit (``a221oi``, ``a22oi``, ``nand3``,
+``nand3b``, ``nand4``, ``o21ai``, ``mux4``, ``xor2``, ``xnor2``) was
+counted in the stage's log and kept through closure run 12: 643 of them in
+the lane's placement and 350 at the top's. Closure run 12's worst top
+steps from placement, tree and global route to extraction (-1.672, -1.272
+and -0.818 ns) all lay on one path to ``u_adder_tree.record_i[3]_reg/D``,
+where the ``sg13g2_nand3_1`` ``_09176_`` drove a long wire to a repair
+buffer: 0.114 pF placed, 0.130 pF at global route and 0.172 pF extracted,
+1.446, 1.644 and 2.038 ns of stage delay. From closure run 13 on, the
+placement of both levels puts an ``sg13g2_buf_2`` beside each such gate
+(``insert_buffer`` at the gate's location, legalized with the rest), which
+takes over the whole net, so the gate drives a few femtofarads and the
+wire's error acts on drive 2. The tree and global-route stages, which
+legalize only what their repairs add, size and count as before.
 
 The drive rule leaves the clock network alone, every net traced back from
 a register's, gate's, bank's or lane's clock pin through buffers,
@@ -825,8 +874,25 @@ the measured table's value, since the top's one TopMetal1 net would have
 given that layer 0.034 fF/um on closure run 10 against 0.129 fF/um on
 closure run 9. Closure runs 11 and 12 read this table: every layer of both
 levels came within 10% in capacitance and resistance at every corner but
-the top's TopMetal1 resistance, kept at the measured value, which their two
-and three nets over 100 um read 73% and 42% below (``runs/rc_fit``).
+the top's TopMetal1 resistance, kept at the measured value, whose estimate
+their two and three nets over 100 um read 73% and 42% above extraction
+(``runs/rc_fit``).
+
+The measured 0.47 Ohm/um came from one net with its vias, while the kit's
+extraction rules give TopMetal1 0.011 Ohm/um at the 1.64 um that the
+router draws. Of closure run 12's three nets, two are lane clock repeater
+nets at the top with 681 and 405 um of TopMetal1, whose extraction implies
+0.043 and 0.082 Ohm/um with their vias; the third, ``net8536`` between two
+repair buffers, had 374 um of TopMetal1 in global route and 374 um of
+Metal4 in detailed route. ``scripts/layer_rc_fit.py`` therefore takes a
+TopMetal1 resistance that too few nets fit from the extraction rules at
+the technology LEF's width (``--rcx-rules``), and the table was generated
+again from closure run 10's reports with every other value unchanged.
+Re-read offline on closure run 12's global-route database and extraction
+at the fast corner, the two clock nets read -9.5% and -7.0% and
+``net8536`` -68.9%, so the layer still reads -28.5%, on a net that the
+detailed router moved to another layer. Closure run 13 is the first run
+that reads this table.
 
 Modes and test
 --------------

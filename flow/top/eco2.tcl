@@ -162,7 +162,19 @@ source flow/top/clock_balance.tcl
 # over the capacitance limit and 0.05 ns short of hold once extracted, so
 # this round keeps margins of 15% and 0.1 ns.
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# The resizer's rebuffering builds each net's tree from its global route,
+# and on closure run 13 it stopped there with RSZ-0074 at its first
+# iteration on net _03897_, whose driver pin it took to the gcell of its
+# near load while the route starts in the next one. Where the repair stops
+# with RSZ-0074 alone, it is run again without buffering (sizing, pin
+# swaps and cloning), and the log says so; any other error stops the round.
+if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco2: setup repair stopped with RSZ-0074, run again with -skip_buffering"
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -162,18 +162,27 @@ source flow/top/clock_balance.tcl
 # over the capacitance limit and 0.05 ns short of hold once extracted, so
 # this round keeps margins of 15% and 0.1 ns.
 repair_design -slew_margin 15 -cap_margin 15
-# The resizer's rebuffering builds each net's tree from its global route,
-# and on closure run 13 it stopped there with RSZ-0074 at its first
-# iteration on net _03897_, whose driver pin it took to the gcell of its
-# near load while the route starts in the next one. Where the repair stops
-# with RSZ-0074 alone, it is run again without buffering (sizing, pin
-# swaps and cloning), and the log says so; any other error stops the round.
-if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100} message]} {
+# The resizer builds a net's tree from its global route, and on closure run
+# 13 it stopped there with RSZ-0074 on net _03897_, whose driver pin it
+# took to the gcell of its near load while the route starts in the next
+# one: first in its rebuffering, then, run again without buffering, in its
+# first iteration once more. Where the repair stops with RSZ-0074 alone it
+# is run again without buffering, and where that stops with RSZ-0074 too,
+# setup is left to the third round, which sizes the drivers on the worst
+# path to every endpoint under 0.05 ns on this round's extraction
+# (flow/top/eco3.tcl); the log says which. Any other error stops the round.
+proc setup_repair_stopped {message} {
   if {![string match *RSZ-0074* $message]} {
     error $message
   }
+}
+if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100} message]} {
+  setup_repair_stopped $message
   puts "eco2: setup repair stopped with RSZ-0074, run again with -skip_buffering"
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+  if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering} message]} {
+    setup_repair_stopped $message
+    puts "eco2: setup repair stopped with RSZ-0074 again, setup left to the third round"
+  }
 }
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
 detailed_placement

@@ -582,6 +582,17 @@ delay cells from successive rounds sat on the AXI4-Lite read path from
 ``u_axil_regs.ack_reg`` (2.6 ns) and left ``ack_rdata[12]`` 0.017 ns short
 of setup at sign-off.
 
+On closure run 13 the second round's setup repair stopped with RSZ-0074:
+the resizer builds a net's tree from its global route, and for net
+``_03897_`` it took the driver pin ``_09878_/Y`` to the gcell of its near
+load while the route starts in the next gcell. Run again without
+buffering, it stopped the same way in its first iteration, after the first
+try had brought the worst setup from -0.022 to +0.008 ns. The round now
+runs the repair again with ``-skip_buffering`` where it stops with
+RSZ-0074 alone, and where that stops with RSZ-0074 too it leaves setup to
+the third round and says so in its log; any other error stops the round.
+On closure run 13 both tries stopped, and setup went to the third round.
+
 The top's third ECO round, which runs no repair command, then mends setup
 on the second round's extraction. A session with the slow corner alone
 (``flow/top/setup_list.tcl``) lists the endpoints under 0.05 ns of setup;

@@ -81,9 +81,16 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == 
 puts "SRAM outputs buffered at their pins: $sram_buffers"
 
 # CLOCK PIN SLEW
-# A register clock pin above 135 ps of slew at the typical corner, read in
-# a session of its own with that corner alone (flow/lane/clock_slew.tcl),
-# gets an sg13g2_buf_4 beside it, which drives its pin alone.
+# A register clock pin above 135 ps of slew at the typical corner is read in
+# a session of its own with that corner alone (flow/lane/clock_slew.tcl).
+# Where the pin's net is driven by a tree buffer below sg13g2_buf_16, that
+# buffer is sized up to sg13g2_buf_16 once, which lowers the slew of every
+# pin on the net and brings them slightly earlier. On closure run 13 the
+# nine pins over the aim hung on one leaf net of 893 um behind a leaf delay
+# buffer (sg13g2_buf_4), and a buffer beside each of them put those flops
+# 0.3 ns after the rest at the slow corner, which failed the lane's share
+# of the core skew. Only a pin whose net has no such driver gets an
+# sg13g2_buf_4 beside it, which drives its pin alone.
 if {[catch {exec env CORNERS=typ_1p20V_25C CLOCK_SLEW_AIM=0.135 openroad -no_init -threads 4 -exit \
     -log build/$level/eco/clock_slew.log flow/lane/clock_slew.tcl} message]} {
   fail "clock slew session stopped: [string range $message end-400 end]"
@@ -92,9 +99,20 @@ set channel [open $reports/clock_slew.txt]
 set slew_pins [split [string trim [read $channel]] \n]
 close $channel
 set slew_buffers 0
+set slew_drivers [dict create]
 foreach pin_name $slew_pins {
   if {$pin_name eq ""} {
     continue
+  }
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $driver_master]} {
+      dict set slew_drivers [$driver_inst getName] $driver_master
+      continue
+    }
   }
   set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -103,7 +121,11 @@ foreach pin_name $slew_pins {
     -net_name clock_slew_net -location [list $x $y]
   incr slew_buffers
 }
-puts "register clock pins given a buffer for slew: $slew_buffers"
+dict for {name master} $slew_drivers {
+  replace_cell $name sg13g2_buf_16
+  puts "clock slew: $name sized from $master to sg13g2_buf_16"
+}
+puts "register clock pins given a buffer for slew: $slew_buffers, tree buffers sized up: [dict size $slew_drivers]"
 
 # RESET INTO THE CLOCK GATES
 # Every core clock gate's test enable takes the core reset, so that the

@@ -327,10 +327,19 @@ flops still come more than 0.12 ns before the mean of all flops gets an
 ``sg13g2_buf_4`` in front of them, for up to three rounds. Each SRAM's gate
 is hung on its engine's branch where the bank is clocked about 0.4 ns
 (0 to 0.6 ns) ahead of the registers. The lane's clock tree stage holds the
-register spread to 0.40 ns and reports it per branch. The lane's ECO gives
-a flop whose clock pin reads over 135 ps of slew at the typical corner, on
-the extraction with that corner alone, an ``sg13g2_buf_4`` beside it,
-against sign-off's 150 ps.
+register spread to 0.40 ns and reports it per branch. The lane's ECO
+reads every flop clock pin's slew at the typical corner, on the extraction
+with that corner alone, against an aim of 135 ps (sign-off's limit is
+150 ps). Where a pin over the aim hangs on a net driven by a tree buffer
+below ``sg13g2_buf_16``, that buffer is sized to ``sg13g2_buf_16``;
+only a pin on another net gets an ``sg13g2_buf_4`` beside it. Through
+closure run 13 every such pin got a buffer of its own. On closure run 13
+nine pins (``addback_*``) read 158 to 172 ps on one leaf net of 893 um
+behind a leaf delay buffer, and their own buffers put them up to 0.29 ns
+after the lane's other registers at the slow corner, so that flat timing
+failed on the core skew (0.642 ns) and on every lane's window (-0.32 to
++0.32 ns). Sizing the leaf's driver lowers the slew of every pin on it and
+adds no stage; closure run 13b sized two leaf delay buffers so.
 
 In the top, a ``sg13g2_buf_16`` stands at each clock pin. The four lane
 gates stand beside the ``clk`` root, and each lane's ``clk`` pin has its

@@ -207,7 +207,7 @@ These cases were read against the closure plan after the first full pass.
        0.10 ns left for the views' latency moving against the top's wires.
      - ``make flat-timing`` at the slow and fast corner, with the window
        of each lane and of the top.
-     - passed on closure run 9: core skew 0.466 ns at the slow corner and 0.222 ns fast, every window inside 0.25 ns at both corners (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns at slow, ``runs/closure_run_9.rst``); failed on closure run 10 on the top's window alone (-0.156 to +0.307 ns at slow; core skew 0.463 ns, ``runs/closure_run_10.rst``); passed again on closure runs 11 and 12 after the clock balance gained its tree-buffer step: core skew 0.393 and 0.425 ns at slow, 0.182 and 0.190 ns fast, the top's window -0.153 to +0.190 and -0.148 to +0.158 ns, the lanes within -0.215 to +0.210 ns (``runs/closure_run_11.rst``, ``runs/closure_run_12.rst``); closure run 2 had read 0.800 ns
+     - passed on closure run 9: core skew 0.466 ns at the slow corner and 0.222 ns fast, every window inside 0.25 ns at both corners (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns at slow, ``runs/closure_run_9.rst``); failed on closure run 10 on the top's window alone (-0.156 to +0.307 ns at slow; core skew 0.463 ns, ``runs/closure_run_10.rst``); passed again on closure runs 11 and 12 after the clock balance gained its tree-buffer step: core skew 0.393 and 0.425 ns at slow, 0.182 and 0.190 ns fast, the top's window -0.153 to +0.190 and -0.148 to +0.158 ns, the lanes within -0.215 to +0.210 ns (``runs/closure_run_11.rst``, ``runs/closure_run_12.rst``); failed on closure run 13 (core skew 0.642 ns, every lane's window -0.32 to +0.32 ns at slow), where the lane's ECO gave nine flops on one slow leaf net a slew buffer each, and passed on its continuation 13b with the leaf's driver sized up instead: 0.417 ns at slow and 0.244 ns fast, the top's window -0.142 to +0.241 ns and the lanes' -0.175 to +0.164 ns (``runs/closure_run_13.rst``); closure run 2 had read 0.800 ns
    * - C2
      - high
      - Opening every core gate in reset would include the ``axil_clk``
@@ -232,7 +232,7 @@ These cases were read against the closure plan after the first full pass.
        extraction's worst endpoints together, and reports apart the
        endpoints whose paths a later repair changed.
      - ``make margin-table`` on three full runs.
-     - open: fails on closure runs 10, 11 and 12 at both levels (and on runs 8 and 9 before), three attempts at the causes at the top and two in the lane: fitted resistance, repeaters on long top wires and planned lane latency (closure run 10); a drive rule for weak gates on long wires, late tree buffers moved up and a refitted table (closure run 11), which brought the lane's setup steps after the tree to -0.428 and -0.212 ns; planned clock gate latency at the top's placement and the drive rule after the tree hangs its gates (closure run 12), after which the top's worst steps lie on one drive-1 gate with no drive-2 cell (``runs/margins/closure_run_12.txt``); figures, causes and next steps in ``signoff/pending``
+     - open: fails on closure runs 10 to 13 at both levels (and on runs 8 and 9 before), four attempts at the causes at the top and three in the lane: fitted resistance, repeaters on long top wires and planned lane latency (closure run 10); a drive rule for weak gates on long wires, late tree buffers moved up and a refitted table (closure run 11), which brought the lane's setup steps after the tree to -0.428 and -0.212 ns; planned clock gate latency at the top's placement and the drive rule after the tree hangs its gates (closure run 12); the planned gate latency in the lane's placement and a buffer beside weak gates with no drive-2 cell (closure run 13), which brought the lane's placement setup step from -2.269 to -0.742 ns and the top's setup steps to -1.130, -0.724 and -0.755 ns (``runs/margins/closure_run_13.txt``); the hold steps after the tree still miss at both levels, from the tree stage's branch-wise estimate error; figures, causes and next steps in ``signoff/pending``
    * - C4
      - medium
      - One RC table for every corner against corner-scaled extraction
@@ -241,7 +241,7 @@ These cases were read against the closure plan after the first full pass.
      - A value per layer and corner (``set_layer_rc -corner``), each
        corner compared with its own SPEF.
      - ``make rc-fit`` at every corner of both routed levels.
-     - capacitance passed on closure runs 8 and 9 (every layer of both levels within 2.3% at every corner, ``runs/rc_fit/closure_run_9``); closure run 10, the first with resistance fitted and checked, fails on resistance (lane Metal1 +14.5%, top Metal2 +16.9% and Metal5 -10.7%) and on the top's one TopMetal1 net, capacitance elsewhere within 5.4% (``runs/rc_fit/closure_run_10``); closure runs 11 and 12, on the table fitted again, fail on the top's TopMetal1 resistance alone (+73.3% on two nets, +41.6% on three), every other layer of both levels within 10% in capacitance and resistance at every corner (``runs/rc_fit/closure_run_12``); closure run 2 had failed on Metal1 and the top's Metal5
+     - capacitance passed on closure runs 8 and 9 (every layer of both levels within 2.3% at every corner, ``runs/rc_fit/closure_run_9``); closure run 10, the first with resistance fitted and checked, fails on resistance (lane Metal1 +14.5%, top Metal2 +16.9% and Metal5 -10.7%) and on the top's one TopMetal1 net, capacitance elsewhere within 5.4% (``runs/rc_fit/closure_run_10``); closure runs 11 and 12, on the table fitted again, fail on the top's TopMetal1 resistance alone (+73.3% on two nets, +41.6% on three); closure run 13, with TopMetal1 resistance from the extraction rules, fails on the top's TopMetal1 capacitance alone (+15.3% on its one net, resistance -7.0%), every other layer of both levels within 10% in capacitance and resistance at every corner (``runs/rc_fit/closure_run_13``); closure run 2 had failed on Metal1 and the top's Metal5
    * - C5
      - medium
      - The measured critical path alone took about four hours, so a clean

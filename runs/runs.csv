@@ -127,3 +127,13 @@ mud_lane_eco_19,2026-12-25,6ddbdee,mud_lane,eco and final (closure run 12; empty
 mud_top_eco3_16,2026-12-25,6ddbdee,mud,eco to final (closure run 12; empty build; planned gate latency at placement; drive rule after the tree hangs its gates; 50 global-route rounds; rounds moved 2 3 and 1 tree buffers; round 3 sized 7 drivers and cut no detour),see signoff,see signoff,see signoff,0,0,not recorded
 mud_lane_signoff_18,2026-12-25,6ddbdee,mud_lane,signoff (closure run 12; SIGNOFF PASS: 29 passed; figures equal to mud_lane_signoff_17; record),0.059,0.00,0.019,0,0,not recorded
 mud_top_signoff_16,2026-12-25,6ddbdee,mud,signoff (closure run 12; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros and levels pass; record),0.427,0.00,0.068,0,0,not recorded
+mud_lane_eco_20,2026-12-25,cec9e0e,mud_lane,eco and final (closure run 13; empty build; engine gates' planned latency at placement; drive rule sized 3033 gates and put an sg13g2_buf_2 beside 634 at placement; the ECO gave 9 register clock pins over the slew aim a buffer each),see signoff,not run,see signoff,0,0,not recorded
+mud_lane_signoff_19,2026-12-25,cec9e0e,mud_lane,signoff (closure run 13; SIGNOFF PASS: 29 passed; record),0.096,0.00,0.024,0,0,not recorded
+mud_top_eco2_7,2026-12-26,cec9e0e,mud,eco2 (closure run 13; FAIL: the setup repair stopped with RSZ-0074 on net _03897_ in its first iteration),not run,not run,not run,0,0,not recorded
+mud_top_eco2_8,2026-12-26,cf73371,mud,eco2 (closure run 13 resumed; FAIL: the repair run again with -skip_buffering stopped with RSZ-0074 on the same net),not run,not run,not run,0,0,not recorded
+mud_top_eco3_17,2026-12-26,f58b99e,mud,eco2 to final (closure run 13 resumed at the second ECO round; setup left to round 3 after RSZ-0074 twice; round 3 found no endpoint under the setup margin; rounds made 24 0 and 7 leaf moves),see signoff,see signoff,see signoff,0,0,not recorded
+mud_top_signoff_17,2026-12-26,f58b99e,mud,signoff (closure run 13; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.383,0.00,0.046,0,0,not recorded
+mud_lane_eco_21,2026-12-26,85ab555,mud_lane,eco and final (closure run 13b; closure run 13's build continued from the lane's ECO; two leaf delay buffers sized to sg13g2_buf_16 for clock pin slew and no pin buffered),see signoff,not run,see signoff,0,0,not recorded
+mud_lane_signoff_20,2026-12-26,85ab555,mud_lane,signoff (closure run 13b; SIGNOFF PASS: 29 passed; record),0.264,0.00,0.054,0,0,not recorded
+mud_top_eco3_18,2026-12-26,85ab555,mud,eco to final (closure run 13b on the lane's new final views; round 2 left setup to round 3 after RSZ-0074 twice; round 3 found no endpoint under the setup margin; rounds made 24 0 and 15 leaf moves),see signoff,see signoff,see signoff,0,0,not recorded
+mud_top_signoff_18,2026-12-26,85ab555,mud,signoff (closure run 13b; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; macros gatesim and levels pass; record),0.373,0.00,0.033,0,0,not recorded

@@ -26,17 +26,20 @@ item. Of the project's own checks, flat timing (core skew 0.800 ns against
 with its figure, cause and attempts in `signoff/pending` and below.
 
 The table below gives release 1.0's figures. Main has moved on since
-(section After release 1.0). Closure run 12 (`runs/closure_run_12.rst`), a
-clean `RECORD=1 make signoff` at 6ddbdee, ends the lane SIGNOFF PASS
-(`mud_lane_signoff_18`) and the top SIGNOFF OPEN (`mud_top_signoff_16`, 29
-checks passed) on the open mutant score alone, with setup +0.427 ns and
-hold +0.068 ns at the top. Closure runs 10 to 12 are three attempts at the
-margin table's causes (closure run 12's lane repeats closure run 11's, so
-the lane has had two). Of the own checks, flat timing, the idle check,
-reset-x, the scan checks and check-handoff pass; the margin table fails at both levels,
-and rc-fit on the top's TopMetal1 resistance alone (three nets over
-100 um). These, the mutant score and the four failing model tests are the
-open items in `signoff/pending`.
+(section After release 1.0). Closure run 13 (`runs/closure_run_13.rst`)
+started from an empty build at cec9e0e, was resumed at the top's second
+ECO round and continued from the lane's ECO as closure run 13b at 85ab555.
+Closure run 13b ends the lane SIGNOFF PASS (`mud_lane_signoff_20`, setup
++0.264 ns, hold +0.054 ns) and the top SIGNOFF OPEN
+(`mud_top_signoff_18`, 29 checks passed) on the open mutant score alone,
+with setup +0.373 ns and hold +0.033 ns. Of the own checks, flat
+timing (core skew 0.417 ns), the idle check, reset-x, the scan checks and
+check-handoff pass; the margin table fails at both levels after four
+attempts at its causes at the top and three in the lane (closure runs 10
+to 13), and rc-fit fails on the top's TopMetal1 capacitance alone (+15.3%
+on its one net over 100 um) after three attempts at the table. These, the
+mutant score and the four failing model tests are the open items in
+`signoff/pending`, each with its best figure, cause and attempts.
 
 ## Targets and results
 
@@ -126,28 +129,44 @@ and was not repeated in that clone.
 
 ## After release 1.0
 
-Nine further full runs were made on main, each recorded in `runs/`.
-None is a release. The table gives closure runs 5 to 12; closure run 4 is
+Ten further full runs were made on main, each recorded in `runs/`.
+None is a release. The table gives closure runs 5 to 13; closure run 4 is
 in `runs/closure_run_4.rst`.
 
-| figure | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) | closure run 8 (14bdcbf) | closure run 9 (6fd61bc→319ff0a) |closure run 10 (4d9650e) | closure run 11 (213ea0f→01cc7f9 grt.tcl) | closure run 12 (6ddbdee) |
-|---|---|---|---|---|---|---|---|---|
-| how it ran | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks | clean `RECORD=1 make signoff`, 2 h 18 min to both sign-offs, 2 h 44 min with the own checks | empty build at 6fd61bc; work tree moved to c75af2f, 3ef97f9 and 319ff0a, each ahead of the ECO stages that read the changed ECO scripts (ECO rounds 2 and 3 at 319ff0a); beside trials; 2 h 31 min to both sign-offs |clean `RECORD=1 make signoff`, 1 h 58 min to both sign-offs, 2 h 23 min with the own checks | clean start; stopped at the top's global route (one Metal5 gcell over after 30 rounds); resumed there with 50 rounds, 1 h 59 min from the resumption to the end of the own checks; beside trials and closure run 12 | clean `RECORD=1 make signoff` beside closure run 11's second part; 2 h 16 min to both sign-offs, 2 h 51 min with the own checks |
-| lane sign-off | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_14`), 29 passed, the figures of closure run 7; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_15`), 29 passed, the figures of closure run 8 |SIGNOFF PASS (`mud_lane_signoff_16`), 29 passed, setup +0.098 ns, hold +0.038 ns, 73.66 mW, IR 0.094% / 0.081% | SIGNOFF PASS (`mud_lane_signoff_17`), 29 passed, setup +0.059 ns, hold +0.019 ns, 73.92 mW, IR 0.070% / 0.069% | SIGNOFF PASS (`mud_lane_signoff_18`), 29 passed, the figures of closure run 11 |
-| top sign-off | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_12`), 29 passed, open: mutants; setup +0.081 ns, hold +0.055 ns; IR 0.102% / 0.080%; 308.15 mW | SIGNOFF OPEN (`mud_top_signoff_13`), 29 passed, open: mutants; setup +0.122 ns, hold +0.049 ns; IR 0.092% / 0.078%; 308.25 mW |SIGNOFF OPEN (`mud_top_signoff_14`), 29 passed, open: mutants; setup +0.143 ns, hold +0.087 ns; IR 0.075% / 0.077%; 308.54 mW | SIGNOFF OPEN (`mud_top_signoff_15`), 29 passed, open: mutants; setup +0.124 ns, hold +0.061 ns; IR 0.080% / 0.077%; 309.23 mW | SIGNOFF OPEN (`mud_top_signoff_16`), 29 passed, open: mutants; setup +0.427 ns, hold +0.068 ns; IR 0.083% / 0.078%; 309.28 mW |
-| core skew at slow (flat timing) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns at the enable of an SRAM in lane 2 | 0.522 ns (0.193 ns fast), setup +0.081 ns, hold +0.161 ns; fails on the windows of lanes 0 (+0.259 ns) and 3 (-0.263 ns) against 0.25 ns | **passes**: 0.466 ns (0.222 ns fast), every register window inside 0.25 ns (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns), setup +0.122 ns, hold +0.187 ns |0.463 ns (0.189 ns fast), setup +0.143 ns, hold +0.225 ns; fails on the top's window (-0.156 to +0.307 ns against 0.25 ns, two late leaves), lanes -0.150 to +0.132 ns | **passes**: 0.393 ns (0.182 ns fast), every window inside 0.25 ns (top -0.153 to +0.190 ns, lanes -0.198 to +0.195 ns), setup +0.127 ns, hold +0.201 ns | **passes**: 0.425 ns (0.190 ns fast), every window inside 0.25 ns (top -0.148 to +0.158 ns, lanes -0.215 to +0.210 ns), setup +0.127 ns, hold +0.184 ns |
-| margin table | third run with its own layouts; fails, top global route to extraction -2.041 ns setup | no result | fails; top global route to extraction -0.661 ns setup (`runs/margins/closure_run_7.txt`) | fails; top global route to extraction -0.848 ns setup, hold -1.080 ns at placement (`runs/margins/closure_run_8.txt`) | fails; top global route to extraction -0.969 ns setup, hold -1.324 ns at placement (`runs/margins/closure_run_9.txt`) |fails; first attempt at the causes: top hold after the tree -0.211 and -0.077 ns, top global route to extraction -0.742 ns setup, lane -0.893 ns setup at global route (`runs/margins/closure_run_10.txt`) | fails; second attempt: lane setup after the tree -0.428 and -0.212 ns, top placement setup -1.328 ns, lane placement setup -2.269 ns at an engine gate's SCE (`runs/margins/closure_run_11.txt`) | fails; third attempt at the top: top setup -1.672, -1.272 and -0.818 ns at placement, tree and global route on one `sg13g2_nand3_1` driving a long wire; lane rows those of closure run 11 (`runs/margins/closure_run_12.txt`) |
-| RC fit | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) | no result | table per level: every lane layer and the top's Metal2 to Metal5 within 2.3%; the top's TopMetal1 (one net) -22.3% at slow, -14.1% typical | passes: every layer of both levels within 2.3% at every corner; no TopMetal1 net over 100 um at the top | passes: every layer of both levels within 2.3% at every corner; the top's one TopMetal1 net +1.5% |resistance fitted and checked for the first time: fails on the lane's Metal1 (+14.5%) and the top's Metal2 (+16.9%) and Metal5 (-10.7%) resistance and the top's one TopMetal1 net; capacitance elsewhere within 5.4% | fails on the top's TopMetal1 resistance alone (+73.3%, two nets); every other layer of both levels within 10% in capacitance and resistance | fails on the top's TopMetal1 resistance alone (+41.6%, three nets); every other layer within 10% |
-| idle power | 6.1%, 95.6% of pins active | no result | 6.2% (23.3 of 377.9 mW), 95.5% of pins active | 6.2% (23.3 of 377.8 mW), 95.5% of pins active | 6.2% (23.4 of 377.9 mW), 95.5% of pins active |6.5% (24.9 of 379.9 mW), 95.2% of pins active | 6.5% (24.8 of 381.0 mW), 95.2% of pins active | 6.5% (24.8 of 381.0 mW), 95.2% of pins active |
+| figure | closure run 5 (c0506be+14e860c) | closure run 6 (0d83b3e→f982a7a) | closure run 7 (7f563d3) | closure run 8 (14bdcbf) | closure run 9 (6fd61bc→319ff0a) |closure run 10 (4d9650e) | closure run 11 (213ea0f→01cc7f9 grt.tcl) | closure run 12 (6ddbdee) | closure run 13 (cec9e0e→f58b99e eco2.tcl; 13b at 85ab555) |
+|---|---|---|---|---|---|---|---|---|---|
+| how it ran | clean start, stopped in the top's first ECO round on two antenna nets, resumed there once round 1 left them to round 2; 1 h 52 min and 1 h 50 min | clean start; work tree moved to f982a7a after the top's detailed route (no earlier stage's inputs changed); the machine stopped during the own checks and the build was lost | clean `RECORD=1 make signoff`, 2 h 14 min to both sign-offs, 2 h 42 min with the own checks | clean `RECORD=1 make signoff`, 2 h 18 min to both sign-offs, 2 h 44 min with the own checks | empty build at 6fd61bc; work tree moved to c75af2f, 3ef97f9 and 319ff0a, each ahead of the ECO stages that read the changed ECO scripts (ECO rounds 2 and 3 at 319ff0a); beside trials; 2 h 31 min to both sign-offs |clean `RECORD=1 make signoff`, 1 h 58 min to both sign-offs, 2 h 23 min with the own checks | clean start; stopped at the top's global route (one Metal5 gcell over after 30 rounds); resumed there with 50 rounds, 1 h 59 min from the resumption to the end of the own checks; beside trials and closure run 12 | clean `RECORD=1 make signoff` beside closure run 11's second part; 2 h 16 min to both sign-offs, 2 h 51 min with the own checks | empty build; stopped twice in the top's second ECO round on RSZ-0074 and resumed there; flat timing failed on the lane ECO's slew buffers, and the build was continued from the lane's ECO as closure run 13b; 2 h 45 min from the start to the top's sign-off, about 20 min of it stopped, and 1 h 31 min from the continuation to its top sign-off |
+| lane sign-off | SIGNOFF PASS (`mud_lane_signoff_11`), 29 passed, setup +0.055 ns, hold +0.055 ns, 56,498 cells, 74.09 mW, IR 0.078% / 0.072% | SIGNOFF PASS (`mud_lane_signoff_12`), 29 passed, setup +0.119 ns, hold +0.052 ns, 73.60 mW | SIGNOFF PASS (`mud_lane_signoff_13`), 29 passed, the figures of closure run 6; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_14`), 29 passed, the figures of closure run 7; IR 0.071% / 0.074% | SIGNOFF PASS (`mud_lane_signoff_15`), 29 passed, the figures of closure run 8 |SIGNOFF PASS (`mud_lane_signoff_16`), 29 passed, setup +0.098 ns, hold +0.038 ns, 73.66 mW, IR 0.094% / 0.081% | SIGNOFF PASS (`mud_lane_signoff_17`), 29 passed, setup +0.059 ns, hold +0.019 ns, 73.92 mW, IR 0.070% / 0.069% | SIGNOFF PASS (`mud_lane_signoff_18`), 29 passed, the figures of closure run 11 | SIGNOFF PASS (`mud_lane_signoff_19`), setup +0.096 ns, hold +0.024 ns; 13b SIGNOFF PASS (`mud_lane_signoff_20`), 29 passed, setup +0.264 ns, hold +0.054 ns, 74.14 mW, IR 0.078% / 0.070% |
+| top sign-off | SIGNOFF FAIL (`mud_top_signoff_7`): setup -0.017 ns at one endpoint (`u_axil_regs.ack_rdata[12]_reg`, a path with four hold delay cells); hold +0.050 ns; IR 0.087% / 0.077%; 309.70 mW; mutants open; gate-level runs pass | SIGNOFF FAIL (`mud_top_signoff_8`) on `macros` alone besides mutants: the lane's planning and final LEF obstructions differed; setup +0.183 ns, hold +0.016 ns, 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_9`), 29 passed, open: mutants; setup +0.181 ns, hold +0.033 ns; IR 0.098% / 0.077%; 308.14 mW | SIGNOFF OPEN (`mud_top_signoff_12`), 29 passed, open: mutants; setup +0.081 ns, hold +0.055 ns; IR 0.102% / 0.080%; 308.15 mW | SIGNOFF OPEN (`mud_top_signoff_13`), 29 passed, open: mutants; setup +0.122 ns, hold +0.049 ns; IR 0.092% / 0.078%; 308.25 mW |SIGNOFF OPEN (`mud_top_signoff_14`), 29 passed, open: mutants; setup +0.143 ns, hold +0.087 ns; IR 0.075% / 0.077%; 308.54 mW | SIGNOFF OPEN (`mud_top_signoff_15`), 29 passed, open: mutants; setup +0.124 ns, hold +0.061 ns; IR 0.080% / 0.077%; 309.23 mW | SIGNOFF OPEN (`mud_top_signoff_16`), 29 passed, open: mutants; setup +0.427 ns, hold +0.068 ns; IR 0.083% / 0.078%; 309.28 mW | SIGNOFF OPEN (`mud_top_signoff_17`), open: mutants; setup +0.383 ns, hold +0.046 ns; 13b SIGNOFF OPEN (`mud_top_signoff_18`), 29 passed, open: mutants; setup +0.373 ns, hold +0.033 ns; IR 0.080% / 0.077%; 310.20 mW |
+| core skew at slow (flat timing) | 0.676 ns; top -0.184 to +0.361 ns, lanes 0 and 2 early | no result | 1.116 ns: the residual buffer's held-sample gate's 56 flops at +0.42 to +0.77 ns, every other register within 0.545 ns; flat setup -0.054 ns at the enable of an SRAM in lane 2 | 0.522 ns (0.193 ns fast), setup +0.081 ns, hold +0.161 ns; fails on the windows of lanes 0 (+0.259 ns) and 3 (-0.263 ns) against 0.25 ns | **passes**: 0.466 ns (0.222 ns fast), every register window inside 0.25 ns (top -0.175 to +0.177 ns, lanes -0.237 to +0.230 ns), setup +0.122 ns, hold +0.187 ns |0.463 ns (0.189 ns fast), setup +0.143 ns, hold +0.225 ns; fails on the top's window (-0.156 to +0.307 ns against 0.25 ns, two late leaves), lanes -0.150 to +0.132 ns | **passes**: 0.393 ns (0.182 ns fast), every window inside 0.25 ns (top -0.153 to +0.190 ns, lanes -0.198 to +0.195 ns), setup +0.127 ns, hold +0.201 ns | **passes**: 0.425 ns (0.190 ns fast), every window inside 0.25 ns (top -0.148 to +0.158 ns, lanes -0.215 to +0.210 ns), setup +0.127 ns, hold +0.184 ns | 0.642 ns, fails: the lane ECO's slew buffers put nine lane flops 0.29 ns late (lane windows -0.32 to +0.32 ns); 13b **passes**: 0.417 ns (0.244 ns fast), every window inside 0.25 ns (top -0.142 to +0.241 ns, lanes -0.175 to +0.164 ns), setup +0.264 ns, hold +0.208 ns |
+| margin table | third run with its own layouts; fails, top global route to extraction -2.041 ns setup | no result | fails; top global route to extraction -0.661 ns setup (`runs/margins/closure_run_7.txt`) | fails; top global route to extraction -0.848 ns setup, hold -1.080 ns at placement (`runs/margins/closure_run_8.txt`) | fails; top global route to extraction -0.969 ns setup, hold -1.324 ns at placement (`runs/margins/closure_run_9.txt`) |fails; first attempt at the causes: top hold after the tree -0.211 and -0.077 ns, top global route to extraction -0.742 ns setup, lane -0.893 ns setup at global route (`runs/margins/closure_run_10.txt`) | fails; second attempt: lane setup after the tree -0.428 and -0.212 ns, top placement setup -1.328 ns, lane placement setup -2.269 ns at an engine gate's SCE (`runs/margins/closure_run_11.txt`) | fails; third attempt at the top: top setup -1.672, -1.272 and -0.818 ns at placement, tree and global route on one `sg13g2_nand3_1` driving a long wire; lane rows those of closure run 11 (`runs/margins/closure_run_12.txt`) | fails; third attempt in the lane, fourth at the top: lane placement setup -0.742 ns (was -2.269), top setup -1.130, -0.724 and -0.755 ns; hold steps after the tree up to -0.408 ns (`runs/margins/closure_run_13.txt`) |
+| RC fit | top Metal5 -29.4%, lane Metal1 -76.0% (table of closure run 1) | no result | table per level: every lane layer and the top's Metal2 to Metal5 within 2.3%; the top's TopMetal1 (one net) -22.3% at slow, -14.1% typical | passes: every layer of both levels within 2.3% at every corner; no TopMetal1 net over 100 um at the top | passes: every layer of both levels within 2.3% at every corner; the top's one TopMetal1 net +1.5% |resistance fitted and checked for the first time: fails on the lane's Metal1 (+14.5%) and the top's Metal2 (+16.9%) and Metal5 (-10.7%) resistance and the top's one TopMetal1 net; capacitance elsewhere within 5.4% | fails on the top's TopMetal1 resistance alone (+73.3%, two nets); every other layer of both levels within 10% in capacitance and resistance | fails on the top's TopMetal1 resistance alone (+41.6%, three nets); every other layer within 10% | TopMetal1 resistance from the extraction rules: -7.0% (one net); fails on the top's TopMetal1 capacitance alone (+15.3%, one net); every other layer within 10% (13b the same) |
+| idle power | 6.1%, 95.6% of pins active | no result | 6.2% (23.3 of 377.9 mW), 95.5% of pins active | 6.2% (23.3 of 377.8 mW), 95.5% of pins active | 6.2% (23.4 of 377.9 mW), 95.5% of pins active |6.5% (24.9 of 379.9 mW), 95.2% of pins active | 6.5% (24.8 of 381.0 mW), 95.2% of pins active | 6.5% (24.8 of 381.0 mW), 95.2% of pins active | 6.5% (24.9 of 382.4 mW), 95.2% of pins active; 13b 6.5% (24.8 of 382.3 mW), 95.2% of pins active |
 
-Layouts of closure run 12: `runs/pictures/mud_top_final_12.png`,
-`runs/pictures/mud_lane_final_12.png`, and the top's clock tree
-`runs/pictures/mud_clock_tree_12.png` (closure runs 7 to 11 beside them
-with the suffixes `_7` to `_11`).
+Layouts of closure run 13b: `runs/pictures/mud_top_final_13b.png`,
+`runs/pictures/mud_lane_final_13b.png`, and the top's clock tree
+`runs/pictures/mud_clock_tree_13b.png` (closure runs 7 to 13 beside them
+with the suffixes `_7` to `_13`).
 
-![Routed top, closure run 12](runs/pictures/mud_top_final_12.png)
+![Routed top, closure run 13b](runs/pictures/mud_top_final_13b.png)
 
-![Routed lane, closure run 12](runs/pictures/mud_lane_final_12.png)
+![Routed lane, closure run 13b](runs/pictures/mud_lane_final_13b.png)
+
+Closure run 13 (`runs/closure_run_13.rst`), started from an empty build at
+cec9e0e, is the margin table's third attempt in the lane and fourth at the
+top: the lane's placement plans its engine clock gates' latency as the
+top's does, and the placement of both levels puts an `sg13g2_buf_2` beside
+each drive-1 gate with no drive-2 cell on a net of 100 um or more. The
+layer table takes TopMetal1 resistance from the kit's extraction rules.
+The lane's placement setup step fell from -2.269 to -0.742 ns and the
+top's setup steps to -1.130, -0.724 and -0.755 ns; the hold steps after
+the tree still miss at both levels, which the specification traces to the
+tree stage's branch-wise estimate. The top's second ECO round stopped
+twice on RSZ-0074 in the resizer and now leaves setup to the third round
+where that recurs. Flat timing failed on the lane's ECO, which gave nine
+flops on one slow leaf net a buffer each; closure run 13b continued the
+build from the lane's ECO with the leaf's driver sized up instead, and
+flat timing passes there (core skew 0.417 ns).
 
 Closure run 12 (`runs/closure_run_12.rst`), a clean `RECORD=1 make signoff`
 at 6ddbdee, is the margin table's third attempt at the top's causes: the
@@ -291,10 +310,14 @@ rc-fit now checks resistance as well as capacitance (closure run 9's
 rc-fit, on capacitance alone, passed; closure run 10's fails on
 resistance). The present table is fitted on closure run 10's reports
 (`runs/rc_fit/closure_run_10`), a layer of fewer than 20 nets keeping its
-measured value. Closure runs 11 and 12 read it: every layer of both
-levels is within 10% at every corner but the top's TopMetal1 resistance
-(two and three nets, +73.3% and +41.6%), which is listed in
-`signoff/pending`.
+measured capacitance, and since cec9e0e takes TopMetal1 resistance, which
+too few nets fit, from the kit's extraction rules at the routed width
+(`--rcx-rules`). Closure runs 11 and 12 read the table before that change:
+every layer of both levels within 10% at every corner but the top's
+TopMetal1 resistance (two and three nets, +73.3% and +41.6%). Closure runs
+13 and 13b read it with the change: TopMetal1 resistance -7.0%, and the
+top's TopMetal1 capacitance +15.3% on its one net over 100 um, which is
+listed in `signoff/pending`.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off, version 1.6d), Yosys with `read_slang`, OpenROAD and

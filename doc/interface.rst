@@ -60,7 +60,8 @@ both buffers are full or in use, and while either ``rst_n`` or
 
 * A record whose ``tlast`` comes before beat 3,072 (short) is dropped.
 * A record with no ``tlast`` on beat 3,072 (long) is dropped, together with
-  every beat up to and including the next ``tlast``.
+  every beat up to and including the next ``tlast``. It sets ``DROP`` and
+  counts as dropped at beat 3,072, and the closing ``tlast`` sets nothing.
 * A partial record cut by either reset is dropped.
 * After every drop the next beat starts a new record in the same buffer, and
   the sticky ``DROP`` bit is set, with two exceptions for a cut by a reset.
@@ -81,7 +82,10 @@ with everything else, and ``rst_n`` clears ``DROP`` and sets ``CORE_RESET``
 instead.
 
 A buffer is complete after its ``tlast`` has been written. It is in use from
-then until its record's stage 3 detection pass has ended.
+then until the end of the turnaround after its record's stage 3 detection
+pass. ``FULL[b]`` rises and ``NEXT_BUFFER`` changes on the sixth to tenth
+``clk`` edge after the ``stream_clk`` edge that takes the ``tlast``
+handshake, depending on the phase of the two clocks and on the beat rate.
 
 Because the samples pass through a 16-entry FIFO, the stream side stops
 taking beats after every ``tlast`` until the core has taken the record and
@@ -94,8 +98,14 @@ Record start and parameter sets
 Software writes parameter set ``b`` for the record in buffer ``b`` and then
 sets ``READY[b]``. Records start in the order in which their buffers were
 filled. A record starts when its buffer is complete, ``READY[b]`` is set,
-``DROP`` is clear and no other record is running. ``READY[b]`` is cleared by
-the hardware when its record's stage 3 ends, and by ``rst_n``.
+``DROP`` is clear and no other record is running. ``BUSY`` rises on the
+``clk`` edge after the one that meets the last of these. For a write to
+``READY`` or ``STATUS`` that meets it, with the slave otherwise idle, that is
+the sixth ``clk`` edge after the one that takes the write. ``BUSY`` falls, and
+``RECORD_CYCLES`` and ``RECORD_COUNT`` take the record, on the ``clk`` edge
+that ends the turnaround after its stage 3 detection pass. ``READY[b]`` and
+``FULL[b]`` fall on the next edge, and ``m_axis_tvalid`` rises with the
+record's first decision word on the 17th edge after the fall of ``BUSY``.
 
 When a record is dropped, every ready bit whose record has not started is
 cleared, and no record starts until software clears ``DROP``. This keeps a
@@ -116,8 +126,10 @@ slows the detector and never loses data.
 Register map
 ------------
 
-All registers are 32 bits wide. ``wstrb`` selects the bytes that a write
-changes. Unmapped addresses read as zero and ignore writes, with OKAY.
+All registers are 32 bits wide. Bits that the table does not name read as
+zero, and address bits 1:0 are ignored. ``wstrb`` selects the bytes that a
+write changes. Unmapped addresses read as zero and ignore writes, with OKAY.
+``ID``, ``RECORD_CYCLES`` and ``RECORD_COUNT`` ignore writes and answer OKAY.
 
 ============== ================= ====== ===============================================================
 address        name              access bits
@@ -128,11 +140,12 @@ address        name              access bits
                                         7 ``READOUT``
 0x008          ``READY``         RW1S   0 ``READY0``, 1 ``READY1``; writing 1 sets, writing 0 has no effect
 0x00C          ``RECORD_CYCLES`` RO     16:0 core cycles of the last finished record, from the start of its
-                                        first pass to the end of the turnaround after its stage 3 detection pass
+                                        first pass to the end of the turnaround after its stage 3 detection
+                                        pass, saturating at 0x1FFFF
 0x010          ``RECORD_COUNT``  RO     15:0 records finished, 31:16 records dropped, both wrapping
 0x400 to 0x7FC ``PARAM``         RW     15:0 parameter field, at ``0x400 + set*0x200 + user*0x10 +
                                         field*4``; fields: 0 amplitude (7:0), 1 phase (15:0), 2 frequency
-                                        (15:0), 3 timing (3:0). Unused bits read as zero.
+                                        (15:0), 3 timing (3:0)
 ============== ================= ====== ===============================================================
 
 ``CORE_RESET`` is set by ``rst_n`` and ``PHASE_ERROR`` by any core cycle in
@@ -140,6 +153,11 @@ which ``axil_phase`` differs from the phase toggle. ``BUSY`` is high while a
 record runs and ``READOUT`` while decisions remain in the banks. ``FULL0`` and
 ``FULL1`` are high while a buffer is complete or in use. ``NEXT_BUFFER`` is the
 buffer that the next record will fill.
+
+``rst_n`` also clears every other ``STATUS`` bit, ``READY``, ``RECORD_CYCLES``
+and ``RECORD_COUNT``. ``axil_rst_n`` and ``stream_rst_n`` leave these
+registers as they are, apart from the drop of a record cut by
+``stream_rst_n``.
 
 Access rules
 ------------
@@ -152,8 +170,10 @@ Requests that meet on one register or resource have these outcomes.
 * A write to ``READY[b]`` in the cycle in which the hardware clears it
   leaves it set.
 * A write or read of ``STATUS``, ``READY``, ``RECORD_*`` or ``PARAM``
-  while ``rst_n`` is asserted or being released is answered with SLVERR,
-  and a write is dropped. So is a write whose target enters reset before
+  taken while ``rst_n`` is asserted or before the fifth ``clk`` edge
+  after it rises (a write with the later of its address and data
+  handshakes) is answered with SLVERR, and a write is dropped. So is a
+  write whose target enters reset before
   it lands. An OKAY can still come up to one ``axil_clk`` period after
   ``rst_n`` falls, for a write that landed before. ``ID`` answers OKAY at
   all times.

@@ -214,6 +214,7 @@ ci:
 
 include flow/top/top.mk
 include flow/checks.mk
+include flow/eco/eco.mk
 
 # FULL RUN
 # Every level from the netlist to GDS, both sign-off runs and the own checks.

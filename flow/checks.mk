@@ -1,4 +1,4 @@
-.PHONY: reset-x reset-x-fault scan-shift scan-shift-fault scan-shift-top scan-shift-top-fault flat-timing flat-timing-fault margin-table margin-table-fault rc-fit rc-fit-fault idle-power idle-power-fault
+.PHONY: reset-x reset-x-fault crossing-x crossing-x-fault scan-shift scan-shift-fault scan-shift-top scan-shift-top-fault flat-timing flat-timing-fault margin-table margin-table-fault rc-fit rc-fit-fault idle-power idle-power-fault
 
 # KIT MODELS
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -34,6 +34,53 @@ reset-x-fault:
 	@grep "^reset-x: cycle 1 " $(CHECKS)/reset_x_fault/sim.log
 	@echo "reset-x-fault: early AXI4-Lite release caught"
 
+# CROSSINGS FROM X
+# The first stage of each AXI4-Lite channel crossing is taken unknown for one
+# cycle as a reset in the sending domain cuts the transfer, and the second
+# stage resolves to 0 in one run and to 1 in the other. The last two runs
+# repeat the traffic with nothing injected and must pass on any RTL, so that
+# a miss is the crossing's and not the bench's. The check runs on the
+# reset-crossing ECO's RTL (make eco-check CHECK=crossing-x), and its fault
+# case on the committed RTL, whose AXI4-Lite channel decides from first
+# stages.
+CROSSING_X_RUNS := write:0:1 write:1:1 read:0:1 read:1:1 write:0:0 read:0:0
+
+# An if on an unknown condition takes its else branch in simulation, which
+# would hide the unknown. The slave is therefore simulated as Yosys reads it,
+# with every branch turned into a multiplexer, and the rest as written.
+CROSSING_X_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+COMMITTED_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# $(1) folder, $(2) RTL files
+crossing_x_run = test -n "$(2)" || { echo "crossing-x: FAIL, no RTL files"; exit 1; }; \
+	mkdir -p $(1) && yosys -q -l $(1)/yosys.log -p "read_liberty -lib $(CROSSING_X_LIB); \
+	  read_slang $(filter %/mud_pkg.sv %/mud_sync.sv %/mud_clock_gate.sv,$(2)) $(filter %/mud_axil_regs.sv,$(2)) --top mud_axil_regs; \
+	  hierarchy -top mud_axil_regs; proc; opt_clean; select mud_axil_regs; write_verilog -noattr -selected $(1)/mud_axil_regs.v" \
+	  || { echo "crossing-x: FAIL, Yosys"; exit 1; }; \
+	$(call compile,$(1),crossing_x_tb,$(KIT_MODELS) $(filter-out %/mud_axil_regs.sv,$(2)) $(1)/mud_axil_regs.v tests/crossing_x/crossing_x_tb.sv); \
+	failed=0; for run in $(CROSSING_X_RUNS); do \
+	  set -- $$(echo $$run | tr : " "); \
+	  log=$(1)/$$1_$$2_$$3.log; \
+	  timeout 600 vvp -n $(1)/sim.vvp +case=$$1 +second=$$2 +inject=$$3 > $$log 2>&1; \
+	  grep "^crossing-x:" $$log | grep -v " phase reads " | sed "s|^crossing-x:|crossing-x: $$1, second $$2, inject $$3:|"; \
+	  grep -q "^crossing-x: PASS" $$log || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "crossing-x: FAIL"; exit 1; fi; echo "crossing-x: PASS, all six runs"
+
+crossing-x:
+	@$(call crossing_x_run,$(CHECKS)/crossing_x,$(RTL))
+
+# The committed RTL must fail in the four injected runs, each naming an
+# unknown output, and pass in the two runs without injection.
+crossing-x-fault:
+	@if ( $(call crossing_x_run,$(CHECKS)/crossing_x_fault,$(COMMITTED_RTL)) ) > $(CHECKS)/crossing_x_fault.log 2>&1; then \
+	  cat $(CHECKS)/crossing_x_fault.log; echo "crossing-x-fault: the first-stage decisions were not caught"; exit 1; fi
+	@test $$(grep -Ec "^crossing-x: (write|read), second [01], inject 1: .*unknown" $(CHECKS)/crossing_x_fault.log) -ge 4 \
+	  && test $$(grep -Ec "^crossing-x: (write|read), second 0, inject 0: PASS" $(CHECKS)/crossing_x_fault.log) -eq 2 || { \
+	  cat $(CHECKS)/crossing_x_fault.log; echo "crossing-x-fault: the check failed for another reason"; exit 1; }
+	@grep "inject 1: .*unknown" $(CHECKS)/crossing_x_fault.log | head -n 4
+	@echo "crossing-x-fault: first-stage decisions of the committed RTL caught"
+
 # SCAN SHIFT
 # The placed netlist is read as it stands. Nothing here rebuilds it.
 LANE_NETLIST := $(LANE)/place/mud_lane.v
@@ -66,6 +113,7 @@ scan-shift-fault:
 # The top's own chains (scan ports 16 to 18) on its final netlist, with the
 # lanes as their final netlists.
 TOP_SCAN_NETLIST := $(TOP)/final/mud.v
+TOP_SCAN_LOG := $(TOP)/place/place.log
 TOP_SCAN_MODELS := tests/reset_x/kit_models.v $(CELL_MODELS)/sg13g2_udp.v $(CHECKS)/flop_models.v $(LANE)/abstract/mud_lane.v
 
 # The kit's cell models have zero delays, and a chain that runs from clk
@@ -80,7 +128,7 @@ TOP_CHAINS := --chains 3 --first 16
 scan-shift-top: $(CHECKS)/flop_models.v
 	@test -f $(TOP_SCAN_NETLIST) || { echo "scan-shift-top: FAIL, no $(TOP_SCAN_NETLIST)"; exit 1; }
 	@mkdir -p $(CHECKS)/scan_shift_top
-	$(PYTHON) scripts/scan_chains.py $(TOP_SCAN_NETLIST) $(TOP_CHAINS) --log $(TOP)/place/place.log --plusargs $(CHECKS)/scan_shift_top/lengths.f
+	$(PYTHON) scripts/scan_chains.py $(TOP_SCAN_NETLIST) $(TOP_CHAINS) --log $(TOP_SCAN_LOG) --plusargs $(CHECKS)/scan_shift_top/lengths.f
 	$(call compile,$(CHECKS)/scan_shift_top,scan_shift_top_tb,$(TOP_SCAN_MODELS) $(TOP_SCAN_NETLIST) tests/scan_shift/scan_shift_top_tb.sv)
 	timeout 3600 vvp -n $(CHECKS)/scan_shift_top/sim.vvp $$(cat $(CHECKS)/scan_shift_top/lengths.f) | tee $(CHECKS)/scan_shift_top/sim.log
 	@grep -q "^scan-shift: PASS" $(CHECKS)/scan_shift_top/sim.log

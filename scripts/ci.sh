@@ -42,6 +42,10 @@ signoff_step() {
 step model python3 -m pytest -q model
 signoff_step function-mud signoff/mud.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-mud
 signoff_step function-lane signoff/mud_lane.toml --only lock,design,coverage --out build/ci/signoff-lane
+step eco-source make eco-source
+signoff_step function-eco signoff/mud_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-eco
+step crossing-x make eco-check CHECK=crossing-x
+step crossing-x-fault make crossing-x-fault
 
 # FLOW
 step flow-lane make ci-flow
@@ -52,6 +56,8 @@ step floorplan-check-fault make check-floorplan-fault
 step synth-top make synth-top
 signoff_step early-lane signoff/mud_lane.toml --early build/mud_lane/place/mud_lane.odb --out build/ci/early-lane
 signoff_step early-mud signoff/mud.toml --early build/mud/synth/mud.v --out build/ci/early-mud
+step eco-synth make eco-synth
+signoff_step early-eco signoff/mud_eco.toml --early build/eco/mud/synth/mud.v --out build/ci/early-eco
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

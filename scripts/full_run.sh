@@ -52,12 +52,18 @@ step signoff-lane signoff run signoff/mud_lane.toml -j 8 "${record_flag[@]}" --o
 lane_signoff=$!
 step top-flow make top-final top-handoff || { wait; exit 1; }
 
-# TOP SIGN-OFF BESIDE THE OWN CHECKS
+# TOP SIGN-OFF BESIDE THE RESET-CROSSING ECO AND THE OWN CHECKS
 # The top's levels check reads the lane's finished run under build/signoff,
-# so the top's sign-off starts once the lane's has ended.
+# so the top's sign-off starts once the lane's has ended. The ECO starts
+# from the top's final database and has a sign-off of its own.
 wait $lane_signoff
 step signoff-mud signoff run signoff/mud.toml -j 8 "${record_flag[@]}" --out build/signoff/mud &
 top_signoff=$!
+(
+  step eco-flow make eco-final || exit 1
+  step signoff-eco signoff run signoff/mud_eco.toml -j 8 "${record_flag[@]}" --out build/signoff/mud_eco
+) &
+eco=$!
 (
   for check in reset-x scan-shift scan-shift-top flat-timing margin-table rc-fit idle-power; do
     step $check make $check
@@ -74,13 +80,23 @@ if [ -n "$RELEASE" ]; then
   step release-mud signoff run signoff/mud.toml -j 6 --release --out build/signoff/mud_release
   wait $release_lane
 fi
+wait $eco
+# The ECO's own checks, on its RTL, netlist and extraction
+(
+  for check in reset-x crossing-x scan-shift-top flat-timing idle-power; do
+    step eco-$check make eco-check CHECK=$check
+    step eco-$check-fault make eco-check CHECK=$check-fault
+  done
+) &
+eco_checks=$!
 wait $own_checks
+wait $eco_checks
 
 # SUMMARY
 echo "wall time $((SECONDS - start_all)) s" >> $RUN/time.txt
 date -u +"end %Y-%m-%d %H:%M:%S UTC" >> $RUN/time.txt
-for level in mud_lane mud; do
-  grep -h "^SIGNOFF" $RUN/signoff-$( [ $level = mud ] && echo mud || echo lane ).log | tail -n 1 | sed "s/^/$level: /"
+for run in lane mud eco; do
+  grep -h "^SIGNOFF" $RUN/signoff-$run.log | tail -n 1 | sed "s/^/$run: /"
 done | tee $RUN/signoff.txt
 cat $RUN/steps.txt $RUN/time.txt
 ! grep -q " FAIL " $RUN/steps.txt

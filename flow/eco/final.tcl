@@ -1,0 +1,41 @@
+source flow/common.tcl
+set_thread_count 4
+set level mud
+set out $::env(ECO_OUT)
+set reports $out/reports
+file mkdir $reports
+
+foreach corner $corners {
+  read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
+}
+read_db $::env(ECO_START)/mud.odb
+set_dont_use $tech(dont_use)
+apply_layer_rc
+global_connect
+check_supplies {VDD VSS}
+
+# DATABASE AND VIEWS
+write_db $out/$level.odb
+write_def $out/$level.def
+write_verilog $out/$level.v
+write_verilog -include_pwr_gnd $out/${level}_power.v
+
+# EXTRACTION
+write_corner_spefs $out/$level "$level eco final"
+foreach corner $corners {
+  read_spef -corner $corner $out/${level}_$corner.spef
+}
+
+# EXTRACTED TIMING
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set corner slow_1p08V_125C
+check_endpoints $reports/check_setup.rpt
+report_worst_slack -max > $reports/wns.rpt
+report_tns -max > $reports/tns.rpt
+report_worst_slack -min > $reports/hold.rpt
+report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew cap fanout} > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} > $reports/hold_paths.rpt
+tee -quiet -file $reports/area.rpt {report_design_area}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt

@@ -164,6 +164,9 @@ proc eco_connect {name pin net} {
   }
   $iterm connect $net
   incr ::eco_pins
+  if {$pin eq "CLK"} {
+    lappend ::eco_clock_pins $iterm
+  }
 }
 
 proc eco_register {name master} {
@@ -292,6 +295,7 @@ set eco_pins 0
 set eco_removed 0
 set eco_new {}
 set eco_registers {}
+set eco_clock_pins {}
 source $out/edits.tcl
 foreach inst $eco_registers {
   eco_stitch $inst
@@ -443,14 +447,111 @@ foreach inst $eco_new {
 }
 puts [format "eco: new cells legalized, largest move %.1f um" $moved]
 
+# CLOCK LEAVES
+# A register whose clock pin the patch connected takes the nearest leaf net
+# of the same clock, traced back through the tree's buffers and inverters
+# to its gate or port, that still has room under the Liberty fanout limit
+# of 8, which binds clock nets too.
+proc clock_root {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return "[$bterm getName] $inverted"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "[$inst getName]/[[$driver getMTerm] getName] $inverted"
+    }
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$inst getMaster] eq "NULL" || ![$inst isPlaced]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [dict exists $leaves $net]} {
+    continue
+  }
+  dict set leaves $net [clock_root $net]
+}
+foreach iterm $eco_clock_pins {
+  set inst [$iterm getInst]
+  set root [clock_root [$iterm getNet]]
+  if {$root eq ""} {
+    fail "eco: no clock root for [$inst getName]/CLK"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  dict for {net net_root} $leaves {
+    if {$net_root ne $root || ($net ne [$iterm getNet] && [load_count $net] >= 8)
+        || ($net eq [$iterm getNet] && [load_count $net] > 8)} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal] || $load eq $iterm} {
+        continue
+      }
+      lassign [$load getAvgXY] found lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "eco: no leaf net of $root with room for [$inst getName]"
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  puts [format "eco: %s clocked from %s, %.1f um from its nearest sink" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
 # REPAIR
-# New nets are short and carry no parasitics yet, so only slew, capacitance
-# and fanout are repaired here. Setup and hold are repaired on the
-# extraction of this stage's routing (flow/eco/timing.tcl).
+# Slew, capacitance and fanout are repaired on placement estimates, since
+# new cones can drive the SRAMs' enables across the record store. Setup and
+# hold are repaired on the extraction of this stage's routing
+# (flow/eco/timing.tcl).
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose

@@ -24,6 +24,7 @@ foreach corner $corners {
   read_spef -corner $corner $::env(ECO_START)/spef/${level}_$corner.spef
 }
 report_worst_slack -max > $reports/wns_before.rpt
+report_tns -max > $reports/tns_before.rpt
 report_worst_slack -min > $reports/hold_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_before.rpt
 

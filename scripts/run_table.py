@@ -41,6 +41,12 @@ database and reads the extraction of it. Folders are under BUILD/<level>:
   mud       eco2   eco3/reports/*_before.rpt             eco2/spef
   mud       eco3   final/reports/{wns,tns,hold}.rpt      final
   mud       final  final/reports/{wns,tns,hold}.rpt      final
+  mud_eco   logic  timing/reports/*_before.rpt           logic/spef
+  mud_eco   timing final/reports/{wns,tns,hold}.rpt      final
+  mud_eco   final  final/reports/{wns,tns,hold}.rpt      final
+
+The reset-crossing ECO (level mud_eco) lies under BUILD/eco/mud, and its
+logic stage starts from the top's final database.
 
 An extraction folder holds one SPEF a corner (<level>_<corner>.spef). The
 extraction ahead of each ECO round runs in a session of its own on the
@@ -123,9 +129,16 @@ NOT_REPORTED = "not reported"
 STAGES = {
     "mud_lane": ["place", "cts", "grt", "drt", "eco", "final"],
     "mud": ["place", "cts", "grt", "drt", "eco", "eco2", "eco3", "final"],
+    "mud_eco": ["logic", "timing", "final"],
 }
 INPUT_STAGE = {"place": "pdn", "cts": "place", "grt": "cts", "drt": "grt", "eco": "drt", "eco2": "eco",
-               "eco3": "eco2"}
+               "eco3": "eco2", "timing": "logic"}
+
+# The reset-crossing ECO's stages lie under BUILD/eco/mud and start from the
+# top's final database.
+FOLDER = {"mud_eco": os.path.join("eco", "mud")}
+DESIGN = {"mud_eco": "mud"}
+INPUT_DATABASE = {("mud_eco", "logic"): os.path.join("mud", "final", "mud.odb")}
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
@@ -152,8 +165,11 @@ TIMING = {
     ("mud", "eco2"): Timing("eco3", "eco3.log", BEFORE, "eco2/spef"),
     ("mud", "eco3"): Timing("final", "final.log", OWN, "final"),
     ("mud", "final"): Timing("final", "final.log", OWN, "final"),
+    ("mud_eco", "logic"): Timing("timing", "timing.log", BEFORE, "logic/spef"),
+    ("mud_eco", "timing"): Timing("final", "final.log", OWN, "final"),
+    ("mud_eco", "final"): Timing("final", "final.log", OWN, "final"),
 }
-ECO_ROUNDS = {"eco", "eco2", "eco3"}
+ECO_ROUNDS = {"eco", "eco2", "eco3", "logic", "timing"}
 BEFORE_ROUTE = {"place", "cts"}
 
 # REPORT LINES
@@ -169,7 +185,7 @@ DRT_VIOLATIONS = re.compile(r"^\[INFO DRT-0199\]\s+Number of violations = (\d+)\
 SUMMARY_LINE = re.compile(r"^(.*\S)\s+(\d+)$")
 MARKER_KEYS = ["drc markers", "router markers"]
 ANTENNA_KEYS = ["antenna nets", "antenna violations"]
-STAGE_NAME = re.compile(r"^(mud_lane|mud):(\w+)$")
+STAGE_NAME = re.compile(r"^(mud_lane|mud_eco|mud):(\w+)$")
 DATE = re.compile(r"^\d{4}-\d{2}-\d{2}$")
 
 
@@ -221,9 +237,16 @@ def first_key(figures, keys, path):
     raise RunTableError(f"{path}: no '{keys[0]}' line")
 
 
+def level_folder(build, level):
+    return os.path.join(build, FOLDER.get(level, level))
+
+
 def listed_gcells(build, level, stage, prefix):
-    reports = os.path.join(build, level, stage, "reports")
-    input_database = os.path.join(build, level, INPUT_STAGE[stage], f"{level}.odb")
+    reports = os.path.join(level_folder(build, level), stage, "reports")
+    if (level, stage) in INPUT_DATABASE:
+        input_database = os.path.join(build, INPUT_DATABASE[(level, stage)])
+    else:
+        input_database = os.path.join(level_folder(build, level), INPUT_STAGE[stage], f"{DESIGN.get(level, level)}.odb")
     if not os.path.isfile(input_database):
         raise RunTableError(f"{input_database}: missing, so the age of the congestion reports cannot be checked")
     gcells = 0
@@ -240,7 +263,8 @@ def listed_gcells(build, level, stage, prefix):
 def stage_timing(build, level, stage):
     """WNS, TNS and hold of one reached stage's database on its own parasitics."""
     timing = TIMING[(level, stage)]
-    folder = os.path.join(build, level, timing.folder)
+    folder = os.path.join(level_folder(build, level), timing.folder)
+    design = DESIGN.get(level, level)
     if timing.folder != stage and not os.path.isfile(os.path.join(folder, timing.log)):
         print(f"run_table: {level} {stage} is timed in {folder}, which has no {timing.log}, "
               f"so its timing reads '{NOT_REPORTED}'", file=sys.stderr)
@@ -249,8 +273,9 @@ def stage_timing(build, level, stage):
 
     # The timed database, its extraction and the reports must be in that order.
     if timing.parasitics:
-        database = os.path.join(build, level, stage, f"{level}.odb")
-        spefs = [os.path.join(build, level, timing.parasitics, f"{level}_{corner}.spef") for corner in CORNERS]
+        database = os.path.join(level_folder(build, level), stage, f"{design}.odb")
+        spefs = [os.path.join(level_folder(build, level), timing.parasitics, f"{design}_{corner}.spef")
+                 for corner in CORNERS]
         for path in spefs + list(reports.values()):
             if not os.path.isfile(path):
                 raise RunTableError(f"{path}: missing")
@@ -269,9 +294,9 @@ def stage_timing(build, level, stage):
 
 def stage_row(build, level, stage, without_area):
     """Stage reached and the six figures of one stage, or None if the stage was not reached."""
-    stage_dir = os.path.join(build, level, stage)
+    stage_dir = os.path.join(level_folder(build, level), stage)
     reports = os.path.join(stage_dir, "reports")
-    if not os.path.isfile(os.path.join(stage_dir, f"{level}.odb")):
+    if not os.path.isfile(os.path.join(stage_dir, f"{DESIGN.get(level, level)}.odb")):
         if os.path.isfile(os.path.join(stage_dir, f"{stage}.log")):
             print(f"run_table: {stage_dir} has a log but no database, so it gives no row", file=sys.stderr)
         return None

@@ -22,15 +22,102 @@ filler_placement $tech(fill_cells)
 check_placement -verbose
 global_connect
 
+# ANTENNAS
+# As in the top's second ECO round: two rounds of the repair, then two
+# diodes beside each gate pin still over the ratio, and then a strong
+# buffer in front of a pin still over after that.
+proc add_pin_fixes {report kind} {
+  global block tech route_label
+  set master [[ord::get_db] findMaster [lindex $tech(antenna_cell) 0]]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set current ""
+  set flagged [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+      set current [list [string map {\\ {}} $inst_name] $pin_name]
+    } elseif {[string match "*(VIOLATED)*" $line] && $current ne ""} {
+      dict set flagged $current 1
+    }
+  }
+  if {[dict size $flagged] == 0} {
+    fail "no violated pin read from $report"
+  }
+  dict for {key unused} $flagged {
+    lassign $key inst_name pin_name
+    # The report prints bus brackets bare, the database keeps them escaped.
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      fail "antenna report names $inst_name, which the database lacks"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set box [$inst getBBox]
+    if {$kind eq "diodes"} {
+      foreach offset {0 1} {
+        set diode [odb::dbInst_create $block $master "${route_label}_diode_[incr ::pin_diodes]"]
+        $diode setLocation [expr {[$box xMax] + $offset * [$master getWidth]}] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+      }
+    } else {
+      set index [incr ::pin_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "${route_label}_antenna_buffer_$index"]
+      $buffer setLocation [$box xMax] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set short [odb::dbNet_create $block "${route_label}_antenna_net_$index"]
+      [$buffer findITerm A] connect $net
+      $iterm disconnect
+      $iterm connect $short
+      [$buffer findITerm X] connect $short
+    }
+  }
+  global_connect
+  puts "$route_label: $kind at [dict size $flagged] gate pins over the ratio"
+}
+set ::pin_buffers 0
+set ::pin_diodes 0
+
 set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
 set route_args [list -output_drc $reports/drc.rpt -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_args
 set rounds 0
-while {[check_antennas -report_file $reports/antenna_round.rpt] > 0 && $rounds < 3} {
+while {[check_antennas -report_file $reports/antenna_round.rpt] > 0 && $rounds < 5} {
   remove_fillers
-  repair_antennas [lindex $tech(antenna_cell) 0] -iterations 1 -ratio_margin 30
-  detailed_placement
+  if {$rounds < 2} {
+    repair_antennas [lindex $tech(antenna_cell) 0] -iterations 1 -ratio_margin 30
+    detailed_placement
+  } else {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set signatures [$net getName] [net_signature $net]
+      }
+    }
+    set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+    global_route -start_incremental
+    add_pin_fixes $reports/antenna_round.rpt [expr {$rounds == 2 ? "diodes" : "buffer"}]
+    detailed_placement
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+    global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
+    set_routing_layers -signal Metal1-TopMetal1 -clock Metal1-TopMetal1
+  }
   filler_placement $tech(fill_cells)
   check_placement -verbose
   global_connect
@@ -60,6 +147,8 @@ foreach net [$block getNets] {
 set channel [open $reports/summary.rpt w]
 puts $channel "nets routed again $touched"
 puts $channel "antenna rounds $rounds"
+puts $channel "diodes beside pins $::pin_diodes"
+puts $channel "antenna buffers $::pin_buffers"
 puts $channel "router markers $drc_count"
 puts $channel "antenna nets $antenna_nets"
 puts $channel "unrouted nets [llength $unrouted]"

@@ -259,7 +259,7 @@ index 1359296..2a16e5c 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff --git a/tb/README.rst b/tb/README.rst
-index 4f8c8d7..6c2609a 100644
+index 4f8c8d7..3b2cf86 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -39,7 +39,12 @@ Structure
@@ -276,7 +276,18 @@ index 4f8c8d7..6c2609a 100644
  * Parameters of a record are written into set ``b`` of its buffer, and then
    ``READY[b]`` is set, before the record streams in or while it does. The
    bench waits for ``READY[b]`` to clear before it reuses a set.
-@@ -66,7 +71,8 @@ run                case      checks
+@@ -60,13 +65,18 @@ run                case      checks
+ ``workload``       workload  four records back to back with the decision port always ready, every   4.5
+                              word compared. ``RECORD_CYCLES`` is read after each record and the
+                              largest is printed as ``FIGURE record_cycles``. Then 20,480 idle core
+-                             cycles, printed as ``FIGURE idle_start_ns`` and ``idle_end_ns``.
++                             cycles, printed as ``FIGURE idle_start_ns`` and ``idle_end_ns``. The
++                             final beat of each record comes 20 ``stream_clk`` cycles after the one
++                             before it, and ``FULL0`` must rise on the sixth to tenth core edge
++                             after the first record's ``tlast`` handshake, found as
++                             2 x (first word of record 1) - (first word of record 2) - 17.
+ ``stream_reset``   workload  a complete record kept in buffer 0 while twelve records into buffer 1  2.7
+                              are cut by ``stream_rst_n`` (32 core cycles), each after a different
                               number of beats plus 0.37 of a core cycle more than the last, which
                               covers one four-cycle pointer transfer. ``DROP`` must be set each
                               time, no record starts while it is set, and two records are then
@@ -286,7 +297,7 @@ index 4f8c8d7..6c2609a 100644
  ``core_reset``     workload  ``rst_n`` in mid-read-out, in mid-record and in mid-stream. Accesses   2.9
                               in the first cycle after release, then ``READY`` clear, ``CORE_RESET``
                               set, and parameters and the finished count of ``RECORD_COUNT``
-@@ -77,7 +83,11 @@ run                case      checks
+@@ -77,7 +87,11 @@ run                case      checks
                               reset and SLVERR for a write issued inside it, and a refused write
                               never lands. An OKAY must not rise later than one ``axil_clk`` period
                               after ``rst_n`` falls (see below). Reads of ``PARAM`` and ``STATUS``
@@ -299,7 +310,7 @@ index 4f8c8d7..6c2609a 100644
  ``phase``          single    ``axil_phase`` held high for 20 cycles in mid-traffic. The slave's     0.06
                               outputs hold, ``PHASE_ERROR`` sets and clears, and every write reads
                               back.
-@@ -102,13 +112,15 @@ run                case      checks
+@@ -102,13 +116,15 @@ run                case      checks
                               words, ``READY``, ``RECORD_COUNT``, ``STATUS`` and set 1 unchanged,
                               then the W1C bits. Responses are stalled in half the ``axil_clk``
                               cycles from the idle writes on.
@@ -319,7 +330,7 @@ index 4f8c8d7..6c2609a 100644
  ``pass_reset``     workload  ``rst_n`` for 200 cycles in the middle of the first record's stage 2   1.8
                               detection pass, while writes follow each other with ``bready`` held
                               high, four to set 1 for each one to ``ID`` or an unmapped address.
-@@ -153,6 +165,21 @@ was in the read multiplexers of the record store and the residual buffer.
+@@ -153,6 +169,21 @@ was in the read multiplexers of the record store and the residual buffer.
  Drop on a stream reset
  ----------------------
  
@@ -341,7 +352,29 @@ index 4f8c8d7..6c2609a 100644
  A partial record cut by ``stream_rst_n`` is dropped. ``DROP`` is set when at least one of its
  beats has crossed the stream FIFO into the core domain by the time the core sees the stream reset,
  and a record none of whose beats has crossed leaves no trace. A cut less than one core cycle after
-@@ -346,6 +373,32 @@ test enable stuck at 1 (lane 2 engine 0's gate)     gate test enable high outsid
+@@ -206,7 +237,8 @@ modules stays open:
+ 
+ The survivors are those of the earlier draw, whose configuration left ``drop_boundary`` out, less
+ the stability filter of ``written_taken`` (``written_sync == written_last`` stuck at 1). That
+-mutant is now caught by ``drop_boundary``, whose cuts at 0.5, 0.8 and 0.9 cycles then set ``DROP``.
++mutant is now caught by ``workload``, where ``FULL0`` then rises on the fifth core edge after the
++first record's final beat.
+ The test enable of one engine clock gate in lane 2 (``test_mode || !rst_n`` stuck at 1) came with
+ the gate's reset input and is listed below. Four survivors of earlier draws were answered with
+ stronger checks:
+@@ -220,9 +252,8 @@ mutant                                              run               check that
+                                                                       read-out instead of three
+ ``request && ack_first`` stuck at 1 in the          ``write_reset``   OKAY seen 3.2 and 4.2 core cycles after
+ acknowledgement                                                       ``rst_n`` falls
+-``written_sync == written_last`` stuck at 1 for     ``drop_boundary`` ``DROP`` set by the cuts at 0.5, 0.8 and
+-``written_taken``                                                     0.9 cycles, which fall after the first
+-                                                                      core edge
++``written_sync == written_last`` stuck at 1 for     ``workload``      ``FULL0`` rises on the fifth core edge after
++``written_taken``                                                     a lone final beat, one before the sixth
+ =================================================== ================= ===========================================
+ 
+ The other twelve survivors change no output that the specification or the interface document
+@@ -346,6 +377,32 @@ test enable stuck at 1 (lane 2 engine 0's gate)     gate test enable high outsid
  ``regen`` stuck at 1 in ``seq_start && regen``      adder tree start outside a regeneration pass
  =================================================== ==================================================
  
@@ -375,7 +408,7 @@ index 4f8c8d7..6c2609a 100644
  -----------
  
 diff --git a/tb/mud_tb.sv b/tb/mud_tb.sv
-index e117d83..3875377 100644
+index e117d83..1c02e2b 100644
 --- a/tb/mud_tb.sv
 +++ b/tb/mud_tb.sv
 @@ -124,8 +124,14 @@ module mud_tb;
@@ -394,7 +427,16 @@ index e117d83..3875377 100644
      if (total == 0)
        $display("BENCH PASS");
      else
-@@ -500,16 +506,56 @@ module mud_tb;
+@@ -474,6 +480,8 @@ module mud_tb;
+   int   beats_taken = 0;
+   int   stream_gap_percent = 0;
+   int   stream_release_edges = 0;
++  int   final_beat_gap = 0;
++  bit   final_beat_hold = 0;     // keeps the final beat until READY is answered
+ 
+   realtime beat_time = 0;
+   realtime clk_rise_time = 0;
+@@ -500,16 +508,56 @@ module mud_tb;
      return 1.0 - (cycles_after - $floor(cycles_after));
    endfunction
  
@@ -453,7 +495,19 @@ index e117d83..3875377 100644
    // Beats from the first of the record on; a reset ends the record early. Gaps are only placed between beats.
    // With a lead from 0 to 1 the first beat waits for a stream_clk edge that comes that fraction of a core cycle
    // before a core edge, within 0.05.
-@@ -546,6 +592,33 @@ module mud_tb;
+@@ -528,6 +576,11 @@ module mud_tb;
+       if (!stream_rst_n || !rst_n)
+         break;
+       if (!s_axis_tvalid) begin
++        if (sent == beats - 1 && final_beat_gap > 0) begin
++          while (final_beat_hold)
++            @(negedge stream_clk);
++          repeat (final_beat_gap) @(negedge stream_clk);
++        end
+         if (stream_gap_percent > 0 && random_percent(stream_gap_percent)) begin
+           @(negedge stream_clk);
+           continue;
+@@ -546,6 +599,33 @@ module mud_tb;
      s_axis_tlast = 0;
    endtask
  
@@ -487,7 +541,86 @@ index e117d83..3875377 100644
    // DECISION SINK
    int          sink_queue[$];
    int          sink_word = 0;
-@@ -780,6 +853,7 @@ module mud_tb;
+@@ -564,6 +644,13 @@ module mud_tb;
+   always @(posedge clk)
+     core_cycle <= core_cycle + 1;
+ 
++  // Core edges before each tlast handshake
++  longint tlast_cycle [$];
++
++  always @(posedge stream_clk)
++    if (s_axis_tvalid && s_axis_tready && s_axis_tlast)
++      tlast_cycle.push_back(core_cycle);
++
+   always @(posedge clk) begin : sink
+     int index;
+     logic last;
+@@ -645,6 +732,7 @@ module mud_tb;
+   // RECORDS
+   int next_buffer = 0;
+   bit ready_while_streaming = 0;
++  longint ready_set_cycle [$];
+ 
+   // Each valid record takes the set of the buffer it fills, once that set's previous record has ended.
+   task automatic play_records(int first, int last);
+@@ -658,12 +746,15 @@ module mud_tb;
+           return;
+         sink_queue.push_back(record_valid_index[record]);
+         records_expected++;
++        final_beat_hold = ready_while_streaming && final_beat_gap > 0;
+         if (ready_while_streaming)
+           fork
+             stream_record(record, record_beats(record), sent);
+             begin
+               write_params(record, buffer);
+               reg_write(ADDR_READY, 32'(1 << buffer));
++              ready_set_cycle.push_back(core_cycle);
++              final_beat_hold = 0;
+             end
+           join
+         else begin
+@@ -755,13 +846,40 @@ module mud_tb;
+     next_buffer = 0;
+   endtask
+ 
++  // FULL LATENCY
++  // The first record starts on the edge after its buffer completes, and the second on the edge after the
++  // first one's BUSY falls, 17 edges before its first word. Both run equally long, so the first buffer
++  // completed 2 x first0 - first1 - 17 edges into the run. Its final beat comes alone, after a gap.
++  task automatic check_full_latency();
++    longint full_cycle;
++    longint latency;
++    if (record_first_word_cycle.size() < 2 || tlast_cycle.size() < 2 || ready_set_cycle.size() < 2) begin
++      fail("full latency: fewer than two records were sent");
++      return;
++    end
++    if (ready_set_cycle[0] >= tlast_cycle[0] || tlast_cycle[1] >= record_first_word_cycle[0] - 17
++        || ready_set_cycle[1] >= record_first_word_cycle[0] - 17) begin
++      fail($sformatf("full latency: READY at %0d and %0d, tlast at %0d and %0d, first words at %0d and %0d",
++                     ready_set_cycle[0], ready_set_cycle[1], tlast_cycle[0], tlast_cycle[1],
++                     record_first_word_cycle[0], record_first_word_cycle[1]));
++      return;
++    end
++    full_cycle = 2 * record_first_word_cycle[0] - record_first_word_cycle[1] - 17;
++    latency = full_cycle - tlast_cycle[0];
++    $display("FULL0 rose on edge %0d after the tlast handshake", latency);
++    if (latency < 6 || latency > 10)
++      fail($sformatf("FULL0 rose on edge %0d after the tlast handshake, outside the sixth to tenth", latency));
++  endtask
++
+   // TEST: WORKLOAD
+   task automatic test_workload();
+     load_case("workload");
+     startup();
+     ready_while_streaming = 1;
++    final_beat_gap = 20;
+     play_records(0, record_total - 1);
+     wait_idle("workload");
++    check_full_latency();
+     $display("FIGURE record_cycles %0d", record_cycles_largest);
+     expect_read(ADDR_STATUS, 32'hFF, 32'(next_buffer << NEXT_BUFFER), "STATUS before the idle stretch");
+     cycles(200);
+@@ -780,6 +898,7 @@ module mud_tb;
      int cuts = 12;
      load_case("workload");
      startup();
@@ -495,7 +628,7 @@ index e117d83..3875377 100644
      stream_gap_percent = 10;
      stream_record(0, record_beats(0), sent);
      wait_status(FULL0, 1, 10_000, "first record complete");
-@@ -823,6 +897,94 @@ module mud_tb;
+@@ -823,6 +942,94 @@ module mud_tb;
      expect_read(ADDR_RECORD_COUNT, 32'hFFFF_FFFF, 32'((cuts << 16) | 2), "RECORD_COUNT after the cuts");
    endtask
  
@@ -590,7 +723,7 @@ index e117d83..3875377 100644
    // TEST: DROP ON EITHER SIDE OF THE CROSSING
    // Each cut record starts with a beat taken 0.4 of a core cycle before a core edge, and stream_rst_n falls a
    // given number of core cycles after that beat. Cuts under one cycle must leave no trace and cuts of seven
-@@ -877,6 +1039,62 @@ module mud_tb;
+@@ -877,6 +1084,62 @@ module mud_tb;
      end
    endtask
  
@@ -653,7 +786,7 @@ index e117d83..3875377 100644
    task automatic test_drop_boundary();
      load_case("single");
      startup();
-@@ -886,10 +1104,16 @@ module mud_tb;
+@@ -886,10 +1149,16 @@ module mud_tb;
      cut_after_first_beat(0, 7.1, 1, "cut at 7.1 cycles");
      cut_after_first_beat(0, 7.5, 1, "cut at 7.5 cycles");
      cut_after_first_beat(0, 9.0, 1, "cut at 9.0 cycles");
@@ -674,7 +807,7 @@ index e117d83..3875377 100644
      expect_read(ADDR_STATUS, 32'(1 << DROP), 0, "DROP before the good record");
  
      // The record after the clear cuts must be framed from its own first beat
-@@ -1167,6 +1391,7 @@ module mud_tb;
+@@ -1167,6 +1436,7 @@ module mud_tb;
      realtime issue_time;
      load_case("single");
      startup();
@@ -682,7 +815,7 @@ index e117d83..3875377 100644
      for (int offset = -4; offset <= 40; offset++) begin
        value = 32'h1000 + 32'(offset + 4) * 32'h111;
        address = param_address(offset & 1, (offset + 4) % USERS, FIELD_FREQUENCY);
-@@ -1210,6 +1435,8 @@ module mud_tb;
+@@ -1210,6 +1480,8 @@ module mud_tb;
        reg_write(ADDR_STATUS, 32'(1 << CORE_RESET));
      end
  
@@ -691,7 +824,7 @@ index e117d83..3875377 100644
      // Accesses inside the reset
      fork
        begin
-@@ -1234,6 +1461,74 @@ module mud_tb;
+@@ -1234,6 +1506,74 @@ module mud_tb;
      reg_write(ADDR_STATUS, 32'h7);
    endtask
  
@@ -766,7 +899,7 @@ index e117d83..3875377 100644
    // TEST: AXIL_PHASE HELD HIGH
    // axil_clk stops while axil_phase is held, so the slave's outputs must not move.
    logic phase_watch = 0;
-@@ -1506,9 +1801,9 @@ module mud_tb;
+@@ -1506,9 +1846,9 @@ module mud_tb;
      $display("test %s, clk %0.4f ns, stream_clk %0.4f ns", test_name, clk_period, stream_period);
      case (test_name)
        "workload":      budget_cycles = 600_000;

@@ -2,29 +2,10 @@ Reset crossings of mud_stream_fifo, mud_stream_in and mud_axil_regs, and the ben
 Applied to a copy of rtl/ and tb/ by scripts/eco_source.py (make eco-source).
 
 diff --git a/rtl/mud_axil_regs.sv b/rtl/mud_axil_regs.sv
-index a6c1e07..75d4252 100644
+index a6c1e07..253e5b3 100644
 --- a/rtl/mud_axil_regs.sv
 +++ b/rtl/mud_axil_regs.sv
-@@ -59,13 +59,15 @@ module mud_axil_regs
-     return (address >= 10'd1 && address <= 10'd4) || address[11:10] == 2'b01;
-   endfunction
- 
--  // CORE RESET AS SEEN ON AXIL_CLK
-+  // CORE RESET AS SEEN BY THE SLAVE
-+  // Sampled on clk and never reset, so that core_in_reset changes only at
-+  // clk edges and aborts a transfer within one axil_clk period of rst_n.
-   logic core_up_seen;
-   logic core_in_reset;
- 
-   mud_sync u_core_reset_view (
--    .clk      (axil_clk),
--    .rst_n    (axil_rst_n),
-+    .clk      (clk),
-+    .rst_n    (1'b1),
-     .data_in  (rst_n),
-     .data_out (core_up_seen)
-   );
-@@ -73,8 +75,10 @@ module mud_axil_regs
+@@ -73,8 +73,10 @@ module mud_axil_regs
    assign core_in_reset = !core_up_seen;
  
    // REQUEST TO THE CORE
@@ -37,7 +18,7 @@ index a6c1e07..75d4252 100644
    logic        request;
    logic        request_write;
    logic [11:2] request_address;
-@@ -85,6 +89,7 @@ module mud_axil_regs
+@@ -85,6 +87,7 @@ module mud_axil_regs
    logic [31:0] ack_rdata;
    logic        ack_first;
    logic        ack_second;
@@ -45,7 +26,7 @@ index a6c1e07..75d4252 100644
    logic        channel_free;
    logic        channel_done;
    logic        channel_abort;
-@@ -93,14 +98,16 @@ module mud_axil_regs
+@@ -93,14 +96,16 @@ module mud_axil_regs
      if (!axil_rst_n) begin
        ack_first <= 1'b1;
        ack_second <= 1'b1;
@@ -64,7 +45,7 @@ index a6c1e07..75d4252 100644
    assign channel_abort = request && core_in_reset;
  
    // WRITE CHANNEL
-@@ -260,6 +267,7 @@ module mud_axil_regs
+@@ -260,6 +265,7 @@ module mud_axil_regs
    // CORE SIDE OF THE CHANNEL
    logic request_first;
    logic request_second;
@@ -72,7 +53,7 @@ index a6c1e07..75d4252 100644
    logic commit;
    logic cfg_active;
  
-@@ -267,13 +275,15 @@ module mud_axil_regs
+@@ -267,13 +273,15 @@ module mud_axil_regs
      if (!rst_n) begin
        request_first <= 1'b0;
        request_second <= 1'b0;
@@ -89,7 +70,7 @@ index a6c1e07..75d4252 100644
  
    // DECODE
    logic       param_access;
-@@ -399,25 +409,28 @@ module mud_axil_regs
+@@ -399,25 +407,28 @@ module mud_axil_regs
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        ack <= 1'b0;
@@ -408,7 +389,7 @@ index 4f8c8d7..3b2cf86 100644
  -----------
  
 diff --git a/tb/mud_tb.sv b/tb/mud_tb.sv
-index e117d83..1c02e2b 100644
+index e117d83..cf65ee2 100644
 --- a/tb/mud_tb.sv
 +++ b/tb/mud_tb.sv
 @@ -124,8 +124,14 @@ module mud_tb;
@@ -807,6 +788,28 @@ index e117d83..1c02e2b 100644
      expect_read(ADDR_STATUS, 32'(1 << DROP), 0, "DROP before the good record");
  
      // The record after the clear cuts must be framed from its own first beat
+@@ -1024,7 +1293,7 @@ module mud_tb;
+           end
+           if (reset_rise != 0 && issue_time > reset_rise + 16 * clk_period && response != OKAY)
+             fail($sformatf("write %0d to 0x%03h issued after rst_n answered %0d", writes, address, response));
+-          if (response == OKAY && reset_fall != 0 && bvalid_rise_time > reset_fall + 3 * clk_period
++          if (response == OKAY && reset_fall != 0 && bvalid_rise_time > reset_fall + 5 * clk_period
+               && (reset_rise == 0 || bvalid_rise_time < reset_rise))
+             fail($sformatf("write %0d: OKAY seen %0.1f cycles after rst_n fell", writes,
+                            (bvalid_rise_time - reset_fall) / clk_period));
+@@ -1152,9 +1421,9 @@ module mud_tb;
+ 
+   // TEST: PARAMETER WRITE AGAINST RST_N
+   // The write is driven at a drive point and rst_n falls a quarter cycle after each core edge around it.
+-  // The core's acknowledgement must be seen on two axil_clk edges before rst_n clears it, and bvalid is
+-  // registered on the next edge, so an OKAY rises at most one axil_clk period after rst_n falls. The bench
+-  // sees bvalid one core edge later and allows three core cycles.
++  // The core's acknowledgement is taken from the second and third stages of its synchronizer, which can
++  // still hold it for two axil_clk edges after rst_n clears it, so an OKAY rises at most two axil_clk periods
++  // after rst_n falls. The bench sees bvalid one core edge later and allows five core cycles.
+   task automatic test_write_reset();
+     logic [31:0] data;
+     logic [1:0] response;
 @@ -1167,6 +1436,7 @@ module mud_tb;
      realtime issue_time;
      load_case("single");
@@ -815,7 +818,15 @@ index e117d83..1c02e2b 100644
      for (int offset = -4; offset <= 40; offset++) begin
        value = 32'h1000 + 32'(offset + 4) * 32'h111;
        address = param_address(offset & 1, (offset + 4) % USERS, FIELD_FREQUENCY);
-@@ -1210,6 +1480,8 @@ module mud_tb;
+@@ -1203,13 +1473,15 @@ module mud_tb;
+         fail($sformatf("offset %0d: write answered SLVERR but landed", offset));
+       if (response == OKAY && data != value && data != 0)
+         fail($sformatf("offset %0d: write answered OKAY and reads %h", offset, data));
+-      if (response == OKAY && bvalid_rise_time > reset_fall + 3 * clk_period && bvalid_rise_time < reset_rise)
++      if (response == OKAY && bvalid_rise_time > reset_fall + 5 * clk_period && bvalid_rise_time < reset_rise)
+         fail($sformatf("offset %0d: OKAY seen %0.1f cycles after rst_n fell", offset,
+                        (bvalid_rise_time - reset_fall) / clk_period));
+       expect_read(ADDR_STATUS, 32'(1 << CORE_RESET), 32'(1 << CORE_RESET), "CORE_RESET");
        reg_write(ADDR_STATUS, 32'(1 << CORE_RESET));
      end
  

@@ -451,7 +451,9 @@ puts [format "eco: new cells legalized, largest move %.1f um" $moved]
 # A register whose clock pin the patch connected takes the nearest leaf net
 # of the same clock, traced back through the tree's buffers and inverters
 # to its gate or port, that still has room under the Liberty fanout limit
-# of 8, which binds clock nets too.
+# of 8, which binds clock nets too. A net that drives a tree buffer is no
+# leaf: on closure run 15 a branch net gave request_third_reg its clock
+# 1.8 ns ahead of the leaves.
 proc clock_root {net} {
   set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -504,7 +506,18 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [dict exists $leaves $net]} {
     continue
   }
-  dict set leaves $net [clock_root $net]
+  # a leaf net drives no buffer of the tree
+  set leaf 1
+  foreach load [$net getITerms] {
+    set master [[[$load getInst] getMaster] getName]
+    if {![$load isOutputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+                                    || [string match sg13g2_dlygate* $master])} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    dict set leaves $net [clock_root $net]
+  }
 }
 foreach iterm $eco_clock_pins {
   set inst [$iterm getInst]

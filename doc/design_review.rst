@@ -156,22 +156,38 @@ Cases read against the plan
        Nothing cleared a ready bit after use.
      - A ready bit clears when its record's stage 3 ends. A dropped record
        sets ``DROP``, clears every unstarted ready bit and holds new starts
-       until software clears ``DROP``.
-     - Bench runs ``test=stream_reset`` and ``test=framing``: ``DROP`` set,
-       no start until cleared, then records compared.
-     - passes
+       until software clears ``DROP``. A record cut by ``stream_rst_n`` is
+       dropped from its first taken beat on, because the stream FIFO's
+       write pointer is cleared only after the core has seen it. A record
+       whose ``tlast`` was taken is either kept, or dropped and counted
+       once.
+     - Bench runs ``test=stream_reset`` (cuts in mid-record and after the
+       final beat of complete, long and short records),
+       ``test=drop_boundary`` (cuts from 0.1 ns after the first beat, each
+       followed by a record that must not start with the cut one's set) and
+       ``test=framing``: ``DROP`` set and counted once, no start until
+       cleared, then records compared.
+     - passes on the ECO's RTL (bench, 12 runs)
    * - S2
      - high
      - An asynchronous assertion of one reset cleared the flops that drive a
        crossing one by one, so live logic of another domain could take a
        partial configuration write or a partial FIFO state.
-     - A crossing request is committed only after it is seen stable on two
-       consecutive edges of the receiving clock. A reset that clears logic
-       of another domain reaches it through a synchronizer in both edges.
-     - Bench runs ``test=axil_reset`` and ``test=write_reset`` with resets
-       at every cycle offset around a write, and ``test=stream_reset``.
-       The partial-clear window itself is not modelled by RTL simulation.
-     - passes in RTL simulation only
+     - A crossing request and its acknowledgement are taken from the
+       second and third stages of their synchronizers, so a first stage
+       feeds only its second. A reset that clears logic of another domain,
+       ``s_axis_tready`` included, reaches it through a synchronizer in
+       both edges. Response data are not reset.
+     - Bench runs ``test=registers`` (``axil_rst_n`` after a write's and a
+       read's address), ``test=write_reset`` (``rst_n`` at every cycle
+       offset around a write, against a ``STATUS`` read in thirds of a
+       cycle, and alone at 15% to 85% of a ``stream_clk`` period) and
+       ``test=stream_reset``, the check in every run that
+       ``s_axis_tready`` moves only on ``stream_clk`` edges, and
+       ``make crossing-x``, which drives the first stage of each AXI4-Lite
+       crossing unknown for one cycle as a reset cuts the transfer.
+     - passes on the ECO's RTL (bench, 12 runs, and ``make crossing-x``).
+       Gatesim and the crossings check of the ECO's netlist not yet run
    * - S3
      - high
      - ``rst_n`` reset the ``axil_clk`` toggle, so a core reset stopped
@@ -216,8 +232,7 @@ These cases were read against the closure plan after the first full pass.
        master holding ``bready``. Opening only the lane gates would leave
        the top's other gates shut on random state.
      - Every core gate but the ``axil_clk`` gate opens with the
-       synchronized core reset, every stream gate with the stream reset,
-       and the ``axil_clk`` toggle keeps no reset.
+       synchronized core reset, and the ``axil_clk`` toggle keeps no reset.
      - Bench run ``test=pass_reset`` (``rst_n`` alone during back-to-back
        writes with ``bready`` high: one response per write, SLVERR inside
        the reset), the AXI4-Lite checker's rule that the slave's outputs

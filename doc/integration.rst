@@ -176,15 +176,20 @@ reset            clears                                                         
 ``axil_rst_n``   the AXI4-Lite slave. A transfer in flight is dropped with no      32 ``clk``
                  response. Parameters and ready bits keep their values.
 ``stream_rst_n`` both sides of the stream FIFO and the packer. A partial record is 32 ``clk``
-                 dropped, and ``DROP`` is set once one of its beats has crossed
-                 the FIFO. Complete records are kept.
+                 dropped, and ``DROP`` is set once one of its beats has been
+                 taken. Complete records are kept.
 ================ ================================================================= ============
 
-While ``rst_n`` or ``stream_rst_n`` is asserted or being released,
-``s_axis_tready`` is low. ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` are low while ``axil_rst_n`` is, and ``m_axis_tvalid``
-while ``rst_n`` is. The SDC bounds each reset to one core period
-(8.68 ns) from its port, ignoring clock latency, with no hold check.
+``s_axis_tready`` is low while ``stream_rst_n`` is asserted or being
+released. When ``rst_n`` falls alone, it is low from the third
+``stream_clk`` edge after the fall until ``rst_n`` has been released. Up to
+three beats are taken after the fall, and they belong to the cut record,
+which is dropped. Apart from its asynchronous clear by ``stream_rst_n``,
+``s_axis_tready`` changes only on ``stream_clk`` edges, inside its port
+budget. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low
+while ``axil_rst_n`` is, and ``m_axis_tvalid`` while ``rst_n`` is. The SDC
+bounds each reset to one core period (8.68 ns) from its port, ignoring
+clock latency, with no hold check.
 
 Port budgets
 ------------

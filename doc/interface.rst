@@ -55,8 +55,11 @@ Records in
 A record is exactly 3,072 beats on the sample stream, one sample a beat,
 with ``s_axis_tlast`` on the last. The stream fills the two record buffers in
 turn, starting with buffer 0 after ``rst_n``. ``s_axis_tready`` is low while
-both buffers are full or in use, and while either ``rst_n`` or
-``stream_rst_n`` is asserted or being released.
+both buffers are full or in use, and while ``stream_rst_n`` is asserted or
+being released. When ``rst_n`` falls alone, ``s_axis_tready`` is low from
+the third ``stream_clk`` edge after the fall until ``rst_n`` has been
+released. Apart from its clear by ``stream_rst_n``, it changes only on rising
+edges of ``stream_clk``.
 
 * A record whose ``tlast`` comes before beat 3,072 (short) is dropped.
 * A record with no ``tlast`` on beat 3,072 (long) is dropped, together with
@@ -64,22 +67,20 @@ both buffers are full or in use, and while either ``rst_n`` or
   counts as dropped at beat 3,072, and the closing ``tlast`` sets nothing.
 * A partial record cut by either reset is dropped.
 * After every drop the next beat starts a new record in the same buffer, and
-  the sticky ``DROP`` bit is set, with two exceptions for a cut by a reset.
+  the sticky ``DROP`` bit is set, except after a cut by ``rst_n``.
 
-A record cut by ``stream_rst_n`` sets ``DROP`` only when at least one of its
-beats has crossed the stream FIFO into the core domain by the time the core
-sees the stream reset. A record none of whose beats has crossed leaves no
-trace, as if it had not been sent, because the reset clears the FIFO's
-write side before the core can learn of the beat. A cut less than one
-``clk`` cycle after the first beat is taken leaves ``DROP`` clear, and a cut
-seven or more ``clk`` cycles after it sets ``DROP``. In between, the result
-depends on the phase of the two clocks and on the beat rate, because the
-core takes the FIFO's write pointer only once two consecutive core edges
-see the same value. At one beat per ``stream_clk`` cycle the pointer
-changes every 1.2 core cycles, and the first cut that set ``DROP`` in a
-sweep of the first beat's phase came from 1.5 to 6.0 cycles after it. A record cut by ``rst_n`` is dropped
-with everything else, and ``rst_n`` clears ``DROP`` and sets ``CORE_RESET``
-instead.
+A record cut by ``stream_rst_n`` is partial from its first taken beat,
+whether or not that beat has crossed the stream FIFO, so a single taken beat
+is enough to set ``DROP``, count one drop and clear the ready bits of the
+records not started. A record whose ``tlast`` was taken before the cut is
+kept if the core had taken its last beat from the FIFO when it saw the
+reset, and is otherwise dropped. At one beat a ``stream_clk`` cycle, a cut
+less than two ``stream_clk`` cycles after the edge that takes the ``tlast``
+handshake drops the record, and a cut six or more cycles after it keeps it.
+In between, the result depends on the phase of the two clocks. A record cut
+by ``rst_n`` is dropped with everything else, together with the beats taken
+before ``s_axis_tready`` falls, and ``rst_n`` clears ``DROP`` and sets
+``CORE_RESET`` instead.
 
 A buffer is complete after its ``tlast`` has been written. It is in use from
 then until the end of the turnaround after its record's stage 3 detection
@@ -101,8 +102,8 @@ filled. A record starts when its buffer is complete, ``READY[b]`` is set,
 ``DROP`` is clear and no other record is running. ``BUSY`` rises on the
 ``clk`` edge after the one that meets the last of these. For a write to
 ``READY`` or ``STATUS`` that meets it, with the slave otherwise idle, that is
-the sixth ``clk`` edge after the one that takes the write. ``BUSY`` falls, and
-``RECORD_CYCLES`` and ``RECORD_COUNT`` take the record, on the ``clk`` edge
+the seventh ``clk`` edge after the one that takes the write. ``BUSY`` falls,
+and ``RECORD_CYCLES`` and ``RECORD_COUNT`` take the record, on the ``clk`` edge
 that ends the turnaround after its stage 3 detection pass. ``READY[b]`` and
 ``FULL[b]`` fall on the next edge, and ``m_axis_tvalid`` rises with the
 record's first decision word on the 17th edge after the fall of ``BUSY``.
@@ -170,13 +171,14 @@ Requests that meet on one register or resource have these outcomes.
 * A write to ``READY[b]`` in the cycle in which the hardware clears it
   leaves it set.
 * A write or read of ``STATUS``, ``READY``, ``RECORD_*`` or ``PARAM``
-  taken while ``rst_n`` is asserted or before the fifth ``clk`` edge
+  taken while ``rst_n`` is asserted or before the third ``clk`` edge
   after it rises (a write with the later of its address and data
   handshakes) is answered with SLVERR, and a write is dropped. So is a
-  write whose target enters reset before
-  it lands. An OKAY can still come up to one ``axil_clk`` period after
-  ``rst_n`` falls, for a write that landed before. ``ID`` answers OKAY at
-  all times.
+  write whose target enters reset before it lands. An OKAY can still come
+  up to one ``axil_clk`` period after ``rst_n`` falls, for a write that
+  landed before the fall or a read that was answered before it. Such a
+  read returns the value that the register held before the reset. ``ID``
+  answers OKAY at all times.
 * ``rst_n`` clears both parameter sets, so ``PARAM`` reads zero after it.
 * A W1C write to ``STATUS`` in the cycle in which the hardware sets the same
   bit leaves it set.

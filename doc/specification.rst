@@ -274,8 +274,10 @@ Each lane gets ``clk`` through its own whole-lane clock gate in the top,
 placed near the root. The parameter registers sit directly on the lane's
 clock with no further gate, while the engines have their own enable gates.
 All gates are ``sg13g2_slgcp_1`` behind ``mud_clock_gate`` and ``test_mode``
-opens them. Every gate but the ``axil_clk`` gate is also open while the
-synchronized reset of its domain is asserted (section RTL freeze).
+opens them. Every core gate but the ``axil_clk`` gate is also open while
+the synchronized core reset is asserted (section RTL freeze). The stream
+FIFO's entry gates on ``stream_clk`` stay shut in the stream reset (section
+Resets).
 
 Outside test mode and reset the gate's ``SCE`` is low, so it passes an edge
 only when its enable asks for one. The idle power figure rests on the
@@ -319,10 +321,17 @@ are active low. Each clears its own domain asynchronously and is released
 through ``mud_reset_sync``. Where a reset also clears logic of another
 domain, that logic sees it through a synchronizer in both edges, so the clear
 happens on a clock edge of the live domain, after the crossing into it has
-been blocked. A request that crosses between domains is taken only after it
-was seen stable on two consecutive edges of the receiving clock, so an
-asynchronous clear in the sending domain can abort a transfer and never
-corrupts one.
+been blocked. The stream reset stops writes into the stream FIFO at once and
+clears its write pointer on the third ``stream_clk`` edge after it falls.
+The core clears its side two ``clk`` edges after the fall, so it still sees
+which entries were written, and no entry changes while it can read them. A
+request that crosses between domains, and its acknowledgement, are
+taken from the second and third stages of their synchronizers, only after
+they were seen stable on two consecutive edges of the receiving clock. A
+first stage feeds nothing but its second, so an asynchronous clear in the
+sending domain can abort a transfer and never corrupts one. The response
+data are not reset, so a response taken as ``rst_n`` falls carries the
+value from before the reset.
 
 ============== =========================================================== =================
 reset          effect                                                      least length
@@ -336,12 +345,15 @@ axil_rst_n     clears the AXI4-Lite slave. A transfer in flight is         32 ``
                their values.
 stream_rst_n   clears both sides of the stream FIFO and the packer. A      32 ``clk`` cycles
                partial record is dropped, and sets the drop status bit
-               once one of its beats has crossed the FIFO. Records
-               already complete are kept.
+               once one of its beats has been taken. Records already
+               complete are kept.
 ============== =========================================================== =================
 
-``s_axis_tready`` is low while either ``rst_n`` or ``stream_rst_n`` is
-asserted or being released. ``s_axil_awready``, ``s_axil_wready`` and
+``s_axis_tready`` is low while ``stream_rst_n`` is asserted or being
+released, and from the third ``stream_clk`` edge after ``rst_n`` falls until
+``rst_n`` has been released. ``rst_n`` reaches it only through the stream
+side's synchronizer, so apart from its clear by ``stream_rst_n`` it changes
+only on ``stream_clk`` edges. ``s_axil_awready``, ``s_axil_wready`` and
 ``s_axil_arready`` are low while ``axil_rst_n`` is. ``m_axis_tvalid`` is low
 while ``rst_n`` is. The 32-cycle length covers the two-stage synchronizers
 of every clock, at least three edges of ``stream_clk`` and ``axil_clk``, and
@@ -999,14 +1011,12 @@ the first full pass:
   start, because the lane's gate-level bench from a random start found a
   spurious residual in record 0.
 
-The design is not yet signed off, so a change after the freeze is rebuilt
-from RTL through the normal flow, and each needs a reason from a report, a
-review or a failing test:
+The changes after the freeze below were rebuilt from RTL through the normal
+flow, and each has a reason from a report, a review or a failing test:
 
 * Every core-domain clock gate except the ``axil_clk`` gate is open while
   the synchronized core reset is asserted, in the same way as
-  ``test_mode`` opens it, and the stream FIFO's entry gates are open while
-  the stream reset is. This covers the four lane gates, the other gates of
+  ``test_mode`` opens it. This covers the four lane gates, the other gates of
   the top, and the engine and SRAM gates in the lane. A register that is
   reset asynchronously then also sees clock edges during reset, so it
   leaves reset defined from any start state. The reason is the top's
@@ -1025,9 +1035,6 @@ review or a failing test:
   simulation had to read a rewritten copy. An equivalence run between the
   two versions of the module (Yosys ``equiv_make``, ``equiv_simple -seq 2``,
   ``equiv_induct``) proved all 1,460 compared signals equal.
-* The rule for a record cut by ``stream_rst_n`` is settled in the
-  interface document (section Records in). The RTL already follows it,
-  so no logic changed.
 * The add-back alignment check in ``mud_combiner`` is evaluated only while
   the core reset is released, as every other check in the RTL is. The
   reason is the top's gate-level run from the sign-off tool's random start
@@ -1037,6 +1044,33 @@ review or a failing test:
   another netlist of the same function (closure run 5: 56,498 lane cells
   against 56,361), because any change of the RTL text reorders the
   mapper's work.
+
+The committed RTL in ``rtl/`` now stays as it is, and a later change to the
+top comes as an ECO on the routed top. The one such change is the
+reset-crossing ECO. It is kept as ``eco/reset_crossings.patch``, which
+``make eco-source`` applies to a copy of ``rtl/`` and ``tb/`` under
+``build/eco/src``. A logic ECO carries the copy's netlist into the routed
+top, which keeps its ports, pins and outline, and ``signoff/mud_eco.toml``
+signs it off. The delivered top is the ECO'd one, and the documents describe
+it. The ECO changes ``mud_stream_fifo``, ``mud_stream_in`` and
+``mud_axil_regs``:
+
+* The stream FIFO's entry gates stay shut in the stream reset, and its
+  write pointer is cleared through a two-stage synchronizer of the stream
+  reset or clear. A last entry held in the first cycle of a stream clear
+  completes its buffer and is not counted as a cut.
+* The AXI4-Lite channel takes the request and its acknowledgement from the
+  second and third stages of their synchronizers. The slave sees the core
+  reset through a synchronizer on ``clk`` without a reset of its own, and
+  the response data are not reset.
+* ``s_axis_tready`` is cleared asynchronously by the stream reset alone,
+  and follows the core reset through the stream side's synchronizer.
+
+The reasons are cases S1 and S2 of the design review and the tests that
+fail on the committed RTL: the bench runs ``test=stream_reset``,
+``test=drop_boundary`` and ``test=write_reset``, the bench's check that
+``s_axis_tready`` moves only on ``stream_clk`` edges, and
+``make crossing-x``.
 
 The lane's planned size is corrected after first synthesis. An engine
 needs 16 multipliers to keep one user-sample a cycle, and ``ENGINES`` is at

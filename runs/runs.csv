@@ -206,3 +206,21 @@ mud_top_release_2,2026-12-26,61428ed,mud,signoff --release (closure run 14; SIGN
 closure_run_14b_mud_eco3,2026-12-26,deb4e1b,mud,eco3,0.03,0.00,-0.14,0,0,11821057,scripts/run_table.py
 closure_run_14b_mud_final,2026-12-26,deb4e1b,mud,final,0.03,0.00,-0.14,not reported,not reported,11821057,scripts/run_table.py
 mud_top_signoff_20,2026-12-26,deb4e1b,mud,signoff (closure run 14b: closure run 14's build continued from the top's third ECO round; SIGNOFF FAIL: 29 passed; failed: record (excepted_endpoints 1170 against the clone's recorded 1168 of closure run 13b; closure run 14 recorded 1170); open: mutants 24 of 30; clocks passes),0.476,0.00,0.068,0,0,11821057,
+closure_run_15_mud_lane_place,2026-12-26,8524be7,mud_lane,place,0.28,0.00,-0.66,not run,not run,1316911,scripts/run_table.py
+closure_run_15_mud_lane_cts,2026-12-26,8524be7,mud_lane,cts,0.32,0.00,0.05,not run,not run,1362850,scripts/run_table.py
+closure_run_15_mud_lane_grt,2026-12-26,8524be7,mud_lane,grt,0.12,0.00,0.03,0,not run,1369472,scripts/run_table.py
+closure_run_15_mud_lane_drt,2026-12-26,8524be7,mud_lane,drt,0.29,not reported,-0.01,not reported,0,1369538,scripts/run_table.py
+closure_run_15_mud_lane_eco,2026-12-26,8524be7,mud_lane,eco,0.28,0.00,0.04,0,0,1370456,scripts/run_table.py
+closure_run_15_mud_lane_final,2026-12-26,8524be7,mud_lane,final,0.28,0.00,0.04,not reported,not reported,1370456,scripts/run_table.py
+closure_run_15_mud_place,2026-12-26,8524be7,mud,place,0.38,0.00,-0.40,not run,not run,11767294,scripts/run_table.py
+closure_run_15_mud_cts,2026-12-26,8524be7,mud,cts,-0.00,-0.00,-1.19,not run,not run,11803793,scripts/run_table.py
+closure_run_15_mud_grt,2026-12-26,8524be7,mud,grt,-0.02,-0.02,-0.17,0,not run,11817755,scripts/run_table.py
+closure_run_15_mud_drt,2026-12-26,8524be7,mud,drt (1 antenna violation),-0.01,-0.01,-0.16,not reported,0,11817945,scripts/run_table.py
+closure_run_15_mud_eco,2026-12-26,8524be7,mud,eco,-0.21,-0.21,-0.14,0,0,11818765,scripts/run_table.py
+closure_run_15_mud_eco2,2026-12-26,8524be7,mud,eco2,0.04,0.00,-0.13,0,0,11819950,scripts/run_table.py
+closure_run_15_mud_eco3,2026-12-26,8524be7,mud,eco3,0.03,0.00,-0.14,0,0,11821057,scripts/run_table.py
+closure_run_15_mud_final,2026-12-26,8524be7,mud,final,0.03,0.00,-0.14,not reported,not reported,11821057,scripts/run_table.py
+mud_lane_signoff_22,2026-12-26,8524be7,mud_lane,signoff (closure run 15; SIGNOFF PASS: 29 passed; record),0.284,0.00,0.040,0,0,1370456,
+mud_top_signoff_21,2026-12-26,8524be7,mud,signoff (closure run 15; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.476,0.00,0.068,0,0,11821057,
+mud_lane_release_3,2026-12-26,8524be7,mud_lane,signoff --release (closure run 15; SIGNOFF PASS: 30 passed),0.284,0.00,0.040,0,0,1370456,
+mud_top_release_3,2026-12-26,8524be7,mud,signoff --release (closure run 15; SIGNOFF FAIL: 30 passed; failed: mutants 24 of 30),0.476,0.00,0.068,0,0,11821057,

@@ -2,19 +2,19 @@ name,figure,value
 mud,bench_idle_end_ns,3.00114e+06
 mud,bench_idle_start_ns,2.82338e+06
 mud,bench_record_cycles,75528
-mud,cell_area_um2,366429
+mud,cell_area_um2,366948
 mud,core_area_um2,1.43335e+07
 mud,die_area_um2,1.43983e+07
 mud,excepted_endpoints,1170
 mud,exceptions,16
-mud,hold_slack_ns,0.030646
+mud,hold_slack_ns,0.06791
 mud,max_delays_ns,8.68
 mud,period_ns,8.6806
-mud,power_mw,310.661
-mud,setup_slack_ns,0.474945
+mud,power_mw,310.771
+mud,setup_slack_ns,0.475554
 mud,synth_cells,9160
 mud,timed_endpoints,12053
-mud,wire_length_um,2.94097e+06
+mud,wire_length_um,2.94138e+06
 mud_lane,bench_idle_end_ns,3.00114e+06
 mud_lane,bench_idle_start_ns,2.82338e+06
 mud_lane,bench_record_cycles,75528

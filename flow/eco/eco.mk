@@ -38,19 +38,16 @@ $(ECO_TOP)/synth/mud.v: $(ECO_TOP)/synth/inputs.sha
 
 # LOGIC ECO
 # The patch is written against the netlist that the routed top was built
-# from, with the nets of the routed database, and applied to that database.
+# from, and applied to the routed database.
 eco-logic: $(ECO_TOP)/logic/mud.odb
 
-$(ECO_TOP)/logic/nets.txt: $(ECO_START) flow/eco/nets.tcl
-	@mkdir -p $(@D)
-	ECO_START=$< ECO_NETS=$@ $(ECO_OPENROAD) -log $(@D)/nets.log flow/eco/nets.tcl
-
 ECO_LEFS = $(shell sed -n 's/^set tech(\(cell\|sram\)_lef) //p' build/tech/setup.tcl 2>/dev/null)
-$(ECO_TOP)/logic/edits.tcl: build/mud/synth/mud.v $(ECO_TOP)/synth/mud.v $(ECO_TOP)/logic/nets.txt scripts/eco_patch.py scripts/netlist_cones.py
+$(ECO_TOP)/logic/edits.tcl: build/mud/synth/mud.v $(ECO_TOP)/synth/mud.v scripts/eco_patch.py scripts/netlist_cones.py
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py --old build/mud/synth/mud.v --new $(ECO_TOP)/synth/mud.v \
 	  $(addprefix --lef ,$(ECO_LEFS)) --lane-rtl rtl/mud_lane.sv \
 	  --liberty $(shell sed -n 's/^set tech(cell_lib,typ_1p20V_25C) //p' build/tech/setup.tcl) \
-	  --database-nets $(ECO_TOP)/logic/nets.txt --tcl $@ > $(@D)/edits.rpt || { cat $(@D)/edits.rpt; rm -f $@; exit 1; }
+	  --tcl $@ > $(@D)/edits.rpt || { cat $(@D)/edits.rpt; rm -f $@; exit 1; }
 	@head -n 3 $(@D)/edits.rpt
 
 $(ECO_TOP)/logic/inputs.sha: $(ECO_START) $(ECO_TOP)/logic/edits.tcl FORCE

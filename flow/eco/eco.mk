@@ -42,8 +42,10 @@ $(ECO_TOP)/synth/mud.v: $(ECO_TOP)/synth/inputs.sha
 eco-logic: $(ECO_TOP)/logic/mud.odb
 
 ECO_LEFS = $(shell sed -n 's/^set tech(\(cell\|sram\)_lef) //p' build/tech/setup.tcl 2>/dev/null)
-$(ECO_TOP)/logic/edits.tcl: build/mud/synth/mud.v $(ECO_TOP)/synth/mud.v scripts/eco_patch.py scripts/netlist_cones.py
-	@mkdir -p $(@D)
+$(ECO_TOP)/logic/edits.sha: build/mud/synth/mud.v $(ECO_TOP)/synth/mud.v FORCE
+	$(call hash_inputs,build/mud/synth/mud.v $(ECO_TOP)/synth/mud.v scripts/eco_patch.py scripts/netlist_cones.py)
+
+$(ECO_TOP)/logic/edits.tcl: $(ECO_TOP)/logic/edits.sha
 	$(PYTHON) scripts/eco_patch.py --old build/mud/synth/mud.v --new $(ECO_TOP)/synth/mud.v \
 	  $(addprefix --lef ,$(ECO_LEFS)) --lane-rtl rtl/mud_lane.sv \
 	  --liberty $(shell sed -n 's/^set tech(cell_lib,typ_1p20V_25C) //p' build/tech/setup.tcl) \

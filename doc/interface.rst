@@ -171,11 +171,11 @@ Requests that meet on one register or resource have these outcomes.
 * A write to ``READY[b]`` in the cycle in which the hardware clears it
   leaves it set.
 * A write or read of ``STATUS``, ``READY``, ``RECORD_*`` or ``PARAM``
-  taken while ``rst_n`` is asserted or before the third ``clk`` edge
+  taken while ``rst_n`` is asserted or before the fifth ``clk`` edge
   after it rises (a write with the later of its address and data
   handshakes) is answered with SLVERR, and a write is dropped. So is a
   write whose target enters reset before it lands. An OKAY can still come
-  up to one ``axil_clk`` period after ``rst_n`` falls, for a write that
+  up to two ``axil_clk`` periods after ``rst_n`` falls, for a write that
   landed before the fall or a read that was answered before it. Such a
   read returns the value that the register held before the reset. ``ID``
   answers OKAY at all times.

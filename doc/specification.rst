@@ -1060,9 +1060,10 @@ it. The ECO changes ``mud_stream_fifo``, ``mud_stream_in`` and
   reset or clear. A last entry held in the first cycle of a stream clear
   completes its buffer and is not counted as a cut.
 * The AXI4-Lite channel takes the request and its acknowledgement from the
-  second and third stages of their synchronizers. The slave sees the core
-  reset through a synchronizer on ``clk`` without a reset of its own, and
-  the response data are not reset.
+  second and third stages of their synchronizers, and the response data are
+  not reset. The slave's view of the core reset stays on ``axil_clk`` as
+  committed, because a view on ``clk`` failed setup and hold into the
+  slave's logic on closure run 15.
 * ``s_axis_tready`` is cleared asynchronously by the stream reset alone,
   and follows the core reset through the stream side's synchronizer.
 

@@ -240,7 +240,7 @@ index 1359296..2a16e5c 100644
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff --git a/tb/README.rst b/tb/README.rst
-index 4f8c8d7..3b2cf86 100644
+index 4f8c8d7..165c4de 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -39,7 +39,12 @@ Structure
@@ -291,7 +291,7 @@ index 4f8c8d7..3b2cf86 100644
  ``phase``          single    ``axil_phase`` held high for 20 cycles in mid-traffic. The slave's     0.06
                               outputs hold, ``PHASE_ERROR`` sets and clears, and every write reads
                               back.
-@@ -102,13 +116,15 @@ run                case      checks
+@@ -102,20 +116,22 @@ run                case      checks
                               words, ``READY``, ``RECORD_COUNT``, ``STATUS`` and set 1 unchanged,
                               then the W1C bits. Responses are stalled in half the ``axil_clk``
                               cycles from the idle writes on.
@@ -311,6 +311,31 @@ index 4f8c8d7..3b2cf86 100644
  ``pass_reset``     workload  ``rst_n`` for 200 cycles in the middle of the first record's stage 2   1.8
                               detection pass, while writes follow each other with ``bready`` held
                               high, four to set 1 for each one to ``ID`` or an unmapped address.
+                              Every write gets one address, data and response handshake, and
+                              ``bvalid`` lasts two core cycles. ``PARAM`` writes issued inside the
+                              reset are answered SLVERR, the others OKAY, and no OKAY rises more
+-                             than three core cycles after ``rst_n`` falls. Set 1 then holds only
++                             than five core cycles after ``rst_n`` falls. Set 1 then holds only
+                              the writes answered after the release. ``STATUS``, ``READY``,
+                              ``RECORD_COUNT`` and set 0 are cleared, and the next record is
+                              checked.
+@@ -126,11 +142,11 @@ detection and stage 3), so its read-out starts 37,758 cycles later. A hold place
+ instead would leave five passes.
+ 
+ The bound in ``write_reset`` follows from the crossing rule in the specification's section on
+-resets. The core's acknowledgement must be seen on two consecutive ``axil_clk`` edges before
+-``rst_n`` clears it, and ``s_axil_bvalid`` is registered on the next edge, so an OKAY can rise at
+-most one ``axil_clk`` period after ``rst_n`` falls. The bench samples ``s_axil_bvalid`` one core
+-edge later and allows three core cycles. On this RTL the latest OKAY is seen 2.2 cycles after
+-``rst_n`` falls.
++resets. The slave takes the core's acknowledgement from the second and third stages of its
++synchronizer, which can still hold it for two ``axil_clk`` edges after ``rst_n`` clears it, and
++``s_axil_bvalid`` is registered on the next edge, so an OKAY can rise at most two ``axil_clk``
++periods after ``rst_n`` falls. The bench samples ``s_axil_bvalid`` one core edge later and allows
++five core cycles.
+ 
+ The residual latency of both samples of a word and the soft data symbols are
+ covered by the bit-exact comparison of every output word with the model.
 @@ -153,6 +169,21 @@ was in the read multiplexers of the record store and the residual buffer.
  Drop on a stream reset
  ----------------------

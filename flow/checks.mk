@@ -73,6 +73,7 @@ crossing-x:
 # The committed RTL must fail in the four injected runs, each naming an
 # unknown output, and pass in the two runs without injection.
 crossing-x-fault:
+	@mkdir -p $(CHECKS)
 	@if ( $(call crossing_x_run,$(CHECKS)/crossing_x_fault,$(COMMITTED_RTL)) ) > $(CHECKS)/crossing_x_fault.log 2>&1; then \
 	  cat $(CHECKS)/crossing_x_fault.log; echo "crossing-x-fault: the first-stage decisions were not caught"; exit 1; fi
 	@test $$(grep -Ec "^crossing-x: (write|read), second [01], inject 1: .*unknown" $(CHECKS)/crossing_x_fault.log) -ge 4 \

@@ -95,7 +95,7 @@ eco-signoff: $(ECO_TOP)/final/mud.gds
 
 ECO_CHECK_VARS = CHECKS=$(ECO)/ownchecks RTL="$(ECO_RTL)" TOP_SCAN_NETLIST=$(ECO_TOP)/final/mud.v TOP_SCAN_LOG=$(ECO_TOP)/logic/logic.log \
 	FLAT_TOP_NETLIST=$(ECO_TOP)/final/mud.v FLAT_TOP_SPEF=$(ECO_TOP)/final/mud_CORNER.spef \
-	RC_FIT_DEF_mud=$(ECO_TOP)/final/mud.def
+	RC_FIT_DEF_mud=$(ECO_TOP)/final/mud.def BENCH="$(ECO)/src/tb/mud_axil_checker.sv $(ECO)/src/tb/mud_tb.sv"
 eco-check: $(ECO)/design.json
 	@test -n "$(CHECK)" || { echo "eco-check: name the check, CHECK=..."; exit 1; }
 	$(MAKE) $(ECO_CHECK_VARS) $(CHECK)

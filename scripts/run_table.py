@@ -42,7 +42,8 @@ database and reads the extraction of it. Folders are under BUILD/<level>:
   mud       eco3   final/reports/{wns,tns,hold}.rpt      final
   mud       final  final/reports/{wns,tns,hold}.rpt      final
   mud_eco   logic  timing/reports/*_before.rpt           logic/spef
-  mud_eco   timing final/reports/{wns,tns,hold}.rpt      final
+  mud_eco   timing timing2/reports/*_before.rpt          timing/spef
+  mud_eco   timing2 final/reports/{wns,tns,hold}.rpt     final
   mud_eco   final  final/reports/{wns,tns,hold}.rpt      final
 
 The reset-crossing ECO (level mud_eco) lies under BUILD/eco/mud, and its
@@ -129,10 +130,10 @@ NOT_REPORTED = "not reported"
 STAGES = {
     "mud_lane": ["place", "cts", "grt", "drt", "eco", "final"],
     "mud": ["place", "cts", "grt", "drt", "eco", "eco2", "eco3", "final"],
-    "mud_eco": ["logic", "timing", "final"],
+    "mud_eco": ["logic", "timing", "timing2", "final"],
 }
 INPUT_STAGE = {"place": "pdn", "cts": "place", "grt": "cts", "drt": "grt", "eco": "drt", "eco2": "eco",
-               "eco3": "eco2", "timing": "logic"}
+               "eco3": "eco2", "timing": "logic", "timing2": "timing"}
 
 # The reset-crossing ECO's stages lie under BUILD/eco/mud and start from the
 # top's final database.
@@ -166,10 +167,11 @@ TIMING = {
     ("mud", "eco3"): Timing("final", "final.log", OWN, "final"),
     ("mud", "final"): Timing("final", "final.log", OWN, "final"),
     ("mud_eco", "logic"): Timing("timing", "timing.log", BEFORE, "logic/spef"),
-    ("mud_eco", "timing"): Timing("final", "final.log", OWN, "final"),
+    ("mud_eco", "timing"): Timing("timing2", "timing2.log", BEFORE, "timing/spef"),
+    ("mud_eco", "timing2"): Timing("final", "final.log", OWN, "final"),
     ("mud_eco", "final"): Timing("final", "final.log", OWN, "final"),
 }
-ECO_ROUNDS = {"eco", "eco2", "eco3", "logic", "timing"}
+ECO_ROUNDS = {"eco", "eco2", "eco3", "logic", "timing", "timing2"}
 BEFORE_ROUTE = {"place", "cts"}
 
 # REPORT LINES

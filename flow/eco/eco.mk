@@ -71,14 +71,27 @@ $(ECO_TOP)/timing/inputs.sha: $(ECO_TOP)/logic/mud.odb $(ECO_LOGIC_SPEFS) FORCE
 $(ECO_TOP)/timing/mud.odb: $(ECO_TOP)/timing/inputs.sha
 	ECO_START=$(ECO_TOP)/logic ECO_OUT=$(@D) LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/timing.log flow/eco/timing.tcl
 
+# A second round on the extraction of the first, since the first times its
+# new hold cells without wires: on closure run 15 the read-data paths into
+# the slave came out of it at -1.07 ns of setup once extracted.
+ECO_TIMING_SPEFS := $(foreach corner,$(CORNERS),$(ECO_TOP)/timing/spef/mud_$(corner).spef)
+$(ECO_TIMING_SPEFS) &: $(ECO_TOP)/timing/mud.odb flow/eco/extract.tcl
+	ECO_STAGE=$(ECO_TOP)/timing $(ECO_OPENROAD) -log $(ECO_TOP)/timing/extract.log flow/eco/extract.tcl
+
+$(ECO_TOP)/timing2/inputs.sha: $(ECO_TOP)/timing/mud.odb $(ECO_TIMING_SPEFS) FORCE
+	$(call hash_inputs,$< $(ECO_TIMING_SPEFS) $(LANE_VIEW_FILES) flow/eco/timing.tcl flow/eco/route.tcl constraints/mud.func.sdc $(LANE_COMMON))
+
+$(ECO_TOP)/timing2/mud.odb: $(ECO_TOP)/timing2/inputs.sha
+	ECO_START=$(ECO_TOP)/timing ECO_OUT=$(@D) ECO_LABEL=timing2 LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/timing2.log flow/eco/timing.tcl
+
 # FINAL
 eco-final: $(ECO_TOP)/final/mud.odb $(ECO_TOP)/final/mud.gds
 
-$(ECO_TOP)/final/inputs.sha: $(ECO_TOP)/timing/mud.odb FORCE
+$(ECO_TOP)/final/inputs.sha: $(ECO_TOP)/timing2/mud.odb FORCE
 	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/eco/final.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 $(ECO_TOP)/final/mud.odb: $(ECO_TOP)/final/inputs.sha
-	ECO_START=$(ECO_TOP)/timing ECO_OUT=$(@D) LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/final.log flow/eco/final.tcl
+	ECO_START=$(ECO_TOP)/timing2 ECO_OUT=$(@D) LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/final.log flow/eco/final.tcl
 
 $(ECO_TOP)/final/mud.gds: $(ECO_TOP)/final/mud.odb flow/stream.py $(TOP_GDS_INPUTS)
 	$(PYTHON_EXE) flow/stream.py --map $(shell sed -n "s/^set tech(platform) //p" build/tech/setup.tcl)/sg13g2.map --allow-empty '$(SRAM_EMPTY_CELLS)' \

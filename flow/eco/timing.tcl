@@ -4,11 +4,12 @@ set level mud
 set out $::env(ECO_OUT)
 set reports $out/reports
 file mkdir $reports
+set route_label [expr {[info exists ::env(ECO_LABEL)] ? $::env(ECO_LABEL) : "timing"}]
 
-# TIMING ROUND
-# Setup and hold are repaired on the extraction of the logic ECO's routing,
-# to the margins of the top's second ECO round, and only the nets that
-# changed are routed again.
+# TIMING ROUNDS
+# Setup and hold are repaired on the extraction of the stage before (the
+# logic ECO's routing, then the first round's), to the margins of the top's
+# second ECO round, and only the nets that changed are routed again.
 foreach corner $corners {
   read_liberty -corner $corner $::env(LANE_VIEWS)/mud_lane_$corner.lib
 }
@@ -61,12 +62,12 @@ proc setup_repair {} {
     if {![string match *RSZ-0074* $message]} {
       error $message
     }
-    puts "timing: setup repair stopped with RSZ-0074, run again with -skip_buffering"
+    puts "setup repair stopped with RSZ-0074, run again with -skip_buffering"
     if {[catch {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering} message]} {
       if {![string match *RSZ-0074* $message]} {
         error $message
       }
-      puts "timing: setup repair stopped with RSZ-0074 again"
+      puts "setup repair stopped with RSZ-0074 again"
     }
   }
 }
@@ -142,7 +143,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
     insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $cell -buffer_name eco_hold
     incr inserted
   }
-  puts "timing: hold pass $pass ([expr {$branch ? "branches" : "endpoints"}]), [llength $endpoints] endpoints under $hold_margin ns, $inserted delay cells"
+  puts "$route_label: hold pass $pass ([expr {$branch ? "branches" : "endpoints"}]), [llength $endpoints] endpoints under $hold_margin ns, $inserted delay cells"
   incr delay_cells $inserted
   if {$inserted == 0} {
     if {!$branch} {
@@ -154,8 +155,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
 report_worst_slack -min
 detailed_placement
 check_placement -verbose
-report_repair_cost "ECO timing round" $before
+report_repair_cost "ECO $route_label round" $before
 
-set route_label timing
 source flow/eco/route.tcl
 save_eco_stage $out

@@ -49,7 +49,7 @@ $(ECO_TOP)/logic/edits.tcl: $(ECO_TOP)/logic/edits.sha
 	$(PYTHON) scripts/eco_patch.py --old build/mud/synth/mud.v --new $(ECO_TOP)/synth/mud.v \
 	  $(addprefix --lef ,$(ECO_LEFS)) --lane-rtl rtl/mud_lane.sv \
 	  --liberty $(shell sed -n 's/^set tech(cell_lib,typ_1p20V_25C) //p' build/tech/setup.tcl) \
-	  --tcl $@ > $(@D)/edits.rpt || { cat $(@D)/edits.rpt; rm -f $@; exit 1; }
+	  --tcl $@ --names $(@D)/names.tcl > $(@D)/edits.rpt || { cat $(@D)/edits.rpt; rm -f $@; exit 1; }
 	@head -n 3 $(@D)/edits.rpt
 
 $(ECO_TOP)/logic/inputs.sha: $(ECO_START) $(ECO_TOP)/logic/edits.tcl FORCE
@@ -87,11 +87,11 @@ $(ECO_TOP)/timing2/mud.odb: $(ECO_TOP)/timing2/inputs.sha
 # FINAL
 eco-final: $(ECO_TOP)/final/mud.odb $(ECO_TOP)/final/mud.gds
 
-$(ECO_TOP)/final/inputs.sha: $(ECO_TOP)/timing2/mud.odb FORCE
-	$(call hash_inputs,$< $(LANE_VIEW_FILES) flow/eco/final.tcl constraints/mud.func.sdc $(LANE_COMMON))
+$(ECO_TOP)/final/inputs.sha: $(ECO_TOP)/timing2/mud.odb $(ECO_TOP)/logic/edits.tcl FORCE
+	$(call hash_inputs,$< $(ECO_TOP)/logic/names.tcl $(LANE_VIEW_FILES) flow/eco/final.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 $(ECO_TOP)/final/mud.odb: $(ECO_TOP)/final/inputs.sha
-	ECO_START=$(ECO_TOP)/timing2 ECO_OUT=$(@D) LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/final.log flow/eco/final.tcl
+	ECO_START=$(ECO_TOP)/timing2 ECO_OUT=$(@D) ECO_NAMES=$(ECO_TOP)/logic/names.tcl LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/final.log flow/eco/final.tcl
 
 $(ECO_TOP)/final/mud.gds: $(ECO_TOP)/final/mud.odb flow/stream.py $(TOP_GDS_INPUTS)
 	$(PYTHON_EXE) flow/stream.py --map $(shell sed -n "s/^set tech(platform) //p" build/tech/setup.tcl)/sg13g2.map --allow-empty '$(SRAM_EMPTY_CELLS)' \

@@ -14,6 +14,39 @@ apply_layer_rc
 global_connect
 check_supplies {VDD VSS}
 
+# REGISTER NAMES
+# Unnamed registers take the new netlist's numbers (scripts/eco_patch.py).
+# A gate that holds such a number moves aside first; its name counts for
+# nothing.
+set block [ord::get_db_block]
+set renames {}
+proc eco_register_name {database_name synthesis_name} {
+  lappend ::renames [list $database_name $synthesis_name]
+}
+source $::env(ECO_NAMES)
+set index 0
+foreach pair $renames {
+  lassign $pair database_name synthesis_name
+  set inst [$block findInst $database_name]
+  if {$inst eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    fail "eco: no register $database_name to rename"
+  }
+  $inst rename "eco_rename_[incr index]"
+}
+set index 0
+foreach pair $renames {
+  lassign $pair database_name synthesis_name
+  set other [$block findInst $synthesis_name]
+  if {$other ne "NULL"} {
+    if {[string match sg13g2_*df* [[$other getMaster] getName]]} {
+      fail "eco: $synthesis_name is already a register"
+    }
+    $other rename "${synthesis_name}_gate"
+  }
+  [$block findInst "eco_rename_[incr index]"] rename $synthesis_name
+  puts "eco: register $database_name is now $synthesis_name"
+}
+
 # DATABASE AND VIEWS
 write_db $out/$level.odb
 write_def $out/$level.def

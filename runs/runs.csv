@@ -224,3 +224,7 @@ mud_lane_signoff_22,2026-12-26,8524be7,mud_lane,signoff (closure run 15; SIGNOFF
 mud_top_signoff_21,2026-12-26,8524be7,mud,signoff (closure run 15; SIGNOFF OPEN: 29 passed; open: mutants 24 of 30; record),0.476,0.00,0.068,0,0,11821057,
 mud_lane_release_3,2026-12-26,8524be7,mud_lane,signoff --release (closure run 15; SIGNOFF PASS: 30 passed),0.284,0.00,0.040,0,0,1370456,
 mud_top_release_3,2026-12-26,8524be7,mud,signoff --release (closure run 15; SIGNOFF FAIL: 30 passed; failed: mutants 24 of 30),0.476,0.00,0.068,0,0,11821057,
+closure_run_15_mud_eco_logic,2026-12-26,3fffbbd,mud_eco,logic,-0.50,-1.19,-1.55,0,0,11816365,scripts/run_table.py
+closure_run_15_mud_eco_timing,2026-12-26,c8c6577,mud_eco,timing,-1.07,-11.81,-0.13,0,0,11821718,scripts/run_table.py
+closure_run_15_mud_eco_timing2,2026-12-26,cccd3b5,mud_eco,timing2,-0.14,-0.18,-0.20,0,0,11823357,scripts/run_table.py
+closure_run_15_mud_eco_final,2026-12-26,971bbbf,mud_eco,final,-0.14,-0.18,-0.20,not reported,not reported,11823357,scripts/run_table.py

@@ -20,13 +20,13 @@ check_supplies {VDD VSS}
 # nothing.
 set block [ord::get_db_block]
 set renames {}
-proc eco_register_name {database_name synthesis_name} {
-  lappend ::renames [list $database_name $synthesis_name]
+proc eco_register_name {database_name synthesis_name output_net} {
+  lappend ::renames [list $database_name $synthesis_name $output_net]
 }
 source $::env(ECO_NAMES)
 set index 0
 foreach pair $renames {
-  lassign $pair database_name synthesis_name
+  lassign $pair database_name synthesis_name output_net
   set inst [$block findInst $database_name]
   if {$inst eq "NULL" || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     fail "eco: no register $database_name to rename"
@@ -35,7 +35,7 @@ foreach pair $renames {
 }
 set index 0
 foreach pair $renames {
-  lassign $pair database_name synthesis_name
+  lassign $pair database_name synthesis_name output_net
   set other [$block findInst $synthesis_name]
   if {$other ne "NULL"} {
     if {[string match sg13g2_*df* [[$other getMaster] getName]]} {
@@ -43,8 +43,17 @@ foreach pair $renames {
     }
     $other rename "${synthesis_name}_gate"
   }
-  [$block findInst "eco_rename_[incr index]"] rename $synthesis_name
-  puts "eco: register $database_name is now $synthesis_name"
+  set inst [$block findInst "eco_rename_[incr index]"]
+  $inst rename $synthesis_name
+  set net [[$inst findITerm Q] getNet]
+  if {[$net getName] ne $output_net} {
+    set other [$block findNet $output_net]
+    if {$other ne "NULL"} {
+      $other rename "${output_net}_net"
+    }
+    $net rename $output_net
+  }
+  puts "eco: register $database_name is now $synthesis_name, driving $output_net"
 }
 
 # DATABASE AND VIEWS

@@ -111,6 +111,7 @@ class Patch:
         self.cells = 0
         self.reused = 0
         self.ties = 0
+        self.gates = []         # new netlist bit of each eco_gate call, in order (None for a tie)
 
     def variable(self):
         self.counter += 1
@@ -145,6 +146,7 @@ class Patch:
             value = self.values.value(top)
             if top.startswith("1'b") or (top in self.cones.driver and self.new.cells[self.cones.driver[top][0]][0].startswith("sg13g2_tie")):
                 self.ties += 1
+                self.gates.append(None)
                 line = "set %s [eco_tie %s]" % (target, "1" if value else "0")
             elif self.values.informative(value) and value in self.reuse:
                 self.reused += 1
@@ -168,6 +170,7 @@ class Patch:
                             connections.append("%s $%s" % (input_pin, self.built[input_bit]))
                     if not pending:
                         self.cells += 1
+                        self.gates.append(top)
                         line = "set %s [eco_gate %s [list %s] %s]" % (target, master, " ".join(connections), pin)
             if pending:
                 self.counter -= 1
@@ -293,6 +296,12 @@ def main():
             if given != original:
                 q_net = new.resolve(new.cells[given][1]["Q"][0])
                 handle.write("eco_register_name %s %s %s\n" % (tcl_name(given), tcl_name(original), tcl_name(q_net)))
+        # Copied gates' output nets take the new netlist's names as well,
+        # since the check finds an unnamed register through the inverter
+        # behind it.
+        for index, bit in enumerate(patch.gates):
+            if bit is not None:
+                handle.write("eco_net_name eco_cell_%d %s\n" % (index + 1, tcl_name(bit)))
 
 
 if __name__ == "__main__":

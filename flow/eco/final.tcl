@@ -23,6 +23,10 @@ set renames {}
 proc eco_register_name {database_name synthesis_name output_net} {
   lappend ::renames [list $database_name $synthesis_name $output_net]
 }
+set net_renames {}
+proc eco_net_name {cell_name net_name} {
+  lappend ::net_renames [list $cell_name $net_name]
+}
 source $::env(ECO_NAMES)
 set index 0
 foreach pair $renames {
@@ -55,6 +59,29 @@ foreach pair $renames {
   }
   puts "eco: register $database_name is now $synthesis_name, driving $output_net"
 }
+set renamed 0
+foreach pair $net_renames {
+  lassign $pair cell_name net_name
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getName] ne $net_name} {
+      set other [$block findNet $net_name]
+      if {$other ne "NULL"} {
+        $other rename "${net_name}_net"
+      }
+      $net rename $net_name
+      incr renamed
+    }
+  }
+}
+puts "eco: $renamed nets of copied gates named as in the new netlist"
 
 # DATABASE AND VIEWS
 write_db $out/$level.odb

@@ -102,13 +102,16 @@ $(ECO_TOP)/final/mud.gds: $(ECO_TOP)/final/mud.odb flow/stream.py $(TOP_GDS_INPU
 # SIGN-OFF AND OWN CHECKS
 # The ECO has a sign-off configuration of its own (signoff/mud_eco.toml)
 # with the top's limits, and the top's own checks run again on its netlist,
-# its extraction and its RTL.
+# its extraction and its RTL. The idle-power runs keep the committed bench,
+# whose workload run the patch leaves alone but for its final-beat gaps:
+# with the patched bench, Verilator 5.046 stops with an internal error
+# (V3Localize, "AstVarRef not under function") on the gate-level build.
 eco-signoff: $(ECO_TOP)/final/mud.gds
 	signoff run signoff/mud_eco.toml -j 8 $(if $(RECORD),--record) --out build/signoff/mud_eco
 
 ECO_CHECK_VARS = CHECKS=$(ECO)/ownchecks RTL="$(ECO_RTL)" TOP_SCAN_NETLIST=$(ECO_TOP)/final/mud.v TOP_SCAN_LOG=$(ECO_TOP)/logic/logic.log \
 	FLAT_TOP_NETLIST=$(ECO_TOP)/final/mud.v FLAT_TOP_SPEF=$(ECO_TOP)/final/mud_CORNER.spef \
-	RC_FIT_DEF_mud=$(ECO_TOP)/final/mud.def BENCH="$(ECO)/src/tb/mud_axil_checker.sv $(ECO)/src/tb/mud_tb.sv"
+	RC_FIT_DEF_mud=$(ECO_TOP)/final/mud.def
 eco-check: $(ECO)/design.json
 	@test -n "$(CHECK)" || { echo "eco-check: name the check, CHECK=..."; exit 1; }
 	$(MAKE) $(ECO_CHECK_VARS) $(CHECK)

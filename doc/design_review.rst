@@ -186,8 +186,10 @@ Cases read against the plan
        ``s_axis_tready`` moves only on ``stream_clk`` edges, and
        ``make crossing-x``, which drives the first stage of each AXI4-Lite
        crossing unknown for one cycle as a reset cuts the transfer.
-     - passes on the ECO's RTL (bench, 12 runs, and ``make crossing-x``).
-       Gatesim and the crossings check of the ECO's netlist not yet run
+     - passes on the ECO's RTL (bench, 12 runs, and ``make crossing-x``);
+       on closure run 15's ECO'd top the crossings check and gatesim pass,
+       and equivalence fails on 8 registers behind one acknowledge
+       synchronizer stage (open)
    * - S3
      - high
      - ``rst_n`` reset the ``axil_clk`` toggle, so a core reset stopped

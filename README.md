@@ -11,61 +11,65 @@ engines, eight users, two soft-symbol SRAMs) sit at the corners of the top
 `mud`, which holds the record store, the residual buffer, the adder tree,
 the sequencer and the registers, 15 SRAMs in all.
 
-<img src="runs/pictures/mud_top_final_14b.png" width="480" alt="Routed top, closure run 14b">
+<img src="runs/pictures/mud_top_eco_15.png" width="480" alt="Routed top with the reset-crossing ECO, closure run 15">
 
-*The routed top of closure run 14b: the lanes at the corners, the record
-store and residual buffer strips (blue) along the central band, and the
-top's cells in the spine, the hub and the arms.*
+*The routed top of closure run 15 with the reset-crossing ECO: the lanes at
+the corners, the record store and residual buffer strips (blue) along the
+central band, and the top's cells in the spine, the hub and the arms.*
 
-The block is **not signed off**. Closure run 14, a clean `RECORD=1
-RELEASE=1 make signoff` at 61428ed, ends the lane SIGNOFF PASS (its release
-run too) and the top SIGNOFF FAIL on one clock pin's slew (152.14 ps
-against 150 ps) besides its open mutant score. Continued from the top's
-third ECO round with that pin's fix (closure run 14b, deb4e1b), the top
-passes every check but the mutant score and the record comparison, and
-flat timing passes. The stage margin table, the RC fit and four model
-tests fail (section Open items).
+The block is **not signed off**. Closure run 15, a clean `RECORD=1
+RELEASE=1 make signoff` of the committed design at 8524be7, ends the lane
+SIGNOFF PASS (its release run too) and the top SIGNOFF OPEN on its mutant
+score alone, with flat timing, idle power, scan shift and reset-x passing.
+The delivered top carries the reset-crossing ECO (section Reset-crossing
+ECO), run on closure run 15's build. Its sign-off (`mud_eco`) fails on
+equivalence (8 registers behind one synchronizer stage), on the RTL check
+that the same registers lead (188 behind them) and on the slew of three
+pins of one net, besides the ECO's open mutant score; setup and hold pass in
+every mode and corner, and the frozen ports, pins and outline are
+unchanged. The stage margin table, the RC fit and four model tests fail
+(section Open items).
 
 ## Targets and results
 
-Figures come from closure run 14, and from closure run 14b where it
-redid the top's last ECO round (table `runs/runs.csv`, records in
-`runs/`). Release 1.0's figures and the runs on main since are in
+Figures come from closure run 15, a clean run of the committed design, and
+the rows marked ECO from the reset-crossing ECO on its build (table
+`runs/runs.csv`, records in `runs/`). Release 1.0's figures and the runs on main since are in
 `runs/history.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| records through three stages | at most 90,000 cycles | 75,528 cycles | `mud_top_signoff_19` (bench figure), 61428ed |
-| bench runs, self-checking against the model | all pass | 12 of 12 runs at `mud`, 6 of 6 at `mud_lane` | `mud_top_signoff_19`, 61428ed; `mud_lane_signoff_21`, 61428ed |
-| coverage of lines and branches | 90% | `mud` 99.4% and 98.4%, `mud_lane` 99.1% and 98.6% | `mud_top_signoff_19`, 61428ed; `mud_lane_signoff_21`, 61428ed |
-| mutants caught | 85% of 30, 70% of 20 in control | `mud` 80% (24 of 30, open), 70% (14 of 20); `mud_lane` 86.7% (26 of 30), 70% | `mud_top_signoff_19`, 61428ed; `mud_lane_signoff_21`, 61428ed |
-| gate-level bench from random starts | every start passes | passes at both levels on the synthesized and final netlists | `mud_top_signoff_19`, 61428ed; `mud_lane_signoff_21`, 61428ed |
-| clocks and modes | `clk` 8.6806 ns, `axil_clk` 17.3611 ns, `stream_clk` 10.4167 ns; uncertainty 3% for setup, 50 ps for hold; func and shift at 25 MHz | timed in both modes at the slow, typical and fast corners with 5% OCV (rows below) | `mud_top_signoff_19`, `mud_lane_signoff_21`, 61428ed |
-| lane sign-off, whole run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; its release run passes (30 checks, `mud_lane_release_2`) | `mud_lane_signoff_21`, 61428ed |
-| lane setup and hold at sign-off, every mode and corner, extracted | not negative | setup +0.284 ns, hold +0.040 ns | `mud_lane_signoff_21`, 61428ed |
-| lane utilization at RTL freeze | 52%, which fixes the outline | 53.0% of the core, first routed on the frozen outline; 53.3% now (1,370,456 um2 of cells and banks in 2,573,316 um2) | `mud_lane_eco_1`, d5eba3c; `closure_run_14_mud_lane_eco`, 61428ed |
-| lane cells | about 56,500 (113,000 planned in the sign-off size check) | 56,498 | `mud_lane_signoff_21`, 61428ed |
-| lane die area | at most 2,601,000 um2 | 2,600,850 um2 (2,000.16 x 1,300.32 um) | `mud_lane_signoff_21`, 61428ed |
-| lane power on the workload | | 74.27 mW (sign-off's power figure) | `mud_lane_signoff_21`, 61428ed |
-| lane register spread at its clock tree stage | 0.40 ns | 0.265 ns; longest leaf net 192.3 um | `closure_run_14_mud_lane_cts`, 61428ed |
-| top sign-off, whole run | SIGNOFF PASS | closure run 14: SIGNOFF FAIL on `clocks` (one pin at 152.14 ps against 150 ps), open: mutants (24 of 30 caught against 26); closure run 14b: every check passes but `record` (a stale record in its clone) and the open mutant score | `mud_top_signoff_19`, 61428ed; `mud_top_signoff_20`, deb4e1b |
-| top setup and hold at sign-off, every mode and corner, extracted | not negative | setup +0.475 ns, hold +0.031 ns (14b: +0.476 ns, +0.068 ns) | `mud_top_signoff_19`, 61428ed; `mud_top_signoff_20`, deb4e1b |
-| port budgets | stream in 4.7 ns, decisions out 3.5 ns, AXI4-Lite in and out 8.7 ns | in the SDC of both modes; every port path inside the top's sign-off slack | `mud_top_signoff_19`, 61428ed |
-| top cells | about 11,000 | 9,160 after synthesis (sign-off's figure) | `mud_top_signoff_19`, 61428ed |
-| block cells | about 79,000 in the requirements; about 235,000 after the corrected plan | 235,105 (4 x 56,488 logic cells + the top's 9,153, sign-off's figure) | `mud_top_signoff_19`, 61428ed |
-| block die area | at most 14,399,000 um2 | 14,398,266 um2 (4,600.32 x 3,129.84 um) | `mud_top_signoff_19`, 61428ed |
-| SRAMs | 15 | 15: seven in the top, two in each lane | closure run 14, 61428ed |
+| records through three stages | at most 90,000 cycles | 75,528 cycles | `mud_top_signoff_21` (bench figure), 8524be7 |
+| bench runs, self-checking against the model | all pass | 12 of 12 runs at `mud`, 6 of 6 at `mud_lane` | `mud_top_signoff_21`, 8524be7; `mud_lane_signoff_22`, 8524be7 |
+| coverage of lines and branches | 90% | `mud` 99.4% and 98.4%, `mud_lane` 99.1% and 98.6% | `mud_top_signoff_21`, 8524be7; `mud_lane_signoff_22`, 8524be7 |
+| mutants caught | 85% of 30, 70% of 20 in control | `mud` 80% (24 of 30, open), 70% (14 of 20); `mud_lane` 86.7% (26 of 30), 70% | `mud_top_signoff_21`, 8524be7; `mud_lane_signoff_22`, 8524be7 |
+| gate-level bench from random starts | every start passes | passes at both levels on the synthesized and final netlists | `mud_top_signoff_21`, 8524be7; `mud_lane_signoff_22`, 8524be7 |
+| clocks and modes | `clk` 8.6806 ns, `axil_clk` 17.3611 ns, `stream_clk` 10.4167 ns; uncertainty 3% for setup, 50 ps for hold; func and shift at 25 MHz | timed in both modes at the slow, typical and fast corners with 5% OCV (rows below) | `mud_top_signoff_19`, `mud_lane_signoff_22`, 8524be7 |
+| lane sign-off, whole run | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed; its release run passes (30 checks, `mud_lane_release_3`) | `mud_lane_signoff_22`, 8524be7 |
+| lane setup and hold at sign-off, every mode and corner, extracted | not negative | setup +0.284 ns, hold +0.040 ns | `mud_lane_signoff_22`, 8524be7 |
+| lane utilization at RTL freeze | 52%, which fixes the outline | 53.0% of the core, first routed on the frozen outline; 53.3% now (1,370,456 um2 of cells and banks in 2,573,316 um2) | `mud_lane_eco_1`, d5eba3c; `closure_run_15_mud_lane_eco`, 8524be7 |
+| lane cells | about 56,500 (113,000 planned in the sign-off size check) | 56,498 | `mud_lane_signoff_22`, 8524be7 |
+| lane die area | at most 2,601,000 um2 | 2,600,850 um2 (2,000.16 x 1,300.32 um) | `mud_lane_signoff_22`, 8524be7 |
+| lane power on the workload | | 74.27 mW (sign-off's power figure) | `mud_lane_signoff_22`, 8524be7 |
+| lane register spread at its clock tree stage | 0.40 ns | 0.265 ns; longest leaf net 192.3 um | `closure_run_15_mud_lane_cts`, 8524be7 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: every check passes (29) but the mutant score (24 of 30 caught against 26, open); its release run fails on it alone | `mud_top_signoff_21`, `mud_top_release_3`, 8524be7 |
+| top setup and hold at sign-off, every mode and corner, extracted | not negative | setup +0.476 ns, hold +0.068 ns | `mud_top_signoff_21`, 8524be7 |
+| port budgets | stream in 4.7 ns, decisions out 3.5 ns, AXI4-Lite in and out 8.7 ns | in the SDC of both modes; every port path inside the top's sign-off slack | `mud_top_signoff_21`, 8524be7 |
+| top cells | about 11,000 | 9,160 after synthesis (sign-off's figure) | `mud_top_signoff_21`, 8524be7 |
+| block cells | about 79,000 in the requirements; about 235,000 after the corrected plan | 235,105 (4 x 56,488 logic cells + the top's 9,153, sign-off's figure) | `mud_top_signoff_21`, 8524be7 |
+| block die area | at most 14,399,000 um2 | 14,398,266 um2 (4,600.32 x 3,129.84 um) | `mud_top_signoff_21`, 8524be7 |
+| SRAMs | 15 | 15: seven in the top, two in each lane | closure run 15, 8524be7 |
 | plain channels between lanes | at most 30 um | 8.7 um between a lane and the SRAM strip beside it, with no top cells (the top's floorplan check, which the closure runs do not repeat) | `mud_place_3`, 0d107b6 |
-| static IR drop, each rail | 2% in all: 1.2% lane, 0.8% top | worst rail 0.075% in the lane, 0.081% in the top; 0.156% summed | `mud_lane_signoff_21`, 61428ed; `mud_top_signoff_19`, 61428ed |
-| core skew, every core register of the block, flat timing | 0.6 ns at slow and fast | 14b: 0.371 ns at slow, 0.221 ns at fast, every register within 0.25 ns of the aim (top -0.150 to +0.151 ns, lanes -0.163 to +0.208 ns at slow); closure run 14: 0.445 ns, the top's window missed (+0.269 ns) | `make flat-timing`, closure runs 14b (deb4e1b) and 14 (61428ed) |
-| insertion delay through the hierarchy | 5.1 ns | 4.584 ns at slow, 1.996 ns at fast | `make flat-timing`, closure run 14b, deb4e1b |
-| per-layer RC fit, nets over 100 um | 10% at every corner, both levels | every layer of both levels within 10% in capacitance and resistance but the top's TopMetal1 capacitance, -12.2% on its one net (open) | `make rc-fit`, closure run 14 (`runs/rc_fit/closure_run_14`), 61428ed |
-| stage margins | each step inside its stage's margin on the last three full runs | fails at both levels (open); on closure run 14 the top's setup steps at placement and tree pass (-0.046 and -0.129 ns), its global-route step is -0.327 ns, the lane's -0.649, -0.512 and -0.124 ns, and the hold steps after the tree -0.11 to -0.34 ns | `runs/margins/closure_run_14.txt`, 61428ed |
-| idle power against load, standard cells | at most 15% | 6.5%, 95.2% of pins active in the idle window | `make idle-power`, closure run 14, 61428ed |
-| scan shift through every lane chain | every chain shifts | passes on the 4 chains; the fault case fails as required | `make scan-shift`, closure run 14, 61428ed |
-| scan shift through the top's chains | every chain shifts | passes on the 3 chains; the fault case fails as required | `make scan-shift-top`, closure run 14, 61428ed |
-| no control output unknown after reset (Icarus) | none | passes; the early-release fault case is caught | `make reset-x`, closure run 14, 61428ed |
-| clean `make signoff` | within about five hours | 1 h 58 min to both recorded sign-offs, 2 h 34 min (9,244 s) with the own checks and both release runs, from an empty build | closure run 14, 61428ed |
+| static IR drop, each rail | 2% in all: 1.2% lane, 0.8% top | worst rail 0.075% in the lane, 0.081% in the top; 0.156% summed | `mud_lane_signoff_22`, 8524be7; `mud_top_signoff_21`, 8524be7 |
+| core skew, every core register of the block, flat timing | 0.6 ns at slow and fast | 0.371 ns at slow, 0.221 ns at fast, every register within 0.25 ns of the aim | `make flat-timing`, closure run 15, 8524be7 |
+| insertion delay through the hierarchy | 5.1 ns | 4.584 ns at slow, 1.996 ns at fast | `make flat-timing`, closure run 15, 8524be7 |
+| per-layer RC fit, nets over 100 um | 10% at every corner, both levels | every layer of both levels within 10% in capacitance and resistance but the top's TopMetal1 capacitance, -12.2% on its one net (open) | `make rc-fit`, closure run 15 (`runs/rc_fit/closure_run_15`), 8524be7 |
+| stage margins | each step inside its stage's margin on the last three full runs | fails at both levels (open); closure run 15 repeats closure run 14's figures: the top's setup steps at placement and tree pass (-0.046 and -0.129 ns), its global-route step is -0.327 ns, the lane's -0.649, -0.512 and -0.124 ns, and the hold steps after the tree -0.11 to -0.34 ns | `runs/margins/closure_run_15.txt`, 8524be7 |
+| idle power against load, standard cells | at most 15% | 6.5%, 95.2% of pins active in the idle window | `make idle-power`, closure run 15, 8524be7 |
+| scan shift through every lane chain | every chain shifts | passes on the 4 chains; the fault case fails as required | `make scan-shift`, closure run 15, 8524be7 |
+| scan shift through the top's chains | every chain shifts | passes on the 3 chains; the fault case fails as required | `make scan-shift-top`, closure run 15, 8524be7 |
+| no control output unknown after reset (Icarus) | none | passes; the early-release fault case is caught | `make reset-x`, closure run 15, 8524be7 |
+| clean `make signoff` | within about five hours | 1 h 59 min to both recorded sign-offs, 2 h 40 min (9,604 s) with the own checks and both release runs, from an empty build, without the reset-crossing ECO | closure run 15, 8524be7 |
 
 The lane's planned size was corrected after first synthesis. An engine
 needs 16 multipliers to keep one user-sample a cycle, and `ENGINES` is at
@@ -86,19 +90,51 @@ Each stands in `signoff/pending` with its best figure, cause and attempts.
   32 users of comparable amplitude, and the signs of `d[254]` and `d[255]`,
   whose pulse peaks lie past the record, fail for three single users
   (`doc/model.rst`).
-- Stage margins: the margin table fails at both levels. On closure run 14,
-  the first with every stage repairing to its margin, the top's setup
-  steps at placement and tree came inside their margins, while its
+- Stage margins: the margin table fails at both levels. On closure runs 14
+  and 15, the first with every stage repairing to its margin, the top's
+  setup steps at placement and tree came inside their margins, while its
   global-route step, the lane's setup steps at placement and tree and the
-  hold steps after the tree at both levels still miss. Three full runs of
-  the present flow are still to come.
+  hold steps after the tree at both levels still miss. Two more full runs
+  of the present flow are still to come.
 - RC fit: the top's TopMetal1 capacitance reads -12.2% on its one net over
   100 um with the extraction rules' value (+15.3% with the measured one),
   after four attempts at the table. With one to three nets the layer's
   mean is one net's error, and its neighbours decide it.
-- Closure run 14's top failed `clocks` on one pin. The fix (deb4e1b) passed
-  on that build's continuation, closure run 14b, but no clean run of it has
-  been made yet.
+- Reset-crossing ECO, on closure run 15's build: equivalence fails on 8
+  registers behind one unnamed synchronizer stage after three attempts at
+  the register and net names, and the RTL check on the 188 behind them, three pins of one copied net exceed the slew
+  limit because the last timing round's hold buffer came after its slew
+  repair, flat timing misses by 0.035 ns on one lane register's reset
+  recovery, and the ECO's RTL redraws the mutant sample to 22 of 30 caught
+  (`runs/closure_run_15.rst`).
+## Reset-crossing ECO
+
+The committed RTL of the top is frozen, so the mend of five reset-crossing
+faults in `mud_stream_fifo`, `mud_stream_in` and `mud_axil_regs` (design
+review cases S1 and S2) comes as an ECO. `eco/reset_crossings.patch` holds
+the RTL change and the bench runs that fail on the committed RTL (the
+fault `frozen_rtl` of `signoff/mud_eco.toml` puts that RTL back, and
+`make crossing-x-fault` runs the four-state check on it). The logic ECO
+copies 635 cells of the changed cones into closure run 15's routed top,
+adds four registers and removes two (223 of 9,421 register, gate, macro
+and port inputs changed), routes the changed nets again and repairs on the
+extraction (`runs/closure_run_15.rst`).
+
+The ECO's own sign-off (`signoff/mud_eco.toml`, `make eco-signoff`) on
+that build:
+
+| check | result |
+|---|---|
+| setup and hold, every mode and corner, extracted | pass (`slack`, 39 of 39 items) |
+| frozen ports, pins, pin order and outline | pass |
+| crossings, structure, gate-level bench from random starts, clocks, power, IR, LVS | pass |
+| bench and coverage of the patched RTL | pass (12 runs; lines and branches above 90%) |
+| equivalence with the ECO's synthesized netlist | **fail**: 8 of 2,315 registers, all behind one unnamed stage of the acknowledge synchronizer (open) |
+| final netlist against the ECO's RTL | **fail**: 188 of 2,304 registers, behind the same 8 (open) |
+| slew | **fail**: three pins of one copied net at 2.70 ns against 2.507 ns at the slow corner (open) |
+| mutants of the ECO's RTL | 22 of 30 (open), 14 of 20 in control logic |
+| own checks | reset-x, crossing-x and the top's scan shift pass with their fault cases; idle power passes at 6.7% of load (with the committed bench); flat timing fails on one lane register's reset recovery by 0.035 ns (open) |
+
 
 ## Release
 
@@ -166,11 +202,15 @@ tests, the sign-off command's lock, design, bench, coverage and mutant
 checks, the lane's flow through global placement with its own checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), the floorplan and scan check and its fault case, and
-`signoff run --early` at both levels. It ends with a line `N passed, M
-failed`.
+`signoff run --early` at both levels, and for the reset-crossing ECO its
+patched copy's lock, design, bench, coverage and mutant checks, `make
+crossing-x` and its fault case, and its early sign-off. It ends with a line
+`N passed, M failed`.
 
 `make signoff` builds every level from the netlist to GDS, runs the
-sign-off command at both levels and then the own checks. The top is
+sign-off command at both levels and then the own checks, and runs the
+reset-crossing ECO on the top's final database with its own sign-off and
+own checks (below). The top is
 placed, clock-tree built and routed on the lane's views after its clock
 tree (`build/mud_lane/plan_views`), beside the lane's routing, and its ECO
 rounds, final stage and sign-off read the lane's final views. `RECORD=1`
@@ -184,6 +224,20 @@ and, for the layouts, `make signoff`. `make handoff` and `make
 handoff-folder` then work on the built databases in `build/`. In a clone
 newer than the build they first extract the routed levels and stream the
 top's GDS again (about five minutes), because those rules go by file dates.
+
+The reset-crossing ECO leaves `rtl/` and `tb/` as committed. `make
+eco-source` applies `eco/reset_crossings.patch` to a copy under
+`build/eco/src`, with `build/eco/design.json` naming it, and `make
+eco-synth` synthesizes the copy with the top's script. `scripts/eco_patch.py`
+compares the two netlists pin by pin and writes the commands that build
+each changed cone from new cells, and `make eco-logic`, `eco-timing` and
+`eco-final` apply them to `build/mud/final/mud.odb`, repair on the
+extraction and write the ECO'd top under `build/eco/mud/final`.
+`signoff/mud_eco.toml` holds the top's limits (through
+`signoff/mud.common.toml`, which both top configurations include) and a
+`[frozen]` table on the ports, pins, pin order and outline, and `make
+eco-check CHECK=name` runs an own check on the ECO's RTL, netlist and
+extraction.
 
 Lane stages: `make lane-place`, `lane-cts`, `lane-grt`, `lane-drt`,
 `lane-eco` (the scripted ECO on the routed lane), `lane-final` (database,
@@ -200,8 +254,9 @@ them with timing reports, resolved SDC and the technology set-up into
 
 Own checks that the sign-off command does not make, each with a `-fault`
 target that must fail: `make flat-timing`, `margin-table`, `rc-fit`,
-`idle-power`, `reset-x`, `scan-shift`, `scan-shift-top` and
-`check-handoff`. `scripts/clock_tree_picture.py` draws a routed level's
+`idle-power`, `reset-x`, `crossing-x` (the four-state run that drives the
+first stage of each AXI4-Lite channel crossing unknown; its fault case runs
+on the committed RTL), `scan-shift`, `scan-shift-top` and `check-handoff`. `scripts/clock_tree_picture.py` draws a routed level's
 clock tree from its DEF. The layer RC table `flow/tech/layer_rc.tcl` is
 generated by `scripts/layer_rc_fit.py` from rc-fit reports, with one set of
 values for each level. The present table is fitted on closure run 10's

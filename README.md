@@ -231,8 +231,9 @@ eco-source` applies `eco/reset_crossings.patch` to a copy under
 eco-synth` synthesizes the copy with the top's script. `scripts/eco_patch.py`
 compares the two netlists pin by pin and writes the commands that build
 each changed cone from new cells, and `make eco-logic`, `eco-timing` and
-`eco-final` apply them to `build/mud/final/mud.odb`, repair on the
-extraction and write the ECO'd top under `build/eco/mud/final`.
+`eco-final` apply them to `build/mud/final/mud.odb`, repair in two rounds,
+each on the extraction of the stage before, and write the ECO'd top under
+`build/eco/mud/final`.
 `signoff/mud_eco.toml` holds the top's limits (through
 `signoff/mud.common.toml`, which both top configurations include) and a
 `[frozen]` table on the ports, pins, pin order and outline, and `make

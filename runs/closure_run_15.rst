@@ -204,8 +204,17 @@ Sign-off of the ECO
    PASS  lvs          11 of 11 items passed, 692 s
    FAIL  rtl          5 of 6 items passed, 1309 s
            fail registers: 188 of 2304 registers' next states differ from the RTL: detect, drop, pass_cycle[0], pass_cycle[10], pass_cycle[11] and 183 more
+   OPEN  mutants      1 of 2 items passed, 1546 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent, 1 set aside); see /var/cache/mud-build-r15f/signoff/mud_eco/mutants/mutan
+   PASS  drc          3 of 3 items passed, 1598 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 86 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mud_eco (not signed off): 28 passed; failed: equiv, rtl, electrical; open: mutants; not applicable: rebuilt, record
 
-Setup and hold pass in every mode and corner, although the flow's own
+The ECO'd top ends SIGNOFF FAIL with 28 checks passed. Setup and hold pass
+in every mode and corner (+0.212 and +0.049 ns), although the flow's own
 three-corner session read -0.14 and -0.20 ns, as the top's final stage
 reads below sign-off on closure runs 14 and 15. The equivalence check
 failed on 71 registers with the routed top's numbers for the unnamed

@@ -228,3 +228,4 @@ closure_run_15_mud_eco_logic,2026-12-26,3fffbbd,mud_eco,logic,-0.50,-1.19,-1.55,
 closure_run_15_mud_eco_timing,2026-12-26,c8c6577,mud_eco,timing,-1.07,-11.81,-0.13,0,0,11821718,scripts/run_table.py
 closure_run_15_mud_eco_timing2,2026-12-26,cccd3b5,mud_eco,timing2,-0.14,-0.18,-0.20,0,0,11823357,scripts/run_table.py
 closure_run_15_mud_eco_final,2026-12-26,971bbbf,mud_eco,final,-0.14,-0.18,-0.20,not reported,not reported,11823357,scripts/run_table.py
+mud_eco_signoff_1,2026-12-26,5f40456,mud_eco,signoff (closure run 15's reset-crossing ECO on its build; SIGNOFF FAIL: 28 passed; failed: equiv (8 registers) rtl (188 registers) electrical (3 pins of slew); open: mutants 22 of 30; record),0.212,0.00,0.049,0,0,11823357,

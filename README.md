@@ -54,6 +54,8 @@ the rows marked ECO from the reset-crossing ECO on its build (table
 | lane register spread at its clock tree stage | 0.40 ns | 0.265 ns; longest leaf net 192.3 um | `closure_run_15_mud_lane_cts`, 8524be7 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: every check passes (29) but the mutant score (24 of 30 caught against 26, open); its release run fails on it alone | `mud_top_signoff_21`, `mud_top_release_3`, 8524be7 |
 | top setup and hold at sign-off, every mode and corner, extracted | not negative | setup +0.476 ns, hold +0.068 ns | `mud_top_signoff_21`, 8524be7 |
+| top with the reset-crossing ECO, whole run (ECO) | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; failed: equiv (8 registers), rtl (188), electrical (3 pins of slew); open: mutants (22 of 30) | `mud_eco_signoff_1`, 5f40456 |
+| top with the ECO, setup and hold, every mode and corner (ECO) | not negative | setup +0.212 ns, hold +0.049 ns | `mud_eco_signoff_1`, 5f40456 |
 | port budgets | stream in 4.7 ns, decisions out 3.5 ns, AXI4-Lite in and out 8.7 ns | in the SDC of both modes; every port path inside the top's sign-off slack | `mud_top_signoff_21`, 8524be7 |
 | top cells | about 11,000 | 9,160 after synthesis (sign-off's figure) | `mud_top_signoff_21`, 8524be7 |
 | block cells | about 79,000 in the requirements; about 235,000 after the corrected plan | 235,105 (4 x 56,488 logic cells + the top's 9,153, sign-off's figure) | `mud_top_signoff_21`, 8524be7 |
@@ -125,9 +127,10 @@ that build:
 
 | check | result |
 |---|---|
-| setup and hold, every mode and corner, extracted | pass (`slack`, 39 of 39 items) |
+| whole run | SIGNOFF FAIL, 28 checks passed; failed: equiv, rtl, electrical; open: mutants (`mud_eco_signoff_1`, 5f40456) |
+| setup and hold, every mode and corner, extracted | pass: setup +0.212 ns, hold +0.049 ns |
 | frozen ports, pins, pin order and outline | pass |
-| crossings, structure, gate-level bench from random starts, clocks, power, IR, LVS | pass |
+| crossings, structure, gate-level bench from random starts, clocks, power (310.43 mW), IR (0.083%), DRC, LVS, levels, the `frozen_rtl` fault | pass |
 | bench and coverage of the patched RTL | pass (12 runs; lines and branches above 90%) |
 | equivalence with the ECO's synthesized netlist | **fail**: 8 of 2,315 registers, all behind one unnamed stage of the acknowledge synchronizer (open) |
 | final netlist against the ECO's RTL | **fail**: 188 of 2,304 registers, behind the same 8 (open) |

@@ -5,8 +5,8 @@ port, is compared between the netlist that the routed database was built
 from (--old) and the netlist of the changed RTL (--new). Cones of equal
 structure are equal. Otherwise both cones are simulated over the same
 random values of their leaves (register and macro outputs, ports), and a
-pin whose values differ, or whose function is too rarely 1 or 0 for the
-patterns to tell, takes the new cone. That cone is written as OpenROAD
+pin whose values differ, whose cone reads other leaves, or whose function
+is too rarely 1 or 0 for the patterns to tell, takes the new cone. That cone is written as OpenROAD
 commands that build it in the database from new cells and reconnect the
 pin. Clock pins take a clock net of a kept register, and every other cone
 is copied down to register and macro outputs and ports. Registers that the
@@ -209,6 +209,7 @@ def main():
 
     changed = []
     differs = []
+    supports = []
     unchanged = 0
 
     def is_register(cell):
@@ -230,13 +231,20 @@ def main():
         elif value != old_values.value(old_points[point]):
             changed.append(point)
             differs.append(point)
+        elif new_cones.support(bit) != old_cones.support(old_points[point]):
+            # Equal patterns over cones that read different leaves: the
+            # functions may differ only where a wide decode is true, which
+            # random patterns seldom reach (closure run 15's commit logic
+            # behind an address decode), so the new cone is copied.
+            changed.append(point)
+            supports.append(point)
         elif not (leaf or new_values.informative(value)):
             # too rare a function for the patterns to tell, so copied
             changed.append(point)
         else:
             unchanged += 1
-    print("endpoints: %d unchanged, %d changed (%d of them with a different function, the rest too rare a function to tell); registers: %d added, %d removed"
-          % (unchanged, len(changed), len(differs), len(added_cells), len(removed_cells)))
+    print("endpoints: %d unchanged, %d changed (%d of them with a different function, %d reading other leaves, the rest too rare a function to tell); registers: %d added, %d removed"
+          % (unchanged, len(changed), len(differs), len(supports), len(added_cells), len(removed_cells)))
 
     # REUSE
     # Only clock nets are taken from the database, from the clock pins of
@@ -276,7 +284,8 @@ def main():
     lines += patch.lines + connections
     print("cells copied %d, nets reused %d, tie cells %d" % (patch.cells, patch.reused, patch.ties))
     for point in changed:
-        print("  changed", point, "(function differs)" if point in differs else "(rare function)")
+        print("  changed", point, "(function differs)" if point in differs
+              else "(reads other leaves)" if point in supports else "(rare function)")
     for name in added_cells:
         print("  added", name, new.cells[name][0])
     for name in removed_cells:

@@ -291,6 +291,32 @@ class Cones:
             stack.pop()
         return self.memo[bit]
 
+    def support(self, bit):
+        """The leaves that a net's cone reads: register and macro outputs
+        and ports, constants and tie cells left out."""
+        found = set()
+        stack = [self.netlist.resolve(bit)]
+        seen = set()
+        while stack:
+            top = stack.pop()
+            if top in seen or top.startswith("1'b"):
+                continue
+            seen.add(top)
+            if top not in self.driver:
+                found.add(("port", top))
+                continue
+            name, pin, index = self.driver[top]
+            master, pins = self.netlist.cells[name]
+            if master.startswith("sg13g2_tie"):
+                continue
+            if self.is_boundary(master):
+                found.add(("out", name, pin, index))
+                continue
+            for input_pin, bits in pins.items():
+                if self.pin_direction(master, input_pin) != "OUTPUT":
+                    stack += [self.netlist.resolve(b) for b in bits]
+        return found
+
     def endpoints(self):
         """Every input pin of a boundary cell, and every output port bit."""
         points = {}

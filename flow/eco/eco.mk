@@ -66,10 +66,10 @@ $(ECO_LOGIC_SPEFS) &: $(ECO_TOP)/logic/mud.odb flow/eco/extract.tcl
 eco-timing: $(ECO_TOP)/timing/mud.odb
 
 $(ECO_TOP)/timing/inputs.sha: $(ECO_TOP)/logic/mud.odb $(ECO_LOGIC_SPEFS) FORCE
-	$(call hash_inputs,$< $(ECO_LOGIC_SPEFS) $(LANE_VIEW_FILES) flow/eco/timing.tcl flow/eco/route.tcl constraints/mud.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< $(ECO_LOGIC_SPEFS) $(LANE_VIEW_FILES) flow/eco/timing.tcl flow/eco/hold_list.tcl flow/eco/route.tcl constraints/mud.func.sdc constraints/mud.shift.sdc $(LANE_COMMON))
 
 $(ECO_TOP)/timing/mud.odb: $(ECO_TOP)/timing/inputs.sha
-	ECO_START=$(ECO_TOP)/logic ECO_OUT=$(@D) LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/timing.log flow/eco/timing.tcl
+	CORNERS=slow_1p08V_125C ECO_START=$(ECO_TOP)/logic ECO_OUT=$(@D) LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/timing.log flow/eco/timing.tcl
 
 # A second round on the extraction of the first, since the first times its
 # new hold cells without wires: on closure run 15 the read-data paths into
@@ -79,10 +79,10 @@ $(ECO_TIMING_SPEFS) &: $(ECO_TOP)/timing/mud.odb flow/eco/extract.tcl
 	ECO_STAGE=$(ECO_TOP)/timing $(ECO_OPENROAD) -log $(ECO_TOP)/timing/extract.log flow/eco/extract.tcl
 
 $(ECO_TOP)/timing2/inputs.sha: $(ECO_TOP)/timing/mud.odb $(ECO_TIMING_SPEFS) FORCE
-	$(call hash_inputs,$< $(ECO_TIMING_SPEFS) $(LANE_VIEW_FILES) flow/eco/timing.tcl flow/eco/route.tcl constraints/mud.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< $(ECO_TIMING_SPEFS) $(LANE_VIEW_FILES) flow/eco/timing.tcl flow/eco/hold_list.tcl flow/eco/route.tcl constraints/mud.func.sdc constraints/mud.shift.sdc $(LANE_COMMON))
 
 $(ECO_TOP)/timing2/mud.odb: $(ECO_TOP)/timing2/inputs.sha
-	ECO_START=$(ECO_TOP)/timing ECO_OUT=$(@D) ECO_LABEL=timing2 LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/timing2.log flow/eco/timing.tcl
+	CORNERS=slow_1p08V_125C ECO_START=$(ECO_TOP)/timing ECO_OUT=$(@D) ECO_LABEL=timing2 LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/timing2.log flow/eco/timing.tcl
 
 # FINAL
 eco-final: $(ECO_TOP)/final/mud.odb $(ECO_TOP)/final/mud.gds

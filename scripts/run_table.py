@@ -60,8 +60,12 @@ lane's views (flow/lane/abstract_spef.tcl) extract the final lane and time
 it. The lane's ECO writes no TNS before its changes, so the lane's drt TNS
 reads "not reported".
 
-Every one of these sessions loads the three corners, and the reports give
-the worst over all of them. Setup is worst at the slow corner, and on
+The reset-crossing ECO's sessions time one corner each: its rounds and the
+reports of its final stage take setup from the slow corner alone and hold
+from the fast corner alone (flow/eco/hold_list.tcl, flow/eco/report.tcl),
+because with several corners loaded the fast view takes axil_clk's source
+latency from the slow corner. Every other session below loads the three
+corners, and the reports give the worst over all of them. Setup is worst at the slow corner, and on
 closure runs 11 to 13b every WNS of a stage's own reports equals the worst
 slack of the stage's paths.rpt, which is timed at slow_1p08V_125C alone.
 Hold can come from any corner. The top's ECO rounds time their input with

@@ -88,7 +88,7 @@ $(ECO_TOP)/timing2/mud.odb: $(ECO_TOP)/timing2/inputs.sha
 eco-final: $(ECO_TOP)/final/mud.odb $(ECO_TOP)/final/mud.gds
 
 $(ECO_TOP)/final/inputs.sha: $(ECO_TOP)/timing2/mud.odb $(ECO_TOP)/logic/edits.tcl FORCE
-	$(call hash_inputs,$< $(ECO_TOP)/logic/names.tcl $(LANE_VIEW_FILES) flow/eco/final.tcl constraints/mud.func.sdc $(LANE_COMMON))
+	$(call hash_inputs,$< $(ECO_TOP)/logic/names.tcl $(LANE_VIEW_FILES) flow/eco/final.tcl flow/eco/report.tcl constraints/mud.func.sdc $(LANE_COMMON))
 
 $(ECO_TOP)/final/mud.odb: $(ECO_TOP)/final/inputs.sha
 	ECO_START=$(ECO_TOP)/timing2 ECO_OUT=$(@D) ECO_NAMES=$(ECO_TOP)/logic/names.tcl LANE_VIEWS=$(LANE_VIEWS) $(ECO_OPENROAD) -log $(@D)/final.log flow/eco/final.tcl

@@ -91,20 +91,13 @@ write_verilog -include_pwr_gnd $out/${level}_power.v
 
 # EXTRACTION
 write_corner_spefs $out/$level "$level eco final"
-foreach corner $corners {
-  read_spef -corner $corner $out/${level}_$corner.spef
-}
 
 # EXTRACTED TIMING
-set ::clock_tree_built 1
-read_constraints constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
-set corner slow_1p08V_125C
-check_endpoints $reports/check_setup.rpt
-report_worst_slack -max > $reports/wns.rpt
-report_tns -max > $reports/tns.rpt
-report_worst_slack -min > $reports/hold.rpt
-report_checks -path_delay max -scenes $corner -group_path_count 20 -fields {slew cap fanout} > $reports/paths.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} > $reports/hold_paths.rpt
-tee -quiet -file $reports/area.rpt {report_design_area}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+# One corner a session (flow/eco/report.tcl): slow for setup, the
+# electrical limits and the endpoint check, fast for hold.
+foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+  if {[catch {exec env CORNERS=$corner ECO_OUT=$out LANE_VIEWS=$::env(LANE_VIEWS) openroad -no_init -threads 4 -exit \
+      -log $out/report_$corner.log flow/eco/report.tcl} message]} {
+    fail "final report session at $corner stopped: [string range $message end-400 end]"
+  }
+}

@@ -51,4 +51,7 @@ dict for {pin_name slack} $listed {
 }
 close $channel
 report_worst_slack -min
+if {[info exists ::env(HOLD_REPORT)]} {
+  report_worst_slack -min > $::env(HOLD_REPORT)
+}
 puts "hold list $mode: [dict size $listed] endpoints under $hold_margin ns at the fast corner"

@@ -84,8 +84,10 @@ set hold_endpoints [dict create]
 foreach mode {func shift} {
   set list_file $out/hold_$mode.txt
   file delete $list_file
+  # the func session's worst hold is the round's hold before its changes
+  set report_env [expr {$mode eq "func" ? [list HOLD_REPORT=$reports/hold_before.rpt] : {}}]
   if {[catch {exec env CORNERS=fast_1p32V_m40C ECO_START=$::env(ECO_START) HOLD_MODE=$mode HOLD_MARGIN=$hold_margin \
-      HOLD_LIST=$list_file LANE_VIEWS=$::env(LANE_VIEWS) openroad -no_init -threads 4 -exit \
+      HOLD_LIST=$list_file LANE_VIEWS=$::env(LANE_VIEWS) {*}$report_env openroad -no_init -threads 4 -exit \
       -log $out/hold_$mode.log flow/eco/hold_list.tcl} message]} {
     fail "$mode hold list session stopped: [string range $message end-400 end]"
   }

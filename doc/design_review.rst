@@ -187,9 +187,9 @@ Cases read against the plan
        ``make crossing-x``, which drives the first stage of each AXI4-Lite
        crossing unknown for one cycle as a reset cuts the transfer.
      - passes on the ECO's RTL (bench, 12 runs, and ``make crossing-x``);
-       on closure run 15's ECO'd top the crossings check and gatesim pass,
-       and equivalence fails on 8 registers behind one acknowledge
-       synchronizer stage (open)
+       on closure run 15's ECO'd top the crossings check, gatesim and
+       equivalence with the ECO's netlist and RTL pass
+       (``mud_eco_signoff_3``)
    * - S3
      - high
      - ``rst_n`` reset the ``axil_clk`` toggle, so a core reset stopped

@@ -1062,8 +1062,8 @@ it. The ECO changes ``mud_stream_fifo``, ``mud_stream_in`` and
 * The AXI4-Lite channel takes the request and its acknowledgement from the
   second and third stages of their synchronizers, and the response data are
   not reset. The slave's view of the core reset stays on ``axil_clk`` as
-  committed, because a view on ``clk`` failed setup and hold into the
-  slave's logic on closure run 15.
+  committed, because a view on ``clk`` failed setup into the slave's logic
+  on closure run 15 (-0.48 ns at the slow corner).
 * ``s_axis_tready`` is cleared asynchronously by the stream reset alone,
   and follows the core reset through the stream side's synchronizer.
 

@@ -163,6 +163,11 @@ scripts or patch before the next:
   hold with setup misses allowed and setup after it, twice, and then puts
   delay cells on the branch into each endpoint left under the margin and
   on its pin.
+  These hold figures, and the -1.76 ns of hold of the view on ``clk``
+  above, came from sessions with the three corners loaded, whose fast view
+  takes ``axil_clk``'s source latency from the slow corner; with the fast
+  corner alone the read-data paths have no hold miss (section The second
+  ECO run).
 
 Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -258,6 +263,156 @@ with the patched one.
 
 
 
+The second ECO run
+------------------
+
+The first ECO run's three failed checks and its flat timing miss were
+traced on its build and mended in the ECO's scripts; no RTL or bench
+changed. The ECO stages were then run again on the same copy of closure
+run 15's build: the logic stage at 716fa0a, and the two timing rounds and
+the final stage first at 716fa0a and then again at a97f902, whose changes
+only move the final stage's reports into one-corner sessions and add the
+rounds' hold reports. The final netlist, DEF and SPEF files of the two came
+out byte for byte the same; the sign-off ``mud_eco_signoff_2`` ran on the
+first, ``mud_eco_signoff_3`` on the second.
+
+Causes
+~~~~~~
+
+* Equivalence. ``scripts/eco_patch.py`` kept the old cone of a pin whose
+  new cone gave the same values over its 8,192 random patterns. On 15
+  pins the two cones read different leaves, and on 8 of them (the D pins
+  of ``_13465_``, ``drop_reg``, ``ready[0]_reg``, ``ready[1]_reg``,
+  ``u_axil_regs.phase_error_reg`` and three ``request_wdata`` bits) the
+  functions differ only where the commit logic's address decode is true,
+  which the patterns did not reach: the routed top kept commit logic that
+  reads the first acknowledge stage. Read with the netlists of the first
+  run, exactly these 15 pins had equal patterns over different leaves. The
+  naming of unnamed registers was right. A pin whose cone reads other
+  leaves now takes the new cone.
+* Hold, slew and flat timing. The timing rounds and the final stage timed
+  the three corners in one session. There the fast view takes the source
+  latency of ``axil_clk`` (generated from ``clk``) from the slow corner,
+  as the flow's flat timing check and the top's third ECO round already
+  note. The logic stage's routing read -1.55 ns of hold on the read data
+  into the slave with the three corners loaded and no endpoint under
+  +0.03 ns with the fast corner alone. The resizer's hold repair of the
+  first run therefore put 288 buffers and delay cells on paths with no
+  hold miss: on the core reset synchronizer's output they added 1.0 ns
+  before the lanes' reset pins (flat timing: -0.035 ns on a lane
+  register's recovery, where the committed top has +0.493 ns), and the
+  second round's ``sg13g2_buf_8`` hold buffer on a copied drive-1 net gave
+  the slew misses. The rounds now run with the slow corner alone, and
+  sessions of their own with the fast corner alone list the hold misses of
+  each mode (``flow/eco/hold_list.tcl``), which get delay cells in front of
+  their pins; the electrical repair runs again after any delay cell. The
+  first run's statement that the ``axil_clk`` leaves come about 2 ns after
+  the ``clk`` ones at the fast corner came from such a three-corner
+  session and is not true of the layout.
+
+Steps
+~~~~~
+
+============================== ============================================
+step                           figure
+============================== ============================================
+pins compared                  9,421; 238 changed (182 with a different
+                               function, 15 reading other leaves, 41 too
+                               rare a function to tell)
+logic stage                    681 cells copied and 686 added in all, 238
+                               pins reconnected, 2 registers removed, 1,088
+                               gates and 894 nets of the old cones
+                               removed, 1,514 nets routed again, one
+                               antenna round
+first timing round             before: setup -1.01 ns at the slow corner,
+                               no endpoint under 0.02 ns of hold at the fast
+                               corner in either mode; 3 cells added, 42
+                               nets routed again
+second timing round            before: setup 0.00 ns, no hold endpoint
+                               under 0.02 ns; 3 um2 of resizing
+final stage                    slow corner alone: setup +0.03 ns;
+                               fast corner alone: hold +0.08 ns
+============================== ============================================
+
+Sign-off of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-signoff RECORD=1`` at 675476a (``mud_eco_signoff_3``):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  placement    3 of 3 items passed, 56 s
+   PASS  antenna      1 of 1 items passed, 70 s
+   PASS  grid         7 of 7 items passed, 91 s
+   PASS  parasitics   3 of 3 items passed, 97 s
+   PASS  electrical   19 of 19 items passed, 98 s
+   PASS  slack        39 of 39 items passed, 98 s
+   PASS  corners      12 of 12 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 121 s
+   PASS  crossings    7 of 7 items passed, 132 s
+   PASS  frozen       4 of 4 items passed, 132 s
+   PASS  constrained  19 of 19 items passed, 154 s
+   PASS  clocks       19 of 19 items passed, 154 s
+   PASS  exceptions   3 of 3 items passed, 155 s
+   PASS  sdc          23 of 23 items passed, 155 s
+   PASS  bench        16 of 16 items passed, 204 s
+   PASS  macros       11 of 11 items passed, 237 s
+   PASS  routing      6 of 6 items passed, 289 s
+   PASS  gatesim      24 of 24 items passed, 401 s
+   PASS  power        4 of 4 items passed, 480 s
+   PASS  coverage     3 of 3 items passed, 525 s
+   PASS  ir           2 of 2 items passed, 572 s
+   PASS  lvs          11 of 11 items passed, 711 s
+   PASS  rtl          7 of 7 items passed, 1559 s
+   OPEN  mutants      1 of 2 items passed, 1676 s
+   PASS  drc          3 of 3 items passed, 1716 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 105 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mud_eco (not signed off): 31 passed; open: mutants; not applicable: rebuilt, record
+
+Every check passes but the mutant score, which is unchanged from the first
+run (22 of 30 over all modules, 14 of 20 in control logic; the ECO's RTL and
+bench did not change). Setup +0.025 ns (the flat check's worst setup
+path, at ``u_axil_regs.ack_rdata[4]_reg``, reads the same) and hold
++0.051 ns; the first run's +0.212 ns of setup came with the hold
+buffers that no single corner needed. The cell area fell from 369,249 to
+361,207 um2. ``mud_eco_signoff_2``, the same run at 716fa0a before the
+pending rows of equiv, rtl and electrical were removed, failed on those
+rows alone (nothing under them failed) with the same figures.
+
+Own checks of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-check CHECK=...`` on the final stage of 716fa0a, whose netlist
+and extraction a97f902's final stage repeated byte for byte:
+
+================== ==========================================================
+check              result
+================== ==========================================================
+flat-timing        PASS; setup +0.025 ns at the slow corner
+                   (``u_axil_regs.ack_rdata[4]_reg/D``), +3.113 ns at fast;
+                   hold +0.203 ns at slow, +0.061 ns at fast; core skew
+                   0.360 ns at slow and 0.221 ns at fast; insertion 4.573 ns;
+                   every window passes; the fault case caught
+reset-x            PASS; fault case caught
+crossing-x         PASS; the fault case on the committed RTL caught
+scan-shift-top     PASS; the fault case caught
+idle-power         PASS, 6.5% of the load power (24.962 against 382.886 mW
+                   of standard cells), with the committed bench; the fault
+                   case caught
+================== ==========================================================
+
+The lanes' reset recovery at ``u_lane_2/u_user_params.phase_store[141]_reg``,
+-0.035 ns on the first run, reads +0.289 ns (the committed top: +0.493 ns;
+a scratch session of the flat check's script with a path report added).
+
 Not run
 -------
 
@@ -269,8 +424,12 @@ Not run
   were not run on closure run 15 or on the ECO'd top; the hand-off still
   describes the committed top of closure run 14b.
 * No release was declared.
-* The ECO's sign-off ran without its pending rows, which were written from
-  its results, so it reads FAIL where a later run reads OPEN.
+* The ECO's first sign-off ran without its pending rows, which were
+  written from its results, so it reads FAIL where a later run reads OPEN.
+* The second ECO run redid only the ECO's stages: the checkout's files
+  were dated before the build again, so that the committed flow's stages
+  stayed as closure run 15 left them. The ECO's logic stage ran with the
+  scripts of 716fa0a, and the rounds and final stage at a97f902.
 
 Pictures
 --------
@@ -280,3 +439,9 @@ Pictures
 
    The routed top of closure run 15 with the reset-crossing ECO, drawn by
    ``scripts/layout_picture.py`` from the ECO's final DEF.
+
+.. figure:: pictures/mud_top_eco_15b.png
+   :width: 90%
+
+   The same top with the second ECO run, drawn by
+   ``scripts/layout_picture.py`` from its final DEF.

@@ -229,3 +229,9 @@ closure_run_15_mud_eco_timing,2026-12-26,c8c6577,mud_eco,timing,-1.07,-11.81,-0.
 closure_run_15_mud_eco_timing2,2026-12-26,cccd3b5,mud_eco,timing2,-0.14,-0.18,-0.20,0,0,11823357,scripts/run_table.py
 closure_run_15_mud_eco_final,2026-12-26,971bbbf,mud_eco,final,-0.14,-0.18,-0.20,not reported,not reported,11823357,scripts/run_table.py
 mud_eco_signoff_1,2026-12-26,5f40456,mud_eco,signoff (closure run 15's reset-crossing ECO on its build; SIGNOFF FAIL: 28 passed; failed: equiv (8 registers) rtl (188 registers) electrical (3 pins of slew); open: mutants 22 of 30; record),0.212,0.00,0.049,0,0,11823357,
+closure_run_15_eco2_mud_eco_logic,2026-12-27,716fa0a,mud_eco,logic,-1.01,-14.44,0.08,0,0,11815244,scripts/run_table.py
+closure_run_15_eco2_mud_eco_timing,2026-12-27,a97f902,mud_eco,timing,0.00,0.00,0.08,0,0,11815313,scripts/run_table.py
+closure_run_15_eco2_mud_eco_timing2,2026-12-27,a97f902,mud_eco,timing2,0.03,0.00,0.08,0,0,11815316,scripts/run_table.py
+closure_run_15_eco2_mud_eco_final,2026-12-27,a97f902,mud_eco,final,0.03,0.00,0.08,not reported,not reported,11815316,scripts/run_table.py
+mud_eco_signoff_2,2026-12-27,716fa0a,mud_eco,signoff (closure run 15's reset-crossing ECO: second run on its build; SIGNOFF FAIL: 28 passed; failed: equiv rtl electrical on their pending rows alone (nothing under them fails any more); open: mutants 22 of 30; record),0.025,0.00,0.051,0,0,11815316,
+mud_eco_signoff_3,2026-12-27,675476a,mud_eco,signoff (closure run 15's reset-crossing ECO: second run on its build; SIGNOFF OPEN: 31 passed; open: mutants 22 of 30; record),0.025,0.00,0.051,0,0,11815316,

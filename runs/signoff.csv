@@ -18,19 +18,19 @@ mud,wire_length_um,2.94138e+06
 mud_eco,bench_idle_end_ns,3.00205e+06
 mud_eco,bench_idle_start_ns,2.82428e+06
 mud_eco,bench_record_cycles,75528
-mud_eco,cell_area_um2,369249
+mud_eco,cell_area_um2,361207
 mud_eco,core_area_um2,1.43335e+07
 mud_eco,die_area_um2,1.43983e+07
 mud_eco,excepted_endpoints,1090
 mud_eco,exceptions,16
-mud_eco,hold_slack_ns,0.049361
+mud_eco,hold_slack_ns,0.051106
 mud_eco,max_delays_ns,8.68
 mud_eco,period_ns,8.6806
-mud_eco,power_mw,310.426
-mud_eco,setup_slack_ns,0.211706
+mud_eco,power_mw,310.427
+mud_eco,setup_slack_ns,0.025159
 mud_eco,synth_cells,9143
 mud_eco,timed_endpoints,11966
-mud_eco,wire_length_um,3.06613e+06
+mud_eco,wire_length_um,3.04627e+06
 mud_lane,bench_idle_end_ns,3.00114e+06
 mud_lane,bench_idle_start_ns,2.82338e+06
 mud_lane,bench_record_cycles,75528

@@ -11,9 +11,10 @@ engines, eight users, two soft-symbol SRAMs) sit at the corners of the top
 `mud`, which holds the record store, the residual buffer, the adder tree,
 the sequencer and the registers, 15 SRAMs in all.
 
-<img src="runs/pictures/mud_top_eco_15.png" width="480" alt="Routed top with the reset-crossing ECO, closure run 15">
+<img src="runs/pictures/mud_top_eco_15b.png" width="480" alt="Routed top with the reset-crossing ECO, closure run 15">
 
-*The routed top of closure run 15 with the reset-crossing ECO: the lanes at
+*The routed top of closure run 15 with the reset-crossing ECO (its second
+run): the lanes at
 the corners, the record store and residual buffer strips (blue) along the
 central band, and the top's cells in the spine, the hub and the arms.*
 
@@ -22,13 +23,13 @@ RELEASE=1 make signoff` of the committed design at 8524be7, ends the lane
 SIGNOFF PASS (its release run too) and the top SIGNOFF OPEN on its mutant
 score alone, with flat timing, idle power, scan shift and reset-x passing.
 The delivered top carries the reset-crossing ECO (section Reset-crossing
-ECO), run on closure run 15's build. Its sign-off (`mud_eco`) fails on
-equivalence (8 registers behind one synchronizer stage), on the RTL check
-that the same registers lead (188 behind them) and on the slew of three
-pins of one net, besides the ECO's open mutant score; setup and hold pass in
-every mode and corner, and the frozen ports, pins and outline are
-unchanged. The stage margin table, the RC fit and four model tests fail
-(section Open items).
+ECO), run on closure run 15's build. Its sign-off (`mud_eco`) ends
+SIGNOFF OPEN on the mutant score alone (22 of 30 caught against 26): every
+other check passes, equivalence with the ECO's netlist and with its RTL,
+setup and hold in every mode and corner, and the frozen ports, pins and
+outline among them, and flat timing, idle power, scan shift, reset-x and
+crossing-x pass on it. The stage margin table, the RC fit and four model
+tests fail (section Open items).
 
 ## Targets and results
 
@@ -54,8 +55,8 @@ the rows marked ECO from the reset-crossing ECO on its build (table
 | lane register spread at its clock tree stage | 0.40 ns | 0.265 ns; longest leaf net 192.3 um | `closure_run_15_mud_lane_cts`, 8524be7 |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: every check passes (29) but the mutant score (24 of 30 caught against 26, open); its release run fails on it alone | `mud_top_signoff_21`, `mud_top_release_3`, 8524be7 |
 | top setup and hold at sign-off, every mode and corner, extracted | not negative | setup +0.476 ns, hold +0.068 ns | `mud_top_signoff_21`, 8524be7 |
-| top with the reset-crossing ECO, whole run (ECO) | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed; failed: equiv (8 registers), rtl (188), electrical (3 pins of slew); open: mutants (22 of 30) | `mud_eco_signoff_1`, 5f40456 |
-| top with the ECO, setup and hold, every mode and corner (ECO) | not negative | setup +0.212 ns, hold +0.049 ns | `mud_eco_signoff_1`, 5f40456 |
+| top with the reset-crossing ECO, whole run (ECO) | SIGNOFF PASS | SIGNOFF OPEN: every check passes (31) but the mutant score (22 of 30 caught against 26, open) | `mud_eco_signoff_3`, 675476a |
+| top with the ECO, setup and hold, every mode and corner (ECO) | not negative | setup +0.025 ns, hold +0.051 ns | `mud_eco_signoff_3`, 675476a |
 | port budgets | stream in 4.7 ns, decisions out 3.5 ns, AXI4-Lite in and out 8.7 ns | in the SDC of both modes; every port path inside the top's sign-off slack | `mud_top_signoff_21`, 8524be7 |
 | top cells | about 11,000 | 9,160 after synthesis (sign-off's figure) | `mud_top_signoff_21`, 8524be7 |
 | block cells | about 79,000 in the requirements; about 235,000 after the corrected plan | 235,105 (4 x 56,488 logic cells + the top's 9,153, sign-off's figure) | `mud_top_signoff_21`, 8524be7 |
@@ -80,7 +81,9 @@ requirement's estimate of 79,000 cells stands beside the measured figure.
 
 ## Open items
 
-Each stands in `signoff/pending` with its best figure, cause and attempts.
+Each but the last stands in `signoff/pending` with its best figure, cause
+and attempts; the last is a weakness seen in the ECO's runs, with no check
+of its own.
 
 - Mutants at `mud`: 24 of 30 caught against 26 (14 of 20 in control logic,
   which passes), after four attempts. The access and gating rules that four
@@ -102,13 +105,19 @@ Each stands in `signoff/pending` with its best figure, cause and attempts.
   100 um with the extraction rules' value (+15.3% with the measured one),
   after four attempts at the table. With one to three nets the layer's
   mean is one net's error, and its neighbours decide it.
-- Reset-crossing ECO, on closure run 15's build: equivalence fails on 8
-  registers behind one unnamed synchronizer stage after three attempts at
-  the register and net names, and the RTL check on the 188 behind them, three pins of one copied net exceed the slew
-  limit because the last timing round's hold buffer came after its slew
-  repair, flat timing misses by 0.035 ns on one lane register's reset
-  recovery, and the ECO's RTL redraws the mutant sample to 22 of 30 caught
-  (`runs/closure_run_15.rst`).
+- Mutants of the reset-crossing ECO's RTL: its changed text redraws the
+  sample to 22 of 30 caught (14 of 20 in control logic). A stronger bench
+  check caught one new survivor; the other, `u_axil_regs.ack_first` left
+  without reset, changes no specified behaviour (`signoff/pending`).
+- The top's own flow (`flow/top/`) repairs hold with the three corners in
+  one session, where the fast view takes `axil_clk`'s source latency from
+  the slow corner. The ECO's first run showed -1.55 ns of hold there on
+  paths from `clk` into `axil_clk` registers that have no miss with the
+  fast corner alone, so the top's hold repair may carry delay cells that no
+  single corner needs (such as the seven on `ack_rdata[5]` to
+  `s_axil_rdata[5]`). The released top's flow was not changed; the ECO's
+  rounds time one corner a session.
+
 ## Reset-crossing ECO
 
 The committed RTL of the top is frozen, so the mend of five reset-crossing
@@ -117,26 +126,30 @@ review cases S1 and S2) comes as an ECO. `eco/reset_crossings.patch` holds
 the RTL change and the bench runs that fail on the committed RTL (the
 fault `frozen_rtl` of `signoff/mud_eco.toml` puts that RTL back, and
 `make crossing-x-fault` runs the four-state check on it). The logic ECO
-copies 635 cells of the changed cones into closure run 15's routed top,
-adds four registers and removes two (223 of 9,421 register, gate, macro
-and port inputs changed), routes the changed nets again and repairs on the
-extraction (`runs/closure_run_15.rst`).
+(`scripts/eco_patch.py`) copies the changed cones into closure run 15's
+routed top: every register, gate, macro or port input whose cone gives
+other values over random patterns, reads other leaves, or is too rarely 0
+or 1 to tell (238 of 9,421, 681 cells copied). It adds four registers,
+removes two and routes the changed nets again. Two timing rounds then
+repair on the extraction of the stage before, setup with the slow corner
+alone and hold from sessions with the fast corner alone, since with
+several corners loaded the fast view takes `axil_clk`'s source latency from
+the slow corner (`runs/closure_run_15.rst`, section The second ECO run).
 
 The ECO's own sign-off (`signoff/mud_eco.toml`, `make eco-signoff`) on
 that build:
 
 | check | result |
 |---|---|
-| whole run | SIGNOFF FAIL, 28 checks passed; failed: equiv, rtl, electrical; open: mutants (`mud_eco_signoff_1`, 5f40456) |
-| setup and hold, every mode and corner, extracted | pass: setup +0.212 ns, hold +0.049 ns |
+| whole run | SIGNOFF OPEN, 31 checks passed; open: mutants (`mud_eco_signoff_3`, 675476a) |
+| setup and hold, every mode and corner, extracted | pass: setup +0.025 ns, hold +0.051 ns |
 | frozen ports, pins, pin order and outline | pass |
-| crossings, structure, gate-level bench from random starts, clocks, power (310.43 mW), IR (0.083%), DRC, LVS, levels, the `frozen_rtl` fault | pass |
+| equivalence with the ECO's synthesized netlist, and of the final netlist with the ECO's RTL | pass |
+| slew, capacitance and fanout | pass |
+| crossings, structure, gate-level bench from random starts, clocks, power (310.43 mW), IR, DRC, LVS, levels, the `frozen_rtl` fault | pass |
 | bench and coverage of the patched RTL | pass (12 runs; lines and branches above 90%) |
-| equivalence with the ECO's synthesized netlist | **fail**: 8 of 2,315 registers, all behind one unnamed stage of the acknowledge synchronizer (open) |
-| final netlist against the ECO's RTL | **fail**: 188 of 2,304 registers, behind the same 8 (open) |
-| slew | **fail**: three pins of one copied net at 2.70 ns against 2.507 ns at the slow corner (open) |
 | mutants of the ECO's RTL | 22 of 30 (open), 14 of 20 in control logic |
-| own checks | reset-x, crossing-x and the top's scan shift pass with their fault cases; idle power passes at 6.7% of load (with the committed bench); flat timing fails on one lane register's reset recovery by 0.035 ns (open) |
+| own checks | flat timing passes (setup +0.025 ns, hold +0.061 ns, core skew 0.360 ns at the slow corner); reset-x, crossing-x and the top's scan shift pass with their fault cases; idle power passes at 6.5% of load (with the committed bench) |
 
 
 ## Release
